@@ -1,0 +1,66 @@
+# ============================================================================
+# Makefile
+# Build, test and sign-off targets of dpll_array
+# ============================================================================
+
+SHELL      := /bin/bash
+BUILD      ?= build
+PYTHON     ?= python3
+SIGNOFF    ?= signoff
+CONFIG     := signoff/dpll_array.toml
+NUM_CORES  ?= 8
+export NUM_CORES
+
+RTL        := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+KIT_CELLS  := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+KIT_SRAM   := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+SRAM_MODELS := $(KIT_SRAM)/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+               $(KIT_SRAM)/RM_IHPSG13_1P_512x32_c2_bm_bist.v \
+               $(KIT_SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+
+.PHONY: all model vectors lint bench function ci early clean
+
+all: place
+
+# ----------------------------------------------------------------------------
+# Model and vectors
+# ----------------------------------------------------------------------------
+
+model:
+	$(PYTHON) -m unittest -v model/test_model.py
+
+vectors:
+	$(PYTHON) model/gen_vectors.py --out tests/cases
+
+# ----------------------------------------------------------------------------
+# RTL checks
+# ----------------------------------------------------------------------------
+
+lint:
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -DFUNCTIONAL \
+	  --top-module dpll_array $(RTL) $(KIT_CELLS) $(SRAM_MODELS)
+
+bench:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench
+
+function:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants
+
+# ----------------------------------------------------------------------------
+# Flow
+# ----------------------------------------------------------------------------
+
+-include flow/flow.mk
+
+early:
+	$(SIGNOFF) run $(CONFIG) --early $(BUILD)/flow/placed.odb
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+ci:
+	bash scripts/ci.sh
+
+clean:
+	rm -rf $(BUILD)/*

@@ -1,0 +1,285 @@
+.. ============================================================================
+.. interface.rst
+.. Ports, registers and transfer rules of dpll_array
+.. ============================================================================
+
+=====================================
+Hartberg-DPLL interface specification
+=====================================
+
+1 Ports
+=======
+
+The block has one core clock domain (``clk``) and one register clock domain
+(``pclk``). Vectors are packed, and lane ``e`` of an ingress or egress bus
+occupies bits ``[w*e +: w]`` for a field of width ``w``. ``E`` is the top
+parameter ``ENGINES`` (3 to 5, default 4). The ports are listed in the table
+below.
+
+=================  ====  =======  =======  =========================================
+Port               Dir   Width    Clock    Function
+=================  ====  =======  =======  =========================================
+clk                in    1                 core clock, 115 MHz
+rst_n              in    1        async    core reset, active low
+pclk               in    1                 APB clock, 50 MHz, asynchronous to clk
+presetn            in    1        async    APB reset, active low
+ing_valid          in    E        clk      sample valid, one bit per lane
+ing_index          in    4E       clk      reference index within the lane (0 to 11)
+ing_coarse         in    24E      clk      coarse count
+ing_thermo         in    32E      clk      thermometer fine code
+egr_valid          out   E        clk      frequency word valid, one bit per lane
+egr_index          out   4E       clk      reference index of the word
+egr_freq           out   40E      clk      frequency word (24.16, unsigned)
+lock_vector        out   12E      clk      lock flag, bit 12e+r for reference r of engine e
+irq                out   1        clk      interrupt, level, active high
+apb_psel           in    1        pclk     APB3 select
+apb_penable        in    1        pclk     APB3 enable
+apb_pwrite         in    1        pclk     APB3 write
+apb_paddr          in    16       pclk     byte address
+apb_pwdata         in    32       pclk     write data
+apb_prdata         out   32       pclk     read data
+apb_pready         out   1        pclk     transfer done
+apb_pslverr        out   1        pclk     transfer error
+test_mode          in    1        static   test mode (reset bypass, scan)
+scan_en            in    1        clk      scan shift enable
+scan_in            in    8        clk      scan chain inputs
+scan_out           out   8        clk      scan chain outputs
+=================  ====  =======  =======  =========================================
+
+Neither interface has backpressure. An ingress sample with its ``ing_valid``
+bit high is taken at the rising ``clk`` edge at which it is presented. An
+egress word is valid for exactly one cycle. ``test_mode`` and ``scan_en`` must
+be low in functional operation. In the RTL ``scan_out`` is driven low and
+``scan_in`` is unused, because the chains are stitched in the layout.
+
+2 Ingress and egress
+====================
+
+2.1 Ingress sample
+------------------
+
+Each lane feeds one update engine. A sample carries the reference index, a
+24-bit coarse count of ``clk`` cycles and a 32-tap thermometer code. Tap 0 is
+the least significant bit, and a code with fine value ``f`` has taps 0 to
+``f - 1`` set. The decoder first corrects bubbles with a three-tap majority
+filter and then counts the ones of the filtered code::
+
+    t[-1] = 1,  t[32] = 0
+    filtered[i] = majority(t[i-1], t[i], t[i+1])          for i = 0 .. 31
+    fine        = number of ones in filtered               (0 .. 32)
+    T           = (32 * coarse + fine) mod 2^29
+
+``T`` is the 29-bit reference timestamp. Its unit is 1/32 of a ``clk``
+period (0.272 ns at 115 MHz), so a 1 MHz reference advances ``T`` by 3,680
+units a period.
+
+A sample is handled as follows:
+
+- index 12 to 15: dropped, and the engine's BAD_INDEX status bit is set;
+- reference disabled: dropped without any status;
+- pending slot of that reference already full: the new sample is dropped and
+  the reference's OVERRUN status bit is set;
+- otherwise it is stored in the reference's pending slot.
+
+A slot that is picked for an update is freed in the same cycle, so a sample
+that arrives in that cycle is stored without an overrun.
+
+2.2 Egress word
+---------------
+
+Every update except a reference's first after initialization emits one word
+on the engine's lane: ``egr_valid`` high for one cycle with ``egr_index`` and
+``egr_freq``. Words of one reference leave in the order of its samples. The
+``lock_vector`` bits and ``irq`` are registered outputs that change at most
+once a cycle.
+
+2.3 Latency and throughput
+--------------------------
+
+A sample presented in cycle 0 to an idle engine whose last update started 15
+or more cycles earlier gives its word in cycle 15 (``egr_valid`` is high in the
+15th cycle after the one in which ``ing_valid`` was presented). The limit is
+20 cycles. A busy engine starts one update every 8 cycles, which gives
+14.375 M updates/s against the 12 M/s that 12 references at 1 MHz need.
+
+3 Register map
+==============
+
+All registers are 32 bits wide and word aligned; ``apb_paddr[1:0]`` is
+ignored. The register space is split into a global page and one 8 KB page per
+engine, as the table below shows.
+
+=====================  ==============================================
+Address                Contents
+=====================  ==============================================
+0x0000 - 0x000B        global registers
+0x2000 * (e+1) + 0x000 engine e registers (0x000 to 0x02F)
+0x2000 * (e+1) + 0x800 engine e state RAM, 256 words of 64 bits
+0x2000 * (e+1) + 0x1000 engine e history RAM, 512 words of 32 bits
+=====================  ==============================================
+
+Every other address, and every page of an engine at or above ``ENGINES``,
+is unmapped. An access to an unmapped address ends with PSLVERR, reads zero
+and changes nothing.
+
+3.1 Global registers
+--------------------
+
+The global registers are listed below.
+
+=======  ==========  ====  ============================================
+Offset   Name        Type  Function
+=======  ==========  ====  ============================================
+0x0000   ID          RO    0x48445031
+0x0004   CONFIG      RO    [3:0] ENGINES, [11:4] references per engine (12)
+0x0008   IRQ_STATUS  RO    [E-1:0] interrupt pending, one bit per engine
+=======  ==========  ====  ============================================
+
+3.2 Engine registers
+--------------------
+
+Offsets are from the engine's page. Fields not listed read zero and ignore
+writes. W1C bits are cleared by writing one. A W1C bit that an event sets in
+the cycle that software clears it stays set. All fields reset to zero on a
+core reset.
+
+=======  ===============  ====  ==============================================================
+Offset   Name             Type  Fields
+=======  ===============  ====  ==============================================================
+0x000    ENABLE           RW    [11:0] reference enable
+0x004    LOCK_WINDOW      RW    [15:0] lock window W, in timestamp units
+0x008    JUMP             RW    [15:0] jump threshold J, in timestamp units
+0x00C    COUNTS           RW    [3:0] lock count L, [11:8] hit limit H
+0x010    HISTORY          RW    [3:0] history shift k (0 to 8), [31:16] holdover threshold Q
+0x014    LOSS_TICK        RW    [23:0] loss-of-reference tick period, in clk cycles (0 = off)
+0x018    LOCK             RO    [11:0] lock flags (equal to this engine's lock_vector bits)
+0x01C    HOLDOVER         RO    [11:0] holdover-ready flags
+0x020    VALID            RO    [11:0] state-valid flags
+0x024    LOSS             W1C   [11:0] loss of reference
+0x028    OVERRUN          W1C   [11:0] sample overrun
+0x02C    EVENT            W1C   [11:0] phase hit, [16] bad index
+0x030    IRQ_MASK         RW    [0] loss, [1] overrun, [2] phase hit, [3] bad index
+=======  ===============  ====  ==============================================================
+
+Writes of ``k`` above 8 store 8. The engine's interrupt is pending while any
+set bit of LOSS, OVERRUN or EVENT has its class enabled in IRQ_MASK, and
+``irq`` is the OR of all engines' pending bits, registered once.
+
+3.3 State RAM
+-------------
+
+The state RAM holds 16 words of 64 bits for each reference, at word address
+``{reference[3:0], word[3:0]}``. A 64-bit word is reached as two 32-bit halves:
+byte offset ``0x800 + 8 * address`` is the low half and ``+ 4`` the high half.
+The words of one reference are listed below.
+
+====  ============  =====================================================================
+Word  Name          Contents
+====  ============  =====================================================================
+0     S0            [47:0] P, [52:48] build entry, [57:53] sweep entry, [63:58] completed entries
+1     COEFFICIENTS  [15:0] Kp, [31:16] Ki, [47:32] Ki2 (signed), [52:48] Sp, [57:53] Si, [62:58] Si2
+2     S1            [47:0] I1 (signed), [55:48] entry sample count n, [59:56] lock count, [63:60] hit count
+3     S2            [47:0] I2 (signed), [63:48] spread
+4     NOMINAL       [39:0] nominal frequency word (24.16)
+5-15  unused        plain storage, no function
+====  ============  =====================================================================
+
+Words 0, 2 and 3 are the loop state. Bits that the table does not name are
+stored and read back but have no function.
+
+Reading a low half reads all 64 bits from the SRAM, returns the low 32 and
+latches the high 32 in the engine's read latch. Reading a high half returns
+the read latch and does not access the SRAM. Writing a low half stores it in
+the engine's write stage. Writing a high half writes the high half and the
+write stage to the SRAM in one 64-bit write. So a coefficient word is never
+used half old and half new, and a 64-bit read is never torn. A high-half
+write without a preceding low-half write uses whatever the write stage holds.
+
+3.4 History RAM
+---------------
+
+The history RAM holds 32 entries of 32 bits for each reference, at word
+address ``{reference[3:0], entry[4:0]}`` and byte offset
+``0x1000 + 4 * address``. An entry is an average of ``F[39:8]`` (24.8).
+
+3.5 Conflicts on one address or resource
+----------------------------------------
+
+The outcome of each case where requests meet is listed below.
+
+=====================================================  ===============================================================
+Case                                                   Outcome
+=====================================================  ===============================================================
+APB and an update want the same SRAM in one cycle      The update has the SRAM. The APB access waits for a free SRAM
+                                                       cycle, at most 8 cycles on a busy engine (slot cycle 7 for the
+                                                       state RAM, slot cycles 0, 1, 5, 6 and 7 for the history RAM).
+APB reads a state word that an update is rewriting     The read returns the word from before or after the write-back;
+                                                       the order is free, and the two halves always come from one
+                                                       SRAM read.
+APB writes a state word (0, 2, 3) or a history entry   The write ends with PSLVERR and changes nothing.
+of an enabled reference
+APB writes a state word or history entry of a          The write takes effect. An update of that reference still in
+disabled reference                                     flight was cancelled by the disable, so it cannot overwrite it.
+APB writes COEFFICIENTS or NOMINAL during traffic      The write takes effect at the first update of that reference
+                                                       whose SRAM read of the word comes after the write. NOMINAL is
+                                                       read only by a reference's first update after initialization.
+Event sets a W1C bit in the cycle software clears it   The bit stays set.
+Software clears ENABLE bit r while an update of r is   Lock and holdover-ready of r clear at once and its state-valid
+in flight or a sample of r is pending                  flag clears. The pending sample is dropped and the update in
+                                                       flight is cancelled: it emits no further word and changes no
+                                                       SRAM word, flag or status.
+Loss of reference while an update of r is in flight    As for a disable, and LOSS bit r is set.
+Two samples of one reference before the first is       The second is dropped and OVERRUN bit r is set.
+picked
+=====================================================  ===============================================================
+
+4 Register transfers
+====================
+
+APB3 transfers are taken in the access phase and may be extended with
+``apb_pready`` low. Every register, RAM and global access crosses into the
+core domain through a four-phase request and acknowledge handshake, so a
+transfer takes about 10 ``pclk`` cycles. ``apb_pslverr`` is valid with
+``apb_pready``. A transfer ends with PSLVERR when its address is unmapped,
+when it writes a state word or history entry of an enabled reference, or
+when the core is in reset (section 5). A read that ends with PSLVERR returns
+zero.
+
+5 Resets
+========
+
+Each clock has its own reset. Both are asserted asynchronously and released
+through a two-flop synchronizer in their own domain. In test mode the
+synchronizers are bypassed. The effects and minimum lengths are listed below.
+
+=======  ==============  ==============================================================================
+Reset    Minimum length  Effect
+=======  ==============  ==============================================================================
+rst_n    40 ns           Clears every core-domain register: engines, pending samples, state-valid, lock,
+                         holdover and status flags, the engine registers, egress and ``irq``. SRAM
+                         contents are kept. An APB transfer in flight or started while the core is in
+                         reset ends with PSLVERR.
+presetn  40 ns           Clears the APB slave and its half of the handshake. The core domain is not
+                         touched. A transfer that the core had already taken may still complete in the
+                         core, with its payload intact, but its response is not returned.
+=======  ==============  ==============================================================================
+
+40 ns is two ``pclk`` periods and more than four ``clk`` periods. The rules
+for the first transfers after each reset are:
+
+- Ingress samples are ignored while ``rst_n`` is low and until the second
+  rising ``clk`` edge after ``rst_n`` rises. A sample presented at the third
+  edge is taken.
+- The APB side sees the core in reset from the moment ``rst_n`` falls until
+  two or three ``pclk`` edges after ``rst_n`` rises, and also until the APB
+  half has dropped the request of any transfer that ended with PSLVERR. A
+  transfer that starts in the first ``pclk`` cycle after that is served
+  normally.
+- After ``presetn`` rises, a transfer may start in the first ``pclk`` cycle.
+  It is served, with ``apb_pready`` held low until the APB half has seen the
+  core's acknowledge low through its synchronizer.
+
+The address, write data and read data holding registers of the handshake
+have no reset. They are loaded only while the handshake is idle and are held
+while it is busy, so a reset of one side can never change the payload that
+the other side is capturing.
