@@ -13,6 +13,7 @@ export NUM_CORES
 
 RTL        := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 KIT_CELLS  := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+KIT_UDP    := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v
 KIT_SRAM   := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 SRAM_MODELS := $(KIT_SRAM)/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
                $(KIT_SRAM)/RM_IHPSG13_1P_512x32_c2_bm_bist.v \
@@ -37,8 +38,8 @@ vectors:
 # ----------------------------------------------------------------------------
 
 lint:
-	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -DFUNCTIONAL \
-	  --top-module dpll_array $(RTL) $(KIT_CELLS) $(SRAM_MODELS)
+	verilator --lint-only -Wall -Wno-SPECIFYIGN --timescale 1ns/1ps -DFUNCTIONAL scripts/lint.vlt \
+	  --top-module dpll_array $(RTL) -v $(KIT_UDP) -v $(KIT_CELLS) $(addprefix -v ,$(SRAM_MODELS))
 
 bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench

@@ -1,0 +1,77 @@
+#!/usr/bin/env bash
+# ============================================================================
+# ci.sh
+# Continuous-integration checks of dpll_array
+# ============================================================================
+
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+BUILD=${BUILD:-build}
+CONFIG=signoff/dpll_array.toml
+mkdir -p "$BUILD/ci"
+passed=0
+failed=0
+failures=()
+
+# ----------------------------------------------------------------------------
+# Step runner
+# ----------------------------------------------------------------------------
+
+step() {
+    local name=$1
+    shift
+    local log="$BUILD/ci/$name.log"
+    local start=$SECONDS
+    echo "ci: $name"
+    if "$@" >"$log" 2>&1; then
+        passed=$((passed + 1))
+        echo "ci: $name passed in $((SECONDS - start)) s"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "ci: $name FAILED in $((SECONDS - start)) s, last lines of $log:"
+        tail -n 40 "$log"
+    fi
+}
+
+
+# ----------------------------------------------------------------------------
+# Tools
+# ----------------------------------------------------------------------------
+
+for tool in python3 verilator yosys openroad signoff iverilog; do
+    if ! command -v "$tool" >/dev/null; then
+        echo "ci: required tool $tool is missing"
+        exit 1
+    fi
+done
+
+# ----------------------------------------------------------------------------
+# Function
+# ----------------------------------------------------------------------------
+
+step model        make model
+step function     signoff run "$CONFIG" --only lock,design,bench,coverage,mutants
+
+# ----------------------------------------------------------------------------
+# Flow through global placement
+# ----------------------------------------------------------------------------
+
+step place        make ci-place
+step early        signoff run "$CONFIG" --early "$BUILD/flow/placed.odb"
+step floorplan    python3 scripts/check_floorplan.py "$BUILD/flow/placed.odb"
+step own_checks   make check-negative
+
+# ----------------------------------------------------------------------------
+# Summary
+# ----------------------------------------------------------------------------
+
+for log in "$BUILD"/ci/function.log "$BUILD"/ci/early.log; do
+    [ -f "$log" ] && grep -E "^SIGNOFF" "$log" | tail -n 1 | sed "s|^|ci: $(basename "$log" .log): |"
+done
+if [ "$failed" -ne 0 ]; then
+    echo "ci: failed steps: ${failures[*]}"
+fi
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
