@@ -21,50 +21,50 @@ Runs of the flow and of sign-off are named by their make target.
 
 The findings of the first review are listed below.
 
-=====  ========  ===============================================================  ===============================================================  =================================================
-ID     Severity  Failing case                                                     Fix                                                              Covered by
-=====  ========  ===============================================================  ===============================================================  =================================================
-DR-1   serious   An update that writes back in the next slot never writes on an   Every access is timed from its own start: reads in cycles 0 to   test=schedule, vectors schedule_offsets (second
-                 idle engine, and a start 9 to 14 cycles after the last reads     3, write-back in 12 to 14. Starts only at +8 or at +15 and       sample at each offset 8 to 15), checked against
-                 the state RAM while the previous update writes it.               later; a sample pending at +9 to +14 waits for +15.              the model
-DR-2   serious   History reads in cycles 0 and 1 need pointers held in S0 to S2,  S0 holds P and both history pointers and is read first; history   test=vectors, history_1mhz and history_8khz
-                 which are read only in cycles 1 to 3.                            reads in cycles 2 and 3, history write in 12.                    (entries and spread over several sweeps)
-DR-3   serious   With F at zero after reset the second update sees a whole        A nominal frequency word per reference loads I1 and P on the     test=vectors acquire_1mhz and frequency_step;
-                 period of error, is a phase hit, and the loop never acquires.    first update, which emits no word. The jump detector is armed    test=lock_hits
+=====  ========  ===============================================================  ====================================================================  =================================================
+ID     Severity  Failing case                                                     Fix                                                                   Covered by
+=====  ========  ===============================================================  ====================================================================  =================================================
+DR-1   serious   An update that writes back in the next slot never writes on an   Every access is timed from its own start: reads in cycles 0 to        test=schedule, vectors schedule_offsets (second
+                 idle engine, and a start 9 to 14 cycles after the last reads     3, write-back in 12 to 14. Starts only at +8 or at +15 and            sample at each offset 8 to 15), checked against
+                 the state RAM while the previous update writes it.               later; a sample pending at +9 to +14 waits for +15.                   the model
+DR-2   serious   History reads in cycles 0 and 1 need pointers held in S0 to S2,  S0 holds P and both history pointers and is read first; history        test=vectors, history_1mhz and history_8khz
+                 which are read only in cycles 1 to 3.                            reads in cycles 2 and 3, history write in 12.                         (entries and spread over several sweeps)
+DR-3   serious   With F at zero after reset the second update sees a whole        A nominal frequency word per reference loads I1 and P on the          test=vectors acquire_1mhz and frequency_step;
+                 period of error, is a phase hit, and the loop never acquires.    first update, which emits no word. The jump detector is armed         test=lock_hits
                                                                                   only while locked, and H consecutive hits clear lock.
-DR-4   serious   A 32-bit entry of the 40-bit F wraps above 2^16 units (an 8 kHz  Entries hold F[39:8] (24.8); spread and threshold in those       test=vectors, history_8khz and history_1mhz
+DR-4   serious   A 32-bit entry of the 40-bit F wraps above 2^16 units (an 8 kHz  Entries hold F[39:8] (24.8); spread and threshold in those            test=vectors, history_8khz and history_1mhz
                  reference), so spread and holdover-ready are wrong.              units.
-DR-5   serious   A 64-bit coefficient word written as two halves about 200 ns     The low half is staged and the high-half write commits all 64   test=registers (an update lands between the two
-                 apart is used half new by an update in between.                  bits in one SRAM write; reads latch the high half.               halves of a gain change during traffic)
-DR-6   minor     A 33-valued thermometer code in 5 bits reads all-ones as 0, 32   Fine code 0 to 32 in 6 bits, timestamp as a true add modulo      test=vectors decode_bubbles (all-ones, all-zeros,
-                 units early, which is a false phase hit.                         2^29.                                                            a bubble at each tap)
-DR-7   serious   presetn during a transfer leaves the core half busy; its late    The APB half requests only with acknowledge low; the core half   test=apb_reset, test=core_reset (each reset at
-                 acknowledge completes the next transfer OKAY without doing it.   abandons a request that falls before its acknowledge and waits   minimum length in each cycle of a transfer, then a
-                 A short core reset opens the same hole the other way.            for request low after its reset; the core reset is stretched     transfer in the first cycle after it)
+DR-5   serious   A 64-bit coefficient word written as two halves about 200 ns     The low half is staged and the high-half write commits all 64         test=registers (an update lands between the two
+                 apart is used half new by an update in between.                  bits in one SRAM write; reads latch the high half.                    halves of a gain change during traffic)
+DR-6   minor     A 33-valued thermometer code in 5 bits reads all-ones as 0, 32   Fine code 0 to 32 in 6 bits, timestamp as a true add modulo           test=vectors decode_bubbles (all-ones, all-zeros,
+                 units early, which is a false phase hit.                         2^29.                                                                 a bubble at each tap)
+DR-7   serious   presetn during a transfer leaves the core half busy; its late    The APB half requests only with acknowledge low; the core half        test=apb_reset, test=core_reset (each reset at
+                 acknowledge completes the next transfer OKAY without doing it.   abandons a request that falls before its acknowledge and waits        minimum length in each cycle of a transfer, then a
+                 A short core reset opens the same hole the other way.            for request low after its reset; the core reset is stretched          transfer in the first cycle after it)
                                                                                   into pclk until the request drops.
-DR-8   serious   Clock groups remove the crossing bound that sign-off requires,   set_max_delay -ignore_clock_latency with set_false_path -hold    signoff timing in func and shift at the fast
-                 and in shift the clk-to-pclk chain crossings fail hold at the    on the crossings, no clock groups; hold repair under the shift   corner; signoff constrained check
+DR-8   serious   Clock groups remove the crossing bound that sign-off requires,   set_max_delay -ignore_clock_latency with set_false_path -hold         signoff timing in func and shift at the fast
+                 and in shift the clk-to-pclk chain crossings fail hold at the    on the crossings, no clock groups; hold repair under the shift        corner; signoff constrained check
                  fast corner because the flow never repairs them.                 constraints after the clock tree.
-DR-9   serious   A locked reference that stops, or is disabled, gets no more      A loss-of-reference tick per engine; two ticks without an        test=loss, test=errors
+DR-9   serious   A locked reference that stops, or is disabled, gets no more      A loss-of-reference tick per engine; two ticks without an             test=loss, test=errors
                  updates, so lock and holdover-ready stay set with no interrupt.  update clear lock and set LOSS and the interrupt; a disable
                                                                                   clears lock at once.
-DR-10  minor     The first sweeps after initialization judge entries never        Completed entries are counted since initialization, and          test=lock_hits, vectors holdover_constant
+DR-10  minor     The first sweeps after initialization judge entries never        Completed entries are counted since initialization, and               test=lock_hits, vectors holdover_constant
                  written since reset, so holdover-ready is random.                holdover-ready stays low until 32.
-DR-11  serious   The platform's Metal5 tracks are at 0.48 um, so a reservation    The reservation is read from the block's own Metal5 track grid   manufacturability report on the final database,
-                 computed at 0.42 um blocks 43% of Metal5 while the true every-   in the database; Metal5 tracks at 0.42 um; die origin on that    and its negative test with a planted wire
+DR-11  serious   The platform's Metal5 tracks are at 0.48 um, so a reservation    The reservation is read from the block's own Metal5 track grid        manufacturability report on the final database,
+                 computed at 0.42 um blocks 43% of Metal5 while the true every-   in the database; Metal5 tracks at 0.42 um; die origin on that         and its negative test with a planted wire
                  fourth tracks stay open and the report reads zero.               grid.
-DR-12  serious   The stock abstract obstructs all of Metal5 over the block, so    The hand-off LEF leaves the reserved tracks open and a script    LEF check in make signoff, and its negative test
-                 the chip gets no reserved track.                                 checks the delivered LEF.                                        on a bloated LEF
-DR-13  minor     The standard-cell area was underestimated: scan flops with       Estimate restated as 0.72 mm2; the outline is set from the       cell area and utilization of the first placement
-                 padding alone need about 0.5 mm2.                                measured area at RTL freeze.                                     (runs/)
-DR-14  minor     The 512x32 read leaves 1.3 ns, not 1.6; a late SRAM clock        Each SRAM clock pin and its capture flops on one branch of the   routed timing of the SRAM read paths; the skew
-                 within the 0.6 ns skew limit would use it up.                    register tree, within 0.2 ns.                                    script
-DR-15  minor     Rail-to-TopMetal1 stacks collide with reserved tracks at about   Straps on Metal5 and TopMetal1 only; a colliding stack jogs on   grid check (scripts/check_grid.py) and the
-                 half the rails; Metal4 straps would take the trunk layer.        Metal4 inside the TopMetal1 footprint to the nearest clear       manufacturability report
+DR-12  serious   The stock abstract obstructs all of Metal5 over the block, so    The hand-off LEF leaves the reserved tracks open and a script         LEF check in make signoff, and its negative test
+                 the chip gets no reserved track.                                 checks the delivered LEF.                                             on a bloated LEF
+DR-13  minor     The standard-cell area was underestimated: scan flops with       Estimate restated as 0.72 mm2; the outline is set from the            cell area and utilization of the first placement
+                 padding alone need about 0.5 mm2.                                measured area at RTL freeze.                                          (runs/)
+DR-14  minor     The 512x32 read leaves 1.3 ns, not 1.6; a late SRAM clock        Each SRAM clock pin and its capture flops on one branch of the        routed timing of the SRAM read paths; the skew
+                 within the 0.6 ns skew limit would use it up.                    register tree, within 0.2 ns.                                         script
+DR-15  minor     Rail-to-TopMetal1 stacks collide with reserved tracks at about   Straps on Metal5 and TopMetal1 only; a colliding stack jogs on        grid check (scripts/check_grid.py) and the
+                 half the rails; Metal4 straps would take the trunk layer.        Metal4 inside the TopMetal1 footprint to the nearest clear            manufacturability report
                                                                                   Metal5 position.
-DR-16  minor     clk and pclk pins on Metal2 make the root nets trunk segments    clk and pclk pins on Metal4.                                     manufacturability report; scripts/check_floorplan.py
+DR-16  minor     clk and pclk pins on Metal2 make the root nets trunk segments    clk and pclk pins on Metal4.                                          manufacturability report; scripts/check_floorplan.py
                  off Metal4 and Metal5.
-=====  ========  ===============================================================  ===============================================================  =================================================
+=====  ========  ===============================================================  ====================================================================  =================================================
 
 3 Second review
 ===============
@@ -72,22 +72,22 @@ DR-16  minor     clk and pclk pins on Metal2 make the root nets trunk segments  
 The cases of the second review are listed below. Each held for the plan, and
 each fix is part of the specification.
 
-=====  ========  ===============================================================  ===============================================================  =================================================
-ID     Severity  Failing case                                                     Fix                                                              Covered by
-=====  ========  ===============================================================  ===============================================================  =================================================
-R2-1   serious   A reference that returns after a loss, or is enabled again,      Loss and disable clear the reference's state-valid flag, so the  test=loss (return after loss; disable and enable
-                 compares its first sample with a stale phase; the clipped error  next sample takes the first-update path with the nominal word.  with a new nominal word)
+=====  ========  ===============================================================  ====================================================================  =================================================
+ID     Severity  Failing case                                                     Fix                                                                   Covered by
+=====  ========  ===============================================================  ====================================================================  =================================================
+R2-1   serious   A reference that returns after a loss, or is enabled again,      Loss and disable clear the reference's state-valid flag, so the       test=loss (return after loss; disable and enable
+                 compares its first sample with a stale phase; the clipped error  next sample takes the first-update path with the nominal word.        with a new nominal word)
                  winds up both integrators for thousands of updates.
-R2-2   serious   With lock lost at the first update outside the window, the       The lock-window rule applies only to updates that are not phase  test=vectors phase_hit; test=lock_hits
+R2-2   serious   With lock lost at the first update outside the window, the       The lock-window rule applies only to updates that are not phase       test=vectors phase_hit; test=lock_hits
                  first phase hit clears lock, so the next on-time sample is no    hits. While locked, a hit clears lock only through the
                  longer a hit and its error reaches the integrators.              consecutive-hit limit.
-R2-3   serious   A reset of one side clears the handshake payload while the       The address, write, write-data and read-data holding registers   test=core_reset, test=apb_reset (reset in each
-                 other side captures it; a core write can land on a partly        have no reset and are loaded only while the handshake is idle.   cycle of a transfer); four-state gate simulation
+R2-3   serious   A reset of one side clears the handshake payload while the       The address, write, write-data and read-data holding registers        test=core_reset, test=apb_reset (reset in each
+                 other side captures it; a core write can land on a partly        have no reset and are loaded only while the handshake is idle.        cycle of a transfer); four-state gate simulation
                  cleared address.
-R2-4   serious   Truncating F[39:8] >> k before averaging gives a constant word   The update's number within the entry is added before the shift,  test=vectors holdover_constant (k = 8, F[39:8] =
-                 entries up to 2^k - 1 LSB low and a false spread.                so a constant word averages exactly.                             942,079); model checks for every k
-R2-5   serious   An update already running when its reference is disabled sets    A disable or loss drops the pending sample and cancels the       test=errors (disable with an update in flight and
-                 lock again, and a pending sample does the same later.            update in flight, which then sets no flag, status or SRAM word.  with a sample pending)
-R2-6   minor     A Metal5 clock trunk on the track next to a reserved one loses   Metal5 trunks use only the middle track of each free group of    manufacturability report (spacing measured with
-                 double spacing once the chip routes on the reserved track.       three, and the report treats every reserved track as occupied.   every reserved track taken as occupied)
-=====  ========  ===============================================================  ===============================================================  =================================================
+R2-4   serious   Truncating F[39:8] >> k before averaging gives a constant word   The update's number within the entry is added before the shift,       test=vectors holdover_constant (k = 8, F[39:8] =
+                 entries up to 2^k - 1 LSB low and a false spread.                so a constant word averages exactly.                                  942,079); model checks for every k
+R2-5   serious   An update already running when its reference is disabled sets    A disable or loss drops the pending sample and cancels the            test=errors (disable with an update in flight and
+                 lock again, and a pending sample does the same later.            update in flight, which then sets no flag, status or SRAM word.       with a sample pending)
+R2-6   minor     A Metal5 clock trunk on the track next to a reserved one loses   Metal5 trunks use only the middle track of each free group of         manufacturability report (spacing measured with
+                 double spacing once the chip routes on the reserved track.       three, and the report treats every reserved track as occupied.        every reserved track taken as occupied)
+=====  ========  ===============================================================  ====================================================================  =================================================

@@ -109,14 +109,14 @@ All registers are 32 bits wide and word aligned; ``apb_paddr[1:0]`` is
 ignored. The register space is split into a global page and one 8 KB page per
 engine, as the table below shows.
 
-=====================  ==============================================
-Address                Contents
-=====================  ==============================================
-0x0000 - 0x000B        global registers
-0x2000 * (e+1) + 0x000 engine e registers (0x000 to 0x02F)
-0x2000 * (e+1) + 0x800 engine e state RAM, 256 words of 64 bits
-0x2000 * (e+1) + 0x1000 engine e history RAM, 512 words of 32 bits
-=====================  ==============================================
+========================  ==============================================
+Address                   Contents
+========================  ==============================================
+0x0000 to 0x000B          global registers
+0x2000 * (e+1) + 0x000    engine e registers (0x000 to 0x033)
+0x2000 * (e+1) + 0x800    engine e state RAM, 256 words of 64 bits
+0x2000 * (e+1) + 0x1000   engine e history RAM, 512 words of 32 bits
+========================  ==============================================
 
 Every other address, and every page of an engine at or above ``ENGINES``,
 is unmapped. An access to an unmapped address ends with PSLVERR, reads zero
@@ -231,6 +231,10 @@ in flight or a sample of r is pending                  flag clears. The pending 
 Loss of reference while an update of r is in flight    As for a disable, and LOSS bit r is set.
 Two samples of one reference before the first is       The second is dropped and OVERRUN bit r is set.
 picked
+Software writes an engine register (W, J, L, H, k, Q)  Each update samples these registers in fixed cycles of its
+while updates are in flight                            schedule (W and J in cycle 3, k in cycle 4, L and H in cycle 5,
+                                                       Q in cycle 10), so an update in flight may use the old or the
+                                                       new value. The order is free.
 =====================================================  ===============================================================
 
 4 Register transfers

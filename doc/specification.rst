@@ -64,17 +64,17 @@ clamps ``x`` to the signed ``n``-bit range, ``clamp_u40(x)`` clamps it to
 ``0 .. 2^40 - 1``, and ``x >>> s`` is an arithmetic right shift (rounding
 toward minus infinity). The formats are listed below.
 
-==========  ======  ==========  ================================================
-Quantity    Bits    Format      Meaning
-==========  ======  ==========  ================================================
-T           29      29.0 u      sample timestamp
-P           48      32.16 u     DCO phase, the predicted timestamp of the edge
-F           40      24.16 u     frequency word, timestamp units per period
-e           32      16.16       phase error
-I1, I2      48      32.16       integrators
-Kp, Ki, Ki2 16      s16         gains
-Sp, Si, Si2 5       u5          gain shifts (0 to 31)
-==========  ======  ==========  ================================================
+=============  ======  ==========  ================================================
+Quantity       Bits    Format      Meaning
+=============  ======  ==========  ================================================
+T              29      29.0 u      sample timestamp
+P              48      32.16 u     DCO phase, the predicted timestamp of the edge
+F              40      24.16 u     frequency word, timestamp units per period
+e              32      16.16       phase error
+I1, I2         48      32.16       integrators
+Kp, Ki, Ki2    16      s16         gains
+Sp, Si, Si2    5       u5          gain shifts (0 to 31)
+=============  ======  ==========  ================================================
 
 3.2 First update after initialization
 -------------------------------------
@@ -174,6 +174,12 @@ then set to ``completed' = 32 and spread' <= Q``, and the spread restarts from
 zero. The entry being built is left out of the sweep, and holdover-ready stays
 low until 32 entries have been completed since initialization, so entries
 never written since a reset cannot affect it.
+
+With ``k = 0`` every update completes an entry, so the sweep position always
+equals the entry being built and the spread stays zero. Holdover quality
+therefore needs ``k`` of 1 or more. ``n`` is kept modulo 256, so lowering ``k``
+while an entry is being built makes that entry accumulate until ``n`` wraps.
+``k`` should be changed only while the reference is disabled.
 
 3.8 Loss of reference
 ---------------------

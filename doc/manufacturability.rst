@@ -1,0 +1,128 @@
+Manufacturability rules
+=======================
+
+Three product-wide rules tighten the kit's own: clock trunks route on Metal4
+and Metal5 at double spacing, cells with four or more signal pins keep one
+site clear on each side, and one Metal5 track in four stays clear across the
+block for the chip's router. ``flow/mfg/mfg_rules.py`` derives them from the
+technology LEF and the cell LEF that the flow reads and writes
+``mfg_rules.tcl``, which the flow sources. ``scripts/mfg_report.py`` counts
+the breaks on a database.
+
+1 Procedures
+------------
+
+The generated file defines the procedures below. Hooks source it inside a
+procedure, so its settings are kept in global variables.
+
+=============================== ============================================
+Procedure                       Called
+=============================== ============================================
+mfg_reserve_metal5_tracks       floorplan, after the tracks are made and
+                                before the power grid
+mfg_apply_placement_padding     before every legalization (global and
+                                detailed placement, clock tree, repair,
+                                global route), since padding is not stored
+                                in the database
+mfg_assign_clock_trunk_rules    after the clock tree is built
+mfg_set_trunk_routing_layers    before global routing, in every session
+                                that routes
+=============================== ============================================
+
+2 Placement padding
+-------------------
+
+A signal pin is any pin whose USE is not POWER or GROUND and whose DIRECTION
+is INPUT, OUTPUT or INOUT. Of the 77 masters of class CORE in the cell LEF,
+39 have four or more and are padded by one CoreSite (0.48 um) on each side:
+every flip-flop, scan flop and latch, both muxes, the clock gate
+``sg13g2_slgcp_1``, and the three- and four-input gates. Fill and decap
+cells (CORE SPACER) may stand in the padding.
+
+3 Clock trunks
+--------------
+
+A trunk is a clock net whose every load passes the clock on, that is a
+buffer, inverter or clock gate that drives another clock net. A net that
+reaches a register or SRAM clock pin is a leaf and routes normally. The
+procedure finds the clock nets with the timer (``sta::find_all_clk_nets``) and
+applies the rule below to each trunk.
+
+========== ============== ============== ===================================
+Layer      LEF spacing    Trunk spacing  Trunk width
+========== ============== ============== ===================================
+Metal4     0.21 um        0.42 um        0.20 um (LEF width)
+Metal5     0.21 um        0.42 um        0.20 um (LEF width)
+others     LEF            LEF            LEF
+========== ============== ============== ===================================
+
+The rule is the non-default rule ``MFG_CLOCK_TRUNK``. The layers are set by
+``set_routing_layers -clock Metal4-Metal5``, which the global router applies
+to every clock net that has no register clock pin. Its guides for such a net
+are then on Metal4 and Metal5, with lower layers only in the gcells of the
+pins. The clock gate's clock input is no register clock pin in the Liberty
+view, so the router and the rule agree on which nets are trunks. The clk and
+pclk pins are on Metal4, so a root net starts on a trunk layer.
+
+A Metal5 trunk may use only the middle track of a group, the three free
+tracks between two reserved ones. A 0.20 um trunk on the middle track keeps
+0.84 - 0.20 = 0.64 um to a wire that the chip later routes on either
+reserved track, while the track beside a reserved one keeps only 0.22 um,
+below the trunk spacing. The report therefore measures trunk spacing with
+every reserved track taken to hold a 0.20 um wire, which allows exactly the
+middle tracks.
+
+4 Reserved tracks
+-----------------
+
+The reservation is defined on the Metal5 track grid that the database holds,
+read at run time (``findTrackGrid``, ``getGridY``). The flow makes the Metal5
+tracks at the technology LEF's 0.42 um pitch, and track index 0 is the first
+track of that grid. Every track whose index is a multiple of four is reserved,
+so the period is 1.68 um and each group has three free tracks. Each reserved
+track is covered by a routing obstruction 0.20 um wide across the whole die
+width. On a grid made with a y offset of 0, the first track, and so the first
+reserved track, is at y = 0.42 um, and the reserved tracks are at
+y = 0.42 + 1.68 k um. The integration notes give the values of the final
+database, which the report prints.
+
+5 Report
+--------
+
+``scripts/mfg_report.py`` reads the final database and prints three counts,
+each of which must be zero. It exits with status 1 when a count is not zero
+and when a section cannot be computed (no clock nets marked, a trunk without
+wires, no Metal5 track grid, unplaced cells).
+
+===== ===================================================================
+Count Definition
+===== ===================================================================
+(a)   Trunk shapes on a layer other than Metal4 and Metal5, and trunk shapes
+      on Metal4 or Metal5 closer than 0.42 um to any shape of another net,
+      to a pin or obstruction of an instance or of the block, or to a
+      0.20 um wire on any reserved track. Shapes of a trunk that lie inside
+      the outline of a cell it connects to are pin access and are allowed.
+(b)   Cells with four or more signal pins whose left or right neighbour in
+      the row, fill and decap cells aside, is closer than one site.
+(c)   Metal5 shapes of any net, signal or supply, wire, via or pin, that
+      overlap the 0.20 um band of a reserved track, apart from pin access
+      inside a clock cell. A reserved track without its obstruction also
+      counts.
+===== ===================================================================
+
+``tests/mfg_negative.sh DATABASE`` plants a signal wire on a reserved track
+and a buffer abutting a padded cell in copies of a database, and shows the
+report failing on each (c = 1, b = 1).
+
+6 Test results
+--------------
+
+On the test floorplan (eight SRAMs, a clock tree of three trunk nets and two
+leaves, routed with the procedures above), the report read a = 2, b = 0,
+c = 0. The two shapes of (a) are Metal3 wires of a trunk whose three buffers
+sit side by side in one gcell: the global router leaves such a net to the
+detailed router, which routes it on Metal3 inside the pin gcell. On the real
+tree, trunk buffers are tens of micrometres apart and their nets reach the
+trunk layers, but a trunk whose pins share a gcell can still break (a). This
+is open: it needs either buffers placed apart or the lower-layer guides of
+trunk nets cut back to the cells after global routing.
