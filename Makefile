@@ -19,7 +19,7 @@ SRAM_MODELS := $(KIT_SRAM)/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
                $(KIT_SRAM)/RM_IHPSG13_1P_512x32_c2_bm_bist.v \
                $(KIT_SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 
-.PHONY: all model vectors lint bench function ci early clean
+.PHONY: all model vectors lint bench function fourstate check-negative ci early clean
 
 all: place
 
@@ -46,6 +46,17 @@ bench:
 
 function:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants
+
+fourstate:
+	bash scripts/fourstate.sh $(BUILD)/fourstate/rtl
+
+# ----------------------------------------------------------------------------
+# Negative tests of the project's own checks
+# ----------------------------------------------------------------------------
+
+check-negative:
+	! bash scripts/fourstate.sh $(BUILD)/fourstate/negative "" -DPLANT_UNKNOWN > /dev/null
+	bash tests/mfg_negative.sh $(BUILD)/flow/placed.odb $(BUILD)/mfg-negative
 
 # ----------------------------------------------------------------------------
 # Flow
