@@ -35,18 +35,28 @@ module apb_bridge #(
   // Request synchronizer
   // --------------------------------------------------------------------------
 
-  // Resets to one so that a request still high from before the reset is never taken
   logic request_seen;
 
   sync_2ff #(
-    .WIDTH       (1),
-    .RESET_VALUE (1'b1)
+    .WIDTH (1)
   ) u_request_sync (
     .clk   (clk),
     .rst_n (rst_n),
     .d     (request),
     .q     (request_seen)
   );
+
+  // The synchronizer reads low until it has filled, so WAIT_LOW trusts it only
+  // after two edges, and a request still high from before the reset is never taken.
+  logic [1:0] settle;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      settle <= 2'd0;
+    end else if (settle != 2'd2) begin
+      settle <= settle + 2'd1;
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Handshake states
@@ -109,7 +119,7 @@ module apb_bridge #(
       bus_req <= 1'b0;
       case (state)
         WAIT_LOW: begin
-          if (!request_seen) begin
+          if (settle == 2'd2 && !request_seen) begin
             state <= IDLE;
           end
         end

@@ -42,16 +42,29 @@ module apb_slave (
     .rst_n_out (core_running)
   );
 
-  // Resets to one so that no request is raised before the real acknowledge is seen low
   sync_2ff #(
-    .WIDTH       (1),
-    .RESET_VALUE (1'b1)
+    .WIDTH (1)
   ) u_acknowledge_sync (
     .clk   (pclk),
     .rst_n (presetn),
     .d     (acknowledge),
     .q     (acknowledge_seen)
   );
+
+  // The synchronizer reads low until it has filled, so no request is raised
+  // before the real acknowledge has passed through it after presetn.
+  logic [1:0] settle;
+  logic       acknowledge_busy;
+
+  always_ff @(posedge pclk or negedge presetn) begin
+    if (!presetn) begin
+      settle <= 2'd0;
+    end else if (settle != 2'd2) begin
+      settle <= settle + 2'd1;
+    end
+  end
+
+  assign acknowledge_busy = acknowledge_seen || settle != 2'd2;
 
   // --------------------------------------------------------------------------
   // Core reset seen from the APB side
@@ -80,7 +93,7 @@ module apb_slave (
   logic complete;
 
   assign waiting  = apb_psel && apb_penable && !apb_pready;
-  assign launch   = waiting && !core_down && !request && !acknowledge_seen;
+  assign launch   = waiting && !core_down && !request && !acknowledge_busy;
   assign complete = !core_down && request && acknowledge_seen;
 
   always_ff @(posedge pclk or negedge presetn) begin
