@@ -1,0 +1,98 @@
+# =============================================================================
+# dpll_array.sdc
+# Flow constraints, scan enable and test mode free
+# =============================================================================
+
+source /opt/signoff/sdc.tcl
+
+# -----------------------------------------------------------------------------
+# Clocks
+# -----------------------------------------------------------------------------
+
+set core_period 8.695
+set apb_period  20.0
+
+create_clock -name clk  -period $core_period [get_ports clk]
+create_clock -name pclk -period $apb_period  [get_ports pclk]
+
+set_clock_uncertainty -setup 0.26 [get_clocks clk]
+set_clock_uncertainty -setup 0.60 [get_clocks pclk]
+set_clock_uncertainty -hold  0.05 [get_clocks {clk pclk}]
+
+# -----------------------------------------------------------------------------
+# Boundary and derates
+# -----------------------------------------------------------------------------
+
+set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+set core_outside [at_mean_arrival clk]
+set apb_outside  [at_mean_arrival pclk]
+
+# -----------------------------------------------------------------------------
+# Core clock interfaces
+# -----------------------------------------------------------------------------
+
+# Ingress lanes
+set_input_delay {*}$core_outside -min 0.0 [get_ports {ing_*}]
+set_input_delay {*}$core_outside -max 3.9 [get_ports {ing_*}]
+
+# Egress lanes
+set_output_delay {*}$core_outside -min 0.0 [get_ports {egr_*}]
+set_output_delay {*}$core_outside -max 3.5 [get_ports {egr_*}]
+
+# Lock vector and interrupt
+set_output_delay {*}$core_outside -min 0.0 [get_ports {lock_vector* irq}]
+set_output_delay {*}$core_outside -max 4.8 [get_ports {lock_vector* irq}]
+
+# Scan access. In the flow the chains run at the core clock with the lane
+# budgets, tighter than the shift mode's 10 ns of 40 ns, so that repair sizes
+# the scan enable tree and the chain ends for both modes at once.
+set_input_delay  {*}$core_outside -min 0.0 [get_ports {scan_en scan_in*}]
+set_input_delay  {*}$core_outside -max 3.9 [get_ports {scan_en scan_in*}]
+set_output_delay {*}$core_outside -min 0.0 [get_ports {scan_out*}]
+set_output_delay {*}$core_outside -max 3.5 [get_ports {scan_out*}]
+
+# -----------------------------------------------------------------------------
+# APB clock interface
+# -----------------------------------------------------------------------------
+
+set apb_inputs  [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
+set apb_outputs [get_ports {apb_prdata* apb_pready apb_pslverr}]
+
+set_input_delay  {*}$apb_outside -min 0.0  $apb_inputs
+set_input_delay  {*}$apb_outside -max 10.0 $apb_inputs
+set_output_delay {*}$apb_outside -min 0.0  $apb_outputs
+set_output_delay {*}$apb_outside -max 10.0 $apb_outputs
+
+# -----------------------------------------------------------------------------
+# Resets
+# -----------------------------------------------------------------------------
+
+# rst_n is asserted asynchronously and released through its synchronizer.
+# Its wire to every reset pin is bounded at one core period, and hold does
+# not apply to an asynchronous input.
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+
+# presetn likewise, bounded at one APB period.
+set_max_delay $apb_period -ignore_clock_latency -from [get_ports presetn]
+set_false_path -hold -from [get_ports presetn]
+
+# -----------------------------------------------------------------------------
+# Clock domain crossings
+# -----------------------------------------------------------------------------
+
+# clk and pclk are asynchronous. Every crossing is a synchronizer or a payload
+# held stable behind one, so each is bounded at one core period, shorter than
+# the two destination cycles the synchronizer takes, and its hold check is
+# void.
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]

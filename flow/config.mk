@@ -1,0 +1,95 @@
+# =============================================================================
+# config.mk
+# ORFS design settings for dpll_array
+# =============================================================================
+
+FLOW_DIR     := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+PROJECT_ROOT := $(patsubst %/,%,$(dir $(FLOW_DIR)))
+
+# -----------------------------------------------------------------------------
+# Design
+# -----------------------------------------------------------------------------
+
+export PLATFORM        = ihp-sg13g2
+export DESIGN_NAME     = dpll_array
+export DESIGN_NICKNAME = dpll_array
+export NUM_CORES      ?= 8
+
+BUILD       ?= $(PROJECT_ROOT)/build
+FLOOR_DIR   ?= $(WORK_HOME)/floorplan/$(FLOW_VARIANT)
+MFG_RULES   ?= $(BUILD)/mfg/mfg_rules.tcl
+RTL_FILES   ?= $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv))
+
+export VERILOG_FILES      = $(RTL_FILES)
+export VERILOG_TOP_PARAMS = ENGINES 4
+export SDC_FILE           = $(PROJECT_ROOT)/constraints/dpll_array.sdc
+export FLOW_HOOKS         = $(FLOW_DIR)
+export FLOOR_DIR
+export MFG_RULES
+
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAMS    = RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist
+
+export ADDITIONAL_LEFS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lef/$(m).lef)
+export ADDITIONAL_GDS  = $(foreach m,$(SRAMS),$(SRAM_DIR)/gds/$(m).gds)
+export ADDITIONAL_LIBS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+
+# Timing corners, with the SRAM views in each
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+export LIB_FILES      = $(SLOW_LIB_FILES)
+
+# -----------------------------------------------------------------------------
+# Synthesis
+# -----------------------------------------------------------------------------
+
+export SYNTH_HDL_FRONTEND     = slang
+export SYNTH_SCRIPT           = $(FLOW_DIR)/synth.tcl
+export ABC_AREA               = 1
+export ABC_CLOCK_PERIOD_IN_PS = 8695
+export CLOCK_GATE_CELL        = sg13g2_slgcp_1
+export CLOCK_GATE_MIN_WIDTH   = 16
+export SCAN_ENABLE_PORT       = scan_en
+
+# -----------------------------------------------------------------------------
+# Floorplan
+# -----------------------------------------------------------------------------
+
+-include $(FLOOR_DIR)/outline.mk
+
+export MAKE_TRACKS        = $(FLOW_DIR)/make_tracks.tcl
+export FASTROUTE_TCL      = $(FLOW_DIR)/fastroute.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/post_floorplan.tcl
+export TAPCELL_TCL        = $(FLOW_DIR)/tapcell.tcl
+export REMOVE_ABC_BUFFERS = 1
+export MACRO_HALO         = 10
+export MACRO_PLACE_HALO   = $(MACRO_HALO) $(MACRO_HALO)
+export PDN_TCL           ?= $(if $(wildcard $(FLOW_DIR)/pdn.tcl),$(FLOW_DIR)/pdn.tcl,$(PLATFORM_DIR)/pdn.tcl)
+export PRE_PDN_TCL        = $(FLOW_DIR)/pre_pdn.tcl
+export POST_PDN_TCL       = $(FLOW_DIR)/post_pdn.tcl
+
+# -----------------------------------------------------------------------------
+# Placement
+# -----------------------------------------------------------------------------
+
+export PLACE_DENSITY                 = 0.62
+export GPL_TIMING_DRIVEN             = 1
+export GPL_ROUTABILITY_DRIVEN        = 0
+export PRE_GLOBAL_PLACE_TCL          = $(FLOW_DIR)/pre_place.tcl
+export POST_GLOBAL_PLACE_TCL         = $(FLOW_DIR)/post_global_place.tcl
+export PRE_DETAIL_PLACE_TCL          = $(FLOW_DIR)/pre_place.tcl
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 0
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
+
+# The optimizer after legalization ignores per-master padding (DPL-0033).
+export ENABLE_DPO                    = 0
+
+# -----------------------------------------------------------------------------
+# Routing
+# -----------------------------------------------------------------------------
+
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5

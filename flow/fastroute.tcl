@@ -1,0 +1,13 @@
+# =============================================================================
+# fastroute.tcl
+# Global routing layers and capacity
+# =============================================================================
+
+# Cell pins crowd Metal2 and Metal3, so most of their capacity is held back
+# and long nets are pushed up to Metal4 and Metal5.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.50
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)

@@ -1,0 +1,149 @@
+# =============================================================================
+# flow.mk
+# Synthesis, floorplan and placement targets for dpll_array
+# =============================================================================
+
+FLOW_DIR     := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
+BUILD        ?= build
+FLOW_WORK    ?= $(BUILD)/flow
+FLOW_VARIANT ?= base
+NUM_CORES    ?= 8
+RTL_FILES    ?= $(sort $(wildcard rtl/*.sv))
+FLOW_SDC     ?= constraints/dpll_array.sdc
+SIGNOFF_SDCS ?= constraints/func.sdc constraints/shift.sdc
+MFG_RULES    ?= $(BUILD)/mfg/mfg_rules.tcl
+MFG_GENERATOR = $(wildcard $(FLOW_DIR)/mfg/mfg_rules.py)
+FLOW_PDN     ?= $(firstword $(wildcard $(FLOW_DIR)/pdn.tcl) $(FLOW_HOME)/platforms/ihp-sg13g2/pdn.tcl)
+SLOW_LIBS     = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                $(foreach m,RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist,\
+                  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(m)_slow_1p08V_125C.lib)
+SRAM_LEFS     = $(foreach m,RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist,\
+                  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(m).lef)
+
+FLOW_SUFFIX  = ihp-sg13g2/dpll_array/$(FLOW_VARIANT)
+FLOW_RESULTS = $(FLOW_WORK)/results/$(FLOW_SUFFIX)
+FLOW_REPORTS = $(FLOW_WORK)/reports/$(FLOW_SUFFIX)
+FLOW_LOGS    = $(FLOW_WORK)/logs/$(FLOW_SUFFIX)
+FLOW_STAMPS  = $(FLOW_WORK)/stamps/$(FLOW_VARIANT)
+FLOOR_DIR    = $(FLOW_WORK)/floorplan/$(FLOW_VARIANT)
+PLACED_ODB   = $(FLOW_WORK)/placed.odb
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath $(FLOW_DIR)/config.mk) \
+  WORK_HOME=$(abspath $(FLOW_WORK)) \
+  FLOW_VARIANT=$(FLOW_VARIANT) \
+  NUM_CORES=$(NUM_CORES) \
+  BUILD=$(abspath $(BUILD)) \
+  FLOOR_DIR=$(abspath $(FLOOR_DIR)) \
+  MFG_RULES=$(abspath $(MFG_RULES)) \
+  RTL_FILES="$(abspath $(RTL_FILES))"
+
+# -----------------------------------------------------------------------------
+# Stage keys
+# -----------------------------------------------------------------------------
+
+# A stage reruns when the hash of its inputs changes, never on a file date
+# alone. Each key file is rewritten only when its hash differs, so its date
+# marks the last change of content.
+config_section = awk '/^\# [A-Z][a-z]+$$/ { on = ($$0 == "\# $(1)") } on' $(FLOW_DIR)/config.mk
+
+define stage_key
+$(shell mkdir -p $(FLOW_STAMPS) && \
+  key=$$( { $(2) ; } 2>&1 | sha256sum | cut -c1-64 ) && \
+  if [ "$$key" != "$$(cat $(FLOW_STAMPS)/$(1).key 2>/dev/null)" ]; then \
+    echo $$key > $(FLOW_STAMPS)/$(1).key; fi)
+endef
+
+SYNTH_INPUTS     = $(RTL_FILES) $(FLOW_DIR)/synth.tcl
+FLOORPLAN_INPUTS = $(FLOW_DIR)/floorplan.py $(FLOW_DIR)/post_floorplan.tcl \
+                   $(FLOW_DIR)/bands.tcl $(FLOW_DIR)/tapcell.tcl \
+                   $(FLOW_DIR)/make_tracks.tcl $(FLOW_DIR)/fastroute.tcl \
+                   $(FLOW_DIR)/pre_pdn.tcl $(FLOW_DIR)/post_pdn.tcl \
+                   $(FLOW_PDN) $(FLOW_SDC) $(MFG_GENERATOR) $(wildcard $(MFG_RULES))
+PLACE_INPUTS     = $(FLOW_DIR)/pre_place.tcl $(FLOW_DIR)/post_global_place.tcl \
+                   $(wildcard $(MFG_RULES))
+
+$(call stage_key,synth,echo $(RTL_FILES); cat $(SYNTH_INPUTS); \
+  $(call config_section,Design); $(call config_section,Synthesis))
+$(call stage_key,floorplan,echo $(FLOW_PDN) $(wildcard $(MFG_RULES)); \
+  cat $(FLOORPLAN_INPUTS); $(call config_section,Floorplan); \
+  $(call config_section,Routing))
+$(call stage_key,place,cat $(PLACE_INPUTS); $(call config_section,Placement))
+
+# -----------------------------------------------------------------------------
+# Stages
+# -----------------------------------------------------------------------------
+
+.PHONY: synth floorplan place ci-place
+
+synth: $(FLOW_STAMPS)/synth.done
+floorplan: $(FLOW_STAMPS)/floorplan.done
+place: $(FLOW_STAMPS)/place.done
+
+$(FLOW_STAMPS)/synth.done: $(FLOW_STAMPS)/synth.key
+	@test -n "$(RTL_FILES)" || { echo "flow: no RTL files"; exit 1; }
+	$(ORFS) do-yosys-canonicalize do-yosys
+	touch $@
+
+# The constraints are read again into 1_synth, so an SDC change restarts
+# here rather than in synthesis.
+$(FLOW_STAMPS)/floorplan.done: $(FLOW_STAMPS)/synth.done $(FLOW_STAMPS)/floorplan.key
+	cp $(FLOW_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth
+	$(if $(MFG_GENERATOR),python3 $(MFG_GENERATOR) --out $(dir $(MFG_RULES)))
+	python3 $(FLOW_DIR)/floorplan.py \
+	  --stat $(FLOW_REPORTS)/synth_stat.txt \
+	  --netlist $(FLOW_RESULTS)/1_2_yosys.v \
+	  --liberty $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	  --lef $(SRAM_LEFS) \
+	  --out $(FLOOR_DIR)
+	$(ORFS) do-floorplan
+	touch $@
+
+$(FLOW_STAMPS)/global_place.done: $(FLOW_STAMPS)/floorplan.done $(FLOW_STAMPS)/place.key
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	cp $(FLOW_RESULTS)/3_3_place_gp.odb $(PLACED_ODB)
+	touch $@
+
+$(FLOW_STAMPS)/place.done: $(FLOW_STAMPS)/global_place.done
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	touch $@
+
+# -----------------------------------------------------------------------------
+# CI through global placement
+# -----------------------------------------------------------------------------
+
+# Every check runs, and the target fails at the end if any of them failed.
+ci-place: $(FLOW_STAMPS)/global_place.done
+	@failed=0; \
+	for sdc in $(FLOW_SDC) $(SIGNOFF_SDCS); do \
+	  log=$(FLOW_WORK)/ci_$$(basename $$sdc .sdc).log; \
+	  PLACED_ODB=$(PLACED_ODB) SDC_FILE=$$sdc LIB_FILES="$(SLOW_LIBS)" \
+	    openroad -no_init -exit $(FLOW_DIR)/ci_checks.tcl > $$log 2>&1 \
+	    && echo "ci-place: $$sdc constrained, every query matched" \
+	    || { grep "^FAIL\|^Warning" $$log; failed=1; }; \
+	done; \
+	PLACED_ODB=$(PLACED_ODB) LIB_FILES="$(SLOW_LIBS)" \
+	  openroad -no_init -threads $(NUM_CORES) -exit $(FLOW_DIR)/ci_checks.tcl \
+	  > $(FLOW_WORK)/ci_layout.log 2>&1 || failed=1; \
+	grep "^ci:\|^FAIL" $(FLOW_WORK)/ci_layout.log; \
+	python3 scripts/check_floorplan.py --odb $(PLACED_ODB) \
+	  --floorplan-odb $(FLOW_RESULTS)/2_floorplan.odb \
+	  --plan $(FLOOR_DIR)/floorplan.json --config $(FLOW_DIR)/config.mk || failed=1; \
+	python3 scripts/check_floorplan.py --negative --odb $(PLACED_ODB) \
+	  --floorplan-odb $(FLOW_RESULTS)/2_floorplan.odb \
+	  --plan $(FLOOR_DIR)/floorplan.json --config $(FLOW_DIR)/config.mk > /dev/null \
+	  && echo "ci-place: spoiled floorplan fails as it must" || failed=1; \
+	exit $$failed
+
+# -----------------------------------------------------------------------------
+# Placed timing at the slow corner
+# -----------------------------------------------------------------------------
+
+.PHONY: place-timing
+place-timing: $(FLOW_STAMPS)/place.done
+	PLACED_ODB=$(FLOW_RESULTS)/3_place.odb SDC_FILE=$(FLOW_SDC) LIB_FILES="$(SLOW_LIBS)" \
+	  PATHS=200 REPORT=$(FLOW_REPORTS)/place_paths.rpt \
+	  openroad -no_init -threads $(NUM_CORES) -exit $(FLOW_DIR)/place_timing.tcl \
+	  | tee $(FLOW_WORK)/place_timing.log
+	python3 scripts/timing_triage.py $(FLOW_REPORTS)/place_paths.rpt
