@@ -21,7 +21,7 @@ MFG_RULES   ?= $(BUILD)/mfg/mfg_rules.tcl
 RTL_FILES   ?= $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv))
 
 export VERILOG_FILES      = $(RTL_FILES)
-export VERILOG_TOP_PARAMS = ENGINES 4
+export VERILOG_TOP_PARAMS = ENGINES 3
 export SDC_FILE           = $(PROJECT_ROOT)/constraints/dpll_array.sdc
 export FLOW_HOOKS         = $(FLOW_DIR)
 export FLOOR_DIR
