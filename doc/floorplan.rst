@@ -17,26 +17,27 @@ standard-cell area is the logic without the buffers that ABC inserts (the
 flow removes them at the floorplan), with every flop at the area of its scan
 twin and with one tie cell for every tied pin, since the floorplan gives each
 tied pin a tie cell of its own. The derivation at the first synthesis of the
-full RTL (``ENGINES`` = 4) is listed below, as the generator prints it.
+full RTL at ``ENGINES`` = 3 (run R02) is listed below, as the generator
+prints it.
 
 ================================  ======================
 Quantity                          Value
 ================================  ======================
-Logic cells, without ABC buffers  58,200
-Flops                             8,614
-Logic cell area                   866,431 um2
-Scan flop increase                125,034 um2
-Tie cells added at the floorplan  7,136
-Standard-cell area                1,043,255 um2
-Macro area (eight SRAMs)          691,602 um2
-Core                              2245.44 x 1496.88 um
-Die                               2302.08 x 1534.68 um
+Logic cells, without ABC buffers  43,614
+Flops                             6,507
+Logic cell area                   642,680 um2
+Scan flop increase                94,450 um2
+Tie cells added at the floorplan  5,386
+Standard-cell area                776,220 um2
+Macro area (six SRAMs)            518,701 um2
+Core                              1939.20 x 1292.76 um
+Die                               1995.84 x 1330.56 um
 Aspect ratio, die and core        1.500
 Utilization                       51.6 %
-Band height                       374.22 um
+Band height                       430.92 um
 ================================  ======================
 
-The core height is four bands of whole rows (99 rows of 3.78 um each), and
+The core height is three bands of whole rows (114 rows of 3.78 um each), and
 the core width the nearest whole number of sites (0.48 um) to 1.5 times the
 height. Rounding the band to whole rows leaves the utilization at 51.6%. The
 margin between die and core is 5 rows (18.90 um) north and south and 59
@@ -60,26 +61,25 @@ macros are listed below.
 ======  ========================  ========================  =================
 Engine  State RAM 256x64 (um)     History RAM 512x32 (um)   Band (um)
 ======  ========================  ========================  =================
-0       316.32, 272.16            1201.44, 200.34           18.90 to 393.12
-1       316.32, 646.38            1201.44, 574.56           393.12 to 767.34
-2       316.32, 1020.60           1201.44, 948.78           767.34 to 1141.56
-3       316.32, 1394.82           1201.44, 1323.00          1141.56 to 1515.78
+0       163.20, 328.86            1048.32, 257.04           18.90 to 449.82
+1       163.20, 759.78            1048.32, 687.96           449.82 to 880.74
+2       163.20, 1190.70           1048.32, 1118.88          880.74 to 1311.66
 ======  ========================  ========================  =================
 
 The macros are found by master name and given to their engine by the index
 of the first scope of their instance name, so no instance path is written
 in the scripts.
 
-Between the history RAMs of two bands 183 um of rows remain, and 255 um
-between the state RAMs. West of the state RAMs a column of 288 um holds the
-ingress logic, and east of the history RAMs a column of 656 um holds the
+Between the history RAMs of two bands 240 um of rows remain, and 312 um
+between the state RAMs. West of the state RAMs a column of 135 um holds the
+ingress logic, and east of the history RAMs a column of 503 um holds the
 egress logic.
 
 3 Spine
 =======
 
 A vertical channel 100 um wide runs through the middle of the core, from
-x = 1101.04 um to 1201.04 um, between the two macros of every band. Nothing
+x = 947.92 um to 1047.92 um, between the two macros of every band. Nothing
 but Metal5 crosses an SRAM, so every north-south net (register bus, resets,
 scan enable, interrupt, clock trunk) runs in the spine or in the columns
 beside the macros. Beside each macro strip the spine carries a partial

@@ -13,7 +13,7 @@ Hartberg-DPLL interface specification
 The block has one core clock domain (``clk``) and one register clock domain
 (``pclk``). Vectors are packed, and lane ``e`` of an ingress or egress bus
 occupies bits ``[w*e +: w]`` for a field of width ``w``. ``E`` is the top
-parameter ``ENGINES`` (3 to 5, default 4). The ports are listed in the table
+parameter ``ENGINES`` (3 to 5, default 3). The ports are listed in the table
 below.
 
 =================  ====  =======  =======  =========================================

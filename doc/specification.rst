@@ -11,8 +11,8 @@ Hartberg-DPLL array specification
 ==========
 
 ``dpll_array`` is the reference-monitor DPLL array of the network
-synchronizer. It runs one digital PLL for each of 48 timing references, 12 on
-each of four update engines. Samples of a reference arrive as TDC codes on the
+synchronizer. It runs one digital PLL for each of its timing references, 12
+on each update engine. Samples of a reference arrive as TDC codes on the
 engine's ingress lane. They are decoded to 29-bit timestamps and compared with
 a numeric DCO model. A PI loop filter with a second integrator gives a 40-bit
 frequency word, which leaves on the engine's egress lane. Lock, phase-jump
@@ -22,7 +22,11 @@ The ports, registers and transfer rules are given in the interface
 specification (``doc/interface.rst``).
 
 The top parameter ``ENGINES`` (3 to 5) sets the number of engines, lanes and
-references. It is 4 in this implementation. The block is synthesized and laid
+references. It is 3 in this implementation, so the block serves 36
+references with six SRAMs. The first synthesis of the full RTL gave 71,300
+placed cells at four engines and 53,400 at three (runs R01 and R02), and the
+sizing rule takes the engine count whose placed cells come nearest the
+planned 32,000. The block is synthesized and laid
 out flat on IHP SG13G2 in one level, with no hardened partition.
 
 2 Units
