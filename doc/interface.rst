@@ -274,6 +274,9 @@ for the first transfers after each reset are:
 - Ingress samples are ignored while ``rst_n`` is low and until the second
   rising ``clk`` edge after ``rst_n`` rises. A sample presented at the third
   edge is taken.
+- A transfer that has not returned ``apb_pready`` when ``rst_n`` falls ends
+  with PSLVERR. A transfer whose ``apb_pready`` is already high in that cycle
+  completes with the response it has.
 - The APB side sees the core in reset from the moment ``rst_n`` falls until
   two or three ``pclk`` edges after ``rst_n`` rises, and also until the APB
   half has dropped the request of any transfer that ended with PSLVERR. A

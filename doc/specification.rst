@@ -251,7 +251,9 @@ written to its pending slot.
 --------
 
 Among the eligible pending references the engine picks the first at or after
-the reference following its last pick, in index order modulo 12.
+the reference following its last pick, in index order modulo 12. After a core
+reset the last pick counts as reference 11, so the first pick scans from
+reference 0.
 
 4.4 Pipeline of one update
 --------------------------

@@ -4,7 +4,7 @@
 // ============================================================================
 
 module apb_bridge #(
-  parameter int ENGINES = 4
+  parameter int ENGINES = 3
 ) (
   input  logic               clk,
   input  logic               rst_n,

@@ -7,7 +7,7 @@
 
 module fourstate_tb;
 
-  localparam int ENGINES = 4;
+  localparam int ENGINES = 3;
 
   logic clk = 1'b0;
   logic pclk = 1'b0;

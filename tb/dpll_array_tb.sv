@@ -1,0 +1,3235 @@
+// ============================================================================
+// dpll_array_tb.sv
+// Self-checking top-level testbench of dpll_array
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module dpll_array_tb;
+
+  // ==========================================================================
+  // Sizes, address map and constants
+  // ==========================================================================
+
+  localparam int ENGINES    = 3;
+  localparam int QUEUE_LANES = 1 << $clog2(ENGINES);
+  localparam int REFS       = 12;
+  localparam int WORD_DELAY = 11;
+  localparam int SLOT_DELAY = 3;
+  localparam int NEVER      = 32'h3fff_ffff;
+  localparam int LONG_AGO   = -100000;
+  localparam int FAIL_LIMIT = 25;
+  localparam int VEC_MAX    = 32768;
+
+  localparam logic [31:0] ID_VALUE     = 32'h4844_5031;
+  localparam logic [31:0] CONFIG_VALUE = {20'd0, 8'd12, 4'(ENGINES)};
+
+  localparam logic [12:0] R_ENABLE    = 13'h000;
+  localparam logic [12:0] R_WINDOW    = 13'h004;
+  localparam logic [12:0] R_JUMP      = 13'h008;
+  localparam logic [12:0] R_COUNTS    = 13'h00c;
+  localparam logic [12:0] R_HISTORY   = 13'h010;
+  localparam logic [12:0] R_LOSS_TICK = 13'h014;
+  localparam logic [12:0] R_LOCK      = 13'h018;
+  localparam logic [12:0] R_HOLDOVER  = 13'h01c;
+  localparam logic [12:0] R_VALID     = 13'h020;
+  localparam logic [12:0] R_LOSS      = 13'h024;
+  localparam logic [12:0] R_OVERRUN   = 13'h028;
+  localparam logic [12:0] R_EVENT     = 13'h02c;
+  localparam logic [12:0] R_IRQ_MASK  = 13'h030;
+
+  // flag and status bit numbers of one engine, for the uncertainty windows
+  localparam int F_LOCK    = 0;
+  localparam int F_HOLD    = 12;
+  localparam int F_VALID   = 24;
+  localparam int F_LOSS    = 36;
+  localparam int F_OVERRUN = 48;
+  localparam int F_HIT     = 60;
+  localparam int F_BAD     = 72;
+  localparam int F_MASK    = 73;
+  localparam int FLAGS     = 74;
+
+  typedef enum int {K_UNMAPPED, K_GLOBAL, K_REG, K_STATE, K_HIST} kind_t;
+  typedef enum int {LANE_OFF, LANE_ISOLATED, LANE_SATURATE, LANE_RANDOM} lane_mode_t;
+
+  // ==========================================================================
+  // Ports and design
+  // ==========================================================================
+
+  logic                  clk;
+  logic                  rst_n;
+  logic                  pclk;
+  logic                  presetn;
+  logic [ENGINES-1:0]    ing_valid;
+  logic [4*ENGINES-1:0]  ing_index;
+  logic [24*ENGINES-1:0] ing_coarse;
+  logic [32*ENGINES-1:0] ing_thermo;
+  logic [ENGINES-1:0]    egr_valid;
+  logic [4*ENGINES-1:0]  egr_index;
+  logic [40*ENGINES-1:0] egr_freq;
+  logic [12*ENGINES-1:0] lock_vector;
+  logic                  irq;
+  logic                  apb_psel;
+  logic                  apb_penable;
+  logic                  apb_pwrite;
+  logic [15:0]           apb_paddr;
+  logic [31:0]           apb_pwdata;
+  logic [31:0]           apb_prdata;
+  logic                  apb_pready;
+  logic                  apb_pslverr;
+  logic                  test_mode;
+  logic                  scan_en;
+  logic [7:0]            scan_in;
+  logic [7:0]            scan_out;
+
+  dpll_array dut (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .pclk        (pclk),
+    .presetn     (presetn),
+    .ing_valid   (ing_valid),
+    .ing_index   (ing_index),
+    .ing_coarse  (ing_coarse),
+    .ing_thermo  (ing_thermo),
+    .egr_valid   (egr_valid),
+    .egr_index   (egr_index),
+    .egr_freq    (egr_freq),
+    .lock_vector (lock_vector),
+    .irq         (irq),
+    .apb_psel    (apb_psel),
+    .apb_penable (apb_penable),
+    .apb_pwrite  (apb_pwrite),
+    .apb_paddr   (apb_paddr),
+    .apb_pwdata  (apb_pwdata),
+    .apb_prdata  (apb_prdata),
+    .apb_pready  (apb_pready),
+    .apb_pslverr (apb_pslverr),
+    .test_mode   (test_mode),
+    .scan_en     (scan_en),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out)
+  );
+
+  // ==========================================================================
+  // Run control, failures and random numbers
+  // ==========================================================================
+
+  string       test_name;
+  int          seed;
+  real         period_ns;
+  real         clk_high_ns;
+  real         clk_low_ns;
+  real         pclk_phase_ns;
+  int          fail_count;
+  string       first_failure;
+  bit          finished;
+  logic [31:0] rng_state;
+  real         figure_interval;
+  int          figure_latency;
+  bit          figures_valid;
+
+  function automatic logic [31:0] rand32();
+    rng_state ^= rng_state << 13;
+    rng_state ^= rng_state >> 17;
+    rng_state ^= rng_state << 5;
+    return rng_state;
+  endfunction
+
+  function automatic int urange(int low, int high);
+    return low + int'(rand32() % (high - low + 1));
+  endfunction
+
+  function automatic void fail(string message);
+    fail_count++;
+    if (fail_count == 1) first_failure = message;
+    if (fail_count <= FAIL_LIMIT)
+      $display("%0.3f ns cycle %0d ERROR %s", $realtime, cycle, message);
+  endfunction
+
+  task automatic finish_run(string reason);
+    if (finished) return;
+    finished = 1'b1;
+    if (figures_valid) begin
+      $display("FIGURE update_interval_cycles %0.2f", figure_interval);
+      $display("FIGURE latency_cycles %0d", figure_latency);
+    end
+    if (reason != "") fail(reason);
+    if (fail_count == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL: %0d failed checks in %s, first: %s", fail_count, test_name, first_failure);
+    $finish;
+  endtask
+
+  // ==========================================================================
+  // Clocks and edge counters
+  // ==========================================================================
+
+  int   cycle;
+  int   pcycle;
+  int   rst_edges;
+  int   crst_pedges;
+  int   prst_edges;
+  real  clk_rise_ns;
+  real  pclk_rise_ns;
+  real  pclk_fall_ns;
+  event tick;
+  event pstrobe;
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    clk_rise_ns = $realtime;
+  end
+
+  always @(posedge pclk) begin
+    pcycle <= pcycle + 1;
+    pclk_rise_ns = $realtime;
+  end
+
+  always @(negedge pclk) pclk_fall_ns = $realtime;
+
+  real rst_fall_ns;
+  real rst_rise_ns;
+  always @(negedge rst_n) rst_fall_ns = $realtime;
+  always @(posedge rst_n) rst_rise_ns = $realtime;
+
+  always @(posedge clk or negedge rst_n)
+    if (!rst_n) rst_edges <= 0;
+    else if (rst_edges < 1000) rst_edges <= rst_edges + 1;
+
+  always @(posedge pclk or negedge rst_n)
+    if (!rst_n) crst_pedges <= 0;
+    else if (crst_pedges < 1000) crst_pedges <= crst_pedges + 1;
+
+  always @(posedge pclk or negedge presetn)
+    if (!presetn) prst_edges <= 0;
+    else if (prst_edges < 1000) prst_edges <= prst_edges + 1;
+
+  // The APB master drops its request at once when its own reset asserts.
+  always @(negedge presetn) begin
+    apb_psel    = 1'b0;
+    apb_penable = 1'b0;
+  end
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(tick);
+  endtask
+
+  function automatic bit clk_clear(real t);
+    real phase;
+    phase = t - clk_rise_ns;
+    phase = phase - period_ns * real'($rtoi(phase / period_ns));
+    return phase >= 0.6 && phase <= period_ns - 0.6;
+  endfunction
+
+  function automatic bit pclk_first_half(real t);
+    real phase;
+    phase = t - pclk_rise_ns;
+    phase = phase - 20.0 * real'($rtoi(phase / 20.0));
+    return phase >= 0.6 && phase <= 9.4;
+  endfunction
+
+  // Reset edges are placed in the first half of a pclk cycle and away from
+  // every clk edge, so each lands in a known cycle of both domains.
+  function automatic bit reset_slot_clear(real t, int spans);
+    for (int i = 0; i <= spans; i++)
+      if (!(pclk_first_half(t + 20.0 * i) && clk_clear(t + 20.0 * i))) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // edges at t, t + 20, ... t + 20 * spans all land in clear slots
+  task automatic wait_reset_slot(int spans, real spread_ns);
+    real start;
+    start = $realtime + spread_ns;
+    #0.1;
+    while ($realtime < start) #0.1;
+    while (!reset_slot_clear($realtime, spans)) #0.05;
+  endtask
+
+  // ==========================================================================
+  // Scoreboard state
+  // ==========================================================================
+
+  typedef struct packed {
+    logic        valid;
+    logic        lock;
+    logic        holdover;
+    logic        holdover_known;
+    logic        spread_known;
+    logic [47:0] p;
+    logic [47:0] i1;
+    logic [47:0] i2;
+    logic [7:0]  n;
+    logic [3:0]  lock_count;
+    logic [3:0]  hit_count;
+    logic [4:0]  build;
+    logic [4:0]  sweep;
+    logic [5:0]  completed;
+    logic [15:0] spread;
+  } loop_t;
+
+  typedef struct packed {
+    int          start;
+    int          present;
+    logic [3:0]  ref_index;
+    logic [28:0] stamp;
+    logic        first;
+    logic        hit;
+    logic        contended;
+    logic [39:0] freq;
+    logic [63:0] s0;
+    logic [63:0] s1;
+    logic [63:0] s2;
+    logic [63:0] s2_known;
+    logic        hist_write;
+    logic [4:0]  hist_entry;
+    logic [31:0] hist_value;
+    logic        hist_known;
+    logic        seen;
+    logic        optional;
+    logic        alt_write;
+    logic        cancelled;
+    logic        has_vector;
+    logic [39:0] vector_freq;
+    logic        has_schedule;
+    int          schedule_cycle;
+    loop_t       next;
+  } flight_t;
+
+  typedef struct packed {
+    int          present;
+    int          write_cycle;
+    logic [3:0]  index;
+    logic [28:0] stamp;
+  } ingress_t;
+
+  // a stored SRAM word with the versions a read may still return
+  typedef struct packed {
+    logic [63:0] value;
+    logic [63:0] known;
+    logic [63:0] prev;
+    logic [63:0] prev_known;
+    logic [63:0] alt;
+    logic [63:0] alt_known;
+    logic        prev_ok;
+    logic        alt_ok;
+    int          prev_until;
+  } cell_t;
+
+  typedef struct packed {
+    int          key;
+    logic        vtype;        // 1: word, 0: first update
+    logic [39:0] freq;
+    logic        hit;
+    logic        lock;
+    logic        holdover;
+    logic [28:0] stamp;
+  } vexp_t;
+
+  typedef struct packed {
+    int          key;
+    logic        first;
+    int          cycle;
+  } sexp_t;
+
+  loop_t       loop          [ENGINES][REFS];
+  cell_t       state_cell    [ENGINES][16][16];
+  cell_t       hist_cell     [ENGINES][16][32];
+  // Queue arrays get a power-of-two size because Verilator 5.046 mixes up the
+  // queues of an array of any other size.
+  flight_t     flight        [QUEUE_LANES][$];
+  ingress_t    pipe          [QUEUE_LANES][$];
+  bit          pend_valid    [ENGINES][REFS];
+  logic [28:0] pend_stamp    [ENGINES][REFS];
+  int          pend_present  [ENGINES][REFS];
+  int          last_start    [ENGINES];
+  int          last_ref      [ENGINES];
+  int          last_pick     [ENGINES];
+  int          ref_last_start   [ENGINES][REFS];
+  int          ref_last_present [ENGINES][REFS];
+  int          ref_updates      [ENGINES][REFS];
+
+  logic [11:0] r_enable    [ENGINES];
+  logic [15:0] r_window    [ENGINES];
+  logic [15:0] r_jump      [ENGINES];
+  logic [3:0]  r_lockcount [ENGINES];
+  logic [3:0]  r_hitlimit  [ENGINES];
+  logic [3:0]  r_shift     [ENGINES];
+  logic [15:0] r_threshold [ENGINES];
+  logic [23:0] r_losstick  [ENGINES];
+  logic [3:0]  r_mask      [ENGINES];
+  logic [11:0] s_loss      [ENGINES];
+  logic [11:0] s_overrun   [ENGINES];
+  logic [11:0] s_hit       [ENGINES];
+  logic        s_bad       [ENGINES];
+
+  int          unk_from    [ENGINES][FLAGS];
+  int          unk_to      [ENGINES][FLAGS];
+  int          event_cycle [ENGINES][FLAGS];
+  bit          clearing    [ENGINES][FLAGS];
+  int          pin_from    [ENGINES][REFS];
+  int          pin_to      [ENGINES][REFS];
+  int          egress_free_until;
+  int          irq_free_until;
+  bit          irq_hist_known [4];
+  bit          irq_hist_value [4];
+
+  logic [63:0] latch_cand  [ENGINES][3];
+  logic [63:0] latch_known [ENGINES][3];
+  int          latch_count [ENGINES];
+  logic [31:0] stage_value [ENGINES];
+  bit          stage_known [ENGINES];
+
+  bit          checking;
+  int          words_seen;
+  int          max_latency;
+  int          uncontended_words;
+  int          contended_words;
+
+  // directed vectors attached to the scoreboard
+  bit          vector_mode   [ENGINES];
+  vexp_t       vector_expect [$];
+  bit          schedule_mode [ENGINES];
+  int          schedule_base [ENGINES];
+  sexp_t       schedule_expect [$];
+
+  // disable with an update in flight
+  bit          watch_active;
+  int          watch_engine;
+  int          watch_ref;
+  int          watch_fall;
+
+  // interval measurement on the egress pins
+  bit          interval_on;
+  int          interval_first [ENGINES];
+  int          interval_last  [ENGINES];
+  int          interval_words [ENGINES];
+
+  // ==========================================================================
+  // Loop arithmetic of one update
+  // ==========================================================================
+
+  function automatic logic [28:0] decode_stamp(logic [23:0] coarse, logic [31:0] thermo);
+    logic [33:0] taps;
+    int          fine;
+    taps = {1'b0, thermo, 1'b1};
+    fine = 0;
+    for (int i = 0; i < 32; i++)
+      if (int'(taps[i]) + int'(taps[i+1]) + int'(taps[i+2]) >= 2) fine++;
+    return 29'(({5'd0, coarse} << 5) + fine);
+  endfunction
+
+  function automatic longint sat_signed(longint value, int bits);
+    longint high;
+    longint low;
+    high = (64'sd1 <<< (bits - 1)) - 1;
+    low  = -(64'sd1 <<< (bits - 1));
+    if (value > high) return high;
+    if (value < low) return low;
+    return value;
+  endfunction
+
+  function automatic longint clamp_u40(longint value);
+    if (value < 0) return 0;
+    if (value > 64'sh00ff_ffff_ffff) return 64'sh00ff_ffff_ffff;
+    return value;
+  endfunction
+
+  function automatic void compute_update(input int e, input int r, input logic [28:0] stamp,
+                                         inout flight_t f);
+    loop_t       s;
+    loop_t       ns;
+    logic [63:0] coeff;
+    logic [39:0] nominal;
+    longint      kp, ki, ki2, p, i1, i2, diff, error, magnitude, t1, t2, tp, freq;
+    logic [44:0] d45;
+    int          sp, si, si2, k;
+    logic [31:0] fv, entry, swept;
+    logic [32:0] term;
+    longint      delta;
+    bit          sweep_known, build_known;
+
+    s       = loop[e][r];
+    coeff   = state_cell[e][r][1].value;
+    nominal = state_cell[e][r][4].value[39:0];
+    if (state_cell[e][r][1].known != '1 || state_cell[e][r][4].known[39:0] != '1)
+      fail($sformatf("bench: engine %0d reference %0d updated with unknown coefficients", e, r));
+    ns = s;
+    f.stamp = stamp;
+
+    // first update after initialization
+    if (!s.valid) begin
+      ns.valid          = 1'b1;
+      ns.lock           = 1'b0;
+      ns.holdover       = 1'b0;
+      ns.holdover_known = 1'b1;
+      ns.spread_known   = 1'b1;
+      ns.p              = 48'(({19'd0, stamp} << 16) + {8'd0, nominal});
+      ns.i1             = {8'd0, nominal};
+      ns.i2             = '0;
+      ns.n              = '0;
+      ns.lock_count     = '0;
+      ns.hit_count      = '0;
+      ns.build          = '0;
+      ns.sweep          = '0;
+      ns.completed      = '0;
+      ns.spread         = '0;
+      f.first      = 1'b1;
+      f.hit        = 1'b0;
+      f.freq       = '0;
+      f.hist_write = 1'b0;
+      f.s0         = {ns.completed, ns.sweep, ns.build, ns.p};
+      f.s1         = {ns.hit_count, ns.lock_count, ns.n, ns.i1};
+      f.s2         = {ns.spread, ns.i2};
+      f.s2_known   = '1;
+      f.next       = ns;
+      return;
+    end
+
+    // phase error
+    kp  = longint'($signed(coeff[15:0]));
+    ki  = longint'($signed(coeff[31:16]));
+    ki2 = longint'($signed(coeff[47:32]));
+    sp  = int'(coeff[52:48]);
+    si  = int'(coeff[57:53]);
+    si2 = int'(coeff[62:58]);
+    p   = longint'({16'd0, s.p});
+    i1  = longint'($signed(s.i1));
+    i2  = longint'($signed(s.i2));
+    diff      = (longint'({35'd0, stamp}) <<< 16) - p;
+    d45       = diff[44:0];
+    error     = sat_signed(longint'($signed(d45)), 32);
+    magnitude = (error < 0) ? -error : error;
+    f.first   = 1'b0;
+
+    // phase hit or loop filter
+    if (s.lock && magnitude > (longint'(r_jump[e]) <<< 16)) begin
+      f.hit = 1'b1;
+      freq  = clamp_u40(i1);
+      ns.p  = 48'((longint'({35'd0, stamp}) <<< 16) + freq);
+      ns.hit_count = s.hit_count + 4'd1;
+      if (ns.hit_count >= r_hitlimit[e]) begin
+        ns.lock       = 1'b0;
+        ns.lock_count = '0;
+        ns.hit_count  = '0;
+      end
+    end else begin
+      f.hit = 1'b0;
+      t2    = (ki2 * error) >>> si2;
+      t1    = (ki * error) >>> si;
+      tp    = (kp * error) >>> sp;
+      i2    = sat_signed(i2 + t2, 48);
+      i1    = sat_signed(i1 + t1 + i2, 48);
+      freq  = clamp_u40(i1 + tp);
+      ns.i1 = i1[47:0];
+      ns.i2 = i2[47:0];
+      ns.p  = 48'(p + freq);
+      ns.hit_count = '0;
+      if (magnitude <= (longint'(r_window[e]) <<< 16)) begin
+        ns.lock_count = (s.lock_count == 4'd15) ? 4'd15 : s.lock_count + 4'd1;
+        if (ns.lock_count >= r_lockcount[e]) ns.lock = 1'b1;
+      end else begin
+        ns.lock_count = '0;
+        ns.lock       = 1'b0;
+      end
+    end
+    f.freq = freq[39:0];
+
+    // history entry being built
+    k  = int'(r_shift[e]);
+    fv = f.freq[39:8];
+    term = ({1'b0, fv} + {25'd0, s.n}) >> k;
+    build_known = hist_cell[e][r][s.build].known[31:0] == '1;
+    if (s.n == 0) begin
+      entry = term[31:0];
+      f.hist_known = 1'b1;
+    end else begin
+      entry = hist_cell[e][r][s.build].value[31:0] + term[31:0];
+      f.hist_known = build_known;
+    end
+    f.hist_write = 1'b1;
+    f.hist_entry = s.build;
+    f.hist_value = entry;
+
+    // holdover quality sweep
+    swept       = hist_cell[e][r][s.sweep].value[31:0];
+    sweep_known = hist_cell[e][r][s.sweep].known[31:0] == '1;
+    if (s.sweep != s.build) begin
+      delta = longint'({32'd0, swept}) - longint'({32'd0, fv});
+      if (delta < 0) delta = -delta;
+      if (delta > 65535) delta = 65535;
+      if (!sweep_known) ns.spread_known = 1'b0;
+      else if (delta > longint'({48'd0, s.spread})) ns.spread = delta[15:0];
+    end
+    if (int'(s.n) + 1 == (1 << k)) begin
+      ns.n         = '0;
+      ns.build     = s.build + 5'd1;
+      ns.completed = (s.completed >= 6'd32) ? 6'd32 : s.completed + 6'd1;
+    end else begin
+      ns.n = s.n + 8'd1;
+    end
+    if (s.sweep == 5'd31) begin
+      if (ns.completed != 6'd32) begin
+        ns.holdover       = 1'b0;
+        ns.holdover_known = 1'b1;
+      end else begin
+        ns.holdover       = ns.spread <= r_threshold[e];
+        ns.holdover_known = ns.spread_known;
+      end
+      ns.spread       = '0;
+      ns.spread_known = 1'b1;
+    end
+    ns.sweep = s.sweep + 5'd1;
+
+    f.s0       = {ns.completed, ns.sweep, ns.build, ns.p};
+    f.s1       = {ns.hit_count, ns.lock_count, ns.n, ns.i1};
+    f.s2       = {ns.spread, ns.i2};
+    f.s2_known = ns.spread_known ? '1 : {16'd0, 48'hffff_ffff_ffff};
+    f.next     = ns;
+  endfunction
+
+  // ==========================================================================
+  // Uncertainty windows and SRAM shadow
+  // ==========================================================================
+
+  function automatic bit flag_known(int e, int index, int c);
+    return !(c >= unk_from[e][index] && c <= unk_to[e][index]);
+  endfunction
+
+  function automatic void mark_unknown(int e, int index, int from, int to);
+    if (unk_to[e][index] >= from - 1 && unk_from[e][index] <= to + 1 && unk_to[e][index] != NEVER) begin
+      if (from < unk_from[e][index]) unk_from[e][index] = from;
+      if (to > unk_to[e][index]) unk_to[e][index] = to;
+    end else if (unk_to[e][index] == NEVER && !clearing[e][index]) begin
+      unk_from[e][index] = from;
+      unk_to[e][index]   = to;
+    end else if (unk_to[e][index] != NEVER) begin
+      unk_from[e][index] = from;
+      unk_to[e][index]   = to;
+    end
+  endfunction
+
+  // a status event sets the bit, and a clear in progress makes it ambiguous
+  function automatic void status_event(int e, int index, int c, int from);
+    event_cycle[e][index] = c;
+    mark_unknown(e, index, from, c + 3);
+  endfunction
+
+  function automatic void pin_free(int e, int r, int from, int to);
+    if (pin_to[e][r] >= from - 1 && pin_from[e][r] <= to + 1) begin
+      if (from < pin_from[e][r]) pin_from[e][r] = from;
+      if (to > pin_to[e][r]) pin_to[e][r] = to;
+    end else begin
+      pin_from[e][r] = from;
+      pin_to[e][r]   = to;
+    end
+  endfunction
+
+  function automatic void cell_write(inout cell_t entry, input logic [63:0] value,
+                                     input logic [63:0] known, input int c);
+    entry.prev       = entry.value;
+    entry.prev_known = entry.known;
+    entry.prev_ok    = 1'b1;
+    entry.prev_until = c;
+    entry.value      = value;
+    entry.known      = known;
+    entry.alt_ok     = 1'b0;
+  endfunction
+
+  // the write may or may not have happened
+  function automatic void cell_maybe(inout cell_t entry, input logic [63:0] value,
+                                     input logic [63:0] known);
+    entry.alt       = value;
+    entry.alt_known = known;
+    entry.alt_ok    = 1'b1;
+  endfunction
+
+  // a write already applied may not have happened
+  function automatic void cell_either_prev(inout cell_t entry);
+    if (!entry.prev_ok) return;
+    entry.alt       = entry.value;
+    entry.alt_known = entry.known;
+    entry.alt_ok    = 1'b1;
+    entry.value     = entry.prev;
+    entry.known     = entry.prev_known;
+  endfunction
+
+  function automatic void cell_forget(inout cell_t entry);
+    entry.known      = '0;
+    entry.prev_ok    = 1'b0;
+    entry.alt_ok     = 1'b0;
+  endfunction
+
+  // candidates that a read in the window starting at c_start may return
+  function automatic int cell_candidates(input cell_t entry, input int c_start,
+                                         output logic [63:0] value [3], output logic [63:0] known [3]);
+    int count;
+    count = 0;
+    value[count] = entry.value;
+    known[count] = entry.known;
+    count++;
+    if (entry.alt_ok) begin
+      value[count] = entry.alt;
+      known[count] = entry.alt_known;
+      count++;
+    end
+    if (entry.prev_ok && c_start <= entry.prev_until + 3) begin
+      value[count] = entry.prev;
+      known[count] = entry.prev_known;
+      count++;
+    end
+    return count;
+  endfunction
+
+  // ==========================================================================
+  // Scoreboard reset and initial state
+  // ==========================================================================
+
+  function automatic void clear_engine_state(int e, int c);
+    r_enable[e]    = '0;
+    r_window[e]    = '0;
+    r_jump[e]      = '0;
+    r_lockcount[e] = '0;
+    r_hitlimit[e]  = '0;
+    r_shift[e]     = '0;
+    r_threshold[e] = '0;
+    r_losstick[e]  = '0;
+    r_mask[e]      = '0;
+    s_loss[e]      = '0;
+    s_overrun[e]   = '0;
+    s_hit[e]       = '0;
+    s_bad[e]       = 1'b0;
+    for (int i = 0; i < FLAGS; i++) begin
+      unk_from[e][i]    = c - 1;
+      unk_to[e][i]      = c + 1;
+      event_cycle[e][i] = LONG_AGO;
+      clearing[e][i]    = 1'b0;
+    end
+    for (int r = 0; r < REFS; r++) begin
+      loop[e][r].valid          = 1'b0;
+      loop[e][r].lock           = 1'b0;
+      loop[e][r].holdover       = 1'b0;
+      loop[e][r].holdover_known = 1'b1;
+      pend_valid[e][r]          = 1'b0;
+      pin_from[e][r]            = c;
+      pin_to[e][r]              = c;
+      ref_last_start[e][r]      = LONG_AGO;
+    end
+    pipe[e].delete();
+    for (int i = vector_expect.size() - 1; i >= 0; i--)
+      if (vector_expect[i].key / REFS == e) vector_expect.delete(i);
+    for (int i = schedule_expect.size() - 1; i >= 0; i--)
+      if (schedule_expect[i].key / REFS == e) schedule_expect.delete(i);
+    last_start[e]  = LONG_AGO;
+    last_ref[e]    = -1;
+    last_pick[e]   = -1;
+    latch_count[e] = 0;
+    stage_known[e] = 1'b0;
+  endfunction
+
+  // SRAM words that an aborted update was writing may hold either version
+  function automatic void abort_flights(int e, int c);
+    foreach (flight[e][i]) begin
+      flight_t f;
+      int      s;
+      f = flight[e][i];
+      s = f.start;
+      if (f.cancelled && !f.alt_write) continue;
+      if (s + 14 < c - 2) continue;
+      for (int w = 0; w < 3; w++) begin
+        int          word;
+        int          when;
+        logic [63:0] value;
+        logic [63:0] known;
+        word  = (w == 0) ? 0 : (w == 1) ? 2 : 3;
+        when  = s + 12 + w;
+        value = (w == 0) ? f.s0 : (w == 1) ? f.s1 : f.s2;
+        known = (w == 2) ? f.s2_known : '1;
+        if (when < c - 2) continue;
+        if (when <= c - 1 && state_cell[e][f.ref_index][word].prev_ok)
+          cell_maybe(state_cell[e][f.ref_index][word], state_cell[e][f.ref_index][word].prev,
+                     state_cell[e][f.ref_index][word].prev_known);
+        else if (when >= c && when <= c + 1)
+          cell_maybe(state_cell[e][f.ref_index][word], value, known);
+      end
+      if (f.hist_write && s + 12 >= c - 2 && s + 12 <= c + 1)
+        cell_forget(hist_cell[e][f.ref_index][f.hist_entry]);
+    end
+    flight[e].delete();
+  endfunction
+
+  function automatic void sb_core_reset(int c);
+    for (int e = 0; e < ENGINES; e++) begin
+      abort_flights(e, c);
+      clear_engine_state(e, c);
+    end
+    egress_free_until = c;
+    irq_free_until    = c + 1;
+    watch_active      = 1'b0;
+  endfunction
+
+  function automatic int expect_count(int e, int r, bit schedule);
+    int count;
+    count = 0;
+    if (schedule) begin
+      foreach (schedule_expect[i]) if (schedule_expect[i].key == REFS * e + r) count++;
+    end else begin
+      foreach (vector_expect[i]) if (vector_expect[i].key == REFS * e + r) count++;
+    end
+    return count;
+  endfunction
+
+  // ==========================================================================
+  // Update start, flags and write-back
+  // ==========================================================================
+
+  function automatic void start_update(int e, int r, int c);
+    flight_t f;
+    vexp_t   v;
+    sexp_t   x;
+    f = '0;
+    f.start     = c;
+    f.present   = pend_present[e][r];
+    f.ref_index = 4'(r);
+    f.contended = c != pend_present[e][r] + SLOT_DELAY + 1;
+    compute_update(e, r, pend_stamp[e][r], f);
+    pend_valid[e][r]     = 1'b0;
+    last_start[e]        = c;
+    last_ref[e]          = r;
+    last_pick[e]         = r;
+    ref_last_start[e][r] = c;
+    ref_updates[e][r]++;
+
+    if (watch_active && watch_engine == e && watch_ref == r) f.optional = 1'b1;
+
+    // register views change around cycle 11 of the update
+    mark_unknown(e, F_LOCK + r, c + 9, c + 13);
+    mark_unknown(e, F_HOLD + r, c + 9, c + 13);
+    if (f.first) mark_unknown(e, F_VALID + r, c, c + 13);
+    if (f.hit) status_event(e, F_HIT + r, c + WORD_DELAY, c + 1);
+    if (f.next.lock != loop[e][r].lock) pin_free(e, r, c + WORD_DELAY, c + WORD_DELAY);
+
+    // cross-check against the directed vectors
+    if (vector_mode[e]) begin
+      if (expect_count(e, r, 1'b0) == 0) begin
+        fail($sformatf("vectors: engine %0d reference %0d update without an expectation", e, r));
+      end else begin
+        foreach (vector_expect[i])
+          if (vector_expect[i].key == REFS * e + r) begin
+            v = vector_expect[i];
+            vector_expect.delete(i);
+            break;
+          end
+        if (v.stamp != f.stamp)
+          fail($sformatf("vectors: engine %0d T decoded %0d, vector %0d", e, f.stamp, v.stamp));
+        if (v.vtype != !f.first)
+          fail($sformatf("vectors: engine %0d first-update mismatch at T %0d", e, f.stamp));
+        if (v.vtype && !f.first) begin
+          f.has_vector  = 1'b1;
+          f.vector_freq = v.freq;
+          if (v.freq != f.freq || v.hit != f.hit || v.lock != f.next.lock ||
+              (f.next.holdover_known && v.holdover != f.next.holdover))
+            fail($sformatf("vectors: scoreboard F %h hit %0d lock %0d holdover %0d, vector F %h hit %0d lock %0d holdover %0d",
+                           f.freq, f.hit, f.next.lock, f.next.holdover, v.freq, v.hit, v.lock, v.holdover));
+        end
+      end
+    end
+    if (schedule_mode[e]) begin
+      if (expect_count(e, r, 1'b1) == 0) begin
+        fail($sformatf("schedule: engine %0d reference %0d started at case cycle %0d without an expectation",
+                       e, r, c - schedule_base[e]));
+      end else begin
+        foreach (schedule_expect[i])
+          if (schedule_expect[i].key == REFS * e + r) begin
+            x = schedule_expect[i];
+            schedule_expect.delete(i);
+            break;
+          end
+        if (x.first != f.first || x.cycle != c + WORD_DELAY - schedule_base[e])
+          fail($sformatf("schedule: reference %0d word cycle %0d first %0d, vector %0d first %0d",
+                         r, c + WORD_DELAY - schedule_base[e], f.first, x.cycle, x.first));
+        f.has_schedule   = 1'b1;
+        f.schedule_cycle = x.cycle + schedule_base[e];
+      end
+    end
+    flight[e].push_back(f);
+  endfunction
+
+  function automatic void apply_flags(int e, int i, int c);
+    flight_t f;
+    int      r;
+    f = flight[e][i];
+    r = int'(f.ref_index);
+    loop[e][r] = f.next;
+    if (f.hit) s_hit[e][r] = 1'b1;
+  endfunction
+
+  function automatic void apply_writes(int e, int i, int c);
+    flight_t f;
+    int      r;
+    f = flight[e][i];
+    r = int'(f.ref_index);
+    if (f.cancelled && !f.alt_write) return;
+    if (c == f.start + 12) begin
+      if (f.alt_write) cell_maybe(state_cell[e][r][0], f.s0, '1);
+      else cell_write(state_cell[e][r][0], f.s0, '1, c);
+      if (f.hist_write) begin
+        if (f.alt_write) cell_forget(hist_cell[e][r][f.hist_entry]);
+        else cell_write(hist_cell[e][r][f.hist_entry], {32'd0, f.hist_value},
+                        f.hist_known ? 64'h0000_0000_ffff_ffff : '0, c);
+      end
+    end
+    if (c == f.start + 13) begin
+      if (f.alt_write) cell_maybe(state_cell[e][r][2], f.s1, '1);
+      else cell_write(state_cell[e][r][2], f.s1, '1, c);
+    end
+    if (c == f.start + 14) begin
+      if (f.alt_write) cell_maybe(state_cell[e][r][3], f.s2, f.s2_known);
+      else cell_write(state_cell[e][r][3], f.s2, f.s2_known, c);
+    end
+  endfunction
+
+  // ==========================================================================
+  // One core cycle of one engine
+  // ==========================================================================
+
+  function automatic void engine_cycle(int e, int c);
+    int since;
+    int base;
+    int pick;
+    int candidates;
+    int r;
+
+    // flags at cycle 11, write-back in cycles 12 to 14
+    foreach (flight[e][i]) begin
+      if (!flight[e][i].cancelled && !flight[e][i].alt_write && flight[e][i].start + WORD_DELAY == c)
+        apply_flags(e, i, c);
+      if (c >= flight[e][i].start + 12 && c <= flight[e][i].start + 14) apply_writes(e, i, c);
+    end
+    while (flight[e].size() > 0 && flight[e][0].start + 24 < c) flight[e].pop_front();
+
+    // start rule and round-robin pick
+    since = c - last_start[e];
+    if (since == 8 || since >= 15) begin
+      base = (last_pick[e] < 0) ? 0 : (last_pick[e] + 1) % REFS;
+      pick = -1;
+      candidates = 0;
+      for (int step = 0; step < REFS; step++) begin
+        r = (base + step) % REFS;
+        if (pend_valid[e][r] && !(since == 8 && r == last_ref[e])) begin
+          candidates++;
+          if (pick < 0) pick = r;
+        end
+      end
+      if (pick >= 0) begin
+        if (last_pick[e] < 0 && candidates > 1)
+          fail($sformatf("bench: engine %0d picks among %0d samples with no previous pick", e, candidates));
+        start_update(e, pick, c);
+      end
+    end
+
+    // pending slot writes
+    while (pipe[e].size() > 0 && pipe[e][0].write_cycle <= c) begin
+      ingress_t x;
+      x = pipe[e].pop_front();
+      r = int'(x.index);
+      if (r >= REFS) begin
+        s_bad[e] = 1'b1;
+        status_event(e, F_BAD, c, c - 2);
+      end else if (!r_enable[e][r]) begin
+      end else if (pend_valid[e][r]) begin
+        s_overrun[e][r] = 1'b1;
+        status_event(e, F_OVERRUN + r, c, c);
+      end else begin
+        pend_valid[e][r]   = 1'b1;
+        pend_stamp[e][r]   = x.stamp;
+        pend_present[e][r] = x.present;
+      end
+    end
+  endfunction
+
+  function automatic bit engine_quiet(int e);
+    bit quiet;
+    quiet = pipe[e].size() == 0 && ing_valid[e] !== 1'b1;
+    for (int r = 0; r < REFS; r++) if (pend_valid[e][r]) quiet = 0;
+    foreach (flight[e][i]) if (flight[e][i].start + 14 >= cycle) quiet = 0;
+    return quiet;
+  endfunction
+
+  function automatic bit ref_busy(int e, int r);
+    bit busy;
+    busy = pend_valid[e][r] || ing_valid[e] === 1'b1 && int'(ing_index[4*e +: 4]) == r;
+    foreach (pipe[e][i]) if (int'(pipe[e][i].index) == r) busy = 1;
+    return busy;
+  endfunction
+
+  function automatic void cancel_reference(int e, int r, int c, int word_limit);
+    pend_valid[e][r] = 1'b0;
+    for (int i = pipe[e].size() - 1; i >= 0; i--)
+      if (int'(pipe[e][i].index) == r) pipe[e].delete(i);
+    foreach (flight[e][i]) begin
+      int s;
+      s = flight[e][i].start;
+      if (int'(flight[e][i].ref_index) != r || s + 14 < c - 3) continue;
+      if (s + WORD_DELAY > word_limit) begin
+        flight[e][i].cancelled = 1'b1;
+        flight[e][i].alt_write = 1'b0;
+      end else begin
+        // write-back around the cancel may or may not have happened
+        flight[e][i].optional  = 1'b1;
+        flight[e][i].alt_write = 1'b1;
+        for (int w = 0; w < 3; w++) begin
+          int word;
+          word = (w == 0) ? 0 : (w == 1) ? 2 : 3;
+          if (s + 12 + w <= c && s + 12 + w >= c - 3)
+            cell_either_prev(state_cell[e][r][word]);
+        end
+        if (flight[e][i].hist_write && s + 12 <= c && s + 12 >= c - 3)
+          cell_forget(hist_cell[e][r][flight[e][i].hist_entry]);
+      end
+    end
+  endfunction
+
+  // disable or loss clears the flags, the pending sample and the update in flight
+  function automatic void drop_reference(int e, int r, int c, int word_limit);
+    cancel_reference(e, r, c, word_limit);
+    loop[e][r].valid          = 1'b0;
+    loop[e][r].lock           = 1'b0;
+    loop[e][r].holdover       = 1'b0;
+    loop[e][r].holdover_known = 1'b1;
+  endfunction
+
+  // ==========================================================================
+  // Register expectations
+  // ==========================================================================
+
+  function automatic void decode_address(input logic [15:0] a, output kind_t kind, output int e,
+                                         output int r, output int w, output bit high,
+                                         output logic [12:0] off);
+    int page;
+    page = int'(a[15:13]);
+    off  = {a[12:2], 2'b00};
+    e    = page - 1;
+    r    = 0;
+    w    = 0;
+    high = 1'b0;
+    kind = K_UNMAPPED;
+    if (page == 0) begin
+      if (off <= 13'h008) kind = K_GLOBAL;
+    end else if (e < ENGINES) begin
+      if (off <= R_IRQ_MASK) begin
+        kind = K_REG;
+      end else if (off >= 13'h0800 && off < 13'h1000) begin
+        kind = K_STATE;
+        r    = int'(off[10:7]);
+        w    = int'(off[6:3]);
+        high = off[2];
+      end else if (off >= 13'h1000 && off < 13'h1800) begin
+        kind = K_HIST;
+        r    = int'(off[10:7]);
+        w    = int'(off[6:2]);
+      end
+    end
+  endfunction
+
+  function automatic void engine_pending(input int e, input int c, output bit value, output bit known);
+    bit any_one;
+    bit any_unknown;
+    bit mask_known;
+    bit term_one [4];
+    bit term_unknown [4];
+    for (int k = 0; k < 4; k++) begin
+      term_one[k]     = 1'b0;
+      term_unknown[k] = 1'b0;
+    end
+    for (int r = 0; r < REFS; r++) begin
+      if (!flag_known(e, F_LOSS + r, c)) term_unknown[0] = 1'b1;
+      else if (s_loss[e][r]) term_one[0] = 1'b1;
+      if (!flag_known(e, F_OVERRUN + r, c)) term_unknown[1] = 1'b1;
+      else if (s_overrun[e][r]) term_one[1] = 1'b1;
+      if (!flag_known(e, F_HIT + r, c)) term_unknown[2] = 1'b1;
+      else if (s_hit[e][r]) term_one[2] = 1'b1;
+    end
+    if (!flag_known(e, F_BAD, c)) term_unknown[3] = 1'b1;
+    else if (s_bad[e]) term_one[3] = 1'b1;
+    mask_known  = flag_known(e, F_MASK, c);
+    any_one     = 1'b0;
+    any_unknown = 1'b0;
+    for (int k = 0; k < 4; k++) begin
+      if (mask_known && r_mask[e][k] && term_one[k]) any_one = 1'b1;
+      if ((!mask_known || r_mask[e][k]) && term_unknown[k]) any_unknown = 1'b1;
+      if (!mask_known && term_one[k]) any_unknown = 1'b1;
+    end
+    value = any_one;
+    known = any_one || !any_unknown;
+  endfunction
+
+  function automatic void reg_value(input int e, input logic [12:0] off, input int c,
+                                    output logic [31:0] v, output logic [31:0] k);
+    v = '0;
+    k = '1;
+    case (off)
+      R_ENABLE:    v = {20'd0, r_enable[e]};
+      R_WINDOW:    v = {16'd0, r_window[e]};
+      R_JUMP:      v = {16'd0, r_jump[e]};
+      R_COUNTS:    v = {20'd0, r_hitlimit[e], 4'd0, r_lockcount[e]};
+      R_HISTORY:   v = {r_threshold[e], 12'd0, r_shift[e]};
+      R_LOSS_TICK: v = {8'd0, r_losstick[e]};
+      R_LOCK:
+        for (int r = 0; r < REFS; r++) begin
+          v[r] = loop[e][r].lock;
+          k[r] = flag_known(e, F_LOCK + r, c);
+        end
+      R_HOLDOVER:
+        for (int r = 0; r < REFS; r++) begin
+          v[r] = loop[e][r].holdover;
+          k[r] = flag_known(e, F_HOLD + r, c) && loop[e][r].holdover_known;
+        end
+      R_VALID:
+        for (int r = 0; r < REFS; r++) begin
+          v[r] = loop[e][r].valid;
+          k[r] = flag_known(e, F_VALID + r, c);
+        end
+      R_LOSS:
+        for (int r = 0; r < REFS; r++) begin
+          v[r] = s_loss[e][r];
+          k[r] = flag_known(e, F_LOSS + r, c);
+        end
+      R_OVERRUN:
+        for (int r = 0; r < REFS; r++) begin
+          v[r] = s_overrun[e][r];
+          k[r] = flag_known(e, F_OVERRUN + r, c);
+        end
+      R_EVENT: begin
+        for (int r = 0; r < REFS; r++) begin
+          v[r] = s_hit[e][r];
+          k[r] = flag_known(e, F_HIT + r, c);
+        end
+        v[16] = s_bad[e];
+        k[16] = flag_known(e, F_BAD, c);
+      end
+      R_IRQ_MASK: begin
+        v = {28'd0, r_mask[e]};
+        if (!flag_known(e, F_MASK, c)) k[3:0] = '0;
+      end
+      default: v = '0;
+    endcase
+  endfunction
+
+  function automatic void address_value(input logic [15:0] a, input int c,
+                                        output logic [31:0] v, output logic [31:0] k);
+    kind_t       kind;
+    int          e, r, w;
+    bit          high;
+    logic [12:0] off;
+    bit          pend;
+    bit          pend_known;
+    decode_address(a, kind, e, r, w, high, off);
+    v = '0;
+    k = '1;
+    if (kind == K_REG) begin
+      reg_value(e, off, c, v, k);
+    end else if (kind == K_GLOBAL) begin
+      case (off)
+        13'h000: v = ID_VALUE;
+        13'h004: v = CONFIG_VALUE;
+        default:
+          for (int x = 0; x < ENGINES; x++) begin
+            engine_pending(x, c, pend, pend_known);
+            v[x] = pend;
+            k[x] = pend_known;
+          end
+      endcase
+    end
+  endfunction
+
+  // ==========================================================================
+  // Output checks
+  // ==========================================================================
+
+  bit          watch_on;
+  logic [15:0] watch_addr;
+  logic [31:0] watch_and;
+  logic [31:0] watch_or;
+  logic [31:0] watch_known;
+
+  function automatic string near_word(int e, logic [3:0] index, logic [39:0] freq, int c);
+    foreach (flight[e][i])
+      if (!flight[e][i].first && flight[e][i].ref_index == index && flight[e][i].freq == freq)
+        return $sformatf(" (hits the word due in cycle %0d, %0d cycles off)",
+                         flight[e][i].start + WORD_DELAY, c - flight[e][i].start - WORD_DELAY);
+    return "";
+  endfunction
+
+  function automatic void check_egress(int c);
+    for (int e = 0; e < ENGINES; e++) begin
+      int          found;
+      logic [3:0]  index;
+      logic [39:0] freq;
+      flight_t     f;
+      found = -1;
+      foreach (flight[e][i])
+        if (!flight[e][i].cancelled && !flight[e][i].first && flight[e][i].start + WORD_DELAY == c)
+          found = i;
+      if (c <= egress_free_until) continue;
+      index = egr_index[4*e +: 4];
+      freq  = egr_freq[40*e +: 40];
+      if (egr_valid[e] === 1'b1) begin
+        if (found >= 0) begin
+          f = flight[e][found];
+          flight[e][found].seen = 1'b1;
+          words_seen++;
+          if (index != f.ref_index || freq != f.freq)
+            fail($sformatf("lane %0d word index %0d F %h, expected index %0d F %h (T %0d, started cycle %0d)",
+                           e, index, freq, f.ref_index, f.freq, f.stamp, f.start));
+          if (f.has_vector && freq != f.vector_freq)
+            fail($sformatf("lane %0d word F %h, vector F %h", e, freq, f.vector_freq));
+          if (f.has_schedule && c != f.schedule_cycle)
+            fail($sformatf("lane %0d word in case cycle %0d, vector cycle %0d",
+                           e, c - schedule_base[e], f.schedule_cycle - schedule_base[e]));
+          if (!f.contended) begin
+            uncontended_words++;
+            if (c - f.present > max_latency) max_latency = c - f.present;
+          end else begin
+            contended_words++;
+          end
+          if (interval_on) begin
+            if (interval_words[e] == 0) interval_first[e] = c;
+            interval_last[e] = c;
+            interval_words[e]++;
+          end
+        end else begin
+          fail($sformatf("lane %0d unexpected word index %0d F %h%s", e, index, freq,
+                         near_word(e, index, freq, c)));
+        end
+      end else if (egr_valid[e] !== 1'b0) begin
+        fail($sformatf("lane %0d egr_valid unknown", e));
+      end else if (found >= 0 && !flight[e][found].optional) begin
+        f = flight[e][found];
+        fail($sformatf("lane %0d missing word of reference %0d F %h (T %0d, presented cycle %0d, started %0d)",
+                       e, f.ref_index, f.freq, f.stamp, f.present, f.start));
+      end
+    end
+  endfunction
+
+  function automatic void check_lock_pins(int c);
+    for (int e = 0; e < ENGINES; e++) begin
+      for (int r = 0; r < REFS; r++) begin
+        logic pin;
+        pin = lock_vector[12*e + r];
+        if (watch_active && watch_engine == e && watch_ref == r && watch_fall < 0) begin
+          if (pin === 1'b0) begin
+            watch_fall = c;
+            drop_reference(e, r, c, c + 1);
+            r_enable[e][r] = 1'b0;
+            pin_from[e][r] = c;
+            pin_to[e][r]   = c;
+          end
+          continue;
+        end
+        if (c >= pin_from[e][r] && c <= pin_to[e][r]) continue;
+        if (pin !== loop[e][r].lock)
+          fail($sformatf("lock_vector[%0d] (engine %0d reference %0d) is %b, expected %0d",
+                         12*e + r, e, r, pin, loop[e][r].lock));
+      end
+    end
+  endfunction
+
+  function automatic void check_irq(int c);
+    bit value;
+    bit known;
+    bit pend;
+    bit pend_known;
+    value = 1'b0;
+    known = 1'b1;
+    for (int e = 0; e < ENGINES; e++) begin
+      engine_pending(e, c, pend, pend_known);
+      if (pend_known && pend) value = 1'b1;
+      if (!pend_known) known = 1'b0;
+    end
+    if (value) known = 1'b1;
+    for (int i = 3; i > 0; i--) begin
+      irq_hist_known[i] = irq_hist_known[i-1];
+      irq_hist_value[i] = irq_hist_value[i-1];
+    end
+    irq_hist_known[0] = known;
+    irq_hist_value[0] = value;
+    if (c <= irq_free_until) return;
+    for (int i = 0; i < 4; i++)
+      if (!irq_hist_known[i] || irq_hist_value[i] != value) return;
+    if (irq !== value) fail($sformatf("irq is %b, expected %0d", irq, value));
+  endfunction
+
+  // ==========================================================================
+  // The core cycle: ingress, scheduler, checks
+  // ==========================================================================
+
+  always @(negedge clk) begin : core_cycle
+    int c;
+    c = cycle;
+
+    // samples presented in the previous cycle
+    for (int e = 0; e < ENGINES; e++) begin
+      if (ing_valid[e] === 1'b1 && rst_n === 1'b1 && rst_edges >= 3) begin
+        ingress_t x;
+        x.present     = c - 1;
+        x.write_cycle = c - 1 + SLOT_DELAY;
+        x.index       = ing_index[4*e +: 4];
+        x.stamp       = decode_stamp(ing_coarse[24*e +: 24], ing_thermo[32*e +: 32]);
+        pipe[e].push_back(x);
+        if (x.index >= 4'(REFS)) mark_unknown(e, F_BAD, c, c + 5);
+        else ref_last_present[e][x.index] = c - 1;
+      end
+    end
+    ing_valid = '0;
+    for (int e = 0; e < ENGINES; e++) begin
+      ing_index[4*e +: 4]   = 4'(rand32());
+      ing_coarse[24*e +: 24] = 24'(rand32());
+      ing_thermo[32*e +: 32] = rand32();
+    end
+
+    if (rst_n !== 1'b1) sb_core_reset(c);
+    else for (int e = 0; e < ENGINES; e++) engine_cycle(e, c);
+
+    if (checking) begin
+      check_egress(c);
+      check_lock_pins(c);
+      check_irq(c);
+    end else if (rst_n === 1'b1 && rst_edges >= 2) begin
+      checking = 1'b1;
+    end
+
+    if (watch_on) begin
+      logic [31:0] v;
+      logic [31:0] k;
+      address_value(watch_addr, c, v, k);
+      watch_and   &= v;
+      watch_or    |= v;
+      watch_known &= k;
+    end
+
+    if (fail_count >= FAIL_LIMIT && !finished) finish_run("");
+    -> tick;
+  end
+
+  // ==========================================================================
+  // APB write effects
+  // ==========================================================================
+
+  int apb_reg_max;
+  int apb_sram_max;
+  int apb_transfers;
+  bit apb_timing_on;
+
+  function automatic void pre_write(int e, logic [12:0] off, logic [31:0] data, int c);
+    int base;
+    case (off)
+      R_ENABLE:
+        for (int r = 0; r < REFS; r++)
+          if (r_enable[e][r] && !data[r]) begin
+            for (int f = 0; f < 3; f++) begin
+              unk_from[e][12*f + r] = c;
+              unk_to[e][12*f + r]   = NEVER;
+            end
+            if (!(watch_active && watch_engine == e && watch_ref == r)) begin
+              pin_from[e][r] = c;
+              pin_to[e][r]   = NEVER;
+            end
+          end
+      R_LOSS, R_OVERRUN, R_EVENT: begin
+        base = (off == R_LOSS) ? F_LOSS : (off == R_OVERRUN) ? F_OVERRUN : F_HIT;
+        for (int r = 0; r < REFS; r++)
+          if (data[r]) begin
+            clearing[e][base + r] = 1'b1;
+            unk_from[e][base + r] = c;
+            unk_to[e][base + r]   = NEVER;
+          end
+        if (off == R_EVENT && data[16]) begin
+          clearing[e][F_BAD] = 1'b1;
+          unk_from[e][F_BAD] = c;
+          unk_to[e][F_BAD]   = NEVER;
+        end
+        irq_free_until = NEVER;
+      end
+      R_IRQ_MASK: begin
+        unk_from[e][F_MASK] = c;
+        unk_to[e][F_MASK]   = NEVER;
+        irq_free_until      = NEVER;
+      end
+      default: ;
+    endcase
+  endfunction
+
+  // a register write that did not happen closes the windows its start opened
+  function automatic void close_pre_write(int e, logic [12:0] off, logic [31:0] data, int c);
+    int base;
+    case (off)
+      R_ENABLE:
+        for (int r = 0; r < REFS; r++)
+          if (r_enable[e][r] && !data[r]) begin
+            for (int f = 0; f < 3; f++) if (unk_to[e][12*f + r] == NEVER) unk_to[e][12*f + r] = c + 3;
+            if (pin_to[e][r] == NEVER) pin_to[e][r] = c + 3;
+          end
+      R_LOSS, R_OVERRUN, R_EVENT: begin
+        base = (off == R_LOSS) ? F_LOSS : (off == R_OVERRUN) ? F_OVERRUN : F_HIT;
+        for (int r = 0; r < REFS; r++)
+          if (data[r] && clearing[e][base + r]) begin
+            clearing[e][base + r] = 1'b0;
+            unk_to[e][base + r]   = c + 3;
+          end
+        if (off == R_EVENT && data[16] && clearing[e][F_BAD]) begin
+          clearing[e][F_BAD] = 1'b0;
+          unk_to[e][F_BAD]   = c + 3;
+        end
+      end
+      R_IRQ_MASK: if (unk_to[e][F_MASK] == NEVER) unk_to[e][F_MASK] = c + 3;
+      default: ;
+    endcase
+    irq_free_until = c + 4;
+  endfunction
+
+  function automatic void clear_status(int e, int index, int c_start, int c_end);
+    clearing[e][index] = 1'b0;
+    if (event_cycle[e][index] >= c_start - 2) begin
+      unk_from[e][index] = c_start;
+      unk_to[e][index]   = NEVER;
+    end else begin
+      unk_from[e][index] = c_start;
+      unk_to[e][index]   = c_end + 3;
+      if (index == F_BAD) s_bad[e] = 1'b0;
+      else if (index >= F_HIT) s_hit[e][index - F_HIT] = 1'b0;
+      else if (index >= F_OVERRUN) s_overrun[e][index - F_OVERRUN] = 1'b0;
+      else s_loss[e][index - F_LOSS] = 1'b0;
+    end
+  endfunction
+
+  function automatic void apply_reg_write(int e, logic [12:0] off, logic [31:0] data,
+                                          int c_start, int c_end);
+    int base;
+    case (off)
+      R_ENABLE: begin
+        for (int r = 0; r < REFS; r++) begin
+          bit watched;
+          watched = watch_active && watch_engine == e && watch_ref == r;
+          if (r_enable[e][r] == data[r]) continue;
+          if (!watched && (ref_busy(e, r) || ref_last_start[e][r] + 14 >= c_start - 1 ||
+                           ref_last_present[e][r] >= c_start - 4))
+            fail($sformatf("bench: ENABLE of engine %0d reference %0d changed with traffic", e, r));
+          if (!data[r]) begin
+            if (!watched || watch_fall < 0) drop_reference(e, r, c_end, c_end + 1);
+            for (int f = 0; f < 3; f++) begin
+              unk_from[e][12*f + r] = c_start;
+              unk_to[e][12*f + r]   = c_end + 3;
+            end
+            if (watched && watch_fall < 0) begin
+              watch_fall     = c_end;
+              pin_from[e][r] = c_start;
+              pin_to[e][r]   = c_end + 3;
+            end else if (!watched) begin
+              pin_from[e][r] = c_start;
+              pin_to[e][r]   = c_end + 3;
+            end
+          end
+        end
+        r_enable[e] = data[11:0];
+      end
+      R_WINDOW, R_JUMP, R_COUNTS, R_HISTORY: begin
+        if (last_start[e] >= c_start - 15)
+          fail($sformatf("bench: loop register %h of engine %0d written with an update in flight", off, e));
+        case (off)
+          R_WINDOW: r_window[e] = data[15:0];
+          R_JUMP:   r_jump[e]   = data[15:0];
+          R_COUNTS: begin
+            r_lockcount[e] = data[3:0];
+            r_hitlimit[e]  = data[11:8];
+          end
+          default: begin
+            r_shift[e]     = (data[3:0] > 4'd8) ? 4'd8 : data[3:0];
+            r_threshold[e] = data[31:16];
+          end
+        endcase
+      end
+      R_LOSS_TICK: r_losstick[e] = data[23:0];
+      R_LOSS, R_OVERRUN, R_EVENT: begin
+        base = (off == R_LOSS) ? F_LOSS : (off == R_OVERRUN) ? F_OVERRUN : F_HIT;
+        for (int r = 0; r < REFS; r++) if (data[r]) clear_status(e, base + r, c_start, c_end);
+        if (off == R_EVENT && data[16]) clear_status(e, F_BAD, c_start, c_end);
+        irq_free_until = c_end + 4;
+      end
+      R_IRQ_MASK: begin
+        r_mask[e]           = data[3:0];
+        unk_from[e][F_MASK] = c_start;
+        unk_to[e][F_MASK]   = c_end + 3;
+        irq_free_until      = c_end + 4;
+      end
+      default: ;
+    endcase
+  endfunction
+
+  function automatic bit write_refused(kind_t kind, int e, int r, int w);
+    if (kind == K_UNMAPPED) return 1'b1;
+    if (kind == K_STATE && r < REFS && r_enable[e][r] && (w == 0 || w == 2 || w == 3)) return 1'b1;
+    if (kind == K_HIST && r < REFS && r_enable[e][r]) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic void apply_sram_write(kind_t kind, int e, int r, int w, bit high,
+                                           logic [31:0] data, int c_start, int c_end, bit maybe);
+    logic [63:0] value;
+    logic [63:0] known;
+    if (kind == K_HIST) begin
+      if (maybe) cell_maybe(hist_cell[e][r][w], {32'd0, data}, 64'h0000_0000_ffff_ffff);
+      else cell_write(hist_cell[e][r][w], {32'd0, data}, 64'h0000_0000_ffff_ffff, c_end);
+      return;
+    end
+    if (!high) begin
+      if (maybe) stage_known[e] = 1'b0;
+      else begin
+        stage_value[e] = data;
+        stage_known[e] = 1'b1;
+      end
+      return;
+    end
+    value = {data, stage_value[e]};
+    known = {32'hffff_ffff, stage_known[e] ? 32'hffff_ffff : 32'h0};
+    if (r < REFS && (w == 1 || w == 4) && ref_last_start[e][r] + 2 >= c_start && !maybe &&
+        (value != state_cell[e][r][w].value || known != state_cell[e][r][w].known))
+      fail($sformatf("bench: word %0d of engine %0d reference %0d written while an update read it", w, e, r));
+    if (maybe) cell_maybe(state_cell[e][r][w], value, known);
+    else cell_write(state_cell[e][r][w], value, known, c_end);
+  endfunction
+
+  // ==========================================================================
+  // APB read checks
+  // ==========================================================================
+
+  function automatic void check_sram_read(kind_t kind, int e, int r, int w, bit high,
+                                          logic [31:0] data, int c_start, logic [15:0] addr);
+    logic [63:0] value [3];
+    logic [63:0] known [3];
+    int          count;
+    int          hits;
+    bit          any_known;
+    if (kind == K_STATE && high) begin
+      if (latch_count[e] == 0) return;
+      for (int i = 0; i < latch_count[e]; i++)
+        if (((data ^ latch_cand[e][i][63:32]) & latch_known[e][i][63:32]) == 0) return;
+      fail($sformatf("APB read %h (high half) returned %h, latched %h", addr, data, latch_cand[e][0][63:32]));
+      return;
+    end
+    if (kind == K_STATE) count = cell_candidates(state_cell[e][r][w], c_start, value, known);
+    else count = cell_candidates(hist_cell[e][r][w], c_start, value, known);
+    hits   = 0;
+    any_known = 1'b0;
+    for (int i = 0; i < count; i++) begin
+      if (known[i][31:0] != 0) any_known = 1'b1;
+      if (((data ^ value[i][31:0]) & known[i][31:0]) == 0) begin
+        if (kind == K_STATE) begin
+          latch_cand[e][hits]  = value[i];
+          latch_known[e][hits] = known[i];
+        end
+        hits++;
+      end
+    end
+    if (kind == K_STATE) latch_count[e] = hits;
+    if (hits == 0 && any_known)
+      fail($sformatf("APB read %h returned %h, expected %h", addr, data, value[0][31:0]));
+  endfunction
+
+  // ==========================================================================
+  // APB master
+  // ==========================================================================
+
+  function automatic bit at_pclk_negedge();
+    return pclk === 1'b0 && $realtime == pclk_fall_ns;
+  endfunction
+
+  task automatic apb_access(input bit write, input logic [15:0] addr, input logic [31:0] wdata,
+                            output logic [31:0] rdata, output bit err, output bit aborted);
+    kind_t       kind;
+    int          e, r, w;
+    bit          high;
+    logic [12:0] off;
+    int          c_start, c_end, p_start, waits;
+    bit          reset_seen, core_ready, expect_err;
+    real         t_start;
+    bit          reset_late;
+
+    if (!at_pclk_negedge()) @(negedge pclk);
+    while (presetn !== 1'b1 || prst_edges < 1) @(negedge pclk);
+
+    decode_address(addr, kind, e, r, w, high, off);
+    c_start    = cycle;
+    p_start    = pcycle;
+    t_start    = $realtime;
+    reset_seen = rst_n !== 1'b1;
+    core_ready = rst_n === 1'b1 && crst_pedges >= 3;
+    rdata      = '0;
+    err        = 1'b0;
+    aborted    = 1'b0;
+    if (write && kind == K_REG) pre_write(e, off, wdata, c_start);
+    if (!write && (kind == K_REG || kind == K_GLOBAL)) begin
+      watch_on    = 1'b1;
+      watch_addr  = addr;
+      watch_and   = '1;
+      watch_or    = '0;
+      watch_known = '1;
+    end
+
+    // setup and access phases
+    apb_psel    = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite  = write;
+    apb_paddr   = addr;
+    apb_pwdata  = write ? wdata : rand32();
+    @(negedge pclk);
+    reset_seen |= rst_n !== 1'b1;
+    if (presetn !== 1'b1) aborted = 1'b1;
+    else apb_penable = 1'b1;
+    waits = 0;
+    reset_late = 1'b0;
+    while (!aborted) begin
+      @(pstrobe);
+      reset_late = rst_n !== 1'b1 && !reset_seen;
+      reset_seen |= rst_n !== 1'b1;
+      if (presetn !== 1'b1) begin
+        aborted = 1'b1;
+      end else if (apb_pready === 1'b1) begin
+        break;
+      end else if (++waits > 200) begin
+        fail($sformatf("APB transfer to %h never completes", addr));
+        aborted = 1'b1;
+      end
+    end
+    c_end    = cycle;
+    watch_on = 1'b0;
+    if (!aborted) begin
+      rdata = apb_prdata;
+      err   = apb_pslverr;
+      apb_transfers++;
+      if (apb_timing_on && core_ready && !reset_seen) begin
+        if (kind == K_STATE && !high || kind == K_HIST) begin
+          if (pcycle - p_start > apb_sram_max) apb_sram_max = pcycle - p_start;
+        end else if (pcycle - p_start > apb_reg_max) apb_reg_max = pcycle - p_start;
+      end
+    end
+
+    // response checks and effects
+    if (aborted) begin
+      if (write && (kind == K_STATE || kind == K_HIST))
+        apply_sram_write(kind, e, r, w, high, wdata, c_start, c_end, 1'b1);
+      else if (write && kind == K_REG) begin
+        fail($sformatf("bench: register write to %h aborted", addr));
+        close_pre_write(e, off, wdata, c_end);
+      end
+      if (kind == K_STATE) latch_count[e] = 0;
+    end else begin
+      // A core reset that first shows in the last cycle finds the response
+      // already presented, so either answer is taken.
+      if (reset_seen && reset_late) begin
+        expect_err = err;
+      end else if (reset_seen) begin
+        expect_err = 1'b1;
+      end else if (!core_ready) begin
+        expect_err = err;
+      end else begin
+        expect_err = write ? write_refused(kind, e, r, w) : kind == K_UNMAPPED;
+      end
+      if (err !== expect_err)
+        fail($sformatf("APB %0s %h ended with PSLVERR %b, expected %0d (transfer %0.1f to %0.1f ns, rst_n last fell %0.1f ns, rose %0.1f ns)",
+                       write ? "write" : "read", addr, err, expect_err, t_start, $realtime, rst_fall_ns, rst_rise_ns));
+      if (err === 1'b1 && !write && rdata !== 32'd0)
+        fail($sformatf("APB read %h with PSLVERR returned %h, not zero", addr, rdata));
+      if (err === 1'b1) begin
+        if (kind != K_UNMAPPED && kind != K_GLOBAL) latch_count[e] = 0;
+        if (write && reset_seen && (kind == K_STATE || kind == K_HIST))
+          apply_sram_write(kind, e, r, w, high, wdata, c_start, c_end, 1'b1);
+        if (write && kind == K_REG) close_pre_write(e, off, wdata, c_end);
+      end else if (write) begin
+        if (kind == K_REG) apply_reg_write(e, off, wdata, c_start, c_end);
+        else if (kind == K_STATE || kind == K_HIST)
+          apply_sram_write(kind, e, r, w, high, wdata, c_start, c_end, 1'b0);
+      end else begin
+        if (kind == K_REG || kind == K_GLOBAL) begin
+          logic [31:0] check;
+          check = watch_known & ~(watch_and ^ watch_or);
+          if (((rdata ^ watch_and) & check) != 0)
+            fail($sformatf("APB read %h returned %h, expected %h (bits checked %h)", addr, rdata,
+                           watch_and, check));
+        end else if (kind == K_STATE || kind == K_HIST) begin
+          check_sram_read(kind, e, r, w, high, rdata, c_start, addr);
+        end
+      end
+      @(negedge pclk);
+      apb_psel    = 1'b0;
+      apb_penable = 1'b0;
+    end
+  endtask
+
+  // ==========================================================================
+  // Register and memory helpers
+  // ==========================================================================
+
+  function automatic logic [15:0] reg_address(int e, logic [12:0] off);
+    return 16'((e + 1) * 32'h2000) | {3'd0, off};
+  endfunction
+
+  function automatic logic [15:0] state_address(int e, int r, int w, bit high);
+    return 16'((e + 1) * 32'h2000 + 32'h800 + 8 * (16 * r + w) + (high ? 4 : 0));
+  endfunction
+
+  function automatic logic [15:0] hist_address(int e, int r, int entry);
+    return 16'((e + 1) * 32'h2000 + 32'h1000 + 4 * (32 * r + entry));
+  endfunction
+
+  // One process runs every transfer, so the master is elaborated once. A
+  // request made at a pclk falling edge starts in that same cycle. Every wait
+  // also wakes at the next falling edge, because an event triggered in the
+  // time step in which its waiter re-arms is lost.
+  bit          request_write;
+  logic [15:0] request_addr;
+  logic [31:0] request_wdata;
+  logic [31:0] reply_rdata;
+  bit          reply_err;
+  bit          reply_aborted;
+  int          request_count;
+  int          reply_count;
+  bit          requester_busy;
+  event        apb_request;
+  event        apb_reply;
+
+  task automatic apb_server();
+    logic [31:0] rdata;
+    bit          err;
+    bit          aborted;
+    forever begin
+      while (request_count == reply_count) @(apb_request or negedge pclk);
+      apb_access(request_write, request_addr, request_wdata, rdata, err, aborted);
+      reply_rdata   = rdata;
+      reply_err     = err;
+      reply_aborted = aborted;
+      reply_count   = request_count;
+      -> apb_reply;
+    end
+  endtask
+
+  task automatic apb_call(input bit write, input logic [15:0] addr, input logic [31:0] wdata,
+                          output logic [31:0] rdata, output bit err, output bit aborted);
+    int ticket;
+    while (requester_busy) @(apb_reply or negedge pclk);
+    requester_busy = 1'b1;
+    request_write  = write;
+    request_addr   = addr;
+    request_wdata  = wdata;
+    ticket         = request_count + 1;
+    request_count  = ticket;
+    -> apb_request;
+    while (reply_count != ticket) @(apb_reply or negedge pclk);
+    rdata   = reply_rdata;
+    err     = reply_err;
+    aborted = reply_aborted;
+    requester_busy = 1'b0;
+    -> apb_reply;
+  endtask
+
+  task automatic apb_write(logic [15:0] addr, logic [31:0] data);
+    logic [31:0] rdata;
+    bit          err, aborted;
+    apb_call(1'b1, addr, data, rdata, err, aborted);
+  endtask
+
+  task automatic apb_read(input logic [15:0] addr, output logic [31:0] data);
+    bit err, aborted;
+    apb_call(1'b0, addr, '0, data, err, aborted);
+  endtask
+
+  task automatic apb_check(logic [15:0] addr);
+    logic [31:0] data;
+    apb_read(addr, data);
+  endtask
+
+  task automatic reg_write(int e, logic [12:0] off, logic [31:0] data);
+    apb_write(reg_address(e, off), data);
+  endtask
+
+  task automatic reg_read(input int e, input logic [12:0] off, output logic [31:0] data);
+    apb_read(reg_address(e, off), data);
+  endtask
+
+  task automatic state_write(int e, int r, int w, logic [63:0] data);
+    apb_write(state_address(e, r, w, 1'b0), data[31:0]);
+    apb_write(state_address(e, r, w, 1'b1), data[63:32]);
+  endtask
+
+  task automatic state_read(input int e, input int r, input int w, output logic [63:0] data);
+    apb_read(state_address(e, r, w, 1'b0), data[31:0]);
+    apb_read(state_address(e, r, w, 1'b1), data[63:32]);
+  endtask
+
+  task automatic read_all_registers(int e);
+    for (int off = 0; off <= int'(R_IRQ_MASK); off += 4) apb_check(reg_address(e, 13'(off)));
+  endtask
+
+  // ==========================================================================
+  // Reference stimulus
+  // ==========================================================================
+
+  longint      ref_period  [ENGINES][REFS];
+  longint      ref_phase   [ENGINES][REFS];
+  int          ref_jitter  [ENGINES][REFS];
+  logic [63:0] ref_coeff   [ENGINES][REFS];
+  logic [39:0] ref_nominal [ENGINES][REFS];
+  bit          ref_hold    [ENGINES][REFS];
+  lane_mode_t  lane_mode   [ENGINES];
+  logic [11:0] lane_refs   [ENGINES];
+  int          lane_rate   [ENGINES];
+  int          lane_gap    [ENGINES];
+  int          lane_last   [ENGINES];
+  int          lane_recent [ENGINES][6];
+  int          lane_recent_next [ENGINES];
+  int          lane_force  [ENGINES];
+  bit          lane_overrun [ENGINES];
+
+  function automatic logic [63:0] gain_word(int set);
+    logic [63:0] word;
+    case (set % 3)
+      0:       word = {1'b0, 5'd16, 5'd16, 5'd16, 16'sd16, 16'sd1024, 16'sd16384};
+      1:       word = {1'b0, 5'd20, 5'd17, 5'd15, 16'sd64, 16'sd2048, 16'sd8192};
+      default: word = {1'b0, 5'd16, 5'd16, 5'd16, 16'sd30, 16'sd1500, 16'sd20000};
+    endcase
+    word[63] = rand32() % 2;
+    return word;
+  endfunction
+
+  // 1 MHz references advance T by about 3,680 units, 8 kHz ones by 460,000
+  function automatic void plan_reference(int e, int r, bit slow);
+    longint base;
+    longint offset;
+    longint ppm;
+    base   = slow ? 64'd460000 : 64'd3680;
+    offset = longint'(urange(0, 4000)) - 2000;
+    ref_period[e][r]  = (base <<< 16) + (base <<< 16) / 100000 * offset / 10;
+    ppm               = slow ? longint'(urange(0, 40)) - 20 : longint'(urange(0, 600)) - 300;
+    ref_nominal[e][r] = 40'(ref_period[e][r] + ref_period[e][r] / 1000000 * ppm);
+    ref_phase[e][r]   = longint'(rand32() % 32'h1000_0000) <<< 16;
+    ref_jitter[e][r]  = 1;
+    ref_coeff[e][r]   = gain_word(urange(0, 2));
+    ref_hold[e][r]    = 1'b0;
+  endfunction
+
+  function automatic logic [28:0] next_stamp(int e, int r);
+    longint t;
+    ref_phase[e][r] += ref_period[e][r];
+    t = (ref_phase[e][r] >>> 16) + longint'(urange(0, 2 * ref_jitter[e][r])) - ref_jitter[e][r];
+    return 29'(t);
+  endfunction
+
+  // thermometer code of T, with a bubble that the majority filter removes
+  function automatic void encode_stamp(input logic [28:0] stamp, output logic [23:0] coarse,
+                                       output logic [31:0] thermo);
+    int fine;
+    int tap;
+    coarse = stamp[28:5];
+    fine   = int'(stamp[4:0]);
+    if (fine == 0 && coarse != 0 && urange(0, 3) == 0) begin
+      coarse = coarse - 24'd1;
+      fine   = 32;
+    end
+    thermo = (fine == 32) ? 32'hffff_ffff : (32'd1 << fine) - 32'd1;
+    if (urange(0, 2) == 0) begin
+      if (fine >= 2 && (fine == 32 || urange(0, 1) == 0)) begin
+        tap = urange(0, fine - 2);
+        thermo[tap] = 1'b0;
+      end else if (fine <= 30) begin
+        tap = urange(fine + 1, 31);
+        thermo[tap] = 1'b1;
+      end
+    end
+  endfunction
+
+  task automatic drive_sample(int e, logic [3:0] index, logic [23:0] coarse, logic [31:0] thermo);
+    ing_valid[e]           = 1'b1;
+    ing_index[4*e +: 4]    = index;
+    ing_coarse[24*e +: 24] = coarse;
+    ing_thermo[32*e +: 32] = thermo;
+    lane_last[e]           = cycle;
+  endtask
+
+  // call right after a tick: the sample is presented in this cycle
+  task automatic send_sample(int e, int r);
+    logic [23:0] coarse;
+    logic [31:0] thermo;
+    encode_stamp(next_stamp(e, r), coarse, thermo);
+    drive_sample(e, 4'(r), coarse, thermo);
+    lane_recent[e][lane_recent_next[e]] = r;
+    lane_recent_next[e] = (lane_recent_next[e] + 1) % 6;
+  endtask
+
+  function automatic bit ref_allowed(int e, int r);
+    return lane_refs[e][r] && !ref_hold[e][r] && r_enable[e][r];
+  endfunction
+
+  function automatic int choose_ref(int e, bit avoid_busy, bit avoid_recent);
+    int choices [$];
+    for (int r = 0; r < REFS; r++) begin
+      bit recent;
+      recent = 1'b0;
+      for (int i = 0; i < 6; i++) if (lane_recent[e][i] == r) recent = 1'b1;
+      if (!ref_allowed(e, r)) continue;
+      if (avoid_busy && ref_busy(e, r)) continue;
+      if (avoid_recent && recent) continue;
+      choices.push_back(r);
+    end
+    if (choices.size() == 0) return -1;
+    return choices[urange(0, choices.size() - 1)];
+  endfunction
+
+  task automatic lane_driver(int e);
+    int r;
+    forever begin
+      @(tick);
+      if (rst_n !== 1'b1 || rst_edges < 3) continue;
+      if (lane_force[e] >= 0 && lane_mode[e] != LANE_OFF && cycle - lane_last[e] >= 8) begin
+        send_sample(e, lane_force[e]);
+        lane_force[e] = -1;
+        continue;
+      end
+      case (lane_mode[e])
+        LANE_ISOLATED:
+          if (engine_quiet(e) && cycle + SLOT_DELAY + 1 - last_start[e] >= 15 &&
+              cycle - lane_last[e] >= lane_gap[e]) begin
+            r = choose_ref(e, 1'b1, 1'b0);
+            if (r >= 0) begin
+              send_sample(e, r);
+              lane_gap[e] = urange(16, 40);
+            end
+          end
+        LANE_SATURATE:
+          if (cycle - lane_last[e] >= 8) begin
+            r = choose_ref(e, 1'b1, 1'b1);
+            if (r < 0) r = choose_ref(e, 1'b1, 1'b0);
+            if (r >= 0) send_sample(e, r);
+          end
+        LANE_RANDOM:
+          if (urange(0, 999) < lane_rate[e]) begin
+            r = choose_ref(e, !lane_overrun[e], 1'b0);
+            if (r >= 0) send_sample(e, r);
+          end
+        default: ;
+      endcase
+    end
+  endtask
+
+  task automatic lanes(lane_mode_t mode);
+    for (int e = 0; e < ENGINES; e++) lane_mode[e] = mode;
+  endtask
+
+  task automatic wait_quiet(int e, int idle);
+    int waited;
+    waited = 0;
+    while (!(engine_quiet(e) && cycle - last_start[e] >= idle)) begin
+      @(tick);
+      if (++waited > 20000) begin
+        fail($sformatf("engine %0d never goes idle", e));
+        break;
+      end
+    end
+  endtask
+
+  task automatic wait_all_quiet();
+    for (int e = 0; e < ENGINES; e++) wait_quiet(e, 20);
+  endtask
+
+  // ==========================================================================
+  // Bring-up and programming
+  // ==========================================================================
+
+  task automatic bring_up();
+    #(100.0 + real'(urange(0, 50)));
+    wait_reset_slot(0, 0.0);
+    rst_n = 1'b1;
+    wait_reset_slot(0, real'(urange(3, 30)));
+    presetn = 1'b1;
+    while (!checking) @(tick);
+    wait_cycles(2);
+  endtask
+
+  task automatic program_engine(int e, int window, int jump, int lock_count, int hit_limit,
+                                int shift, int threshold, int mask);
+    reg_write(e, R_WINDOW, 32'(window));
+    reg_write(e, R_JUMP, 32'(jump));
+    reg_write(e, R_COUNTS, 32'((hit_limit << 8) | lock_count));
+    reg_write(e, R_HISTORY, 32'((threshold << 16) | shift));
+    reg_write(e, R_IRQ_MASK, 32'(mask));
+  endtask
+
+  task automatic program_reference(int e, int r);
+    state_write(e, r, 1, ref_coeff[e][r]);
+    state_write(e, r, 4, {24'd0, ref_nominal[e][r]});
+  endtask
+
+  task automatic set_enable(int e, logic [11:0] value);
+    reg_write(e, R_ENABLE, {20'd0, value});
+  endtask
+
+  // every engine programmed alike, references 10 and 11 at 8 kHz
+  task automatic standard_setup(bit enable);
+    for (int e = 0; e < ENGINES; e++) begin
+      for (int r = 0; r < REFS; r++) plan_reference(e, r, r >= 10);
+      program_engine(e, 24, 400, 4, 3, e % 4, 3000, 4'hf);
+      for (int r = 0; r < REFS; r++) program_reference(e, r);
+      lane_refs[e] = 12'hfff;
+      if (enable) set_enable(e, 12'hfff);
+    end
+  endtask
+
+  task automatic apb_traffic(int count);
+    repeat (count) begin
+      int e, r;
+      e = urange(0, ENGINES - 1);
+      r = urange(0, REFS - 1);
+      case (urange(0, 7))
+        0: apb_check(reg_address(e, R_LOCK));
+        1: apb_check(reg_address(e, R_HOLDOVER));
+        2: apb_check(reg_address(e, 13'(4 * urange(0, 12))));
+        3: apb_check(16'h0008);
+        4: apb_check(hist_address(e, r, urange(0, 31)));
+        default: begin
+          logic [63:0] word;
+          state_read(e, r, urange(0, 4), word);
+        end
+      endcase
+    end
+  endtask
+
+  // ==========================================================================
+  // Run: workload
+  // ==========================================================================
+
+  function automatic bit all_updated(int count);
+    for (int e = 0; e < ENGINES; e++)
+      for (int r = 0; r < REFS; r++)
+        if (ref_updates[e][r] < count) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  task automatic run_workload();
+    real sum;
+    int  busy;
+    int  waited;
+    bring_up();
+    standard_setup(1'b1);
+
+    // isolated samples on idle engines
+    lanes(LANE_ISOLATED);
+    waited = 0;
+    while (!all_updated(8) && waited < 20000) begin
+      wait_cycles(100);
+      waited += 100;
+    end
+    if (!all_updated(8)) fail("workload: isolated phase did not reach every reference");
+
+    // one sample per 8 cycles on every lane
+    lanes(LANE_SATURATE);
+    wait_cycles(300);
+    for (int e = 0; e < ENGINES; e++) interval_words[e] = 0;
+    interval_on   = 1'b1;
+    apb_timing_on = 1'b1;
+    fork
+      wait_cycles(5000);
+      apb_traffic(30);
+    join
+    interval_on = 1'b0;
+    for (int e = 0; e < ENGINES; e++)
+      for (int r = 0; r < REFS; r++)
+        if (!loop[e][r].lock) fail($sformatf("workload: engine %0d reference %0d not locked", e, r));
+
+    // random arrivals near the update rate, which meet contention
+    for (int e = 0; e < ENGINES; e++) lane_rate[e] = 118;
+    lanes(LANE_RANDOM);
+    fork
+      wait_cycles(3000);
+      apb_traffic(20);
+    join
+    apb_timing_on = 1'b0;
+
+    // idle again
+    lanes(LANE_ISOLATED);
+    wait_cycles(800);
+    lanes(LANE_OFF);
+    wait_all_quiet();
+    for (int e = 0; e < ENGINES; e++) read_all_registers(e);
+    apb_check(16'h0008);
+
+    // figures
+    sum  = 0.0;
+    busy = 0;
+    for (int e = 0; e < ENGINES; e++)
+      if (interval_words[e] > 1) begin
+        sum += real'(interval_last[e] - interval_first[e]) / real'(interval_words[e] - 1);
+        busy++;
+      end
+    figure_interval = (busy > 0) ? sum / real'(busy) : 0.0;
+    figure_latency  = max_latency;
+    figures_valid   = 1'b1;
+    $display("workload: %0d words, %0d without contention, %0d contended, APB %0d transfers (register max %0d, SRAM max %0d pclk cycles)",
+             words_seen, uncontended_words, contended_words, apb_transfers, apb_reg_max, apb_sram_max);
+    if (busy != ENGINES || figure_interval > 8.0 || figure_interval < 8.0)
+      fail($sformatf("workload: update interval %0.3f cycles, must be 8", figure_interval));
+    if (uncontended_words == 0 || figure_latency > 20)
+      fail($sformatf("workload: latency %0d cycles over %0d uncontended words", figure_latency, uncontended_words));
+    if (contended_words == 0) fail("workload: no sample met contention");
+    if (apb_sram_max > apb_reg_max + 6)
+      fail($sformatf("workload: SRAM access took %0d pclk cycles against %0d for a register",
+                     apb_sram_max, apb_reg_max));
+  endtask
+
+  // ==========================================================================
+  // Directed vectors
+  // ==========================================================================
+
+  logic [127:0] vec_file     [0:VEC_MAX-1];
+  logic [127:0] case_records [8][VEC_MAX];
+  int           case_size    [8];
+  string        case_names   [8];
+  int           case_next;
+
+  task automatic load_case(int slot, string name);
+    string path;
+    bit    ended;
+    path = {"tests/cases/", name, ".memh"};
+    for (int i = 0; i < VEC_MAX; i++) vec_file[i] = {8'hee, 120'd0};
+    $readmemh(path, vec_file);
+    case_size[slot] = 0;
+    case_names[slot] = name;
+    ended = 1'b0;
+    for (int i = 0; i < VEC_MAX && !ended; i++) begin
+      if (vec_file[i][127:120] == 8'hee) break;
+      if (vec_file[i][127:120] == 8'hff) ended = 1'b1;
+      else begin
+        case_records[slot][case_size[slot]] = vec_file[i];
+        case_size[slot]++;
+      end
+    end
+    if (case_size[slot] == 0) fail($sformatf("vectors: %s cannot be read", path));
+    else if (!ended) fail($sformatf("vectors: %s has no END record", path));
+  endtask
+
+  task automatic play_loop_case(int e, int slot);
+    int           r;
+    int           last_present;
+    int           samples;
+    logic [127:0] rec;
+    logic [127:0] checks [$];
+    vexp_t        v;
+    logic [63:0]  word;
+    logic [31:0]  data;
+
+    r = urange(0, REFS - 1);
+    wait_quiet(e, 20);
+    vector_mode[e] = 1'b1;
+    last_present = cycle;
+    samples = 0;
+    for (int i = 0; i < case_size[slot]; i++) begin
+      rec = case_records[slot][i];
+      case (rec[127:120])
+        8'h01: begin
+          wait_quiet(e, 15);
+          program_engine(e, int'(rec[15:0]), int'(rec[31:16]), int'(rec[35:32]), int'(rec[39:36]),
+                         int'(rec[43:40]), int'(rec[59:44]), 4'h0);
+        end
+        8'h02: begin
+          wait_quiet(e, 15);
+          state_write(e, r, 1, rec[63:0]);
+        end
+        8'h03: begin
+          wait_quiet(e, 15);
+          state_write(e, r, 4, {24'd0, rec[39:0]});
+        end
+        8'h04: begin
+          if (!r_enable[e][r]) set_enable(e, r_enable[e] | (12'd1 << r));
+          if (i + 1 < case_size[slot] &&
+              (case_records[slot][i+1][127:120] == 8'h05 || case_records[slot][i+1][127:120] == 8'h06)) begin
+            logic [127:0] x;
+            x = case_records[slot][i+1];
+            v.vtype    = x[127:120] == 8'h05;
+            v.freq     = x[39:0];
+            v.hit      = x[40];
+            v.lock     = x[41];
+            v.holdover = x[42];
+            v.stamp    = x[72:44];
+            v.key = REFS * e + r;
+            vector_expect.push_back(v);
+          end else begin
+            fail($sformatf("vectors: %s sample %0d has no expectation", case_names[slot], samples));
+          end
+          while (cycle < last_present + int'(rec[87:56])) @(tick);
+          @(tick);
+          drive_sample(e, 4'(r), rec[23:0], rec[55:24]);
+          last_present = cycle;
+          samples++;
+        end
+        8'h05, 8'h06: ;
+        8'h07, 8'h08: checks.push_back(rec);
+        default: fail($sformatf("vectors: %s record %0d of unknown type %h", case_names[slot], i, rec[127:120]));
+      endcase
+    end
+    wait_quiet(e, 20);
+    if (expect_count(e, r, 1'b0) != 0)
+      fail($sformatf("vectors: %s left %0d expectations unplayed", case_names[slot], expect_count(e, r, 1'b0)));
+
+    // final state read back over APB
+    foreach (checks[i]) begin
+      if (checks[i][127:120] == 8'h07) begin
+        apb_read(hist_address(e, r, int'(checks[i][4:0])), data);
+        if (data != checks[i][63:32])
+          fail($sformatf("vectors: %s history entry %0d is %h, vector %h", case_names[slot],
+                         checks[i][4:0], data, checks[i][63:32]));
+      end else begin
+        state_read(e, r, int'(checks[i][67:64]), word);
+        if (word != checks[i][63:0])
+          fail($sformatf("vectors: %s state word %0d is %h, vector %h", case_names[slot],
+                         checks[i][67:64], word, checks[i][63:0]));
+      end
+    end
+    read_all_registers(e);
+    $display("vectors: %s played on engine %0d reference %0d, %0d samples, %0d final checks",
+             case_names[slot], e, r, samples, checks.size());
+    set_enable(e, r_enable[e] & ~(12'd1 << r));
+    vector_mode[e] = 1'b0;
+  endtask
+
+  task automatic vector_player(int e, int count);
+    int slot;
+    forever begin
+      if (case_next >= count) break;
+      slot = case_next;
+      case_next++;
+      play_loop_case(e, slot);
+    end
+  endtask
+
+  task automatic run_vectors();
+    string names [7];
+    names = '{"decode_bubbles", "acquire_1mhz", "frequency_step", "phase_hit",
+              "history_8khz", "history_1mhz", "holdover_constant"};
+    bring_up();
+    foreach (names[i]) load_case(i, names[i]);
+    case_next = 0;
+    fork
+      vector_player(0, 7);
+      vector_player(1, 7);
+      vector_player(2, 7);
+      if (ENGINES > 3) vector_player(3, 7);
+      if (ENGINES > 4) vector_player(4, 7);
+    join
+  endtask
+
+  // ==========================================================================
+  // Run: schedule
+  // ==========================================================================
+
+  task automatic play_schedule_case(int e, int slot);
+    logic [11:0]  used;
+    logic [127:0] rec;
+    sexp_t        x;
+    int           base;
+    int           played;
+
+    used = '0;
+    for (int i = 0; i < case_size[slot]; i++)
+      if (case_records[slot][i][127:120] == 8'h09 || case_records[slot][i][127:120] == 8'h0a)
+        used[case_records[slot][i][3:0]] = 1'b1;
+    wait_quiet(e, 20);
+    program_engine(e, 64, 4000, 2, 3, 0, 16'hffff, 4'h0);
+    for (int r = 0; r < REFS; r++) begin
+      plan_reference(e, r, 1'b0);
+      program_reference(e, r);
+    end
+
+    // The directed case assumes a last pick of 11, which the specification
+    // leaves open after reset, so reference 11 takes one isolated update first.
+    if (!used[11]) begin
+      set_enable(e, 12'h800);
+      wait_cycles(2);
+      send_sample(e, 11);
+      wait_cycles(2);
+      wait_quiet(e, 20);
+      if (last_pick[e] != 11) fail("bench: schedule priming missed reference 11");
+    end else if (last_pick[e] >= 0 && last_pick[e] != 11) begin
+      fail("bench: schedule case uses reference 11 and cannot be primed");
+    end
+    set_enable(e, used | r_enable[e]);
+    wait_quiet(e, 20);
+
+    for (int i = 0; i < case_size[slot]; i++) begin
+      rec = case_records[slot][i];
+      if (rec[127:120] == 8'h0a) begin
+        x.first = rec[32];
+        x.cycle = int'(rec[31:16]);
+        x.key   = REFS * e + int'(rec[3:0]);
+        schedule_expect.push_back(x);
+      end
+    end
+    @(tick);
+    base = cycle;
+    schedule_base[e] = base;
+    schedule_mode[e] = 1'b1;
+    played = 0;
+    for (int i = 0; i < case_size[slot]; i++) begin
+      rec = case_records[slot][i];
+      if (rec[127:120] != 8'h09) continue;
+      if (cycle > base + int'(rec[31:16])) begin
+        fail($sformatf("schedule: two samples in case cycle %0d", rec[31:16]));
+        continue;
+      end
+      while (cycle < base + int'(rec[31:16])) @(tick);
+      drive_sample(e, rec[3:0], rec[55:32], 32'd0);
+      played++;
+    end
+    wait_quiet(e, 20);
+    for (int r = 0; r < REFS; r++)
+      if (expect_count(e, r, 1'b1) != 0)
+        fail($sformatf("schedule: reference %0d left %0d expectations", r, expect_count(e, r, 1'b1)));
+    schedule_mode[e] = 1'b0;
+    $display("schedule: %s played on engine %0d, %0d samples", case_names[slot], e, played);
+    set_enable(e, 12'h000);
+  endtask
+
+  task automatic run_schedule();
+    bring_up();
+    load_case(0, "schedule_offsets");
+    play_schedule_case(0, 0);
+    play_schedule_case(ENGINES - 1, 0);
+  endtask
+
+
+  // ==========================================================================
+  // Run: registers
+  // ==========================================================================
+
+  task automatic send_offset(int e, int r, int offset);
+    logic [23:0] coarse;
+    logic [31:0] thermo;
+    encode_stamp(29'(int'(next_stamp(e, r)) + offset), coarse, thermo);
+    drive_sample(e, 4'(r), coarse, thermo);
+  endtask
+
+  // one isolated sample of reference r, and its update completed
+  task automatic isolated_update(int e, int r, int offset);
+    wait_quiet(e, 16);
+    @(tick);
+    send_offset(e, r, offset);
+    wait_cycles(2);
+    wait_quiet(e, 16);
+  endtask
+
+  task automatic run_registers();
+    logic [31:0] data;
+    logic [63:0] word;
+    logic [12:0] rw [6];
+    logic [15:0] unmapped [$];
+    int          e, r, e2;
+    bit          irq_low_seen;
+
+    bring_up();
+
+    // reset values, also with the ignored address bits set
+    apb_check(16'h0000);
+    apb_check(16'h0005);
+    apb_check(16'h000a);
+    for (int x = 0; x < ENGINES; x++) read_all_registers(x);
+    apb_check(reg_address(1, R_ENABLE) | 16'h3);
+
+    // read-write fields
+    rw = '{R_ENABLE, R_WINDOW, R_JUMP, R_COUNTS, R_HISTORY, R_LOSS_TICK};
+    for (int x = 0; x < ENGINES; x++) begin
+      foreach (rw[i]) begin
+        reg_write(x, rw[i], rand32());
+        apb_check(reg_address(x, rw[i]));
+        reg_write(x, rw[i], 32'hffff_ffff);
+        apb_check(reg_address(x, rw[i]) | 16'h2);
+        reg_write(x, rw[i], 32'h0);
+      end
+      reg_write(x, R_IRQ_MASK, 32'hffff_fff5);
+      apb_check(reg_address(x, R_IRQ_MASK));
+      reg_write(x, R_IRQ_MASK, 32'h0);
+      for (int k = 7; k <= 15; k++) begin
+        reg_write(x, R_HISTORY, {16'(rand32()), 12'h0, 4'(k)});
+        apb_check(reg_address(x, R_HISTORY));
+      end
+      reg_write(x, R_HISTORY, 32'h0);
+    end
+
+    // read-only registers ignore writes
+    apb_write(16'h0000, 32'h0);
+    apb_write(16'h0004, 32'hffff_ffff);
+    apb_write(16'h0008, 32'hffff_ffff);
+    for (int x = 0; x < ENGINES; x++) begin
+      reg_write(x, R_LOCK, 32'hffff_ffff);
+      reg_write(x, R_HOLDOVER, 32'hffff_ffff);
+      reg_write(x, R_VALID, 32'hffff_ffff);
+    end
+    apb_check(16'h0000);
+    apb_check(16'h0004);
+    for (int x = 0; x < ENGINES; x++) read_all_registers(x);
+
+    // unmapped addresses, including engine pages at or above ENGINES
+    unmapped = '{16'h000c, 16'h0100, 16'h1ffc, 16'h2034, 16'h27fc, 16'h3800, 16'h3ffc,
+                 16'h4040, 16'h5900, 16'h9ffc, 16'ha000, 16'ha018, 16'hb000, 16'hc804, 16'he000, 16'hfffc};
+    foreach (unmapped[i]) begin
+      apb_check(unmapped[i]);
+      apb_write(unmapped[i], rand32());
+    end
+    for (int x = 0; x < ENGINES; x++) read_all_registers(x);
+
+    // write stage, commit and read latch of the 64-bit halves
+    e  = urange(0, ENGINES - 1);
+    e2 = (e + 1) % ENGINES;
+    r  = urange(12, 15);
+    state_write(e, r, 5, {rand32(), rand32()});
+    state_read(e, r, 5, word);
+    apb_write(state_address(e, r, 5, 1'b0), rand32());
+    state_read(e, r, 5, word);
+    apb_write(state_address(e, r, 5, 1'b1), rand32());
+    state_read(e, r, 5, word);
+    apb_write(state_address(e, r, 6, 1'b1), rand32());
+    state_read(e, r, 6, word);
+    state_write(e2, 3, 9, {rand32(), rand32()});
+    apb_check(state_address(e, r, 5, 1'b0));
+    apb_check(state_address(e2, 3, 9, 1'b0));
+    apb_check(state_address(e, r, 6, 1'b1));
+    apb_check(state_address(e2, 3, 9, 1'b1));
+    apb_write(state_address(e2, 3, 10, 1'b0), rand32());
+    apb_write(state_address(e, r, 7, 1'b1), rand32());
+    apb_write(state_address(e2, 3, 10, 1'b1), rand32());
+    state_read(e, r, 7, word);
+    state_read(e2, 3, 10, word);
+    for (int w = 0; w < 32; w++) apb_write(hist_address(e, r, w), rand32());
+    for (int w = 0; w < 32; w++) apb_check(hist_address(e, r, w));
+
+    // writes refused on an enabled reference, coefficients still writable
+    for (int x = 0; x < ENGINES; x++) begin
+      for (int y = 0; y < REFS; y++) plan_reference(x, y, y >= 10);
+      program_engine(x, 24, 400, 4, 3, x, 3000, 4'h0);
+    end
+    r = urange(0, REFS - 1);
+    program_reference(e, r);
+    set_enable(e, 12'd1 << r);
+    apb_write(state_address(e, r, 5, 1'b0), rand32());
+    apb_write(state_address(e, r, 0, 1'b0), rand32());
+    apb_write(state_address(e, r, 0, 1'b1), rand32());
+    apb_write(state_address(e, r, 2, 1'b1), rand32());
+    apb_write(state_address(e, r, 3, 1'b0), rand32());
+    apb_write(state_address(e, r, 5, 1'b1), rand32());
+    apb_write(hist_address(e, r, urange(0, 31)), rand32());
+    state_read(e, r, 5, word);
+    state_write(e, r, 7, {rand32(), rand32()});
+    state_write(e, r, 1, ref_coeff[e][r]);
+    state_write(e, r, 4, {24'd0, ref_nominal[e][r]});
+    for (int w = 0; w < 16; w++) state_read(e, r, w, word);
+    set_enable(e, 12'h000);
+    state_write(e, r, 0, {rand32(), rand32()});
+    state_write(e, r, 3, {rand32(), rand32()});
+    apb_write(hist_address(e, r, 3), rand32());
+    state_read(e, r, 0, word);
+    state_read(e, r, 3, word);
+    apb_check(hist_address(e, r, 3));
+
+    // status bits, W1C and the interrupt
+    for (int x = 0; x < ENGINES; x++) for (int y = 0; y < REFS; y++) program_reference(x, y);
+    set_enable(e, 12'd1 << r);
+    wait_quiet(e, 16);
+    @(tick);
+    send_sample(e, r);
+    @(tick);
+    send_sample(e, r);
+    @(tick);
+    send_sample(e, r);
+    wait_quiet(e, 16);
+    if (!s_overrun[e][r]) fail("bench: overrun pattern did not overrun");
+    reg_read(e, R_OVERRUN, data);
+    reg_write(e, R_IRQ_MASK, 32'h2);
+    wait_cycles(6);
+    if (irq !== 1'b1) fail("irq did not follow an enabled overrun");
+    apb_check(16'h0008);
+    reg_write(e, R_OVERRUN, 32'h0);
+    reg_read(e, R_OVERRUN, data);
+    reg_write(e, R_OVERRUN, 32'd1 << r);
+    reg_read(e, R_OVERRUN, data);
+    wait_cycles(6);
+    if (irq !== 1'b0) fail("irq stays high after the overrun was cleared");
+    @(tick);
+    drive_sample(e, 4'd13, 24'd0, 32'd0);
+    wait_cycles(8);
+    reg_read(e, R_EVENT, data);
+    reg_write(e, R_IRQ_MASK, 32'h8);
+    apb_check(16'h0008);
+    reg_write(e, R_EVENT, 32'h0001_0000);
+    reg_read(e, R_EVENT, data);
+
+    // bad indices in every cycle, so an event meets each clear
+    fork
+      begin : bad_stream
+        for (int i = 0; i < 900; i++) begin
+          @(tick);
+          drive_sample(e, 4'(urange(12, 15)), 24'(rand32()), rand32());
+        end
+      end
+      begin : bad_clears
+        wait_cycles(30);
+        irq_low_seen = 1'b0;
+        fork
+          begin
+            for (int i = 0; i < 820; i++) begin
+              @(tick);
+              if (irq !== 1'b1) irq_low_seen = 1'b1;
+            end
+          end
+          begin
+            repeat (4) begin
+              reg_write(e, R_EVENT, 32'h0001_0000);
+              reg_read(e, R_EVENT, data);
+              if (data[16] !== 1'b1) fail("EVENT bad index cleared although an event came in every cycle");
+            end
+          end
+        join
+        if (irq_low_seen) fail("irq dropped while bad-index events came in every cycle");
+      end
+    join
+    wait_cycles(10);
+    reg_write(e, R_EVENT, 32'h0001_0000);
+    reg_read(e, R_EVENT, data);
+    if (data[16] !== 1'b0) fail("EVENT bad index not cleared");
+    reg_write(e, R_IRQ_MASK, 32'h0);
+    set_enable(e, 12'h000);
+    wait_cycles(10);
+
+    // SRAM access against a busy engine on one word, and a gain change
+    // whose update falls between the two halves
+    for (int x = 0; x < ENGINES; x++) begin
+      for (int y = 0; y < REFS; y++) begin
+        plan_reference(x, y, y >= 10);
+        program_reference(x, y);
+      end
+      set_enable(x, 12'hfff);
+    end
+    lanes(LANE_SATURATE);
+    wait_cycles(600);
+    apb_timing_on = 1'b1;
+    for (int i = 0; i < 12; i++) begin
+      for (int w = 0; w < 4; w++) state_read(e, r, w, word);
+      state_write(e, r, 1, ref_coeff[e][r]);
+      state_write(e, r, 7, {rand32(), rand32()});
+      state_read(e, r, 7, word);
+      apb_check(hist_address(e, r, int'(loop[e][r].build)));
+      apb_check(hist_address(e, r, int'(loop[e][r].sweep)));
+    end
+    apb_timing_on = 1'b0;
+    for (int i = 0; i < 3; i++) begin
+      logic [63:0] gains;
+      int          mark;
+      gains = gain_word(i + 1);
+      gains[15:0]  = gains[15:0] ^ 16'h0100;
+      gains[31:16] = gains[31:16] + 16'd7;
+      ref_hold[e][r] = 1'b1;
+      while (ref_busy(e, r) || ref_last_start[e][r] + 15 > cycle) @(tick);
+      apb_write(state_address(e, r, 1, 1'b0), gains[31:0]);
+      mark = ref_last_start[e][r];
+      lane_force[e] = r;
+      while (ref_last_start[e][r] == mark) @(tick);
+      wait_cycles(3);
+      apb_write(state_address(e, r, 1, 1'b1), gains[63:32]);
+      ref_coeff[e][r] = gains;
+      ref_hold[e][r] = 1'b0;
+      wait_cycles(300);
+    end
+    lanes(LANE_OFF);
+    wait_all_quiet();
+    state_read(e, r, 1, word);
+    $display("registers: APB against a busy engine: register max %0d, SRAM max %0d pclk cycles",
+             apb_reg_max, apb_sram_max);
+    if (apb_sram_max > apb_reg_max + 6)
+      fail($sformatf("registers: SRAM access took %0d pclk cycles against %0d for a register",
+                     apb_sram_max, apb_reg_max));
+  endtask
+
+  // ==========================================================================
+  // Run: errors
+  // ==========================================================================
+
+  task automatic run_errors();
+    logic [63:0] word;
+    logic [31:0] data;
+    int          r;
+    int          base;
+
+    bring_up();
+    standard_setup(1'b0);
+
+    // samples of a disabled reference are dropped without status
+    for (int e = 0; e < ENGINES; e++) begin
+      set_enable(e, 12'h001);
+      r = urange(1, REFS - 1);
+      for (int i = 0; i < 3; i++) isolated_update(e, r, 0);
+      isolated_update(e, 0, 0);
+      read_all_registers(e);
+    end
+
+    // the second sample of a pick cycle is kept and the third overruns
+    for (int e = 0; e < ENGINES; e++) begin
+      r = urange(1, REFS - 1);
+      set_enable(e, 12'h001 | (12'd1 << r));
+      isolated_update(e, r, 0);
+      isolated_update(e, r, 0);
+      wait_quiet(e, 16);
+      @(tick);
+      send_sample(e, r);
+      @(tick);
+      send_sample(e, r);
+      @(tick);
+      send_sample(e, r);
+      wait_quiet(e, 16);
+      reg_read(e, R_OVERRUN, data);
+      isolated_update(e, r, 0);
+    end
+
+    // bad indices on every lane
+    for (int e = 0; e < ENGINES; e++) begin
+      @(tick);
+      drive_sample(e, 4'(12 + e), 24'(rand32()), rand32());
+    end
+    wait_cycles(10);
+    for (int e = 0; e < ENGINES; e++) apb_check(reg_address(e, R_EVENT));
+
+    // overruns under load
+    for (int e = 0; e < ENGINES; e++) set_enable(e, 12'hfff);
+    for (int e = 0; e < ENGINES; e++) begin
+      lane_rate[e]    = 160;
+      lane_overrun[e] = 1'b1;
+    end
+    lanes(LANE_RANDOM);
+    wait_cycles(2500);
+    lanes(LANE_OFF);
+    for (int e = 0; e < ENGINES; e++) lane_overrun[e] = 1'b0;
+    wait_all_quiet();
+    for (int e = 0; e < ENGINES; e++) begin
+      apb_check(reg_address(e, R_OVERRUN));
+      apb_check(reg_address(e, R_EVENT));
+      reg_write(e, R_OVERRUN, 32'hfff);
+      reg_write(e, R_EVENT, 32'h1_0fff);
+    end
+
+    // disable with an update in flight and the next sample pending
+    for (int e = 0; e < ENGINES; e++) begin
+      r = urange(0, 9);
+      set_enable(e, 12'h000);
+      set_enable(e, 12'd1 << r);
+      for (int i = 0; i < 8; i++) isolated_update(e, r, 0);
+      if (!loop[e][r].lock) fail($sformatf("bench: engine %0d reference %0d not locked before the disable", e, r));
+      wait_quiet(e, 16);
+      @(tick);
+      base = cycle;
+      send_sample(e, r);
+      wait_cycles(2);
+      send_sample(e, r);
+      watch_active = 1'b1;
+      watch_engine = e;
+      watch_ref    = r;
+      watch_fall   = -1;
+      fork
+        begin
+          for (int k = 1; k < 24; k++) begin
+            while (cycle < base + 2 + 15 * k) @(tick);
+            send_sample(e, r);
+          end
+        end
+        begin
+          wait_cycles(urange(40, 120));
+          set_enable(e, 12'h000);
+        end
+      join
+      wait_quiet(e, 20);
+      watch_active = 1'b0;
+      last_pick[e] = -1;
+      if (watch_fall < 0) fail("bench: disable was never resolved");
+      read_all_registers(e);
+      for (int w = 0; w < 4; w++) state_read(e, r, w, word);
+
+      // enabled again, the reference restarts with a first update
+      set_enable(e, 12'd1 << r);
+      for (int i = 0; i < 4; i++) isolated_update(e, r, 0);
+      apb_check(reg_address(e, R_VALID));
+      set_enable(e, 12'h000);
+      wait_cycles(5);
+    end
+  endtask
+
+  // ==========================================================================
+  // Run: loss of reference
+  // ==========================================================================
+
+  task automatic run_loss();
+    logic [31:0] data;
+    logic [63:0] word;
+    int          e;
+    int          r;
+    int          done;
+    int          fall;
+    int          tick_period;
+
+    bring_up();
+    standard_setup(1'b0);
+    e = urange(0, ENGINES - 1);
+    r = 5;
+    tick_period = 700;
+    lane_refs[e] = 12'h03f;
+    lane_rate[e] = 60;
+    set_enable(e, 12'h03f);
+    reg_write(e, R_IRQ_MASK, 32'h1);
+    reg_write(e, R_LOSS_TICK, tick_period);
+
+    // a sample every 8 cycles keeps each running reference well inside one tick
+    lane_mode[e] = LANE_SATURATE;
+    wait_cycles(2500);
+    for (int y = 0; y < 6; y++)
+      if (!loop[e][y].lock) fail($sformatf("bench: reference %0d not locked before the loss", y));
+
+    // a stopped reference loses lock, valid and holdover-ready at the second tick
+    lane_refs[e] = 12'h01f;
+    while (ref_busy(e, r) || ref_last_start[e][r] + 14 >= cycle) @(tick);
+    done = ref_last_start[e][r] + WORD_DELAY;
+    pin_free(e, r, done + tick_period - 4, NEVER);
+    for (int f = 0; f < 3; f++) begin
+      unk_from[e][12*f + r] = done + tick_period - 4;
+      unk_to[e][12*f + r]   = NEVER;
+    end
+    unk_from[e][F_LOSS + r] = done + tick_period - 4;
+    unk_to[e][F_LOSS + r]   = NEVER;
+    irq_free_until = NEVER;
+    fall = -1;
+    while (cycle < done + 2 * tick_period + 10) begin
+      @(tick);
+      if (lock_vector[12*e + r] === 1'b0) begin
+        fall = cycle;
+        break;
+      end
+    end
+    if (fall < 0) begin
+      fail($sformatf("loss: reference %0d still locked %0d cycles after its last update", r, cycle - done));
+      fall = cycle;
+    end else if (fall < done + tick_period - 2) begin
+      fail($sformatf("loss: reference %0d lost %0d cycles after its last update, before one tick period",
+                     r, fall - done));
+    end
+    drop_reference(e, r, fall, fall);
+    s_loss[e][r] = 1'b1;
+    event_cycle[e][F_LOSS + r] = fall;
+    pin_from[e][r] = fall;
+    pin_to[e][r]   = fall;
+    for (int f = 0; f < 3; f++) unk_to[e][12*f + r] = fall + 3;
+    unk_from[e][F_LOSS + r] = fall - 2;
+    unk_to[e][F_LOSS + r]   = fall + 3;
+    irq_free_until = fall + 4;
+    wait_cycles(10);
+    if (irq !== 1'b1) fail("loss: irq not raised");
+    reg_read(e, R_LOSS, data);
+    reg_read(e, R_VALID, data);
+    reg_read(e, R_HOLDOVER, data);
+    apb_check(16'h0008);
+    $display("loss: reference %0d lost %0d cycles after its last update (tick %0d)", r, fall - done, tick_period);
+
+    // the reference returns much later and restarts from its first update
+    ref_phase[e][r] += 40 * ref_period[e][r];
+    lane_refs[e] = 12'h03f;
+    wait_cycles(1500);
+    if (!loop[e][r].lock) fail("loss: reference not locked again after its return");
+    reg_write(e, R_LOSS, 32'd1 << r);
+    reg_read(e, R_LOSS, data);
+    wait_cycles(6);
+    if (irq !== 1'b0) fail("loss: irq still high after LOSS was cleared");
+
+    // disable and enable again with a new nominal word
+    r = 2;
+    ref_hold[e][r] = 1'b1;
+    while (ref_busy(e, r) || ref_last_start[e][r] + 20 > cycle) @(tick);
+    set_enable(e, r_enable[e] & ~(12'd1 << r));
+    ref_period[e][r]  = ref_period[e][r] + ref_period[e][r] / 25;
+    ref_nominal[e][r] = 40'(ref_period[e][r] + ref_period[e][r] / 5000);
+    state_write(e, r, 4, {24'd0, ref_nominal[e][r]});
+    set_enable(e, r_enable[e] | (12'd1 << r));
+    ref_hold[e][r] = 1'b0;
+    wait_cycles(1500);
+    if (!loop[e][r].lock) fail("loss: reference not locked on its new nominal word");
+    lane_mode[e] = LANE_OFF;
+    wait_quiet(e, 20);
+    reg_write(e, R_LOSS_TICK, 0);
+    read_all_registers(e);
+    state_read(e, r, 2, word);
+  endtask
+
+  // ==========================================================================
+  // Run: lock, phase hits and holdover
+  // ==========================================================================
+
+  task automatic run_lock_hits();
+    logic [31:0] data;
+    logic [63:0] word;
+    int          r;
+    int          e;
+
+    bring_up();
+    for (int x = 0; x < ENGINES; x++)
+      for (int y = 0; y < REFS; y++) begin
+        plan_reference(x, y, 1'b0);
+        program_reference(x, y);
+      end
+
+    // lock, unlock through the window, phase hit with lock kept and hit limit
+    e = 0;
+    r = urange(0, REFS - 1);
+    program_engine(e, 24, 400, 4, 3, 1, 3000, 4'h4);
+    set_enable(e, 12'd1 << r);
+    for (int i = 0; i < 8; i++) isolated_update(e, r, 0);
+    if (!loop[e][r].lock) fail("bench: no lock after acquisition");
+    isolated_update(e, r, 200);
+    if (loop[e][r].lock) fail("bench: lock kept outside the window");
+    for (int i = 0; i < 60 && !loop[e][r].lock; i++) isolated_update(e, r, 0);
+    if (!loop[e][r].lock) fail("bench: no lock again");
+    for (int i = 0; i < 4; i++) isolated_update(e, r, 0);
+    ref_phase[e][r] += 64'sd1500 <<< 16;
+    isolated_update(e, r, 0);
+    if (!loop[e][r].lock || !s_hit[e][r])
+      fail("bench: phase step did not give a hit with lock kept");
+    reg_read(e, R_EVENT, data);
+    apb_check(16'h0008);
+    for (int i = 0; i < 4; i++) isolated_update(e, r, 0);
+    for (int i = 0; i < 3; i++) begin
+      ref_phase[e][r] += 64'sd1000 <<< 16;
+      isolated_update(e, r, 0);
+    end
+    if (loop[e][r].lock) fail("bench: hit limit did not clear lock");
+    state_read(e, r, 2, word);
+    for (int i = 0; i < 60 && !loop[e][r].lock; i++) isolated_update(e, r, 0);
+    if (!loop[e][r].lock) fail("bench: no lock after the hit limit");
+    reg_write(e, R_EVENT, 32'hfff);
+    reg_read(e, R_EVENT, data);
+
+    // frequency step while locked: hits clear lock and the loop acquires
+    e = 1;
+    r = urange(0, REFS - 1);
+    program_engine(e, 8, 30, 4, 3, 0, 3000, 4'h0);
+    set_enable(e, 12'd1 << r);
+    for (int i = 0; i < 10; i++) isolated_update(e, r, 0);
+    if (!loop[e][r].lock) fail("bench: engine 1 not locked before the step");
+    ref_period[e][r] = ref_period[e][r] + ref_period[e][r] / 100;
+    for (int i = 0; i < 6; i++) isolated_update(e, r, 0);
+    reg_read(e, R_EVENT, data);
+    for (int i = 0; i < 60 && !loop[e][r].lock; i++) isolated_update(e, r, 0);
+    if (!loop[e][r].lock) fail("frequency step: loop did not acquire again");
+    for (int i = 0; i < 5; i++) isolated_update(e, r, 0);
+
+    // holdover-ready after initialization from random SRAM contents
+    e = 2;
+    program_engine(e, 24, 400, 4, 3, 1, 5000, 4'h0);
+    for (int y = 0; y < 2; y++) begin
+      for (int w = 0; w < 32; w++) apb_write(hist_address(e, y, w), rand32());
+      for (int w = 0; w < 4; w++) if (w != 1) state_write(e, y, w, {rand32(), rand32()});
+    end
+    state_write(e, 1, 0, {6'd32, 5'd31, 5'd3, 16'(rand32()), rand32()});
+    set_enable(e, 12'h003);
+    for (int i = 0; i < 70; i++) begin
+      isolated_update(e, i % 2, 0);
+      if (i >= 56) apb_check(reg_address(e, R_HOLDOVER));
+      if (i % 2 == 1 && ref_updates[e][1] <= 64 && loop[e][1].holdover)
+        fail("bench: holdover-ready before 32 completed entries");
+    end
+    for (int i = 0; i < 70; i++) begin
+      isolated_update(e, i % 2, 0);
+      if (i % 8 == 0) apb_check(reg_address(e, R_HOLDOVER));
+    end
+    if (!loop[e][0].holdover || !loop[e][1].holdover)
+      fail("bench: holdover-ready not reached with threshold 5000");
+    for (int w = 0; w < 4; w++) state_read(e, 0, w, word);
+    for (int w = 0; w < 32; w++) apb_check(hist_address(e, 0, w));
+
+    // a threshold of zero keeps holdover-ready low
+    reg_write(e, R_HISTORY, 32'h0000_0001);
+    for (int i = 0; i < 70; i++) isolated_update(e, 0, 0);
+    apb_check(reg_address(e, R_HOLDOVER));
+    for (int x = 0; x < ENGINES; x++) read_all_registers(x);
+  endtask
+
+
+  // ==========================================================================
+  // Runs: resets
+  // ==========================================================================
+
+  task automatic reset_traffic(int cycles);
+    for (int e = 0; e < ENGINES; e++) begin
+      lane_refs[e] = 12'h7ff;
+      lane_rate[e] = 110;
+    end
+    lanes(LANE_RANDOM);
+    wait_cycles(cycles);
+  endtask
+
+  task automatic reprogram();
+    for (int e = 0; e < ENGINES; e++) begin
+      program_engine(e, 24, 400, 4, 3, e % 4, 3000, 4'hf);
+      set_enable(e, 12'h7ff);
+    end
+  endtask
+
+  // a random transfer; reference 11 of every engine stays disabled for writes
+  task automatic random_transfer(int choice);
+    int          e;
+    e = urange(0, ENGINES - 1);
+    case (choice % 5)
+      0: apb_check(reg_address(e, R_ENABLE));
+      1: apb_check(hist_address(e, urange(0, REFS - 1), urange(0, 31)));
+      2: apb_check(state_address(e, urange(0, REFS - 1), urange(0, 4), 1'b0));
+      3: apb_write(hist_address(e, 11, urange(0, 31)), rand32());
+      default: apb_check(16'h0008);
+    endcase
+  endtask
+
+  task automatic check_after_core_reset(int k);
+    logic [63:0] word;
+    int          e;
+    int          r;
+    read_all_registers(k % ENGINES);
+    for (int x = 0; x < ENGINES; x++) apb_check(reg_address(x, R_EVENT));
+    apb_check(16'h0008);
+    for (int i = 0; i < 2; i++) begin
+      e = urange(0, ENGINES - 1);
+      r = urange(0, REFS - 1);
+      for (int w = 0; w < 5; w++) state_read(e, r, w, word);
+      apb_check(hist_address(e, r, urange(0, 31)));
+    end
+  endtask
+
+  // bad indices sampled at the second and third clk edge after rst_n rises
+  task automatic ingress_after_reset(int lane_ignored, int lane_taken);
+    @(negedge rst_n);
+    @(posedge rst_n);
+    while (rst_edges != 1) @(tick);
+    drive_sample(lane_ignored, 4'd14, 24'(rand32()), rand32());
+    @(tick);
+    if (rst_edges != 2) fail("bench: lost the clk edges after rst_n");
+    drive_sample(lane_taken, 4'd15, 24'(rand32()), rand32());
+    wait_cycles(8);
+    if (s_bad[lane_ignored] || !s_bad[lane_taken]) fail("bench: reset ingress rule not applied");
+  endtask
+
+  task automatic first_transfer_after_core_reset(int k);
+    @(negedge rst_n);
+    @(posedge rst_n);
+    @(negedge pclk);
+    while (crst_pedges < 3) @(negedge pclk);
+    if (requester_busy) $display("core_reset: step %0d, first transfer waits for the one in flight", k);
+    if (k % 2 == 0) begin
+      apb_check(reg_address(k % ENGINES, R_ENABLE));
+    end else begin
+      reg_write(k % ENGINES, R_IRQ_MASK, 32'h5);
+      apb_check(reg_address(k % ENGINES, R_IRQ_MASK));
+    end
+  endtask
+
+  task automatic run_core_reset();
+    int length;
+    int p0;
+    bring_up();
+    standard_setup(1'b0);
+    reprogram();
+    p0 = pcycle;
+    apb_check(reg_address(0, R_ENABLE));
+    length = pcycle - p0;
+    $display("core_reset: a register read takes %0d pclk cycles", length);
+
+    // rst_n at its minimum length in each pclk cycle of a transfer
+    for (int k = -1; k <= length + 1; k++) begin
+      int lane_ignored;
+      int lane_taken;
+      lane_ignored = (k + 4) % ENGINES;
+      lane_taken   = (k + 5) % ENGINES;
+      reset_traffic(urange(150, 400));
+      fork
+        begin
+          if (k < 0) @(negedge rst_n);
+          random_transfer(k + 1 + urange(0, 4));
+        end
+        begin
+          if (k >= 0) begin
+            @(posedge apb_psel);
+            repeat (k) @(posedge pclk);
+          end
+          wait_reset_slot(2, real'(urange(0, 8)));
+          rst_n = 1'b0;
+          #40.0;
+          rst_n = 1'b1;
+        end
+        ingress_after_reset(lane_ignored, lane_taken);
+        first_transfer_after_core_reset(k);
+      join
+      lanes(LANE_OFF);
+      check_after_core_reset(k);
+      reprogram();
+    end
+    reset_traffic(500);
+    lanes(LANE_OFF);
+    wait_all_quiet();
+  endtask
+
+  task automatic run_apb_reset();
+    int length;
+    int p0;
+    bring_up();
+    standard_setup(1'b0);
+    reprogram();
+    reset_traffic(1500);
+    p0 = pcycle;
+    apb_check(reg_address(0, R_LOCK));
+    length = pcycle - p0;
+
+    // presetn at its minimum length in each pclk cycle of a transfer, with traffic
+    for (int k = 1; k <= length + 2; k++) begin
+      int          e;
+      logic [15:0] first;
+      logic [15:0] second;
+      e      = k % ENGINES;
+      first  = hist_address(e, 11, k % 32);
+      second = hist_address(e, 11, (k + 7) % 32);
+      fork
+        begin
+          if (k % 2 == 1) apb_write(first, rand32());
+          else apb_check(reg_address(e, R_ENABLE));
+        end
+        begin
+          @(posedge apb_psel);
+          repeat (k) @(posedge pclk);
+          wait_reset_slot(2, real'(urange(0, 8)));
+          presetn = 1'b0;
+          #40.0;
+          presetn = 1'b1;
+        end
+      join
+      case (k % 3)
+        0: apb_check(16'h0004);
+        1: apb_write(second, rand32());
+        default: apb_check(reg_address(e, R_ENABLE));
+      endcase
+      apb_check(second);
+      apb_check(first);
+      apb_write(first, rand32());
+      wait_cycles(urange(20, 80));
+    end
+    for (int e = 0; e < ENGINES; e++)
+      for (int r = 0; r < 11; r++)
+        if (!loop[e][r].lock) fail($sformatf("apb_reset: engine %0d reference %0d lost lock", e, r));
+    lanes(LANE_OFF);
+    wait_all_quiet();
+    for (int e = 0; e < ENGINES; e++) read_all_registers(e);
+  endtask
+
+  // edges of both resets in 20 ns steps from a clear slot
+  task automatic pulse_both(int pattern);
+    int core_fall, core_rise, apb_fall, apb_rise;
+    case (pattern % 6)
+      0: begin core_fall = 0; core_rise = 2; apb_fall = 0; apb_rise = 2; end
+      1: begin core_fall = 0; core_rise = 2; apb_fall = 1; apb_rise = 3; end
+      2: begin core_fall = 1; core_rise = 3; apb_fall = 0; apb_rise = 2; end
+      3: begin core_fall = 0; core_rise = 4; apb_fall = 1; apb_rise = 3; end
+      4: begin core_fall = 1; core_rise = 3; apb_fall = 0; apb_rise = 4; end
+      default: begin core_fall = 0; core_rise = 3; apb_fall = 0; apb_rise = 2; end
+    endcase
+    wait_reset_slot(4, real'(urange(0, 8)));
+    for (int step = 0; step <= 4; step++) begin
+      if (step == core_fall) rst_n = 1'b0;
+      if (step == apb_fall) presetn = 1'b0;
+      if (step == core_rise) rst_n = 1'b1;
+      if (step == apb_rise) presetn = 1'b1;
+      if (step < 4) #20.0;
+    end
+  endtask
+
+  task automatic run_both_resets();
+    bring_up();
+    standard_setup(1'b0);
+    reprogram();
+    for (int k = 0; k < 12; k++) begin
+      reset_traffic(urange(200, 500));
+      fork
+        random_transfer(k + urange(0, 4));
+        begin
+          @(posedge apb_psel);
+          repeat (urange(0, 8)) @(posedge pclk);
+          pulse_both(k);
+        end
+        ingress_after_reset(k % ENGINES, (k + 1) % ENGINES);
+      join
+      lanes(LANE_OFF);
+      @(negedge pclk);
+      while (crst_pedges < 3) @(negedge pclk);
+      if (k % 2 == 0) apb_check(reg_address(k % ENGINES, R_ENABLE));
+      else apb_write(hist_address(k % ENGINES, 11, k), rand32());
+      check_after_core_reset(k);
+      reprogram();
+    end
+    reset_traffic(500);
+    lanes(LANE_OFF);
+    wait_all_quiet();
+  endtask
+
+  // ==========================================================================
+  // Run selection
+  // ==========================================================================
+
+  initial begin : main
+    string period_text;
+    real   limit_ns;
+
+    // inputs idle, both resets asserted from time zero
+    rst_n       = 1'b0;
+    presetn     = 1'b0;
+    clk         = 1'b0;
+    pclk        = 1'b0;
+    test_mode   = 1'b0;
+    scan_en     = 1'b0;
+    scan_in     = '0;
+    ing_valid   = '0;
+    ing_index   = '0;
+    ing_coarse  = '0;
+    ing_thermo  = '0;
+    apb_psel    = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite  = 1'b0;
+    apb_paddr   = '0;
+    apb_pwdata  = '0;
+
+    // bench state
+    cycle             = 0;
+    pcycle            = 0;
+    fail_count        = 0;
+    first_failure     = "";
+    finished          = 1'b0;
+    figures_valid     = 1'b0;
+    checking          = 1'b0;
+    request_count     = 0;
+    reply_count       = 0;
+    requester_busy    = 1'b0;
+    watch_on          = 1'b0;
+    watch_active      = 1'b0;
+    interval_on       = 1'b0;
+    apb_timing_on     = 1'b0;
+    apb_reg_max       = 0;
+    apb_sram_max      = 0;
+    apb_transfers     = 0;
+    words_seen        = 0;
+    max_latency       = 0;
+    uncontended_words = 0;
+    contended_words   = 0;
+    egress_free_until = 0;
+    irq_free_until    = 0;
+    clk_rise_ns       = 0.0;
+    pclk_rise_ns      = 0.0;
+    pclk_fall_ns      = -1.0;
+    for (int i = 0; i < 4; i++) begin
+      irq_hist_known[i] = 1'b0;
+      irq_hist_value[i] = 1'b0;
+    end
+    for (int e = 0; e < ENGINES; e++) begin
+      clear_engine_state(e, 0);
+      vector_mode[e]   = 1'b0;
+      schedule_mode[e] = 1'b0;
+      lane_mode[e]     = LANE_OFF;
+      lane_refs[e]     = 12'hfff;
+      lane_rate[e]     = 100;
+      lane_gap[e]      = 20;
+      lane_force[e]    = -1;
+      lane_recent_next[e] = 0;
+      for (int i = 0; i < 6; i++) lane_recent[e][i] = -1;
+      lane_overrun[e]  = 1'b0;
+      lane_last[e]     = LONG_AGO;
+      interval_words[e] = 0;
+      for (int r = 0; r < REFS; r++) begin
+        ref_updates[e][r]      = 0;
+        ref_last_present[e][r] = LONG_AGO;
+        plan_reference(e, r, 1'b0);
+      end
+      for (int r = 0; r < 16; r++) begin
+        for (int w = 0; w < 16; w++) state_cell[e][r][w] = '0;
+        for (int w = 0; w < 32; w++) hist_cell[e][r][w] = '0;
+      end
+    end
+
+    // run options
+    test_name = "workload";
+    void'($value$plusargs("test=%s", test_name));
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    period_ns = 8.695;
+    if ($value$plusargs("period_ns=%s", period_text)) period_ns = period_text.atoreal();
+    rng_state = 32'h9e37_79b9 ^ (32'(seed) * 32'h0101_0101);
+    foreach (test_name[i]) rng_state = (rng_state ^ 32'(test_name[i])) * 32'h0100_0193;
+    if (rng_state == 0) rng_state = 32'h1234_5678;
+    clk_high_ns   = real'($rtoi(period_ns * 500.0)) / 1000.0;
+    clk_low_ns    = period_ns - clk_high_ns;
+    pclk_phase_ns = 1.0 + real'(urange(0, 16000)) / 1000.0 + 0.001 * real'(2 * urange(0, 200) + 1);
+    $display("run %s seed %0d: clk %0.3f ns, pclk 20 ns at phase %0.3f ns", test_name, seed,
+             period_ns, pclk_phase_ns);
+
+    fork
+      begin : clocks_core
+        #(period_ns / 2.0);
+        forever begin
+          clk = 1'b1;
+          #(clk_high_ns);
+          clk = 1'b0;
+          #(clk_low_ns);
+        end
+      end
+      begin : clocks_apb
+        #(pclk_phase_ns);
+        forever begin
+          pclk = 1'b1;
+          #10.0;
+          pclk = 1'b0;
+          #9.0;
+          -> pstrobe;
+          #1.0;
+        end
+      end
+      apb_server();
+      lane_driver(0);
+      lane_driver(1);
+      lane_driver(2);
+      if (ENGINES > 3) lane_driver(3);
+      if (ENGINES > 4) lane_driver(4);
+    join_none
+
+    // watchdog per run
+    limit_ns = 3.0e6;
+    fork
+      begin
+        #(limit_ns);
+        finish_run($sformatf("watchdog: run %s still going at %0.0f ns", test_name, limit_ns));
+      end
+    join_none
+
+    case (test_name)
+      "workload":    run_workload();
+      "vectors":     run_vectors();
+      "schedule":    run_schedule();
+      "core_reset":  run_core_reset();
+      "apb_reset":   run_apb_reset();
+      "both_resets": run_both_resets();
+      "registers":   run_registers();
+      "errors":      run_errors();
+      "loss":        run_loss();
+      "lock_hits":   run_lock_hits();
+      default:       fail($sformatf("unknown run %s", test_name));
+    endcase
+    wait_cycles(20);
+    finish_run("");
+  end
+
+endmodule
