@@ -60,9 +60,12 @@ set_output_delay {*}$core_outside -max 3.5 [get_ports {egr_*}]
 set_output_delay {*}$core_outside -min 0.0 [get_ports {lock_vector* irq}]
 set_output_delay {*}$core_outside -max 4.8 [get_ports {lock_vector* irq}]
 
-# scan_out is read by the tester in shift only, where shift.sdc times it.
-# In functional mode its value is never used, so no path to it is timed.
-set_false_path -to [get_ports {scan_out*}]
+# Scan ports keep the tester's budget, because the scan-data pins are timed
+# even with scan_en held low.
+set_input_delay  {*}$core_outside -min 0.0  [get_ports {scan_in*}]
+set_input_delay  {*}$core_outside -max 10.0 [get_ports {scan_in*}]
+set_output_delay {*}$core_outside -min 0.0  [get_ports {scan_out*}]
+set_output_delay {*}$core_outside -max 10.0 [get_ports {scan_out*}]
 
 # -----------------------------------------------------------------------------
 # APB clock interface

@@ -61,6 +61,7 @@ FLOORPLAN_INPUTS = $(FLOW_DIR)/floorplan.py $(FLOW_DIR)/post_floorplan.tcl \
                    $(FLOW_DIR)/pre_pdn.tcl $(FLOW_DIR)/post_pdn.tcl \
                    $(FLOW_PDN) $(FLOW_SDC) $(MFG_GENERATOR) $(wildcard $(MFG_RULES))
 PLACE_INPUTS     = $(FLOW_DIR)/pre_place.tcl $(FLOW_DIR)/post_global_place.tcl \
+                   $(FLOW_DIR)/scan_stitch.tcl \
                    $(wildcard $(MFG_RULES))
 
 $(call stage_key,synth,echo $(RTL_FILES); cat $(SYNTH_INPUTS); \
@@ -127,6 +128,7 @@ ci-place: $(FLOW_STAMPS)/global_place.done
 	  openroad -no_init -threads $(NUM_CORES) -exit $(FLOW_DIR)/ci_checks.tcl \
 	  > $(FLOW_WORK)/ci_layout.log 2>&1 || failed=1; \
 	grep "^ci:\|^FAIL" $(FLOW_WORK)/ci_layout.log; \
+	python3 scripts/check_scan.py --odb $(PLACED_ODB) || failed=1; \
 	python3 scripts/check_floorplan.py --odb $(PLACED_ODB) \
 	  --floorplan-odb $(FLOW_RESULTS)/2_floorplan.odb \
 	  --plan $(FLOOR_DIR)/floorplan.json --config $(FLOW_DIR)/config.mk || failed=1; \

@@ -214,30 +214,38 @@ if { $scan_wired == 0 } {
 
   # A synchronizer's first stage is kept directly ahead of its second stage,
   # so it never ends a chain and its output reaches only that flop.
-  set scan_paired [dict create]
+  set scan_second_of [dict create]
+  set scan_second     [dict create]
+  foreach inst $scan_flops {
+    set name [$inst getName]
+    if { ![regexp {\.capture(\\\[\d+\\\])?\$} $name] } {
+      continue
+    }
+    set second ""
+    foreach load [[[$inst findITerm Q] getNet] getITerms] {
+      set other [$load getInst]
+      if { [[$load getMTerm] getName] eq "D" && [scan_is_flop $other] } {
+        set second $other
+      }
+    }
+    if { $second eq "" || [dict exists $scan_second [$second getName]] } {
+      utl::error FLW 707 "No second stage found behind synchronizer $name."
+    }
+    dict set scan_second_of $name $second
+    dict set scan_second [$second getName] 1
+  }
+
   set scan_units_main  {}
   set scan_units_minor {}
   foreach inst $scan_flops {
     set name [$inst getName]
-    if { [dict exists $scan_paired $name] } {
+    if { [dict exists $scan_second $name] } {
       continue
     }
     set members [list $inst]
-    if { [regexp {\.capture(\\\[\d+\\\])?\$} $name] } {
-      set second ""
-      foreach load [[[$inst findITerm Q] getNet] getITerms] {
-        set other [$load getInst]
-        if { [[$load getMTerm] getName] eq "D" && [scan_is_flop $other] } {
-          set second $other
-        }
-      }
-      if { $second eq "" || [dict exists $scan_paired [$second getName]] } {
-        utl::error FLW 707 "No second stage found behind synchronizer $name."
-      }
-      lappend members $second
-      dict set scan_paired [$second getName] 1
+    if { [dict exists $scan_second_of $name] } {
+      lappend members [dict get $scan_second_of $name]
     }
-    dict set scan_paired $name 1
     lassign [$inst getLocation] x y
     set unit [list $x $y $members]
     if { [dict get $scan_domain_of $name] eq $scan_main_domain } {
@@ -466,6 +474,9 @@ for { set i 0 } { $i < $scan_chain_count } { incr i } {
       set previous_domain $domain
       incr flops
     } else {
+      if { [regexp {\.capture(\\\[\d+\\\])?\$} $last_name] } {
+        utl::error FLW 718 "Synchronizer stage $last_name feeds lockup latch $name."
+      }
       set domain [scan_clock_root [$item findITerm GATE_N]]
       if { $domain ne $previous_domain } {
         utl::error FLW 714 "Lockup latch $name is clocked by $domain, not by the launching $previous_domain."

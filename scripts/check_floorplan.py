@@ -220,7 +220,9 @@ def check_layers(checks, config):
 def check_scan(checks, data, plan):
     flops = {name: count for name, count in data["flops"].items()
              if not name.startswith("sg13g2_slgcp") and not name.startswith("RM_")}
-    plain = {name: count for name, count in flops.items() if not name.startswith("sg13g2_sdf")}
+    # lockup latches of the scan chains are the only other sequential cells
+    plain = {name: count for name, count in flops.items()
+             if not name.startswith("sg13g2_sdf") and name != "sg13g2_dllrq_1"}
     checks.expect(flops and not plain, "every flop is a scan flop",
                   ", ".join(f"{count} {name}" for name, count in plain.items()) or f"{sum(flops.values())} scan flops")
 

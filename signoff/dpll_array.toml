@@ -43,3 +43,70 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched after placement; the RTL declares the ports with scan_out tied low"
+
+# ----------------------------------------------------------------------------
+# Port budgets beyond the specification's
+# ----------------------------------------------------------------------------
+
+# clocks and resets are driven like every other input
+[[timing.port]]
+name   = "clk"
+driver = "sg13g2_buf_2"
+
+[[timing.port]]
+name   = "pclk"
+driver = "sg13g2_buf_2"
+
+[[timing.port]]
+name   = "rst_n"
+driver = "sg13g2_buf_2"
+
+[[timing.port]]
+name   = "presetn"
+driver = "sg13g2_buf_2"
+
+[[timing.port]]
+name   = "test_mode"
+driver = "sg13g2_buf_2"
+
+# functional ports keep their functional budgets while the tester shifts
+[[timing.port]]
+name     = "ing_*"
+modes    = ["shift"]
+input_ns = [0.0, 3.9]
+driver   = "sg13g2_buf_2"
+
+[[timing.port]]
+name      = "egr_*"
+modes     = ["shift"]
+output_ns = [0.0, 3.5]
+load_ff   = 20
+
+[[timing.port]]
+name      = "lock_vector"
+modes     = ["shift"]
+output_ns = [0.0, 4.8]
+load_ff   = 20
+
+[[timing.port]]
+name      = "irq"
+modes     = ["shift"]
+output_ns = [0.0, 4.8]
+load_ff   = 20
+
+[[timing.port]]
+name      = "apb_*"
+modes     = ["shift"]
+input_ns  = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+driver    = "sg13g2_buf_2"
+load_ff   = 20
+
+# scan ports keep the tester's budget in the functional mode too
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+driver    = "sg13g2_buf_2"
+load_ff   = 20

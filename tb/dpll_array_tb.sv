@@ -152,6 +152,9 @@ module dpll_array_tb;
     if (figures_valid) begin
       $display("FIGURE update_interval_cycles %0.2f", figure_interval);
       $display("FIGURE latency_cycles %0d", figure_latency);
+    end else if (uncontended_words > 0) begin
+      // every run reports its own worst uncontended latency, so the limit holds over all runs
+      $display("FIGURE latency_cycles %0d", max_latency);
     end
     if (reason != "") fail(reason);
     if (fail_count == 0) $display("BENCH PASS");
