@@ -19,7 +19,7 @@ SRAM_MODELS := $(KIT_SRAM)/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
                $(KIT_SRAM)/RM_IHPSG13_1P_512x32_c2_bm_bist.v \
                $(KIT_SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 
-.PHONY: all model vectors lint bench function fourstate check-negative ci early clean
+.PHONY: all model vectors lint bench function fourstate check-negative test ci early clean
 
 all: place
 
@@ -57,6 +57,7 @@ fourstate:
 check-negative:
 	! bash scripts/fourstate.sh $(BUILD)/fourstate/negative "" -DPLANT_UNKNOWN > /dev/null
 	bash tests/mfg_negative.sh $(BUILD)/flow/placed.odb $(BUILD)/mfg-negative
+	bash tests/scan_negative.sh $(BUILD)/scan-shift/netlist.v $(BUILD)/scan-shift/scan_chains.txt $(BUILD)/scan-negative
 
 # ----------------------------------------------------------------------------
 # Flow
@@ -70,6 +71,8 @@ early:
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
+
+test: ci
 
 ci:
 	bash scripts/ci.sh

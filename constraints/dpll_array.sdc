@@ -52,9 +52,13 @@ set_output_delay {*}$core_outside -max 4.8 [get_ports {lock_vector* irq}]
 
 # Scan access. In the flow the chains run at the core clock with the lane
 # budgets, tighter than the shift mode's 10 ns of 40 ns, so that repair sizes
-# the scan enable tree and the chain ends for both modes at once.
+# the chain ends for both modes at once. scan_en fans out to every scan flop
+# and clock gate; it gets one whole core period, still well inside the 30 ns
+# that shift.sdc gives it, because before the tree is built its unrepaired
+# fanout buffers alone take more than the lane budget.
 set_input_delay  {*}$core_outside -min 0.0 [get_ports {scan_en scan_in*}]
-set_input_delay  {*}$core_outside -max 3.9 [get_ports {scan_en scan_in*}]
+set_input_delay  {*}$core_outside -max 3.9 [get_ports {scan_in*}]
+set_input_delay  {*}$core_outside -max 0.0 [get_ports {scan_en}]
 set_output_delay {*}$core_outside -min 0.0 [get_ports {scan_out*}]
 set_output_delay {*}$core_outside -max 3.5 [get_ports {scan_out*}]
 

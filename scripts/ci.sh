@@ -52,7 +52,9 @@ done
 # ----------------------------------------------------------------------------
 
 step model        make model
+step lint         make lint
 step function     signoff run "$CONFIG" --only lock,design,bench,coverage,mutants
+step fourstate    make fourstate
 
 # ----------------------------------------------------------------------------
 # Flow through global placement
@@ -60,7 +62,7 @@ step function     signoff run "$CONFIG" --only lock,design,bench,coverage,mutant
 
 step place        make ci-place
 step early        signoff run "$CONFIG" --early "$BUILD/flow/placed.odb"
-step floorplan    python3 scripts/check_floorplan.py "$BUILD/flow/placed.odb"
+step scan_shift   python3 scripts/scan_shift.py --odb "$BUILD/flow/placed.odb" --work "$BUILD/scan-shift"
 step own_checks   make check-negative
 
 # ----------------------------------------------------------------------------

@@ -110,3 +110,12 @@ input_ns  = [0.0, 10.0]
 output_ns = [0.0, 10.0]
 driver    = "sg13g2_buf_2"
 load_ff   = 20
+
+# ----------------------------------------------------------------------------
+# Scan lockup latch
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latch where a scan chain passes from pclk to clk, open while pclk is low"

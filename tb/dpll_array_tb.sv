@@ -2093,7 +2093,6 @@ module dpll_array_tb;
   logic [127:0] case_records [8][VEC_MAX];
   int           case_size    [8];
   string        case_names   [8];
-  int           case_next;
 
   task automatic load_case(int slot, string name);
     string path;
@@ -2200,14 +2199,9 @@ module dpll_array_tb;
     vector_mode[e] = 1'b0;
   endtask
 
+  // every engine plays every case, so each engine's datapath meets every vector
   task automatic vector_player(int e, int count);
-    int slot;
-    forever begin
-      if (case_next >= count) break;
-      slot = case_next;
-      case_next++;
-      play_loop_case(e, slot);
-    end
+    for (int slot = 0; slot < count; slot++) play_loop_case(e, (slot + e) % count);
   endtask
 
   task automatic run_vectors();
@@ -2216,7 +2210,6 @@ module dpll_array_tb;
               "history_8khz", "history_1mhz", "holdover_constant"};
     bring_up();
     foreach (names[i]) load_case(i, names[i]);
-    case_next = 0;
     fork
       vector_player(0, 7);
       vector_player(1, 7);
