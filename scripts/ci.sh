@@ -62,6 +62,7 @@ step fourstate    make fourstate
 
 step place        make ci-place
 step early        signoff run "$CONFIG" --early "$BUILD/flow/placed.odb"
+step detail       make -f flow/flow.mk place
 step scan_shift   python3 scripts/scan_shift.py --odb "$BUILD/flow/placed.odb" --work "$BUILD/scan-shift"
 step own_checks   make check-negative
 

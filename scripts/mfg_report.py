@@ -326,7 +326,12 @@ def reserved_section(block, tech, dbu, ys, bands, lines):
     lines.append(f"  reserved tracks                 {len(bands)} of {len(ys)}, every {RESERVED_PERIOD}th from index 0")
     lines.append(f"  reserved tracks not obstructed  {len(missing)}")
 
-    _, trunks = clock_trunks(block)
+    # Before the clock tree there is no trunk, so no pin-access via is exempt.
+    try:
+        _, trunks = clock_trunks(block)
+    except SectionError:
+        trunks = []
+        lines.append("  clock trunks                    none yet, so no pin-access exception applies")
     trunk_cells = {}
     for net in trunks:
         cells = []
