@@ -22,7 +22,7 @@ R03a  3        detailed place   -2.36       -3,166     \-      \-        \-     
 R03   3        detailed place   0.00        0.00       \-      \-        \-     54,601       1,338,654
 ====  =======  ===============  ==========  =========  ======  ========  =====  ===========  ==============
 
-Area is the placed design area that the flow reports (cells and macros).
+R03 ran at commit 2334b61. Area is the placed design area that the flow reports (cells and macros).
 Hold, global-route overflow and DRC count wait for the clock tree and
 routing. Records: ``r01_trial_e4.rst`` (R01 and the engine count),
 ``r03_scan.rst`` (R02, R03a and R03).

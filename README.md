@@ -12,13 +12,18 @@ engine count that the sizing rule gives from the placed-cell count.
 
 ![Placed layout, run R03](runs/r03_placed.png)
 
-The block is **not signed off**. The flow runs through detailed placement;
-clock tree, routing, GDS and the full `signoff` run are still open
-(`signoff/pending`).
+The block is **not signed off**. The flow runs through detailed placement
+with the scan chains stitched. Clock tree, routing, GDS, the hand-off views
+and the full `signoff` run are still open, and each open check stands in
+`signoff/pending`. Figures from ideal-clock placement rest on the SRAMs'
+Liberty views without wires over the macros and are estimates of the routed
+result.
 
 ## Targets and results
 
-Each figure names the run that made it. Runs are recorded in `runs/`.
+Each figure names the run that made it. Runs are recorded in `runs/`. The
+figures of R03, `make function` and `make fourstate` were made at commit
+2334b61, and the RTL, flow and constraints are unchanged since.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
@@ -32,8 +37,10 @@ Each figure names the run that made it. Runs are recorded in `runs/`.
 | Static IR drop | 3% per rail | not measured on the block; 0.68% on the grid test floorplan (estimate) | grid test |
 | Scan | 8 chains within 10% | 8 chains of 813 or 814 flops (0.12%) | R03 |
 | Utilization at the floorplan | 52% start | 51.6% | R02 |
-| Manufacturability counts | 0, 0, 0 | not measured on a routed layout | |
-| Testbench coverage | 90% lines and branches | passes `signoff` coverage | function |
+| Manufacturability counts (trunk, padding, reserved tracks) | 0, 0, 0 | trunk count not computable before the clock tree; padding 0 and reserved tracks 0 at detailed placement | R03 |
+| Testbench coverage | 90% lines and branches | 98.1% lines, 97.2% branches | `make function` |
+| Mutants | 85% of 30, 70% of 20 in control | 86.7%, 75.0% (survivors in `doc/verification.rst`) | `make function` |
+| Four-state reset check | no unknown control output | passes on RTL | `make fourstate` |
 
 ## Layout of the repository
 
