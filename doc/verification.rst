@@ -75,8 +75,9 @@ ingress after ``rst_n``         samples at the first and second ``clk`` edges af
 3 Runs
 ======
 
-The runs and their coverage are listed below. Simulated time and wall time
-were measured at ``ENGINES`` = 4 with seed 1. All ten runs take about 6 s
+The runs and their coverage are listed below. Simulated time was measured
+at ``ENGINES`` = 4 with seed 1, and wall time at ``ENGINES`` = 3 with seed 5,
+where every engine plays every vector case. All ten runs take about 6.3 s
 together.
 
 ===========  ========================================================  ===========  =========  =====
@@ -88,8 +89,8 @@ workload     isolated samples on idle engines, then one sample per 8   DR-4     
              them), then random arrivals that meet contention, then
              idle again; register and SRAM reads under load; update
              interval and latency figures
-vectors      the seven loop cases of tests/cases, four engines at a    DR-2, DR-3,  1 ms       2.1 s
-             time, with the final history entries and state words      DR-4, DR-6
+vectors      the seven loop cases of tests/cases, each played on every DR-2, DR-3,  1 ms       3.1 s
+             engine, with the final history entries and state words    DR-4, DR-6
              read back
 schedule     schedule_offsets (a second sample at each offset 8 to 15  DR-1         49 us      0.1 s
              after a start, saturation, round robin) on two engines,
@@ -103,7 +104,7 @@ apb_reset    ``presetn`` alone for 40 ns in each ``pclk`` cycle of a   DR-7     
              transfer and while idle, with traffic; a write or read
              in the first ``pclk`` cycle after, read back; every lock
              kept
-both_resets  both resets together and overlapping in each order, each  DR-7         261 us     0.7 s
+both_resets  both resets together and overlapping in each order, each  DR-7         261 us     0.5 s
              pulse at least 40 ns long, with a transfer in flight;
              first transfers after, registers cleared, SRAM kept
 registers    reset values, read-write fields and masks, ``k`` above    DR-5         271 us     0.6 s
