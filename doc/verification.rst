@@ -89,9 +89,9 @@ workload     isolated samples on idle engines, then one sample per 8   DR-4     
              them), then random arrivals that meet contention, then
              idle again; register and SRAM reads under load; update
              interval and latency figures
-vectors      the seven loop cases of tests/cases, each played on every DR-2, DR-3,  1 ms       3.1 s
-             engine, with the final history entries and state words    DR-4, DR-6
-             read back
+vectors      the seven loop cases of tests/cases, each played on       DR-2, DR-3,  1 ms       3.1 s
+             every engine, with the final history entries and state    DR-4, DR-6
+             words read back
 schedule     schedule_offsets (a second sample at each offset 8 to 15  DR-1         49 us      0.1 s
              after a start, saturation, round robin) on two engines,
              egress cycles against the vector and the scoreboard
