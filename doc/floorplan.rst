@@ -94,16 +94,16 @@ Pins are placed by ``flow/bands.tcl`` from port-name queries, lane e of each
 bus spread evenly over band e's height on the horizontal track grid. Their
 sides and layers are listed below.
 
-===========================================  =====  ========  ==============================
-Ports                                        Edge   Layer     Position
-===========================================  =====  ========  ==============================
-ing_valid, ing_index, ing_coarse, ing_thermo west   Metal3    lane e inside band e
-egr_valid, egr_index, egr_freq, lock_vector  east   Metal3    lane e (12 lock bits) in band e
-irq                                          east   Metal3    south end of band 0
-clk, pclk                                    south  Metal4    either side of the spine centre
-scan_in, scan_en, test_mode, rst_n           south  Metal2    west of clk, pitch 1.92 um
-presetn, apb_*, scan_out                     south  Metal2    east of pclk, pitch 1.92 um
-===========================================  =====  ========  ==============================
+============================================  =====  ========  ==============================
+Ports                                         Edge   Layer     Position
+============================================  =====  ========  ==============================
+ing_valid, ing_index, ing_coarse, ing_thermo  west   Metal3    lane e inside band e
+egr_valid, egr_index, egr_freq, lock_vector   east   Metal3    lane e (12 lock bits) in band e
+irq                                           east   Metal3    south end of band 0
+clk, pclk                                     south  Metal4    either side of the spine centre
+scan_in, scan_en, test_mode, rst_n            south  Metal2    west of clk, pitch 1.92 um
+presetn, apb_*, scan_out                      south  Metal2    east of pclk, pitch 1.92 um
+============================================  =====  ========  ==============================
 
 The clock pins sit on Metal4, so the clock roots start on a trunk layer.
 

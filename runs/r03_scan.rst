@@ -58,14 +58,14 @@ asynchronous    core reset synchronizer                         +4.14
 
 The before-and-after figures are listed below.
 
-==========================  ========  ========
-Figure                      R03a      R03
-==========================  ========  ========
-WNS (ns)                    -2.36     0.00
-TNS (ns)                    -3,166    0.00
-Failing paths in the report 200       0
-Placed instances            54,601    54,601
-==========================  ========  ========
+============================  ========  ========
+Figure                        R03a      R03
+============================  ========  ========
+WNS (ns)                      -2.36     0.00
+TNS (ns)                      -3,166    0.00
+Failing paths in the report   200       0
+Placed instances              54,601    54,601
+============================  ========  ========
 
 The chains are 813 or 814 flops long (balance 0.12%) with one lockup latch.
 Clock tree, hold, routing and the sign-off modes' own timing were not run.

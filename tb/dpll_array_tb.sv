@@ -1668,7 +1668,7 @@ module dpll_array_tb;
   endtask
 
   // ==========================================================================
-  // Register and memory helpers
+  // Register and memory access tasks
   // ==========================================================================
 
   function automatic logic [15:0] reg_address(int e, logic [12:0] off);
