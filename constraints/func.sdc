@@ -60,12 +60,12 @@ set_output_delay {*}$core_outside -max 3.5 [get_ports {egr_*}]
 set_output_delay {*}$core_outside -min 0.0 [get_ports {lock_vector* irq}]
 set_output_delay {*}$core_outside -max 4.8 [get_ports {lock_vector* irq}]
 
-# Scan ports keep the tester's budget, because the scan-data pins are timed
+# Scan ports take the lane budgets, because the scan-data pins are timed
 # even with scan_en held low.
-set_input_delay  {*}$core_outside -min 0.0  [get_ports {scan_in*}]
-set_input_delay  {*}$core_outside -max 10.0 [get_ports {scan_in*}]
-set_output_delay {*}$core_outside -min 0.0  [get_ports {scan_out*}]
-set_output_delay {*}$core_outside -max 10.0 [get_ports {scan_out*}]
+set_input_delay  {*}$core_outside -min 0.0 [get_ports {scan_in*}]
+set_input_delay  {*}$core_outside -max 3.9 [get_ports {scan_in*}]
+set_output_delay {*}$core_outside -min 0.0 [get_ports {scan_out*}]
+set_output_delay {*}$core_outside -max 3.5 [get_ports {scan_out*}]
 
 # -----------------------------------------------------------------------------
 # APB clock interface

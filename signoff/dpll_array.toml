@@ -102,12 +102,12 @@ output_ns = [0.0, 10.0]
 driver    = "sg13g2_buf_2"
 load_ff   = 20
 
-# scan ports keep the tester's budget in the functional mode too
+# scan ports take the lane budgets in the functional mode
 [[timing.port]]
 name      = "scan_*"
 modes     = ["func"]
-input_ns  = [0.0, 10.0]
-output_ns = [0.0, 10.0]
+input_ns  = [0.0, 3.9]
+output_ns = [0.0, 3.5]
 driver    = "sg13g2_buf_2"
 load_ff   = 20
 
