@@ -69,6 +69,71 @@ early:
 	$(SIGNOFF) run $(CONFIG) --early $(BUILD)/flow/placed.odb
 
 # ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+include flow/views.mk
+
+# ----------------------------------------------------------------------------
+# Clock skew
+# ----------------------------------------------------------------------------
+
+SKEW_ODB      ?= $(BUILD)/flow/results/ihp-sg13g2/dpll_array/base/6_final.odb
+SKEW_SPEF_DIR ?= $(BUILD)/signoff/dpll_array/parasitics
+SKEW_OUT      ?= $(BUILD)/skew
+
+.PHONY: skew
+skew:
+	bash scripts/clock_skew.sh $(SKEW_ODB) $(SKEW_SPEF_DIR) $(SKEW_OUT)
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+FINAL_RESULTS ?= $(BUILD)/flow/results/ihp-sg13g2/dpll_array/base
+FINAL_ODB     ?= $(FINAL_RESULTS)/6_final.odb
+SIGNOFF_OUT   ?= $(BUILD)/signoff/dpll_array
+OWN_OUT       ?= $(BUILD)/own
+RECORD        ?=
+SIGNOFF_SPEF   = $(SIGNOFF_OUT)/parasitics
+
+.PHONY: signoff signoff-run own-final
+
+# Rebuilds the layout, runs the sign-off command, writes the views from its
+# extraction and runs the project's own checks. Every part runs, and the
+# target fails at the end if any part failed.
+signoff: final
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-run || status=1; \
+	$(MAKE) --no-print-directory views \
+	  VIEWS_SPEF_slow=$(SIGNOFF_SPEF)/slow_1p08V_125C.spef \
+	  VIEWS_SPEF_fast=$(SIGNOFF_SPEF)/fast_1p32V_m40C.spef \
+	  VIEWS_SPEF_typ=$(SIGNOFF_SPEF)/typ_1p20V_25C.spef || status=1; \
+	$(MAKE) --no-print-directory own-final || status=1; \
+	echo "signoff: $$( [ $$status -eq 0 ] && echo every part ran clean || echo some part failed, see above)"; \
+	exit $$status
+
+signoff-run:
+	$(SIGNOFF) run $(CONFIG) $(if $(RECORD),--record)
+
+# Own checks on the final layout, each run whatever the others gave
+own-final:
+	@mkdir -p $(OWN_OUT); failed=0; \
+	run() { name=$$1; shift; echo "own: $$name"; \
+	  if "$$@" > $(OWN_OUT)/$$name.log 2>&1; then echo "own: $$name passed"; \
+	  else echo "own: $$name FAILED, see $(OWN_OUT)/$$name.log"; tail -n 15 $(OWN_OUT)/$$name.log; failed=1; fi; }; \
+	run mfg openroad -python -exit scripts/mfg_report.py $(FINAL_ODB) $(OWN_OUT)/mfg.rpt; \
+	run grid openroad -python -exit scripts/check_grid.py $(FINAL_ODB) $(OWN_OUT)/grid.rpt; \
+	run grid_current $(PYTHON) scripts/grid_current.py --report $(OWN_OUT)/grid_current.rpt \
+	  $(SIGNOFF_OUT)/ir/VDD.current.csv $(SIGNOFF_OUT)/ir/VSS.current.csv; \
+	run skew $(MAKE) --no-print-directory skew SKEW_ODB=$(FINAL_ODB) SKEW_SPEF_DIR=$(SIGNOFF_SPEF) SKEW_OUT=$(OWN_OUT)/skew; \
+	run skew_extracted bash -c "! grep -q ' estimate$$' $(OWN_OUT)/skew/summary.txt"; \
+	run scan_chains $(PYTHON) scripts/check_scan.py --odb $(FINAL_ODB); \
+	run scan_shift $(PYTHON) scripts/scan_shift.py --odb $(FINAL_ODB) --work $(OWN_OUT)/scan-shift; \
+	run fourstate bash scripts/fourstate.sh $(OWN_OUT)/fourstate; \
+	exit $$failed
+
+# ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 

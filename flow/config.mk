@@ -93,3 +93,28 @@ export ENABLE_DPO                    = 0
 
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+
+# -----------------------------------------------------------------------------
+# Clocks
+# -----------------------------------------------------------------------------
+
+# Liberty's fanout limit of 8 binds the tree: leaves of 8 sinks at most, and
+# root buffers every 100 um.
+export CTS_CLUSTER_SIZE       = 8
+export CTS_BUF_DISTANCE       = 100
+# Timing repair follows the hook, once the SDC is read with the tree built.
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(FLOW_DIR)/pre_cts.tcl
+export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
+export FLOW_SDC               = $(PROJECT_ROOT)/constraints/dpll_array.sdc
+export SHIFT_SDC              = $(PROJECT_ROOT)/constraints/shift.sdc
+export HOLD_SLACK_MARGIN      = 0.05
+
+# -----------------------------------------------------------------------------
+# Wiring
+# -----------------------------------------------------------------------------
+
+export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/pre_global_route.tcl
+export PRE_DETAIL_ROUTE_TCL  = $(FLOW_DIR)/pre_detail_route.tcl
+# Fill without decap; placed ahead of detailed routing
+export FILL_CELLS            = sg13g2_fill_1 sg13g2_fill_2

@@ -45,7 +45,9 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # A stage reruns when the hash of its inputs changes, never on a file date
 # alone. Each key file is rewritten only when its hash differs, so its date
 # marks the last change of content.
-config_section = awk '/^\# [A-Z][a-z]+$$/ { on = ($$0 == "\# $(1)") } on' $(FLOW_DIR)/config.mk
+# A section runs from its title to the next; rules and blank lines are left
+# out, so that adding a section changes no other section's key.
+config_section = awk '/^\# [A-Z][a-z]+$$/ { on = ($$0 == "\# $(1)") } on && !/^\# -+$$/ && !/^$$/' $(FLOW_DIR)/config.mk
 
 define stage_key
 $(shell mkdir -p $(FLOW_STAMPS) && \
@@ -63,6 +65,11 @@ FLOORPLAN_INPUTS = $(FLOW_DIR)/floorplan.py $(FLOW_DIR)/post_floorplan.tcl \
 PLACE_INPUTS     = $(FLOW_DIR)/pre_place.tcl $(FLOW_DIR)/post_global_place.tcl \
                    $(FLOW_DIR)/scan_stitch.tcl \
                    $(wildcard $(MFG_RULES))
+CTS_INPUTS       = $(FLOW_DIR)/pre_cts.tcl $(FLOW_DIR)/post_cts.tcl \
+                   $(FLOW_DIR)/sram_clock.tcl $(FLOW_DIR)/clock_balance.tcl \
+                   $(FLOW_DIR)/shift_hold.tcl \
+                   $(FLOW_SDC) constraints/shift.sdc
+ROUTE_INPUTS     = $(FLOW_DIR)/pre_global_route.tcl $(FLOW_DIR)/pre_detail_route.tcl
 
 $(call stage_key,synth,echo $(RTL_FILES); cat $(SYNTH_INPUTS); \
   $(call config_section,Design); $(call config_section,Synthesis))
@@ -70,16 +77,22 @@ $(call stage_key,floorplan,echo $(FLOW_PDN) $(wildcard $(MFG_RULES)); \
   cat $(FLOORPLAN_INPUTS); $(call config_section,Floorplan); \
   $(call config_section,Routing))
 $(call stage_key,place,cat $(PLACE_INPUTS); $(call config_section,Placement))
+$(call stage_key,cts,cat $(CTS_INPUTS); $(call config_section,Clocks))
+$(call stage_key,route,cat $(ROUTE_INPUTS); $(call config_section,Wiring))
 
 # -----------------------------------------------------------------------------
 # Stages
 # -----------------------------------------------------------------------------
 
-.PHONY: synth floorplan place ci-place
+.PHONY: synth floorplan place cts grt route final ci-place
 
 synth: $(FLOW_STAMPS)/synth.done
 floorplan: $(FLOW_STAMPS)/floorplan.done
 place: $(FLOW_STAMPS)/place.done
+cts: $(FLOW_STAMPS)/cts.done
+grt: $(FLOW_STAMPS)/grt.done
+route: $(FLOW_STAMPS)/route.done
+final: $(FLOW_STAMPS)/final.done
 
 $(FLOW_STAMPS)/synth.done: $(FLOW_STAMPS)/synth.key
 	@test -n "$(RTL_FILES)" || { echo "flow: no RTL files"; exit 1; }
@@ -108,6 +121,28 @@ $(FLOW_STAMPS)/global_place.done: $(FLOW_STAMPS)/floorplan.done $(FLOW_STAMPS)/p
 
 $(FLOW_STAMPS)/place.done: $(FLOW_STAMPS)/global_place.done
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	touch $@
+
+# Clock tree, its repair in the functional constraints, then hold repair in
+# the shift constraints (flow/shift_hold.tcl) in a session of its own.
+$(FLOW_STAMPS)/cts.done: $(FLOW_STAMPS)/place.done $(FLOW_STAMPS)/cts.key
+	$(ORFS) do-4_1_cts
+	$(ORFS) run RUN_SCRIPT=$(abspath $(FLOW_DIR)/shift_hold.tcl) RUN_LOG_NAME_STEM=4_2_shift_hold
+	test -s $(FLOW_RESULTS)/4_2_shift_hold.odb
+	cp $(FLOW_RESULTS)/4_2_shift_hold.odb $(FLOW_RESULTS)/4_cts.odb
+	touch $@
+
+$(FLOW_STAMPS)/grt.done: $(FLOW_STAMPS)/cts.done $(FLOW_STAMPS)/route.key
+	$(ORFS) do-5_1_grt
+	touch $@
+
+$(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/grt.done
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+$(FLOW_STAMPS)/final.done: $(FLOW_STAMPS)/route.done
+	$(ORFS) do-finish
+	$(ORFS) do-gds
 	touch $@
 
 # -----------------------------------------------------------------------------

@@ -7,9 +7,13 @@ include = "signoff/dpll_array.limits.toml"
 design  = "design.json"
 patience = 4
 
+# the final stage by default; -D stage=4_cts judges an earlier database
+[vars]
+stage = "6_final"
+
 [files]
 synth = "build/flow/results/ihp-sg13g2/dpll_array/base/1_2_yosys.v"
-odb   = "build/flow/results/ihp-sg13g2/dpll_array/base/6_final.odb"
+odb   = "build/flow/results/ihp-sg13g2/dpll_array/base/$stage.odb"
 gds   = "build/flow/results/ihp-sg13g2/dpll_array/base/6_final.gds"
 
 # ----------------------------------------------------------------------------
@@ -119,3 +123,34 @@ load_ff   = 20
 what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "lockup latch where a scan chain passes from pclk to clk, open while pclk is low"
+
+# ----------------------------------------------------------------------------
+# Clock-domain crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb_slave.request", "u_apb_bridge.acknowledge"]
+reason = "four-phase APB handshake: request into clk and acknowledge into pclk, each through two flops"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+modes  = ["func"]
+reason = "core reset, asserted asynchronously and released through a synchronizer in each domain that reads it"
+
+[[crossing]]
+scheme = "reset"
+from   = ["presetn"]
+modes  = ["func"]
+reason = "APB reset, asserted asynchronously and released through its synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb_slave.request_address", "u_apb_slave.request_write", "u_apb_slave.request_write_data"]
+reason = "request payload, held from before the request toggles until the acknowledge returns; the core loads it on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb_bridge.response_read_data", "u_apb_bridge.response_error"]
+reason = "response payload, held while acknowledge is high; the APB side loads it on the synchronized acknowledge"
