@@ -115,6 +115,23 @@ export HOLD_SLACK_MARGIN      = 0.05
 # -----------------------------------------------------------------------------
 
 export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/pre_global_route.tcl
+
+# -----------------------------------------------------------------------------
+# Detailing
+# -----------------------------------------------------------------------------
+
 export PRE_DETAIL_ROUTE_TCL  = $(FLOW_DIR)/pre_detail_route.tcl
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/post_detail_route.tcl
+# Antenna repair after routing runs in the hook, around the fill.
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 # Fill without decap; placed ahead of detailed routing
 export FILL_CELLS            = sg13g2_fill_1 sg13g2_fill_2
+
+# -----------------------------------------------------------------------------
+# Closure
+# -----------------------------------------------------------------------------
+
+# Repair on the routed database with extracted parasitics (flow/eco.tcl),
+# first under the flow constraints, then hold under the shift constraints.
+export ECO_SETUP_MARGIN = 0.03
+export ECO_HOLD_MARGIN  = 0.03

@@ -69,7 +69,8 @@ CTS_INPUTS       = $(FLOW_DIR)/pre_cts.tcl $(FLOW_DIR)/post_cts.tcl \
                    $(FLOW_DIR)/sram_clock.tcl $(FLOW_DIR)/clock_balance.tcl \
                    $(FLOW_DIR)/shift_hold.tcl \
                    $(FLOW_SDC) constraints/shift.sdc
-ROUTE_INPUTS     = $(FLOW_DIR)/pre_global_route.tcl $(FLOW_DIR)/pre_detail_route.tcl
+GRT_INPUTS       = $(FLOW_DIR)/pre_global_route.tcl
+ROUTE_INPUTS     = $(FLOW_DIR)/pre_detail_route.tcl $(FLOW_DIR)/post_detail_route.tcl
 
 $(call stage_key,synth,echo $(RTL_FILES); cat $(SYNTH_INPUTS); \
   $(call config_section,Design); $(call config_section,Synthesis))
@@ -78,13 +79,15 @@ $(call stage_key,floorplan,echo $(FLOW_PDN) $(wildcard $(MFG_RULES)); \
   $(call config_section,Routing))
 $(call stage_key,place,cat $(PLACE_INPUTS); $(call config_section,Placement))
 $(call stage_key,cts,cat $(CTS_INPUTS); $(call config_section,Clocks))
-$(call stage_key,route,cat $(ROUTE_INPUTS); $(call config_section,Wiring))
+$(call stage_key,grt,cat $(GRT_INPUTS); $(call config_section,Wiring))
+$(call stage_key,route,cat $(ROUTE_INPUTS); $(call config_section,Detailing))
+$(call stage_key,eco,cat $(FLOW_DIR)/eco.tcl; $(call config_section,Closure))
 
 # -----------------------------------------------------------------------------
 # Stages
 # -----------------------------------------------------------------------------
 
-.PHONY: synth floorplan place cts grt route final ci-place
+.PHONY: synth floorplan place cts grt route eco final ci-place
 
 synth: $(FLOW_STAMPS)/synth.done
 floorplan: $(FLOW_STAMPS)/floorplan.done
@@ -92,6 +95,7 @@ place: $(FLOW_STAMPS)/place.done
 cts: $(FLOW_STAMPS)/cts.done
 grt: $(FLOW_STAMPS)/grt.done
 route: $(FLOW_STAMPS)/route.done
+eco: $(FLOW_STAMPS)/eco.done
 final: $(FLOW_STAMPS)/final.done
 
 $(FLOW_STAMPS)/synth.done: $(FLOW_STAMPS)/synth.key
@@ -126,21 +130,37 @@ $(FLOW_STAMPS)/place.done: $(FLOW_STAMPS)/global_place.done
 # Clock tree, its repair in the functional constraints, then hold repair in
 # the shift constraints (flow/shift_hold.tcl) in a session of its own.
 $(FLOW_STAMPS)/cts.done: $(FLOW_STAMPS)/place.done $(FLOW_STAMPS)/cts.key
+	rm -f $(FLOW_RESULTS)/4_2_shift_hold.odb
 	$(ORFS) do-4_1_cts
 	$(ORFS) run RUN_SCRIPT=$(abspath $(FLOW_DIR)/shift_hold.tcl) RUN_LOG_NAME_STEM=4_2_shift_hold
 	test -s $(FLOW_RESULTS)/4_2_shift_hold.odb
 	cp $(FLOW_RESULTS)/4_2_shift_hold.odb $(FLOW_RESULTS)/4_cts.odb
 	touch $@
 
-$(FLOW_STAMPS)/grt.done: $(FLOW_STAMPS)/cts.done $(FLOW_STAMPS)/route.key
+$(FLOW_STAMPS)/grt.done: $(FLOW_STAMPS)/cts.done $(FLOW_STAMPS)/grt.key
 	$(ORFS) do-5_1_grt
 	touch $@
 
-$(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/grt.done
+$(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/grt.done $(FLOW_STAMPS)/route.key
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
-$(FLOW_STAMPS)/final.done: $(FLOW_STAMPS)/route.done
+# Timing repair on the routed layout: the flow constraints, then hold in
+# shift, each in a session of its own. 5_route.odb is the result.
+ECO_RUN = $(ORFS) run RUN_SCRIPT=$(abspath $(FLOW_DIR)/eco.tcl)
+
+$(FLOW_STAMPS)/eco.done: $(FLOW_STAMPS)/route.done $(FLOW_STAMPS)/eco.key
+	rm -f $(FLOW_RESULTS)/5_4_eco_func.odb $(FLOW_RESULTS)/5_5_eco_shift.odb
+	ECO_IN=5_3_fillcell.odb ECO_OUT=5_4_eco_func.odb ECO_SDC=$(abspath $(FLOW_SDC)) ECO_HOLD_ONLY=0 \
+	  $(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_func
+	test -s $(FLOW_RESULTS)/5_4_eco_func.odb
+	ECO_IN=5_4_eco_func.odb ECO_OUT=5_5_eco_shift.odb ECO_SDC=$(abspath constraints/shift.sdc) ECO_HOLD_ONLY=1 \
+	  $(ECO_RUN) RUN_LOG_NAME_STEM=5_5_eco_shift
+	test -s $(FLOW_RESULTS)/5_5_eco_shift.odb
+	cp $(FLOW_RESULTS)/5_5_eco_shift.odb $(FLOW_RESULTS)/5_route.odb
+	touch $@
+
+$(FLOW_STAMPS)/final.done: $(FLOW_STAMPS)/eco.done
 	$(ORFS) do-finish
 	$(ORFS) do-gds
 	touch $@

@@ -67,10 +67,20 @@ step scan_shift   python3 scripts/scan_shift.py --odb "$BUILD/flow/placed.odb" -
 step own_checks   make check-negative
 
 # ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+CTS_ODB="$BUILD/flow/results/ihp-sg13g2/dpll_array/base/4_cts.odb"
+step cts          make -f flow/flow.mk cts
+step skew         make skew SKEW_ODB="$CTS_ODB" SKEW_OUT="$BUILD/ci/skew"
+step skew_negative bash tests/skew_negative.sh "$CTS_ODB" "$BUILD/ci/skew-negative"
+step crossings    signoff run "$CONFIG" --only crossings -D stage=4_cts --out "$BUILD/ci/crossings"
+
+# ----------------------------------------------------------------------------
 # Summary
 # ----------------------------------------------------------------------------
 
-for log in "$BUILD"/ci/function.log "$BUILD"/ci/early.log; do
+for log in "$BUILD"/ci/function.log "$BUILD"/ci/early.log "$BUILD"/ci/crossings.log; do
     [ -f "$log" ] && grep -E "^SIGNOFF" "$log" | tail -n 1 | sed "s|^|ci: $(basename "$log" .log): |"
 done
 if [ "$failed" -ne 0 ]; then

@@ -1,0 +1,92 @@
+.. ============================================================================
+.. clock_tree.rst
+.. Clock tree of dpll_array
+.. ============================================================================
+
+=============================
+dpll_array clock tree
+=============================
+
+1 Structure
+===========
+
+Two clock trees are built, one for ``clk`` (115 MHz, about 6,420 registers,
+six SRAM clock pins and 103 clock gates) and one for ``pclk`` (20 ns, 92
+registers). Both are built by the flow's tree builder on the detailed
+placement, with leaf clusters of at most 8 sinks and root buffers every
+100 um, because the kit's Liberty limits every output to a fanout of 8, clock
+nets included. The registers behind each clock gate get a subtree of their
+own below the gate.
+
+The settings and hooks are listed below.
+
+==============================  ==============================================
+Setting or hook                 Purpose
+==============================  ==============================================
+``CTS_CLUSTER_SIZE`` = 8        fanout limit of the kit at the leaves
+``CTS_BUF_DISTANCE`` = 100 um   root buffering within the fanout limit
+``flow/pre_cts.tcl``            padding rules; SRAM clock pins taken off
+``flow/post_cts.tcl``           SRAM branches, balance, trunk rules, repair
+``flow/clock_balance.tcl``      leaf delay buffers into the skew window
+``flow/shift_hold.tcl``         hold repair under ``constraints/shift.sdc``
+==============================  ==============================================
+
+2 SRAM branches
+===============
+
+The 512x32 read leaves about 1.3 ns for wire, setup and skew at the slow
+corner, so each SRAM clock pin must arrive within 0.2 ns of the flops that
+capture its read data. The tree builder would put the SRAMs on a macro tree
+of their own, balanced against the registers from estimates. The SRAM clock
+pins are therefore disconnected before the tree is built. Afterwards each
+SRAM gets a clock buffer of the same master as the leaf buffer of its capture
+flops, driven from that leaf buffer's input net and placed below the SRAM's
+clock pin, so the SRAM and its capture flops pass the same number of stages.
+
+3 Skew balance
+==============
+
+The tree builder balances each gated subtree against the free tree from its
+own delay estimates. On this block that left the ``clk`` sinks spread over
+0.87 ns at the slow corner (run R05, placement parasitics), against a limit
+of 0.6 ns; the latest sinks are in the largest gated subtrees. The balance
+pass measures the late arrival of every sink at the slow corner and buffers
+each leaf net whose sinks all arrive more than 0.45 ns before the latest
+sink. A ``sg13g2_buf_8`` is put between the leaf's driver and its sinks, at
+the centre of the sinks, and the pass repeats until no leaf is left below the
+window. A leaf whose latest sink would then pass the latest sink of the clock
+is left alone and counted. Timing repair follows, so the hold buffers are
+sized on the balanced tree.
+
+4 Trunks and leaves
+===================
+
+After the balance, every clock net whose loads all pass the clock on
+(buffers, inverters, clock gates) is a trunk and gets the non-default rule
+``MFG_CLOCK_TRUNK`` (double spacing) and the layers Metal4 and Metal5. Nets
+that reach a register or SRAM clock pin are leaves and keep the default rule
+and the signal layers. The global router gives the clock layer range only to
+clock nets that reach no register, which matches this split. The rules are
+described in ``manufacturability.rst``.
+
+5 Constraints and repair
+========================
+
+Port budgets count from the mean clock arrival of the built tree, so the flow
+SDC is read again with ``::clock_tree_built`` set, once after the SRAM
+branches and once after the balance. Setup and hold are then repaired at both
+corners with a hold margin of 0.05 ns. The flow SDC voids hold between ``clk``
+and ``pclk``, which are asynchronous in the functional mode. In shift both
+come from the tester and the chains cross between them in phase, so a second
+session repairs hold under ``constraints/shift.sdc`` before global routing.
+
+6 Skew measurement
+==================
+
+``scripts/clock_skew.tcl`` measures, for one mode and one corner a session,
+the latest minus the earliest arrival of the capture edge over all sinks of
+each clock, late and early sides apart, and the difference between each SRAM
+clock pin and its capture flops. ``make skew`` runs func and shift at the
+slow, fast and typical corners, with signoff's SPEF files where they are
+newer than the database and placement estimates otherwise, and fails on any
+figure over its limit (0.6 ns core, 0.2 ns SRAM).

@@ -1,0 +1,18 @@
+# =============================================================================
+# post_detail_route.tcl
+# Antenna repair with the fill taken out, then the fill again
+# =============================================================================
+
+# The fill placed ahead of the router leaves no site for a diode, so the
+# stock repair after routing fails in legalization (DPL-0036). The fill is
+# removed around the repair and placed again once the diodes are routed.
+remove_fillers
+for {set round 0} {$round < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {incr round} {
+  if {![repair_antennas]} {
+    break
+  }
+  detailed_route {*}$::all_args
+}
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement

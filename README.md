@@ -54,7 +54,7 @@ figures of R03, `make function` and `make fourstate` were made at commit
 | flow/ | ORFS configuration, floorplan generator, Tcl hooks, grid, scan and manufacturability rules |
 | scripts/ | the project's own checks (floorplan, scan, grid, manufacturability, four-state, current density) |
 | signoff/ | sign-off configuration, locked limits and the pending list |
-| doc/ | specification, interface, floorplan, power, scan, verification, design review |
+| doc/ | specification, interface, floorplan, clock tree, power, scan, manufacturability, integration, verification, design review |
 | runs/ | run table, run records and layout pictures |
 
 ## Tools
@@ -76,7 +76,11 @@ Python module (`$PYTHON_EXE`), Python 3, and the IHP SG13G2 kit in
 | `make bench` | `signoff run signoff/dpll_array.toml --only lock,design,bench` |
 | `make function` | bench, coverage and mutants |
 | `make -f flow/flow.mk place` | synthesis, floorplan, grid, scan and placement in `build/flow` |
+| `make cts`, `make grt`, `make route`, `make eco`, `make final` | the later flow stages, each from the one before (`make final` writes the GDS) |
 | `make ci-place` | the flow through global placement with its CI checks |
+| `make skew` | clock skew per mode and corner (`scripts/clock_skew.sh`) |
+| `make views` | hand-off views in `build/views`: GDS, LEF with the reserved tracks open, Liberty a corner, netlist, SPEF, SDC a mode |
+| `make signoff` | rebuilds the layout, runs `signoff run signoff/dpll_array.toml`, writes the views and runs the own checks on the final layout (`RECORD=1` renews `runs/signoff.csv`) |
 | `make fourstate` | four-state Icarus check that no control output is unknown after reset |
 | `make check-negative` | shows the project's own checks failing on planted faults |
 
