@@ -24,6 +24,10 @@ proc clock_balance_sinks {clock} {
     if {[string match *gcp* [get_property $cell ref_name]]} {
       continue
     }
+    # SRAMs are aligned with their capture flops afterwards
+    if {[[[sta::sta_to_db_inst $cell] getMaster] isBlock]} {
+      continue
+    }
     lappend sinks $pin
   }
   return $sinks

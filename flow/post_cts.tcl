@@ -11,9 +11,11 @@ sram_clock_attach
 set ::clock_tree_built 1
 source $::env(FLOW_SDC)
 
-# Early leaves delayed into the skew window
+# Early leaves delayed into the skew window, then each SRAM clock up to its
+# capture flops
 source $::env(FLOW_HOOKS)/clock_balance.tcl
 clock_balance
+sram_clock_align
 
 # Clock trunks (nets above the leaves) get double spacing and Metal4 to
 # Metal5; the leaves keep the default rule and layers.

@@ -7,14 +7,16 @@ include = "signoff/dpll_array.limits.toml"
 design  = "design.json"
 patience = 4
 
-# the final stage by default; -D stage=4_cts judges an earlier database
+# the final stage of the base variant by default; -D stage=4_cts judges an
+# earlier database
 [vars]
-stage = "6_final"
+variant = "base"
+stage   = "6_final"
 
 [files]
-synth = "build/flow/results/ihp-sg13g2/dpll_array/base/1_2_yosys.v"
-odb   = "build/flow/results/ihp-sg13g2/dpll_array/base/$stage.odb"
-gds   = "build/flow/results/ihp-sg13g2/dpll_array/base/6_final.gds"
+synth = "build/flow/results/ihp-sg13g2/dpll_array/$variant/1_2_yosys.v"
+odb   = "build/flow/results/ihp-sg13g2/dpll_array/$variant/$stage.odb"
+gds   = "build/flow/results/ihp-sg13g2/dpll_array/$variant/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
