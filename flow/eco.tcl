@@ -4,8 +4,8 @@
 # =============================================================================
 
 # Reads ECO_IN from the results folder, times it in the mode of ECO_SDC
-# with extracted parasitics at both corners, repairs what fails (hold only
-# with ECO_HOLD_ONLY set), reroutes the touched nets and writes ECO_OUT.
+# with the parasitics of ECO_SPEF at both corners, repairs what fails (hold
+# only with ECO_HOLD_ONLY set), reroutes the touched nets and writes ECO_OUT.
 # Without a miss it writes the database unchanged.
 
 source $::env(SCRIPTS_DIR)/util.tcl
@@ -21,18 +21,11 @@ mfg_set_trunk_routing_layers
 set ::clock_tree_built 1
 source $::env(ECO_SDC)
 
-# Extraction
-proc eco_extract {} {
-  set spef $::env(RESULTS_DIR)/eco_[file rootname $::env(ECO_OUT)].spef
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
-  }
+# Parasitics from flow/extract.tcl, run in a session of its own
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/$::env(ECO_SPEF)
 }
 
-eco_extract
 puts "eco: before repair"
 report_worst_slack -max
 report_worst_slack -min
@@ -90,7 +83,8 @@ append_env_var route_args dbProcessNode -db_process_node 1
 append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_[file rootname $::env(ECO_OUT)]_drc.rpt -verbose 1 {*}$route_args
-if {[repair_antennas]} {
+if {[check_antennas]} {
+  repair_antennas
   detailed_route -output_drc $::env(REPORTS_DIR)/eco_[file rootname $::env(ECO_OUT)]_drc.rpt -verbose 1 {*}$route_args
 }
 check_antennas
@@ -98,11 +92,5 @@ check_antennas
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
-
-eco_extract
-puts "eco: after repair"
-report_worst_slack -max
-report_worst_slack -min
-report_tns
 
 write_db $::env(RESULTS_DIR)/$::env(ECO_OUT)

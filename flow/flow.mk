@@ -81,7 +81,7 @@ $(call stage_key,place,cat $(PLACE_INPUTS); $(call config_section,Placement))
 $(call stage_key,cts,cat $(CTS_INPUTS); $(call config_section,Clocks))
 $(call stage_key,grt,cat $(GRT_INPUTS); $(call config_section,Wiring))
 $(call stage_key,route,cat $(ROUTE_INPUTS); $(call config_section,Detailing))
-$(call stage_key,eco,cat $(FLOW_DIR)/eco.tcl; $(call config_section,Closure))
+$(call stage_key,eco,cat $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/extract.tcl; $(call config_section,Closure))
 
 # -----------------------------------------------------------------------------
 # Stages
@@ -147,15 +147,20 @@ $(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/grt.done $(FLOW_STAMPS)/route.key
 
 # Timing repair on the routed layout: the flow constraints, then hold in
 # shift, each in a session of its own. 5_route.odb is the result.
-ECO_RUN = $(ORFS) run RUN_SCRIPT=$(abspath $(FLOW_DIR)/eco.tcl)
+ECO_RUN     = $(ORFS) run RUN_SCRIPT=$(abspath $(FLOW_DIR)/eco.tcl)
+EXTRACT_RUN = $(ORFS) run RUN_SCRIPT=$(abspath $(FLOW_DIR)/extract.tcl)
 
 $(FLOW_STAMPS)/eco.done: $(FLOW_STAMPS)/route.done $(FLOW_STAMPS)/eco.key
-	rm -f $(FLOW_RESULTS)/5_4_eco_func.odb $(FLOW_RESULTS)/5_5_eco_shift.odb
-	ECO_IN=5_3_fillcell.odb ECO_OUT=5_4_eco_func.odb ECO_SDC=$(abspath $(FLOW_SDC)) ECO_HOLD_ONLY=0 \
-	  $(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_func
+	rm -f $(FLOW_RESULTS)/5_4_eco_func.* $(FLOW_RESULTS)/5_5_eco_shift.*
+	ECO_IN=5_3_fillcell.odb ECO_SPEF=5_4_eco_func.spef $(EXTRACT_RUN) RUN_LOG_NAME_STEM=5_4_extract
+	test -s $(FLOW_RESULTS)/5_4_eco_func.spef
+	ECO_IN=5_3_fillcell.odb ECO_OUT=5_4_eco_func.odb ECO_SPEF=5_4_eco_func.spef \
+	  ECO_SDC=$(abspath $(FLOW_SDC)) ECO_HOLD_ONLY=0 $(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_func
 	test -s $(FLOW_RESULTS)/5_4_eco_func.odb
-	ECO_IN=5_4_eco_func.odb ECO_OUT=5_5_eco_shift.odb ECO_SDC=$(abspath constraints/shift.sdc) ECO_HOLD_ONLY=1 \
-	  $(ECO_RUN) RUN_LOG_NAME_STEM=5_5_eco_shift
+	ECO_IN=5_4_eco_func.odb ECO_SPEF=5_5_eco_shift.spef $(EXTRACT_RUN) RUN_LOG_NAME_STEM=5_5_extract
+	test -s $(FLOW_RESULTS)/5_5_eco_shift.spef
+	ECO_IN=5_4_eco_func.odb ECO_OUT=5_5_eco_shift.odb ECO_SPEF=5_5_eco_shift.spef \
+	  ECO_SDC=$(abspath constraints/shift.sdc) ECO_HOLD_ONLY=1 $(ECO_RUN) RUN_LOG_NAME_STEM=5_5_eco_shift
 	test -s $(FLOW_RESULTS)/5_5_eco_shift.odb
 	cp $(FLOW_RESULTS)/5_5_eco_shift.odb $(FLOW_RESULTS)/5_route.odb
 	touch $@

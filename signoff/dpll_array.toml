@@ -126,6 +126,11 @@ what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "lockup latch where a scan chain passes from pclk to clk, open while pclk is low"
 
+[[allow]]
+what   = "unread_input"
+names  = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are word aligned, so the byte offset bits of the APB address are not decoded"
+
 # ----------------------------------------------------------------------------
 # Clock-domain crossings
 # ----------------------------------------------------------------------------
