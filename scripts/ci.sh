@@ -75,12 +75,13 @@ step cts          make -f flow/flow.mk cts
 step skew         make skew SKEW_ODB="$CTS_ODB" SKEW_OUT="$BUILD/ci/skew"
 step skew_negative bash tests/skew_negative.sh "$CTS_ODB" "$BUILD/ci/skew-negative"
 step crossings    signoff run "$CONFIG" --only crossings -D stage=4_cts --out "$BUILD/ci/crossings"
+step gatesim      signoff run "$CONFIG" --only gatesim -D stage=4_cts --out "$BUILD/ci/gatesim"
 
 # ----------------------------------------------------------------------------
 # Summary
 # ----------------------------------------------------------------------------
 
-for log in "$BUILD"/ci/function.log "$BUILD"/ci/early.log "$BUILD"/ci/crossings.log; do
+for log in "$BUILD"/ci/function.log "$BUILD"/ci/early.log "$BUILD"/ci/crossings.log "$BUILD"/ci/gatesim.log; do
     [ -f "$log" ] && grep -E "^SIGNOFF" "$log" | tail -n 1 | sed "s|^|ci: $(basename "$log" .log): |"
 done
 if [ "$failed" -ne 0 ]; then
