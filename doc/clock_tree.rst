@@ -90,3 +90,23 @@ clock pin and its capture flops. ``make skew`` runs func and shift at the
 slow, fast and typical corners, with signoff's SPEF files where they are
 newer than the database and placement estimates otherwise, and fails on any
 figure over its limit (0.6 ns core, 0.2 ns SRAM).
+
+7 Results
+=========
+
+The figures of run R06 (routed, sign-off's extraction) are listed below.
+
+=================================  ===========================  ==========
+Figure                             Result                       Limit
+=================================  ===========================  ==========
+``clk`` skew, slow / typ / fast    0.587 / 0.373 / 0.315 ns     0.6 ns
+``pclk`` skew                      0.019 ns at most             0.6 ns
+SRAM to capture-flop skew          0.098 ns at most             0.2 ns
+``clk`` latency, slow              2.71 ns (mean arrival)
+Clock-pin slew, typ                172 ps on 5 pins             150 ps
+Clock-tree power                   21.7 mW of 51.2 mW
+=================================  ===========================  ==========
+
+The slew misses sit on leaves whose sinks the tree builder clustered up to
+900 um apart, each driven by a balance buffer. 12% of the trunk wire lies on
+Metal2 and Metal3 in the routed layout, against the trunk rule.

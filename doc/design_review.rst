@@ -91,3 +91,23 @@ R2-5   serious   An update already running when its reference is disabled sets  
 R2-6   minor     A Metal5 clock trunk on the track next to a reserved one loses   Metal5 trunks use only the middle track of each free group of         manufacturability report (spacing measured with
                  double spacing once the chip routes on the reserved track.       three, and the report treats every reserved track as occupied.        every reserved track taken as occupied)
 =====  ========  ===============================================================  ====================================================================  =================================================
+
+4 Status on the routed layout
+=============================
+
+The layout findings were checked on the first routed layout (run R06). The
+results are listed below; the function findings are covered by the bench
+runs above, which pass on the RTL and on the final netlist.
+
+=====  ===========================================================================================
+ID     Result on run R06
+=====  ===========================================================================================
+DR-8   Hold met in func and shift at every corner (worst +0.023 ns, fast); constrained check clean
+DR-11  Manufacturability count (c) = 0 on the final database; the planted wire fails it
+DR-12  Hand-off LEF leaves 792 of 792 reserved tracks open; the bloated LEF fails the check
+DR-13  983,980 um2 of cells routed; outline at 52% recomputed in the README
+DR-14  SRAM to capture-flop skew 0.098 ns; the state RAM's write data misses setup by 0.417 ns
+DR-15  Grid check passes; count (c) = 0
+DR-16  Clock pins on Metal4; count (a) = 5,302 from trunk wire below Metal4 elsewhere, open
+R2-6   Trunk spacing count 0; the trunk-layer part of (a) is open
+=====  ===========================================================================================

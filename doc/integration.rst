@@ -42,8 +42,8 @@ straps, and nothing is drawn on TopMetal2, so the chip may route TopMetal2
 freely over the block (its TM2.bR spacing rule applies only to the chip's
 own shapes). Metal5 tracks run east-west at a 0.42 um pitch with the first
 track at y = 0.42 um. Every fourth track from that one (y = 0.42 + 1.68 k um)
-is kept clear across the whole block for the chip's routing. The hand-off
-abstract that leaves those tracks open is not yet written.
+is kept clear across the whole block for the chip's routing, and the
+hand-off abstract leaves those tracks open (section 3.1).
 
 3.1 Hand-off abstract
 ---------------------

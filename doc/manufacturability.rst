@@ -126,3 +126,12 @@ tree, trunk buffers are tens of micrometres apart and their nets reach the
 trunk layers, but a trunk whose pins share a gcell can still break (a). This
 is open: it needs either buffers placed apart or the lower-layer guides of
 trunk nets cut back to the cells after global routing.
+
+On the routed block (run R06) the report read a = 5,302, b = 0, c = 0. The
+5,302 trunk shapes off Metal4 and Metal5 belong to 1,702 of the 2,297 trunk
+nets and hold 14,208 um of the 113,800 um of trunk wire. Many are the short
+nets between the balance and SRAM alignment buffers, which sit a few
+micrometres apart; others run over 100 um on Metal2 or Metal3. A global
+route of the tree database alone put the trunks on Metal4 and Metal5 with
+only their pin access on Metal2, so the wire leaves those layers later, in
+detailed routing or in the incremental reroutes after repair.

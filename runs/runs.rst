@@ -21,10 +21,20 @@ R02   3        detailed place   0.00        0.00       \-      \-        \-     
 R03a  3        detailed place   -2.36       -3,166     \-      \-        \-     54,601       1,338,654
 R03   3        detailed place   0.00        0.00       \-      \-        \-     54,601       1,338,654
 R04   3        clock tree       -4.49       \-         -0.59   \-        \-     \-           1,445,921
+R05   3        detailed route   -0.13       -0.18      \-      0         \-     58,616       1,464,530
+R06   3        GDS, sign-off    -0.417      -3.48      +0.023  0         855    60,245       1,502,681
 ====  =======  ===============  ==========  =========  ======  ========  =====  ===========  ==============
 
-R03 ran at commit 2334b61. Area is the placed design area that the flow reports (cells and macros).
-Hold, global-route overflow and DRC count wait for the clock tree and
-routing. Records: ``r01_trial_e4.rst`` (R01 and the engine count),
+R03 ran at commit 2334b61. Area is the placed design area that the flow
+reports (cells and macros). R05 figures are from global routing (no
+extraction) and its detailed route stopped in antenna repair. R06 figures
+are sign-off's, with extracted parasitics at the slow corner (hold at the
+fast one) and DRC from the kit's deck; its layout equals that of commit
+4d4fe5d (run R07). Records: ``r01_trial_e4.rst`` (R01 and the engine count),
 ``r03_scan.rst`` (R02, R03a and R03), ``r04_cts_trial.rst`` (R04, a
-clock-tree trial without repair, timed with the sign-off SDCs).
+clock-tree trial without repair, timed with the sign-off SDCs),
+``r05_first_route.rst`` (R05), ``r06_full_pass.rst`` (R06, R07 and the
+first sign-off run), with the routed layout in ``r06_routed.png``.
+
+The RTL is frozen from commit 4d4fe5d. Later RTL changes need a reason from
+a report, a review or a failing test.

@@ -10,37 +10,52 @@ interrupt, and a 32-bit APB3 slave on its own clock reaches every register
 and SRAM. The block has three engines (36 references, six SRAMs), the
 engine count that the sizing rule gives from the placed-cell count.
 
-![Placed layout, run R03](runs/r03_placed.png)
+![Routed layout, run R06](runs/r06_routed.png)
 
-The block is **not signed off**. The flow runs through detailed placement
-with the scan chains stitched. Clock tree, routing, GDS, the hand-off views
-and the full `signoff` run are still open, and each open check stands in
-`signoff/pending`. Figures from ideal-clock placement rest on the SRAMs'
-Liberty views without wires over the macros and are estimates of the routed
-result.
+The block is **not signed off**. The flow runs from RTL to GDS, and the first
+full `signoff` run (R06) passes every check except four, which stand in
+`signoff/pending` with their figures and causes: setup at the slow corner
+(-0.417 ns on the state RAM's data inputs), electrical limits on 26 pins,
+clock-pin slew on 5 pins, and one DRC rule (TopVia1 width, 855 shapes where
+two grid vias overlap). The own manufacturability report also fails on clock
+trunk wire off Metal4 and Metal5.
+
+The RTL is frozen from commit 4d4fe5d. Later RTL changes need a reason from a
+report, a review or a failing test.
 
 ## Targets and results
 
-Each figure names the run that made it. Runs are recorded in `runs/`. The
-figures of R03, `make function` and `make fourstate` were made at commit
-2334b61, and the RTL, flow and constraints are unchanged since.
+Each figure names the run that made it. Runs are recorded in `runs/`. R06
+ran the flow of commit ec123aa with the ECO stage of commit 4d4fe5d, whose
+rerun (R07) gave the same DEF and netlist, byte for byte. `make function`
+and `make fourstate` figures are from the same sign-off run.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Core clock, slow corner, 5% OCV, 0.26 ns uncertainty | 8.695 ns | met at placement, ideal clocks (WNS 0.00 ns) | R03 |
-| APB clock | 20 ns, 0.6 ns uncertainty | met at placement, ideal clocks | R03 |
-| Hold, both modes, slow and fast | 0.05 ns uncertainty | not measured (no clock tree yet) | |
-| Update interval of a busy engine | 8 cycles | 8.00 cycles | bench, workload |
-| Latency without contention | 20 cycles | 15 cycles | bench, every run |
-| Ingress, egress, status, APB port budgets | 3.9, 3.5, 4.8, 10 ns | in the SDC; met at placement with ideal clocks | R03 |
-| Core skew | 0.6 ns | not measured (no clock tree yet) | |
-| Static IR drop | 3% per rail | not measured on the block; 0.68% on the grid test floorplan (estimate) | grid test |
-| Scan | 8 chains within 10% | 8 chains of 813 or 814 flops (0.12%) | R03 |
-| Utilization at the floorplan | 52% start | 51.6% | R02 |
-| Manufacturability counts (trunk, padding, reserved tracks) | 0, 0, 0 | trunk count not computable before the clock tree; padding 0 and reserved tracks 0 at detailed placement | R03 |
-| Testbench coverage | 90% lines and branches | 98.1% lines, 97.2% branches | `make function` |
-| Mutants | 85% of 30, 70% of 20 in control | 86.7%, 75.0% (survivors in `doc/verification.rst`) | `make function` |
-| Four-state reset check | no unknown control output | passes on RTL | `make fourstate` |
+| Core clock, slow corner, 5% OCV, 0.26 ns uncertainty | 8.695 ns | missed: setup -0.417 ns, 22 endpoints (TNS -3.48 ns) | R06 |
+| APB clock | 20 ns, 0.6 ns uncertainty | met | R06 |
+| Hold, both modes, slow, typical and fast | 0.05 ns uncertainty | met, worst +0.023 ns (fast) | R06 |
+| Update interval of a busy engine | 8 cycles | 8.00 cycles | R06 (bench) |
+| Latency without contention | 20 cycles | 15 cycles | R06 (bench) |
+| Ingress, egress, status, APB port budgets | 3.9, 3.5, 4.8, 10 ns | in the SDC and met | R06 |
+| Core skew | 0.6 ns | 0.587 ns slow, 0.373 ns typical, 0.315 ns fast | R06, `make skew` |
+| SRAM clock to its capture flops | 0.2 ns | 0.098 ns | R06, `make skew` |
+| Static IR drop | 3% per rail | 0.21% | R06 |
+| Grid current density | DCCURRENTDENSITY | 23% of the limit at worst | R06, `scripts/grid_current.py` |
+| DRC and LVS | clean | LVS clean; DRC 855 (TV1.a) | R06 |
+| Scan | 8 chains within 10% | 8 chains of 813 or 814 flops; shift passes on the final netlist | R06 |
+| Utilization | 52% at the floorplan | 51.6% at the floorplan, 59.9% routed | R02, R06 |
+| Manufacturability counts (trunk, padding, reserved tracks) | 0, 0, 0 | 5,302, 0, 0 | R06 |
+| Reserved Metal5 tracks in the hand-off LEF | all open | 792 of 792 open | R06, `make views` |
+| Testbench coverage | 90% lines and branches | 98.1% lines, 97.2% branches | R06 |
+| Mutants | 85% of 30, 70% of 20 in control | 86.7%, 75.0% (survivors in `doc/verification.rst`) | R06 |
+| Four-state reset check | no unknown control output | passes on RTL | R06 (`make own-final`) |
+| Power (typical, workload) | | 51.2 mW, 21.7 mW of it in the clock tree | R06 |
+
+At RTL freeze the routed block holds 983,980 um2 of standard cells (fill and
+taps aside) and 518,701 um2 of SRAM, 1,502,681 um2 in all (R06). At 52%
+utilization and 1.5:1 this gives a core of 2,082.0 x 1,388.0 um and, with the
+present edge margins of 28.32 and 18.90 um, a die of 2,138.6 x 1,425.8 um.
 
 ## Layout of the repository
 
@@ -83,6 +98,7 @@ Python module (`$PYTHON_EXE`), Python 3, and the IHP SG13G2 kit in
 | `make signoff` | rebuilds the layout, runs `signoff run signoff/dpll_array.toml`, writes the views and runs the own checks on the final layout (`RECORD=1` renews `runs/signoff.csv`) |
 | `make fourstate` | four-state Icarus check that no control output is unknown after reset |
 | `make check-negative` | shows the project's own checks failing on planted faults |
+| `make own-final` | the own checks on the final layout (manufacturability, grid, current density, skew, scan, four-state) |
 
 `build/` may be a link to a cache folder. Stages rerun when the content of
 their inputs changes.
