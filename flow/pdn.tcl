@@ -324,7 +324,20 @@ proc pdn_add_rail_stacks {} {
         odb::dbSBox_create $swire $layer(Metal4) [expr {$x - $pad_x}] $low [expr {$x + $pad_x}] $high STRIPE
         odb::dbSBox_create $swire $layer(Metal5) [expr {$x - $pad_x}] [expr {$landing - $top_pad}] \
           [expr {$x + $pad_x}] [expr {$landing + $top_pad}] STRIPE
-        odb::dbSBox_create $swire $via(TopVia1EWNS) $x $landing STRIPE
+        # Where the pad lands on the net's own Metal5 strap, pdngen's via
+        # array to TopMetal1 already stands there; a second TopVia1 would
+        # overlap its cuts (TV1.a).
+        set on_strap 0
+        foreach shape $m5($net_name) {
+          lassign $shape ox0 oy0 ox1 oy1
+          if {$ox0 <= $x && $ox1 >= $x && $oy0 <= $landing && $oy1 >= $landing} {
+            set on_strap 1
+            break
+          }
+        }
+        if {!$on_strap} {
+          odb::dbSBox_create $swire $via(TopVia1EWNS) $x $landing STRIPE
+        }
         incr stacks
         if {$landing != $y} {
           incr jogs

@@ -106,9 +106,13 @@ The five slow clock pins sit on leaves whose sinks the tree builder
 clustered up to 900 um apart, driven by an ``sg13g2_buf_8`` balance buffer.
 
 Every TopVia1 violation is a TopVia1EWNS of the grid's own rail-to-TopMetal1
-stacks placed over a via array that pdngen already put where a Metal5 strap
-crosses a TopMetal1 strap. The overlapping cuts merge into one 1.26 um
-shape.
+stacks placed between the two cuts of a via array that pdngen already put
+where a Metal5 strap crosses a TopMetal1 strap. The abutting cuts merge into
+one 1.26 um shape. ``flow/pdn.tcl`` now leaves that TopVia1 out where the
+stack's pad lands on the net's own Metal5 strap: in the floorplan database
+the touching TopVia1 pairs fell from 1,710 to 0 (855 cuts fewer), the grid
+check passes and every VDD and VSS shape stays connected. No layout with the
+fix has been through DRC yet.
 
 Global routing, run again on the tree database, put the trunk nets on
 Metal4 and Metal5 with their pin access on Metal2, yet 12% of the routed

@@ -17,7 +17,7 @@ full `signoff` run (R06) passes every check except four, which stand in
 `signoff/pending` with their figures and causes: setup at the slow corner
 (-0.417 ns on the state RAM's data inputs), electrical limits on 26 pins,
 clock-pin slew on 5 pins, and one DRC rule (TopVia1 width, 855 shapes where
-two grid vias overlap). The own manufacturability report also fails on clock
+two grid vias abut; the grid script is fixed since, not yet through DRC). The own manufacturability report also fails on clock
 trunk wire off Metal4 and Metal5.
 
 The RTL is frozen from commit 4d4fe5d. Later RTL changes need a reason from a
