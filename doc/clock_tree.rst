@@ -29,6 +29,7 @@ Setting or hook                 Purpose
 ``flow/post_cts.tcl``           SRAM branches, balance, trunk rules, repair
 ``flow/clock_balance.tcl``      leaf delay buffers into the skew window
 ``flow/shift_hold.tcl``         hold repair under ``constraints/shift.sdc``
+``flow/clock_split.tcl``        leaf split on the routed layout (ECO stage)
 ==============================  ==============================================
 
 2 SRAM branches
@@ -91,7 +92,23 @@ slow, fast and typical corners, with signoff's SPEF files where they are
 newer than the database and placement estimates otherwise, and fails on any
 figure over its limit (0.6 ns core, 0.2 ns SRAM).
 
-7 Results
+7 Leaf split on the routed layout
+=================================
+
+Where the registers of one clock gate are spread along a band, the tree
+builder's clusters of 8 sinks can span up to a millimetre, and the far sinks
+then see the slowest clock edges of the block (172 ps at the typical corner
+in run R06, against 150 ps). The ECO stage (``closure.rst``) therefore reads
+the slew at every register, clock-gate and SRAM clock pin on the sign-off
+extraction at the slow corner, and splits each leaf net with a pin over
+0.19 ns there (about 135 ps at typical): its sinks are grouped by place into
+groups at most 200 um across, the leaf buffer moves to the group nearest to
+it, and every other group gets a copy of that buffer on the same input net
+at the group's centre (``flow/clock_split.tcl``). Each sink keeps the same
+number of stages, so its insertion delay changes only by the shorter wire. A
+net that then drives only tree cells is a trunk and takes the trunk rule.
+
+8 Results
 =========
 
 The figures of run R06 (routed, sign-off's extraction) are listed below.

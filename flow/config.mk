@@ -135,3 +135,15 @@ export FILL_CELLS            = sg13g2_fill_1 sg13g2_fill_2
 # first under the flow constraints, then hold under the shift constraints.
 export ECO_SETUP_MARGIN = 0.03
 export ECO_HOLD_MARGIN  = 0.03
+# Slew and capacitance margins (percent) of the repair: the typical corner,
+# which sign-off also judges, is not loaded in the flow.
+export ECO_SLEW_MARGIN  = 10
+export ECO_CAP_MARGIN   = 10
+# Scale of the wire estimate for the nets that the repair changes
+export ECO_WIRE_SCALE   = 1.3
+# Clock leaves whose register pins see more than this slew at the slow
+# corner are split into groups of at most ECO_CLOCK_GROUP um
+# (flow/clock_split.tcl): 0.19 ns at slow is about 135 ps at typical, under
+# the 150 ps that sign-off allows there.
+export ECO_CLOCK_SLEW   = 0.19
+export ECO_CLOCK_GROUP  = 200

@@ -1,17 +1,29 @@
 # =============================================================================
 # eco.tcl
-# Timing repair on the routed database with extracted parasitics
+# Electrical and timing repair on the routed database, timed on the
+# sign-off extraction
 # =============================================================================
 
-# Reads ECO_IN from the results folder, times it in the mode of ECO_SDC
-# with the parasitics of ECO_SPEF at both corners, repairs what fails (hold
-# only with ECO_HOLD_ONLY set), reroutes the touched nets and writes ECO_OUT.
-# Without a miss it writes the database unchanged.
+# Reads ECO_IN from the results folder, times it in the mode of ECO_SDC with
+# the sign-off command's parasitics in ECO_SPEF_DIR (one SPEF a corner, with
+# the corner's capacitance scale and the kit's via resistance), repairs
+# slew, capacitance and fanout, then setup and hold (hold only with
+# ECO_HOLD_ONLY set), reroutes every net whose connections changed and
+# writes ECO_OUT. Without a miss it writes the database unchanged.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(ECO_IN)
+# The fill goes before any parasitics are set: taking it out later leaves
+# its supply nets changed under the estimate (EST-0104).
+remove_fillers
 source $::env(PLATFORM_DIR)/setRC.tcl
+# Nets that the repair changes are timed from their placement until they are
+# routed. Routed wire runs longer than the Steiner estimate, and sign-off's
+# slow corner takes 1.12 times the capacitance, so the estimate is scaled by
+# ECO_WIRE_SCALE to keep the repair from stopping short.
+set_wire_rc -signal -resistance [expr {[est::wire_signal_resistance [sta::cmd_scene]] * $::env(ECO_WIRE_SCALE)}] \
+  -capacitance [expr {[est::wire_signal_capacitance [sta::cmd_scene]] * $::env(ECO_WIRE_SCALE)}]
 set_dont_use $::env(DONT_USE_CELLS)
 
 source $::env(MFG_RULES)
@@ -21,73 +33,334 @@ mfg_set_trunk_routing_layers
 set ::clock_tree_built 1
 source $::env(ECO_SDC)
 
-# Parasitics from flow/extract.tcl, run in a session of its own
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/$::env(ECO_SPEF)
+# Nets that the repair changes are estimated from their placement; every
+# other net keeps the sign-off extraction read over it.
+array set eco_spef_name {
+  slow slow_1p08V_125C
+  fast fast_1p32V_m40C
 }
+proc eco_read_parasitics {} {
+  global eco_spef_name
+  estimate_parasitics -placement
+  foreach corner $::env(CORNERS) {
+    set spef $::env(ECO_SPEF_DIR)/$eco_spef_name($corner).spef
+    if {![file exists $spef]} {
+      error "eco: no sign-off parasitics for corner $corner ($spef)"
+    }
+    read_spef -corner $corner $spef
+  }
+}
+eco_read_parasitics
 
-puts "eco: before repair"
-report_worst_slack -max
-report_worst_slack -min
-report_tns
+proc eco_report {title} {
+  puts "eco: $title"
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+eco_report "before repair"
 
+set hold_only [expr {[info exists ::env(ECO_HOLD_ONLY)] && $::env(ECO_HOLD_ONLY)}]
 set setup_slack [sta::worst_slack_cmd max]
 set hold_slack  [sta::worst_slack_cmd min]
-set hold_only [expr {[info exists ::env(ECO_HOLD_ONLY)] && $::env(ECO_HOLD_ONLY)}]
-if {($hold_only || $setup_slack >= $::env(ECO_SETUP_MARGIN)) && $hold_slack >= $::env(ECO_HOLD_MARGIN)} {
+# Fanout is left out: the flow counts antenna diodes as loads, sign-off
+# does not, and no net is over the limit without its diodes.
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+if {($hold_only || ($setup_slack >= $::env(ECO_SETUP_MARGIN) && $electrical == 0)) \
+    && $hold_slack >= $::env(ECO_HOLD_MARGIN)} {
   puts "eco: nothing to repair"
   write_db $::env(RESULTS_DIR)/$::env(ECO_OUT)
   exit
 }
 
-# Cells and places before the repair
-set before [dict create]
-foreach inst [[ord::get_db_block] getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+# Connections of every net before the repair: instance, pin, master, place
+# and orientation of each pin on it, and its ports. A net whose signature
+# changes (a buffer added or removed, a cell resized, moved or swapped, a
+# pin swapped) is drawn again.
+proc eco_net_signature {net} {
+  set sig {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend sig [list [$inst getName] [[$iterm getMTerm] getName] \
+      [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend sig [list port [$bterm getName]]
+  }
+  return [lsort $sig]
+}
+proc eco_signatures {} {
+  set sigs [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    dict set sigs [$net getName] [eco_net_signature $net]
+  }
+  return $sigs
 }
 
-remove_fillers
-global_route -start_incremental
+set before [eco_signatures]
+
+source $::env(FLOW_HOOKS)/clock_split.tcl
+
+# A net over the kit's fanout limit of 8 only through its antenna diodes is
+# held from repair_design, which would otherwise split the diodes off onto
+# a net of their own, with no driver.
+proc eco_hold_diode_fanout {} {
+  set held {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set loads 0
+    set diodes 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+        if {[string match "sg13g2_antenna*" [[[$iterm getInst] getMaster] getName]]} {
+          incr diodes
+        }
+      }
+    }
+    if {$diodes > 0 && $loads > 8 && $loads - $diodes <= 8} {
+      set_dont_touch [get_nets [$net getName]]
+      lappend held [$net getName]
+    }
+  }
+  puts "eco: [llength $held] nets over the fanout limit only through their diodes are held"
+  return $held
+}
+
+# Pins that STA reports over a limit, read from its report.
+proc eco_violators {check} {
+  sta::redirect_string_begin
+  report_check_types $check -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+-?[0-9.]+\s+-?[0-9.]+\s+-?[0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+      lappend pins $name
+    }
+  }
+  return $pins
+}
+
+proc eco_pin_xy {pin} {
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] ok x y
+  return [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+}
+
+# repair_design sizes its buffering on the nets' Steiner estimate, which
+# lies under the routed wire; what it leaves over a limit on the extracted
+# nets gets a buffer here: beside the driver where the driver is over
+# (capacitance, or its own slew), beside the load where only the load's slew
+# is over (a long wire into an SRAM pin).
+proc eco_fix_electrical {} {
+  set added 0
+  set done {}
+  set cap_pins [eco_violators -max_capacitance]
+  set slew_pins [eco_violators -max_slew]
+  foreach name [concat $cap_pins $slew_pins] {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+      continue
+    }
+    # clock nets belong to the tree and clock_split.tcl
+    if {[[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} {
+      continue
+    }
+    set driver ""
+    foreach p [get_pins -quiet -of_objects $net] {
+      if {[get_property $p direction] eq "output"} {
+        set driver $p
+      }
+    }
+    if {$driver eq ""} {
+      continue
+    }
+    if {[lsearch -exact $done [get_full_name $driver]] >= 0} {
+      continue
+    }
+    set at_driver [expr {[get_property $pin direction] eq "output" \
+      || [lsearch -exact $slew_pins [get_full_name $driver]] >= 0}]
+    if {$at_driver} {
+      lappend done [get_full_name $driver]
+      insert_buffer -buffer_cell sg13g2_buf_4 -net $net -location [eco_pin_xy $driver] \
+        -buffer_name eco_drive
+      puts "eco: buffer beside driver [get_full_name $driver] for [get_full_name $pin]"
+    } else {
+      insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin -location [eco_pin_xy $pin] \
+        -buffer_name eco_load
+      puts "eco: buffer beside load [get_full_name $pin]"
+    }
+    incr added
+  }
+  return $added
+}
+
+# Every data input but the clocks meets a buffer first. The scan inputs
+# are joined to their chains after placement, where the stitching connects
+# some straight to a flop; each such port gets a buffer beside its pin.
+proc eco_buffer_inputs {} {
+  set added 0
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] in {CLOCK POWER GROUND}} {
+      continue
+    }
+    set net [$bterm getNet]
+    set loads [$net getITerms]
+    # an unread input (listed in the sign-off configuration) has no load
+    if {[llength $loads] == 0} {
+      continue
+    }
+    set buffered 1
+    foreach iterm $loads {
+      set master [[[$iterm getInst] getMaster] getName]
+      # a buffer, a hold delay cell or an antenna diode
+      if {![string match "sg13g2_buf_*" $master] && ![string match "sg13g2_dlygate*" $master]
+          && ![string match "sg13g2_antenna*" $master]} {
+        set buffered 0
+      }
+    }
+    if {$buffered} {
+      continue
+    }
+    set box [$bterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / 1000.0}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / 1000.0}]
+    set core [[ord::get_db_block] getCoreArea]
+    set x [expr {min(max($x, [$core xMin] / 1000.0 + 2.0), [$core xMax] / 1000.0 - 2.0)}]
+    set y [expr {min(max($y, [$core yMin] / 1000.0 + 2.0), [$core yMax] / 1000.0 - 2.0)}]
+    insert_buffer -buffer_cell sg13g2_buf_2 -net [get_nets [$net getName]] -location [list $x $y] \
+      -buffer_name "input_[$bterm getName]"
+    puts "eco: buffer at input [$bterm getName]"
+    incr added
+  }
+  return $added
+}
+
+# The repair runs without incremental global routing: its nets are timed
+# from their placement, and the global router is started only once the
+# repair is legal.
 if {$hold_only} {
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 } else {
+  # The split is made in the database, outside the repair's bookkeeping:
+  # the parasitics are set again, and the split nets, whose extraction no
+  # longer matches them, are estimated from their placement.
+  set split [clock_split_leaves $::env(ECO_CLOCK_SLEW) $::env(ECO_CLOCK_GROUP)]
+  if {[llength $split] > 0} {
+    # a net that now drives only tree cells is a trunk and takes its rule
+    mfg_assign_clock_trunk_rules
+    eco_read_parasitics
+    foreach name $split {
+      est::estimate_parasitic_net [get_nets $name]
+    }
+    eco_report "after the clock split"
+  }
+  eco_buffer_inputs
+  set held [eco_hold_diode_fanout]
+  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
+  foreach name $held {
+    unset_dont_touch [get_nets $name]
+  }
+  eco_fix_electrical
   repair_timing -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 }
 detailed_placement
+eco_report "after repair (changed nets estimated from placement)"
+report_checks -path_delay max -group_path_count 3 -fields {fanout cap slew} -digits 3
 
-# Wires of every net whose pins changed or moved are drawn again.
-set touched [dict create]
-foreach inst [[ord::get_db_block] getInsts] {
-  set name [$inst getName]
-  set now [list [[$inst getMaster] getName] [$inst getLocation]]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+# Every changed net loses its wires and is marked for the global router by
+# taking one of its pins off and putting it back.
+global_route -start_incremental
+set touched 0
+set created {}
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net isSpecial]} {
     continue
   }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
-    }
+  set name [$net getName]
+  if {![dict exists $before $name]} {
+    lappend created $net
+    continue
   }
-}
-dict for {name net} $touched {
+  if {[dict get $before $name] eq [eco_net_signature $net]} {
+    continue
+  }
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
+  set iterms [$net getITerms]
+  if {[llength $iterms] > 0} {
+    set iterm [lindex $iterms 0]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  incr touched
 }
-puts "eco: [dict size $touched] nets rerouted"
+# The incremental router takes up only nets that it sees created, so each
+# net that the repair made is made again, with its pins, rule and type.
+foreach net $created {
+  set name [$net getName]
+  set type [$net getSigType]
+  set rule [$net getNonDefaultRule]
+  set iterms [$net getITerms]
+  set bterms [$net getBTerms]
+  foreach iterm $iterms {
+    $iterm disconnect
+  }
+  foreach bterm $bterms {
+    $bterm disconnect
+  }
+  odb::dbNet_destroy $net
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  $net setSigType $type
+  if {$rule ne "NULL"} {
+    $net setNonDefaultRule $rule
+  }
+  foreach iterm $iterms {
+    $iterm connect $net
+  }
+  foreach bterm $bterms {
+    $bterm connect $net
+  }
+  incr touched
+}
+puts "eco: $touched nets rerouted"
 global_route -end_incremental
 
 set route_args {}
 append_env_var route_args dbProcessNode -db_process_node 1
 append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_[file rootname $::env(ECO_OUT)]_drc.rpt -verbose 1 {*}$route_args
-if {[check_antennas]} {
+set drc_report $::env(REPORTS_DIR)/eco_[file rootname $::env(ECO_OUT)]_drc.rpt
+detailed_route -output_drc $drc_report -verbose 1 {*}$route_args
+for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
   repair_antennas
-  detailed_route -output_drc $::env(REPORTS_DIR)/eco_[file rootname $::env(ECO_OUT)]_drc.rpt -verbose 1 {*}$route_args
+  detailed_route -output_drc $drc_report -verbose 1 {*}$route_args
 }
-check_antennas
+if {[check_antennas] > 0} {
+  puts "eco: antenna violations remain after $round rounds"
+}
+
+# Every net with two or more pins must be routed.
+set unrouted {}
+foreach net [[ord::get_db_block] getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL"
+      && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    lappend unrouted [$net getName]
+  }
+}
+if {[llength $unrouted] > 0} {
+  error "eco: [llength $unrouted] nets left without wires: [lrange $unrouted 0 9]"
+}
 
 filler_placement $::env(FILL_CELLS)
 global_connect

@@ -81,7 +81,7 @@ $(call stage_key,place,cat $(PLACE_INPUTS); $(call config_section,Placement))
 $(call stage_key,cts,cat $(CTS_INPUTS); $(call config_section,Clocks))
 $(call stage_key,grt,cat $(GRT_INPUTS); $(call config_section,Wiring))
 $(call stage_key,route,cat $(ROUTE_INPUTS); $(call config_section,Detailing))
-$(call stage_key,eco,cat $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/extract.tcl; $(call config_section,Closure))
+$(call stage_key,eco,cat $(FLOW_DIR)/eco.tcl; $(SIGNOFF) --version; $(call config_section,Closure))
 
 # -----------------------------------------------------------------------------
 # Stages
@@ -145,24 +145,29 @@ $(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/grt.done $(FLOW_STAMPS)/route.key
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
-# Timing repair on the routed layout: the flow constraints, then hold in
-# shift, each in a session of its own. 5_route.odb is the result.
-ECO_RUN     = $(ORFS) run RUN_SCRIPT=$(abspath $(FLOW_DIR)/eco.tcl)
-EXTRACT_RUN = $(ORFS) run RUN_SCRIPT=$(abspath $(FLOW_DIR)/extract.tcl)
+# Repair on the routed layout, timed on the sign-off command's extraction of
+# the database that it starts from (doc/closure.rst): two rounds under the
+# flow constraints, the second on the extraction of the first's result, then
+# hold in shift, each in a session of its own. 5_route.odb is the result.
+ECO_RUN        = $(ORFS) run RUN_SCRIPT=$(abspath $(FLOW_DIR)/eco.tcl)
+ECO_PARASITICS = $(SIGNOFF) run $(CONFIG) --only parasitics -D variant=$(FLOW_VARIANT)
+ECO_WORK       = $(BUILD)/eco/$(FLOW_VARIANT)
+
+# $(call eco_round,input stage,output stage,sdc,hold only)
+define eco_round
+	$(ECO_PARASITICS) -D stage=$(1) --out $(ECO_WORK)/$(2)
+	test -s $(ECO_WORK)/$(2)/parasitics/slow_1p08V_125C.spef
+	ECO_IN=$(1).odb ECO_OUT=$(2).odb ECO_SPEF_DIR=$(abspath $(ECO_WORK)/$(2)/parasitics) \
+	  ECO_SDC=$(abspath $(3)) ECO_HOLD_ONLY=$(4) $(ECO_RUN) RUN_LOG_NAME_STEM=$(2)
+	test -s $(FLOW_RESULTS)/$(2).odb
+endef
 
 $(FLOW_STAMPS)/eco.done: $(FLOW_STAMPS)/route.done $(FLOW_STAMPS)/eco.key
-	rm -f $(FLOW_RESULTS)/5_4_eco_func.* $(FLOW_RESULTS)/5_5_eco_shift.*
-	ECO_IN=5_3_fillcell.odb ECO_SPEF=5_4_eco_func.spef $(EXTRACT_RUN) RUN_LOG_NAME_STEM=5_4_extract
-	test -s $(FLOW_RESULTS)/5_4_eco_func.spef
-	ECO_IN=5_3_fillcell.odb ECO_OUT=5_4_eco_func.odb ECO_SPEF=5_4_eco_func.spef \
-	  ECO_SDC=$(abspath $(FLOW_SDC)) ECO_HOLD_ONLY=0 $(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_func
-	test -s $(FLOW_RESULTS)/5_4_eco_func.odb
-	ECO_IN=5_4_eco_func.odb ECO_SPEF=5_5_eco_shift.spef $(EXTRACT_RUN) RUN_LOG_NAME_STEM=5_5_extract
-	test -s $(FLOW_RESULTS)/5_5_eco_shift.spef
-	ECO_IN=5_4_eco_func.odb ECO_OUT=5_5_eco_shift.odb ECO_SPEF=5_5_eco_shift.spef \
-	  ECO_SDC=$(abspath constraints/shift.sdc) ECO_HOLD_ONLY=1 $(ECO_RUN) RUN_LOG_NAME_STEM=5_5_eco_shift
-	test -s $(FLOW_RESULTS)/5_5_eco_shift.odb
-	cp $(FLOW_RESULTS)/5_5_eco_shift.odb $(FLOW_RESULTS)/5_route.odb
+	rm -f $(FLOW_RESULTS)/5_4_eco_func.* $(FLOW_RESULTS)/5_5_eco_func2.* $(FLOW_RESULTS)/5_6_eco_shift.*
+	$(call eco_round,5_3_fillcell,5_4_eco_func,$(FLOW_SDC),0)
+	$(call eco_round,5_4_eco_func,5_5_eco_func2,$(FLOW_SDC),0)
+	$(call eco_round,5_5_eco_func2,5_6_eco_shift,constraints/shift.sdc,1)
+	cp $(FLOW_RESULTS)/5_6_eco_shift.odb $(FLOW_RESULTS)/5_route.odb
 	touch $@
 
 $(FLOW_STAMPS)/final.done: $(FLOW_STAMPS)/eco.done

@@ -1,0 +1,79 @@
+.. ============================================================================
+.. closure.rst
+.. Repair on the routed layout of dpll_array
+.. ============================================================================
+
+=======================================
+dpll_array closure on the routed layout
+=======================================
+
+1 Why the routed layout is repaired again
+==========================================
+
+Timing repair in the clock-tree and global-route stages works on estimates.
+Sign-off times the routed layout on the kit's extraction, with the
+capacitance scaled by 1.12 at the slow corner and 0.88 at the fast one and
+the kit's via resistances, and judges slew, capacitance and fanout at the
+slow, typical and fast corners. The first full pass (run R06) repaired the
+routed layout on the flow's own extraction at nominal RC, which read
++0.11 ns where sign-off read -0.417 ns, and it had no electrical repair.
+
+The ECO stage (``make eco``, ``flow/eco.tcl``) therefore times the routed
+layout on the sign-off command's own extraction. Each of its sessions starts
+from ``signoff run signoff/dpll_array.toml --only parasitics`` on the
+database that it reads, and reads one SPEF a corner from there. Two rounds
+run under the flow constraints, the second on the extraction of the first's
+result, so that the nets that the first round changed are timed extracted
+before the second; a round that finds nothing to repair writes its input
+unchanged. A third session repairs hold under the shift constraints.
+
+2 Steps
+=======
+
+The first session runs under the flow constraints (``constraints/dpll_array.sdc``,
+scan enable free), at the slow and fast corners:
+
+#. Clock leaves whose register or SRAM clock pins see more than
+   ``ECO_CLOCK_SLEW`` (0.19 ns) at the slow corner are split
+   (``flow/clock_split.tcl``, see ``clock_tree.rst``).
+#. Every data input whose net reaches anything but a buffer, a hold delay
+   cell or an antenna diode gets a buffer beside its pin. The scan inputs
+   are the case: the stitching after placement joins some chains' first
+   flop straight to its port.
+#. ``repair_design`` with 10% slew and capacitance margins, since the
+   typical corner, which sign-off also judges, is not loaded in the flow.
+   The flow counts antenna diodes as loads and sign-off does not, so a net
+   over the fanout limit of 8 only through its diodes is held from it;
+   otherwise it splits the diodes off onto a net with no driver.
+#. What ``repair_design`` leaves over a limit on the extracted nets (it
+   buffers along the Steiner estimate, which lies under the routed wire)
+   gets a buffer: beside the driver where the driver is over its
+   capacitance or its own slew, beside the load where only the load's slew
+   is over (long wires into SRAM pins).
+#. ``repair_timing`` for setup and hold, margins ``ECO_SETUP_MARGIN`` and
+   ``ECO_HOLD_MARGIN`` (0.03 ns).
+#. Detailed placement; every net whose connections changed (a pin added,
+   removed or swapped, a cell resized or moved) loses its wires and is
+   routed again by incremental global routing and detailed routing, with up
+   to three rounds of antenna repair; then the fill. The incremental global
+   router takes up only nets that it sees created, so each net that the
+   repair made is made again after it starts, with its pins, rule and type.
+   The session fails if any net with two or more pins is left without
+   wires.
+
+The hold session repairs hold only, under ``constraints/shift.sdc``. The
+repair commands run without incremental global routing; the nets that they
+change are timed from their placement until they are routed, with the wire
+estimate scaled by ``ECO_WIRE_SCALE`` (1.3), since routed wire runs longer
+than the Steiner estimate and sign-off's slow corner takes 1.12 times the
+capacitance.
+
+3 Limits of the method
+======================
+
+The nets that the repair changes are timed on placement estimates inside the
+session, so the session's own closing figures are not sign-off figures; the
+sign-off run on the final database is. A net that changes only by a
+connection that the signature (instance, pin, master, place and orientation
+of every pin, and the ports) does not see would keep stale wires; the
+detailed router's open-net check would then report it.
