@@ -22,8 +22,15 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 # routed. Routed wire runs longer than the Steiner estimate, and sign-off's
 # slow corner takes 1.12 times the capacitance, so the estimate is scaled by
 # ECO_WIRE_SCALE to keep the repair from stopping short.
-set_wire_rc -signal -resistance [expr {[est::wire_signal_resistance [sta::cmd_scene]] * $::env(ECO_WIRE_SCALE)}] \
-  -capacitance [expr {[est::wire_signal_capacitance [sta::cmd_scene]] * $::env(ECO_WIRE_SCALE)}]
+# The estimator holds SI units a metre; set_wire_rc takes the user's units
+# a micrometre.
+set eco_um [sta::distance_ui_sta 1.0]
+set eco_wire_r [sta::resistance_sta_ui [expr {[est::wire_signal_resistance [sta::cmd_scene]] * $eco_um}]]
+set eco_wire_c [sta::capacitance_sta_ui [expr {[est::wire_signal_capacitance [sta::cmd_scene]] * $eco_um}]]
+set_wire_rc -signal -resistance [expr {$eco_wire_r * $::env(ECO_WIRE_SCALE)}] \
+  -capacitance [expr {$eco_wire_c * $::env(ECO_WIRE_SCALE)}]
+puts "eco: signal wire estimate [format %.4g $eco_wire_r] and [format %.4g $eco_wire_c] a um,\
+  scaled by $::env(ECO_WIRE_SCALE)"
 set_dont_use $::env(DONT_USE_CELLS)
 
 source $::env(MFG_RULES)
