@@ -46,7 +46,10 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # alone. Each key file is rewritten only when its hash differs, so its date
 # marks the last change of content.
 # A section runs from its title to the next; rules and blank lines are left
-# out, so that adding a section changes no other section's key.
+# out, so that adding a section changes no other section's key. The
+# manufacturability rules are keyed by their generator, not by the file that
+# it writes: that file exists only after the first floorplan, and keying it
+# made a second make rebuild from the floorplan.
 config_section = awk '/^\# [A-Z][a-z]+$$/ { on = ($$0 == "\# $(1)") } on && !/^\# -+$$/ && !/^$$/' $(FLOW_DIR)/config.mk
 
 define stage_key
@@ -61,10 +64,9 @@ FLOORPLAN_INPUTS = $(FLOW_DIR)/floorplan.py $(FLOW_DIR)/post_floorplan.tcl \
                    $(FLOW_DIR)/bands.tcl $(FLOW_DIR)/tapcell.tcl \
                    $(FLOW_DIR)/make_tracks.tcl $(FLOW_DIR)/fastroute.tcl \
                    $(FLOW_DIR)/pre_pdn.tcl $(FLOW_DIR)/post_pdn.tcl \
-                   $(FLOW_PDN) $(FLOW_SDC) $(MFG_GENERATOR) $(wildcard $(MFG_RULES))
+                   $(FLOW_PDN) $(FLOW_SDC) $(MFG_GENERATOR)
 PLACE_INPUTS     = $(FLOW_DIR)/pre_place.tcl $(FLOW_DIR)/post_global_place.tcl \
-                   $(FLOW_DIR)/scan_stitch.tcl \
-                   $(wildcard $(MFG_RULES))
+                   $(FLOW_DIR)/scan_stitch.tcl
 CTS_INPUTS       = $(FLOW_DIR)/pre_cts.tcl $(FLOW_DIR)/post_cts.tcl \
                    $(FLOW_DIR)/sram_clock.tcl $(FLOW_DIR)/clock_balance.tcl \
                    $(FLOW_DIR)/shift_hold.tcl \
@@ -74,7 +76,7 @@ ROUTE_INPUTS     = $(FLOW_DIR)/pre_detail_route.tcl $(FLOW_DIR)/post_detail_rout
 
 $(call stage_key,synth,echo $(RTL_FILES); cat $(SYNTH_INPUTS); \
   $(call config_section,Design); $(call config_section,Synthesis))
-$(call stage_key,floorplan,echo $(FLOW_PDN) $(wildcard $(MFG_RULES)); \
+$(call stage_key,floorplan,echo $(FLOW_PDN); \
   cat $(FLOORPLAN_INPUTS); $(call config_section,Floorplan); \
   $(call config_section,Routing))
 $(call stage_key,place,cat $(PLACE_INPUTS); $(call config_section,Placement))
