@@ -332,11 +332,12 @@ foreach net $created {
   if {$rule ne "NULL"} {
     $net setNonDefaultRule $rule
   }
-  foreach iterm $iterms {
-    $iterm connect $net
-  }
+  # ports first: the router takes a net up as its instance pins join it
   foreach bterm $bterms {
     $bterm connect $net
+  }
+  foreach iterm $iterms {
+    $iterm connect $net
   }
   incr touched
 }
