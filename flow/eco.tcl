@@ -103,7 +103,7 @@ proc eco_signatures {} {
     if {[$net isSpecial]} {
       continue
     }
-    dict set sigs [$net getName] [eco_net_signature $net]
+    dict set sigs [$net getName] [list [$net getId] [eco_net_signature $net]]
   }
   return $sigs
 }
@@ -294,11 +294,13 @@ foreach net [[ord::get_db_block] getNets] {
     continue
   }
   set name [$net getName]
-  if {![dict exists $before $name]} {
+  # a net is new where its name or its database object is (buffering at a
+  # port gives the port's name to a new net)
+  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] != [$net getId]} {
     lappend created $net
     continue
   }
-  if {[dict get $before $name] eq [eco_net_signature $net]} {
+  if {[lindex [dict get $before $name] 1] eq [eco_net_signature $net]} {
     continue
   }
   if {[$net getWire] ne "NULL"} {
