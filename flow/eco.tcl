@@ -245,7 +245,7 @@ proc eco_buffer_inputs {} {
     set x [expr {min(max($x, [$core xMin] / 1000.0 + 2.0), [$core xMax] / 1000.0 - 2.0)}]
     set y [expr {min(max($y, [$core yMin] / 1000.0 + 2.0), [$core yMax] / 1000.0 - 2.0)}]
     insert_buffer -buffer_cell sg13g2_buf_2 -net [get_nets [$net getName]] -location [list $x $y] \
-      -buffer_name "input_[$bterm getName]"
+      -buffer_name "input_[string map {[ _ ] _} [$bterm getName]]"
     puts "eco: buffer at input [$bterm getName]"
     incr added
   }
