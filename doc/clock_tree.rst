@@ -111,19 +111,22 @@ net that then drives only tree cells is a trunk and takes the trunk rule.
 8 Results
 =========
 
-The figures of run R06 (routed, sign-off's extraction) are listed below.
+The figures of run R08 (routed, sign-off's extraction) are listed below,
+with R06's, the last layout without the leaf split.
 
-=================================  ===========================  ==========
-Figure                             Result                       Limit
-=================================  ===========================  ==========
-``clk`` skew, slow / typ / fast    0.587 / 0.373 / 0.315 ns     0.6 ns
-``pclk`` skew                      0.019 ns at most             0.6 ns
-SRAM to capture-flop skew          0.098 ns at most             0.2 ns
-``clk`` latency, slow              2.71 ns (mean arrival)
-Clock-pin slew, typ                172 ps on 5 pins             150 ps
-Clock-tree power                   21.7 mW of 51.2 mW
-=================================  ===========================  ==========
+=================================  ===========================  ===========================  ==========
+Figure                             R08                          R06                          Limit
+=================================  ===========================  ===========================  ==========
+``clk`` skew, slow / typ / fast    0.586 / 0.373 / 0.315 ns     0.587 / 0.373 / 0.315 ns     0.6 ns
+``pclk`` skew                      0.018 ns at most             0.019 ns at most             0.6 ns
+SRAM to capture-flop skew          0.098 ns at most             0.098 ns at most             0.2 ns
+``clk`` latency, slow              2.71 ns (mean arrival)       2.71 ns                      \-
+Clock-pin slew, typ                112 ps at worst              172 ps on 5 pins             150 ps
+Clock-tree power                   21.7 mW of 51.2 mW           21.7 mW of 51.2 mW           \-
+=================================  ===========================  ===========================  ==========
 
-The slew misses sit on leaves whose sinks the tree builder clustered up to
-900 um apart, each driven by a balance buffer. 12% of the trunk wire lies on
-Metal2 and Metal3 in the routed layout, against the trunk rule.
+In R08 the ECO split four leaves (sinks up to 1 mm apart, 0.195 to 0.242 ns
+of slew at the slow corner). The clock skew stands 14 ps under its limit at
+the slow corner. 5,437 trunk shapes lie on Metal2 and Metal3 in the routed
+layout, against the trunk rule (``manufacturability.rst`` and the pending
+list): the detailed router leaves the cells' Metal1 pins by jogs there.

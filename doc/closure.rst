@@ -77,3 +77,15 @@ sign-off run on the final database is. A net that changes only by a
 connection that the signature (instance, pin, master, place and orientation
 of every pin, and the ports) does not see would keep stale wires; the
 detailed router's open-net check would then report it.
+
+4 Results
+=========
+
+In run R08 (``runs/r08_signoff.rst``) the first round started from
+-0.97 ns of setup slack on sign-off's extraction, split four clock leaves,
+buffered two scan inputs, and rerouted 1,125 nets; the second started from
+-0.09 ns on one endpoint and rerouted 86; the hold round repaired one
+endpoint. Sign-off then read +0.084 ns of setup at the slow corner, +0.029 ns
+of hold at the fast one, 112 ps of clock-pin slew at the typical one, and one
+pin over a Liberty limit (an SRAM output at 64.89 fF against 64 fF), against
+-0.417 ns, 172 ps and 26 pins after the former stage (R06).

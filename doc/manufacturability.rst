@@ -135,3 +135,14 @@ micrometres apart; others run over 100 um on Metal2 or Metal3. A global
 route of the tree database alone put the trunks on Metal4 and Metal5 with
 only their pin access on Metal2, so the wire leaves those layers later, in
 detailed routing or in the incremental reroutes after repair.
+
+On run R08 the report read a = 5,437, b = 0, c = 0. Of the 5,437 shapes,
+3,418 are Metal2 and Metal3 wire and 2,019 the Metal2 and Metal3 pads of
+Via2 and Via3 cuts that stand outside the clock cell at the end of such
+wire: the detailed router leaves a cell's Metal1 pin by a jog on Metal2 or
+Metal3 (median shape 1.5 um, 90% under 6 um) before it climbs to Metal4.
+Half of the nets with such shapes span under 17 um, tree buffers placed
+side by side. A probe that rerouted every trunk net alone, with the routing
+layers set to Metal4 and Metal5 and via access to Metal4, stood at 12,114,
+6,300 and 5,870 router violations after three iterations and was stopped.
+The count stays open.

@@ -23,6 +23,7 @@ R03   3        detailed place   0.00        0.00       \-      \-        \-     
 R04   3        clock tree       -4.49       \-         -0.59   \-        \-     \-           1,445,921
 R05   3        detailed route   -0.13       -0.18      \-      0         \-     58,616       1,464,530
 R06   3        GDS, sign-off    -0.417      -3.48      +0.023  0         855    60,245       1,502,681
+R08   3        GDS, sign-off    +0.084      0.00       +0.029  0         0      60,324       1,503,980
 ====  =======  ===============  ==========  =========  ======  ========  =====  ===========  ==============
 
 R03 ran at commit 2334b61. Area is the placed design area that the flow
@@ -34,7 +35,10 @@ fast one) and DRC from the kit's deck; its layout equals that of commit
 ``r03_scan.rst`` (R02, R03a and R03), ``r04_cts_trial.rst`` (R04, a
 clock-tree trial without repair, timed with the sign-off SDCs),
 ``r05_first_route.rst`` (R05), ``r06_full_pass.rst`` (R06, R07 and the
-first sign-off run), with the routed layout in ``r06_routed.png``.
+first sign-off run), with the routed layout in ``r06_routed.png``;
+``r08_signoff.rst`` (R08, ``make signoff`` from a clean checkout with the
+ECO stage on sign-off's extraction), with the routed layout in
+``r08_routed.png``. R08 figures are sign-off's, like R06's.
 
 The RTL is frozen from commit 4d4fe5d. Later RTL changes need a reason from
 a report, a review or a failing test.

@@ -10,47 +10,50 @@ interrupt, and a 32-bit APB3 slave on its own clock reaches every register
 and SRAM. The block has three engines (36 references, six SRAMs), the
 engine count that the sizing rule gives from the placed-cell count.
 
-![Routed layout, run R06](runs/r06_routed.png)
+![Routed layout, run R08](runs/r08_routed.png)
 
-The block is **not signed off**. The flow runs from RTL to GDS, and the first
-full `signoff` run (R06) passes every check except four, which stand in
-`signoff/pending` with their figures and causes: setup at the slow corner
-(-0.417 ns on the state RAM's data inputs), electrical limits on 26 pins,
-clock-pin slew on 5 pins, and one DRC rule (TopVia1 width, 855 shapes where
-two grid vias abut; the grid script is fixed since, not yet through DRC). The own manufacturability report also fails on clock
-trunk wire off Metal4 and Metal5.
+The block is **not signed off**. One `make signoff` from a clean checkout
+(run R08) rebuilt the layout from RTL to GDS and ran the full `signoff` run,
+the views and the own checks. Setup (+0.084 ns at the slow corner), hold,
+clocks, DRC, LVS, IR and every other check pass; two items stay open, each
+in `signoff/pending` with its figure and cause: one SRAM output pin 0.89 fF
+over its 64 fF capacitance limit at the slow corner, and the own
+manufacturability report's count of clock-trunk wire off Metal4 and Metal5
+(5,437 shapes, the detailed router's pin-access jogs on Metal2 and Metal3).
 
 The RTL is frozen from commit 4d4fe5d. Later RTL changes need a reason from a
 report, a review or a failing test.
 
 ## Targets and results
 
-Each figure names the run that made it. Runs are recorded in `runs/`. R06
-ran the flow of commit ec123aa with the ECO stage of commit 4d4fe5d, whose
-rerun (R07) gave the same DEF and netlist, byte for byte. `make function`
-and `make fourstate` figures are from the same sign-off run.
+Each figure names the run that made it. Runs are recorded in `runs/`. R08
+is `make signoff` in a clean clone, whose layout is that of commit e80c596
+(`runs/r08_signoff.rst` tells how the clone was moved forward between its
+parts); the README's figures are from it unless a row names another run.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Core clock, slow corner, 5% OCV, 0.26 ns uncertainty | 8.695 ns | missed: setup -0.417 ns, 22 endpoints (TNS -3.48 ns) | R06 |
-| APB clock | 20 ns, 0.6 ns uncertainty | met | R06 |
-| Hold, both modes, slow, typical and fast | 0.05 ns uncertainty | met, worst +0.023 ns (fast) | R06 |
-| Update interval of a busy engine | 8 cycles | 8.00 cycles | R06 (bench) |
-| Latency without contention | 20 cycles | 15 cycles | R06 (bench) |
-| Ingress, egress, status, APB port budgets | 3.9, 3.5, 4.8, 10 ns | in the SDC and met | R06 |
-| Core skew | 0.6 ns | 0.587 ns slow, 0.373 ns typical, 0.315 ns fast | R06, `make skew` |
-| SRAM clock to its capture flops | 0.2 ns | 0.098 ns | R06, `make skew` |
-| Static IR drop | 3% per rail | 0.21% | R06 |
-| Grid current density | DCCURRENTDENSITY | 23% of the limit at worst | R06, `scripts/grid_current.py` |
-| DRC and LVS | clean | LVS clean; DRC 855 (TV1.a) | R06 |
-| Scan | 8 chains within 10% | 8 chains of 813 or 814 flops; shift passes on the final netlist | R06 |
-| Utilization | 52% at the floorplan | 51.6% at the floorplan, 59.9% routed | R02, R06 |
-| Manufacturability counts (trunk, padding, reserved tracks) | 0, 0, 0 | 5,302, 0, 0 | R06 |
-| Reserved Metal5 tracks in the hand-off LEF | all open | 792 of 792 open | R06, `make views` |
-| Testbench coverage | 90% lines and branches | 98.1% lines, 97.2% branches | R06 |
-| Mutants | 85% of 30, 70% of 20 in control | 86.7%, 75.0% (survivors in `doc/verification.rst`) | R06 |
-| Four-state reset check | no unknown control output | passes on RTL | R06 (`make own-final`) |
-| Power (typical, workload) | | 51.2 mW, 21.7 mW of it in the clock tree | R06 |
+| Core clock, slow corner, 5% OCV, 0.26 ns uncertainty | 8.695 ns | met, setup +0.084 ns | R08 |
+| APB clock | 20 ns, 0.6 ns uncertainty | met | R08 |
+| Hold, both modes, slow, typical and fast | 0.05 ns uncertainty | met, worst +0.029 ns (fast) | R08 |
+| Update interval of a busy engine | 8 cycles | 8.00 cycles | R08 (bench) |
+| Latency without contention | 20 cycles | 15 cycles | R08 (bench) |
+| Ingress, egress, status, APB port budgets | 3.9, 3.5, 4.8, 10 ns | in the SDC and met | R08 |
+| Core skew | 0.6 ns | 0.586 ns slow, 0.373 ns typical, 0.315 ns fast | R08, `make skew` |
+| SRAM clock to its capture flops | 0.2 ns | 0.098 ns | R08, `make skew` |
+| Clock-pin slew | 150 ps at typical | 112 ps | R08 |
+| Electrical (slew, capacitance, fanout) | Liberty limits | 1 pin over: 64.89 fF against 64 fF | R08 |
+| Static IR drop | 3% per rail | 0.21% | R08 |
+| Grid current density | DCCURRENTDENSITY | 23% of the limit at worst | R08, `scripts/grid_current.py` |
+| DRC and LVS | clean | clean | R08 |
+| Scan | 8 chains within 10% | 8 chains of 813 or 814 flops; shift passes on the final netlist | R08 |
+| Utilization | 52% at the floorplan | 51.6% at the floorplan, 60.0% routed | R02, R08 |
+| Manufacturability counts (trunk, padding, reserved tracks) | 0, 0, 0 | 5,437, 0, 0 | R08 |
+| Reserved Metal5 tracks in the hand-off LEF | all open | 792 of 792 open | R08, `make views` |
+| Testbench coverage | 90% lines and branches | 98.1% lines, 97.2% branches | R08 |
+| Mutants | 85% of 30, 70% of 20 in control | 86.7%, 75.0% (survivors in `doc/verification.rst`) | R08 |
+| Four-state reset check | no unknown control output | passes on RTL | R08 (`make own-final`) |
+| Power (typical, workload) | | 51.2 mW, 21.7 mW of it in the clock tree | R08 |
 
 At RTL freeze the routed block holds 983,980 um2 of standard cells (fill and
 taps aside) and 518,701 um2 of SRAM, 1,502,681 um2 in all (R06). At 52%
@@ -69,7 +72,7 @@ present edge margins of 28.32 and 18.90 um, a die of 2,138.6 x 1,425.8 um.
 | flow/ | ORFS configuration, floorplan generator, Tcl hooks, grid, scan and manufacturability rules |
 | scripts/ | the project's own checks (floorplan, scan, grid, manufacturability, four-state, current density) |
 | signoff/ | sign-off configuration, locked limits and the pending list |
-| doc/ | specification, interface, floorplan, clock tree, power, scan, manufacturability, integration, verification, design review |
+| doc/ | specification, interface, floorplan, clock tree, closure, power, scan, manufacturability, integration, verification, design review |
 | runs/ | run table, run records and layout pictures |
 
 ## Tools
@@ -91,7 +94,7 @@ Python module (`$PYTHON_EXE`), Python 3, and the IHP SG13G2 kit in
 | `make bench` | `signoff run signoff/dpll_array.toml --only lock,design,bench` |
 | `make function` | bench, coverage and mutants |
 | `make -f flow/flow.mk place` | synthesis, floorplan, grid, scan and placement in `build/flow` |
-| `make cts`, `make grt`, `make route`, `make eco`, `make final` | the later flow stages, each from the one before (`make final` writes the GDS) |
+| `make cts`, `make grt`, `make route`, `make eco`, `make final` | the later flow stages, each from the one before (`make eco` repairs on sign-off's extraction, `doc/closure.rst`; `make final` writes the GDS) |
 | `make ci-place` | the flow through global placement with its CI checks |
 | `make skew` | clock skew per mode and corner (`scripts/clock_skew.sh`) |
 | `make views` | hand-off views in `build/views`: GDS, LEF with the reserved tracks open, Liberty a corner, netlist, SPEF, SDC a mode |
