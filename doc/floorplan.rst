@@ -44,7 +44,11 @@ margin between die and core is 5 rows (18.90 um) north and south and 59
 sites (28.32 um) east and west, so that both grids meet at the core corner
 and the die keeps the core's ratio. The die origin is (0, 0), the origin of
 every track grid. The outline is fixed at RTL freeze by giving the generator
-the standard-cell area of that synthesis (``--cell-area``).
+the standard-cell area of that synthesis (``--cell-area``, set from
+``FLOOR_CELL_AREA`` in ``flow/config.mk``), so a later synthesis cannot move
+the outline, the bands or the macros. The die area of 2,655,585 um2 stands
+against the specification's limit of 2,655,600 um2, and the floorplan check
+holds the die at 1995.84 x 1330.56 um.
 
 2 Bands and macros
 ==================

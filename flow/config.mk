@@ -60,6 +60,11 @@ export SCAN_ENABLE_PORT       = scan_en
 
 -include $(FLOOR_DIR)/outline.mk
 
+# Standard-cell area of the frozen RTL's synthesis (run R02, unchanged in
+# R08), given to flow/floorplan.py so that later synthesis cannot move the
+# outline, the bands or the macros.
+export FLOOR_CELL_AREA    = 776220.3
+
 export MAKE_TRACKS        = $(FLOW_DIR)/make_tracks.tcl
 export FASTROUTE_TCL      = $(FLOW_DIR)/fastroute.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/post_floorplan.tcl

@@ -10,6 +10,7 @@ FLOW_VARIANT ?= base
 NUM_CORES    ?= 8
 RTL_FILES    ?= $(sort $(wildcard rtl/*.sv))
 FLOW_SDC     ?= constraints/dpll_array.sdc
+FLOOR_CELL_AREA = $(shell sed -n 's/^export FLOOR_CELL_AREA *= *//p' $(FLOW_DIR)/config.mk)
 SIGNOFF_SDCS ?= constraints/func.sdc constraints/shift.sdc
 MFG_RULES    ?= $(BUILD)/mfg/mfg_rules.tcl
 MFG_GENERATOR = $(wildcard $(FLOW_DIR)/mfg/mfg_rules.py)
@@ -116,6 +117,7 @@ $(FLOW_STAMPS)/floorplan.done: $(FLOW_STAMPS)/synth.done $(FLOW_STAMPS)/floorpla
 	  --netlist $(FLOW_RESULTS)/1_2_yosys.v \
 	  --liberty $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	  --lef $(SRAM_LEFS) \
+	  --cell-area $(FLOOR_CELL_AREA) \
 	  --out $(FLOOR_DIR)
 	$(ORFS) do-floorplan
 	touch $@

@@ -16,6 +16,7 @@ UTILIZATION = 0.52
 UTILIZATION_TOLERANCE = 0.02
 ASPECT = 1.5
 ASPECT_TOLERANCE = 0.01
+FROZEN_DIE = (1995.84, 1330.56)
 BAND_SHARE = 0.90
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 CLOCK_LAYER = "Metal4"
@@ -133,6 +134,10 @@ def check_outline(checks, data):
         checks.expect(abs(ratio / ASPECT - 1) <= ASPECT_TOLERANCE, f"{key} aspect ratio 1.5, long side east-west",
                       f"{(x1 - x0) / dbu:.2f} x {(y1 - y0) / dbu:.2f} um, {ratio:.3f}")
     checks.expect(data["die"][0] == 0 and data["die"][1] == 0, "die origin at the track grid origin (0, 0)")
+    x0, y0, x1, y1 = data["die"]
+    size = ((x1 - x0) / dbu, (y1 - y0) / dbu)
+    checks.expect(all(abs(a - b) < 1 / dbu for a, b in zip(size, FROZEN_DIE)),
+                  "die at the outline frozen at RTL freeze, 1995.84 x 1330.56 um", f"{size[0]:.2f} x {size[1]:.2f} um")
 
 
 def check_utilization(checks, data):

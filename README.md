@@ -55,10 +55,16 @@ parts); the README's figures are from it unless a row names another run.
 | Four-state reset check | no unknown control output | passes on RTL | R08 (`make own-final`) |
 | Power (typical, workload) | | 51.2 mW, 21.7 mW of it in the clock tree | R08 |
 
-At RTL freeze the routed block holds 983,980 um2 of standard cells (fill and
-taps aside) and 518,701 um2 of SRAM, 1,502,681 um2 in all (R06). At 52%
-utilization and 1.5:1 this gives a core of 2,082.0 x 1,388.0 um and, with the
-present edge margins of 28.32 and 18.90 um, a die of 2,138.6 x 1,425.8 um.
+The outline is fixed at RTL freeze: a die of 1995.84 x 1330.56 um (core
+1939.20 x 1292.76 um) at 1.5:1, which `flow/floorplan.py` derives from a
+starting utilization of 52% over the frozen RTL's synthesis (776,220 um2 of
+standard cells with scan flops and tie cells, and 518,701 um2 of SRAM; run
+R02, the same in R08). The flow configuration gives the generator that cell
+area (`FLOOR_CELL_AREA`), so later synthesis changes cannot move the outline,
+the bands or the macros, and the floorplan check holds the die at that size.
+The derivation is in `doc/floorplan.rst` section 1. Routed, the block reaches
+60.0% utilization (R08), since scan, the clock tree, repair and padding add
+area after the floorplan.
 
 ## Layout of the repository
 
