@@ -10,55 +10,397 @@ dpll_array integration notes
 1 Block
 =======
 
-``dpll_array`` is a flat hard block with ``ENGINES`` = 3. The die is
-1,995.84 x 1,330.56 um with its origin at (0, 0), and the core is inset by
-28.32 um east and west and 18.90 um north and south. Ports and registers are
-given in the interface specification (``doc/interface.rst``) and the pin
-sides in the floorplan document (``doc/floorplan.rst``).
+``dpll_array`` is a flat hard block with ``ENGINES`` = 3. Samples enter on
+the west edge, frequency words and status leave on the east edge, and the
+APB slave, clocks, resets and test ports sit on the south edge. Its signal
+routing stays on Metal1 to Metal5, its grid on Metal5 and TopMetal1, and
+nothing is drawn on TopMetal2.
 
-2 Clocks and resets
-===================
+Every figure marked R08 is from run R08, ``make signoff`` from a clean
+checkout whose layout is that of commit e80c596 (run record R08). These
+figures will be renewed by the next full run. At R08 the block is not signed
+off. One SRAM output pin carries 0.89 fF over its 64 fF limit at the slow
+corner, and 5,437 clock-trunk shapes lie off Metal4 and Metal5. Both items
+are listed with their causes in ``signoff/pending``, and neither changes the
+boundary described here.
 
-The clocks and their budgets are listed below. Every input is budgeted for a
-driver of the strength of ``sg13g2_buf_2`` and every output for a 20 fF load.
+1.1 Outline
+-----------
 
-==========  ===========  ========================================================
-Clock       Period       Ports timed against it (input, output delay from outside)
-==========  ===========  ========================================================
-clk         8.695 ns     ing_* 3.9 ns; egr_* 3.5 ns; lock_vector, irq 4.8 ns
-pclk        20.0 ns      apb_* 10 ns in and out
-clk, pclk   40.0 ns      scan_* 10 ns in and out, in shift mode, both clocks in phase
-==========  ===========  ========================================================
+The outline is a rectangle at 1.5:1, long side east-west, fixed at RTL freeze
+from a starting utilization of 52%. Its derivation is given in *dpll_array
+floorplan*, section 1. The final database of R08 has the outline below, with
+its origin at the lower-left die corner.
 
-``clk`` and ``pclk`` are asynchronous in functional mode. ``rst_n`` and
-``presetn`` are asynchronous, active low, with a minimum length of 40 ns.
-``test_mode`` is static and must be low in functional operation.
+==============================  ==========================================
+Quantity                        Value
+==============================  ==========================================
+Die                             (0, 0) to (1995.84, 1330.56) um
+Core                            (28.32, 18.90) to (1967.52, 1311.66) um
+Core size                       1939.20 x 1292.76 um
+Margin, east and west           28.32 um (59 sites)
+Margin, north and south         18.90 um (5 rows)
+Aspect ratio, die and core      1.500
+Utilization at the floorplan    51.6% (R02 synthesis, frozen)
+Utilization, routed             60.0% with the six SRAMs (R08)
+==============================  ==========================================
 
-3 Routing over the block
+The utilization at the floorplan is below 52% because the core height is
+rounded to whole rows in each of the three engine bands. No cell of the block
+lies outside the core (R08), so the margin holds only wires.
+
+2 Pins
+======
+
+The signal pins are placed from port-name queries by the floorplan scripts.
+Lane *e* of every ingress and egress bus lies inside engine band *e*, the
+ingress lanes on the west edge and the egress lanes with their 12 lock bits
+on the east edge. The clocks sit on Metal4 either side of the south end of
+the spine, with the scan inputs, test and reset ports west of ``clk`` and
+the APB ports and scan outputs east of ``pclk``. Port functions are given in
+*Hartberg-DPLL interface specification*, section 1. The pins of R08 are listed
+in section 2.1.
+
+2.1 Pin table
+-------------
+
+The table below was generated from the final database of R08
+(``build/flow/results/ihp-sg13g2/dpll_array/base/6_final.odb``).
+
+.. begin pin table
+
+This part is generated from the database by ``openroad -python -exit
+scripts/pin_table.py DATABASE.odb doc/integration.rst``, so changes belong in
+the script rather than in the text. Block ``dpll_array`` has 462 signal pins
+and the supply pins VDD and VSS on a die of 1995.84 x 1330.56 um, and its 3
+engine bands split the west and east rows. Positions are pin centres along the
+edge, y on the west and east edges and x on the south edge, and a bus row runs
+from its lowest bit (First) to its highest (Last). Every signal pin is a
+rectangle 0.20 um wide along its edge that reaches 0.80 um into the block.
+Supply pins are straps 2.20 um wide from the south to the north edge, located
+by their centre x. The pins are listed below.
+
+==================  ======  =====  =========  =====  ==========  =========  ==========
+Ports               Dir     Edge   Layer      Count  First (um)  Last (um)  Pitch (um)
+==================  ======  =====  =========  =====  ==========  =========  ==========
+ing_valid[0]        in      west   Metal3         1       26.88      26.88          \-
+ing_index[3:0]      in      west   Metal3         4       33.60      53.76        6.72
+ing_coarse[23:0]    in      west   Metal3        24       60.48     215.04        6.72
+ing_thermo[31:0]    in      west   Metal3        32      221.76     430.08        6.72
+ing_valid[1]        in      west   Metal3         1      457.38     457.38          \-
+ing_index[7:4]      in      west   Metal3         4      464.10     484.26        6.72
+ing_coarse[47:24]   in      west   Metal3        24      490.98     645.54        6.72
+ing_thermo[63:32]   in      west   Metal3        32      652.26     860.58        6.72
+ing_valid[2]        in      west   Metal3         1      888.30     888.30          \-
+ing_index[11:8]     in      west   Metal3         4      895.02     915.18        6.72
+ing_coarse[71:48]   in      west   Metal3        24      921.90    1076.46        6.72
+ing_thermo[95:64]   in      west   Metal3        32     1083.18    1291.50        6.72
+irq                 out     east   Metal3         1       22.68      22.68          \-
+egr_valid[0]        out     east   Metal3         1       26.88      26.88          \-
+egr_index[3:0]      out     east   Metal3         4       34.02      55.44        7.14
+egr_freq[39:0]      out     east   Metal3        40       62.58     341.04        7.14
+lock_vector[11:0]   out     east   Metal3        12      348.18     426.72        7.14
+egr_valid[1]        out     east   Metal3         1      457.38     457.38          \-
+egr_index[7:4]      out     east   Metal3         4      464.52     485.94        7.14
+egr_freq[79:40]     out     east   Metal3        40      493.08     771.54        7.14
+lock_vector[23:12]  out     east   Metal3        12      778.68     857.22        7.14
+egr_valid[2]        out     east   Metal3         1      888.30     888.30          \-
+egr_index[11:8]     out     east   Metal3         4      895.44     916.86        7.14
+egr_freq[119:80]    out     east   Metal3        40      924.00    1202.46        7.14
+lock_vector[35:24]  out     east   Metal3        12     1209.60    1288.14        7.14
+scan_in[7:0]        in      south  Metal2         8      971.04     984.48        1.92
+scan_en             in      south  Metal2         1      986.40     986.40          \-
+test_mode           in      south  Metal2         1      988.32     988.32          \-
+rst_n               in      south  Metal2         1      990.24     990.24          \-
+clk                 in      south  Metal4         1      994.08     994.08          \-
+pclk                in      south  Metal4         1     1001.76    1001.76          \-
+presetn             in      south  Metal2         1     1005.60    1005.60          \-
+apb_psel            in      south  Metal2         1     1007.52    1007.52          \-
+apb_penable         in      south  Metal2         1     1009.44    1009.44          \-
+apb_pwrite          in      south  Metal2         1     1011.36    1011.36          \-
+apb_paddr[15:0]     in      south  Metal2        16     1013.28    1042.08        1.92
+apb_pwdata[31:0]    in      south  Metal2        32     1044.00    1103.52        1.92
+apb_prdata[31:0]    out     south  Metal2        32     1105.44    1164.96        1.92
+apb_pready          out     south  Metal2         1     1166.88    1166.88          \-
+apb_pslverr         out     south  Metal2         1     1168.80    1168.80          \-
+scan_out[7:0]       out     south  Metal2         8     1170.72    1184.16        1.92
+VDD                 power   over   TopMetal1     26       49.32    1939.32       75.60
+VSS                 ground  over   TopMetal1     26       56.52    1946.52       75.60
+==================  ======  =====  =========  =====  ==========  =========  ==========
+
+.. end pin table
+
+3 Clocks
+========
+
+The block has two clocks, each with its own pin and tree. They are listed
+below with the insertion delay of the built tree (the mean arrival at the
+registers) and the skew, at the slow, typical and fast corners of R08.
+
+=====  ======================  ========  ====================  ====================
+Clock  Source in the chip      Period    Insertion (ns)        Skew (ns)
+=====  ======================  ========  ====================  ====================
+clk    core clock, 115 MHz     8.695 ns  2.71 / 1.73 / 1.19    0.586 / 0.373 / 0.315
+pclk   APB bus clock, 50 MHz   20.0 ns   1.23 / 0.78 / 0.53    0.018 at most
+=====  ======================  ========  ====================  ====================
+
+In the functional mode ``clk`` and ``pclk`` are asynchronous, and the chip can
+drive them from unrelated sources at any phase. Every path between them is a
+synchronizer or a payload held stable behind one, and each is bounded inside
+the block by a maximum delay of one core period. The chip must not time or
+balance the two against each other in this mode. In the shift mode the tester
+pulses both clocks in phase at 40 ns, and a scan chain passes from ``pclk``
+to ``clk`` flops through a lockup latch. The shift timing takes the two as
+clocks of one period and phase, with no skew between their pins allowed for,
+so the chip must deliver ``clk`` and ``pclk`` from one source and balance
+them to the pins in that mode.
+
+The clock-pin slew at the registers is 112 ps at the typical corner against
+a limit of 150 ps (R08). The pins present the loads of the Liberty views, the
+largest being ``clk`` at 0.121 pF and ``pclk`` at 0.088 pF at the slow corner
+(R08).
+
+4 Port budgets
+==============
+
+The budgets count from the mean arrival of the capturing or launching clock
+at the block's registers, not from the clock pin. The registers on port paths
+lie within 0.126 ns of that mean for ``clk`` and 0.010 ns for ``pclk`` in the
+functional mode (R08). The Liberty views carry the block's arcs from its clock
+pins with the insertion delay included, so chip timing with them needs no
+correction. Inputs, the clocks included, are timed with an ``sg13g2_buf_2`` as
+driver and outputs with a 20 fF load, under 5% derates early and late on
+cells and nets. The chip must drive every input at least as strongly and
+load every output with no more than 20 fF, wire included.
+
+4.1 Functional mode
+-------------------
+
+The functional mode runs ``clk`` at 8.695 ns with 0.26 ns of setup
+uncertainty and ``pclk`` at 20.0 ns with 0.6 ns, both with 0.05 ns of hold
+uncertainty (``constraints/func.sdc``). The budgets are listed below as
+minimum and maximum delay outside the block.
+
+======================================  =====  ===========  ===========
+Ports                                   Clock  Input (ns)   Output (ns)
+======================================  =====  ===========  ===========
+ing_valid, ing_index, ing_coarse,       clk    0.0, 3.9     \-
+ing_thermo
+egr_valid, egr_index, egr_freq          clk    \-           0.0, 3.5
+lock_vector, irq                        clk    \-           0.0, 4.8
+scan_in                                 clk    0.0, 3.9     \-
+scan_out                                clk    \-           0.0, 3.5
+apb_psel, apb_penable, apb_pwrite,      pclk   0.0, 10.0    \-
+apb_paddr, apb_pwdata
+apb_prdata, apb_pready, apb_pslverr     pclk   \-           0.0, 10.0
+======================================  =====  ===========  ===========
+
+``test_mode`` and ``scan_en`` are held low in this mode and are not timed.
+``rst_n`` and ``presetn`` are asynchronous inputs, described in section 5.
+
+For an input with budget *d*, the chip's launch and wire may take at most
+*d* after the clock edge at the block's registers, and its data must not
+change before that edge. For an output with budget *d*, the chip's wire and
+capture setup may take at most *d* before the next edge, and its capture
+hold requirement, counted from the edge at the block's registers, must not
+exceed zero. A chip whose own port registers sit at the block's insertion
+delay therefore has the budgets in full.
+
+4.2 Shift mode
+--------------
+
+The shift mode runs both clocks at 40 ns in phase, with the uncertainties of
+the functional mode (``constraints/shift.sdc``). The scan ports are budgeted
+as below. Every other input and output keeps its functional budget, taken
+against the 40 ns clocks.
+
+==================  =====  ===========  ===========
+Ports               Clock  Input (ns)   Output (ns)
+==================  =====  ===========  ===========
+scan_en, scan_in    clk    0.0, 10.0    \-
+scan_out            clk    \-           0.0, 10.0
+==================  =====  ===========  ===========
+
+``test_mode``, ``rst_n`` and ``presetn`` are held high in this mode. The mode
+does not hold ``scan_en``, so capture cycles at the shift period are timed
+in it as well.
+
+5 Resets
+========
+
+Each clock has its own reset, active low. Either is asserted asynchronously
+and released through a two-flop synchronizer in its own domain, so the chip
+can release it at any time relative to the clocks. Inside the block the wire
+from ``rst_n`` to every reset pin is bounded at one core period and the wire
+from ``presetn`` at one APB period. The resets are listed below.
+
+=======  ======  ==============  ==================================================
+Reset    Clock   Minimum length  Alone, it clears
+=======  ======  ==============  ==================================================
+rst_n    clk     40 ns           every core-domain register (engines, pending
+                                 samples, flags, engine registers, egress and
+                                 ``irq``). SRAM contents are kept. An APB transfer
+                                 in flight or started during it ends with PSLVERR.
+presetn  pclk    40 ns           the APB slave and its half of the handshake. The
+                                 core domain runs on, and a transfer that the core
+                                 had already taken completes without a response.
+=======  ======  ==============  ==================================================
+
+The minimum lengths hold with both clocks running, since 40 ns is two
+``pclk`` periods and more than four ``clk`` periods. The resets may be
+asserted alone or together. Ingress samples are ignored until the second
+rising ``clk`` edge after ``rst_n`` rises, and the APB side sees the core in
+reset until two or three ``pclk`` edges after it. The first
+transfers after each reset are given in *Hartberg-DPLL interface
+specification*, section 5.
+
+In test mode the synchronizers are bypassed and both reset pins act straight
+on the flops. The chip must therefore hold ``rst_n`` and ``presetn`` high,
+without glitches, for the whole of the shift.
+
+6 Scan and test
+===============
+
+Every flop is a scan flop, and the 6,507 flops are stitched into eight
+chains, chain *i* from ``scan_in[i]`` to ``scan_out[i]``. The chains of R08
+are listed below, from the final database's chain trace.
+
+=====  =====  ===========  =======
+Chain  Flops  pclk flops   Lockups
+=====  =====  ===========  =======
+0      813    0            0
+1      813    0            0
+2      814    0            0
+3      813    0            0
+4      813    0            0
+5      814    91           1
+6      813    0            0
+7      814    0            0
+=====  =====  ===========  =======
+
+The longest chain differs from the shortest by 0.12%, within the
+specification's 10%. A chain shifts in as many cycles as it has flops, and the bit
+presented on ``scan_in[i]`` at edge *n* appears on ``scan_out[i]`` after edge
+*n* + *L* - 1 for a chain of *L* flops. Shift through every chain passed on
+the final netlist of R08.
+
+During shift the chip must hold the conditions below.
+
+===========  ==============================================================
+Port         In shift
+===========  ==============================================================
+test_mode    high, reset synchronizers bypassed
+scan_en      high to shift, and the test enable of every clock gate
+rst_n        high
+presetn      high
+clk, pclk    pulsed in phase at 40 ns from one source
+===========  ==============================================================
+
+``test_mode`` is held by case analysis in both modes and is never timed, so
+the chip must change it only while the clocks are stopped. In functional
+operation ``test_mode`` and ``scan_en`` must be low. ``scan_in`` may then be
+at any level, and ``scan_out`` follows the last flop of its chain, so pins
+that the chip shares with other functions must be multiplexed outside the
+block.
+
+7 Power
+=======
+
+The supply pins VDD and VSS are vertical TopMetal1 straps from the south to
+the north die edge, in pairs with VDD west of VSS and 5.0 um between them
+(section 2.1). Each strap is 2.20 um wide, so one column of TopVia2 fits on
+it (0.90 um cuts inside 0.50 um of TopMetal1 enclosure, *SG13G2 Layout
+Rules*, section 5.24). The chip joins the straps from TopMetal2, or at their
+ends on the north and south edges.
+
+Below the pins the grid has Metal1 rails on every row edge, horizontal
+Metal5 straps 1.00 um wide (one pair every 60.48 um over the core, one strap
+a net every 20.16 um over each SRAM), and rail stacks up to TopMetal1. There
+is no Metal4 strap and no TopMetal2 shape. The grid is described in *Power
+grid*, sections 1 to 4. The worst grid current is 23% of the technology
+LEF's DC limit, on Metal1 (R08).
+
+7.1 IR-drop share
+-----------------
+
+The specification limits the static drop to 3% a rail for the whole chip.
+The drops of the chip's grid and of the block add, so the limit is split in
+half between them, as listed below.
+
+==================================  ====================  ====================
+Item                                VDD                   VSS
+==================================  ====================  ====================
+Limit for the chip, pad to cell     3% (36 mV)            3% (36 mV)
+Block, from its pins to a cell      1.5% (18 mV)          1.5% (18 mV)
+Chip, from its pads to every        1.5% (18 mV)          1.5% (18 mV)
+point of the block's pins
+Block's static drop (R08)           2.51 mV (0.21%)       2.44 mV (0.20%)
+==================================  ====================  ====================
+
+The R08 drop is the sign-off analysis at the workload's typical power
+(51.2 mW), with every point of the TopMetal1 pins held at the supply. A chip
+that joins the straps only at their north and south ends adds the straps' own
+drop, estimated at 5.4 mV for the grid's design load (*Power grid*, section
+5), and the block still stays within its 18 mV. The split is fixed, so the
+part of the block's share that R08 leaves unused is not available to the
+chip, because it depends on the block's activity and layout.
+
+8 Routing over the block
 ========================
 
-Signals use Metal1 to Metal5. The supply pins VDD and VSS are TopMetal1
-straps, and nothing is drawn on TopMetal2, so the chip may route TopMetal2
-freely over the block (its TM2.bR spacing rule applies only to the chip's
-own shapes). Metal5 tracks run east-west at a 0.42 um pitch with the first
-track at y = 0.42 um. Every fourth track from that one (y = 0.42 + 1.68 k um)
-is kept clear across the whole block for the chip's routing, and the
-hand-off abstract leaves those tracks open (section 3.1).
+8.1 Reserved Metal5 tracks
+--------------------------
 
-3.1 Hand-off abstract
+One Metal5 track in four stays clear across the whole block for the chip.
+The Metal5 tracks of the block run east-west at a 0.42 um pitch from
+y = 0.42 um, and every fourth track from that one is reserved, 792 tracks at
+y = 0.42 + 1.68 *k* um for *k* = 0 to 791 (0.42 to 1329.30 um, R08). Each is
+open from the west die edge to the east one.
+
+A chip wire on a reserved track must be 0.20 um wide and centred on it. It
+crosses the block straight, because Metal4 and TopMetal1 are obstructed over
+the whole outline and no via can be dropped inside it. The block's own Metal5
+shapes keep at least the kit's spacing to such a wire. Its signal wires on the
+tracks beside a reserved one stand 0.22 um from it (25,059 shapes, clock
+leaves included, R08), its 1.00 um supply straps 0.24 um and its stack pads
+0.43 um. The block's clock trunks use only the middle track between two
+reserved tracks, and every Metal5 trunk shape keeps 0.64 um to a chip wire
+(R08).
+
+The manufacturability rules hold a clock trunk to double spacing (0.42 um on
+Metal5) in the chip as in the block. A chip clock trunk beside the block's
+0.22 um neighbours would break that, so chip clock trunks must not use the
+reserved tracks over the block. Chip signal nets and clock leaves can use
+them. The hand-off abstract enforces this for a router that applies the
+trunk rule's spacing to obstructions, because a trunk with 0.42 um on either
+side needs 1.04 um of Metal5 and an opening is 0.62 um wide (section 8.3).
+
+8.2 TopMetal2
+-------------
+
+The block draws nothing on TopMetal2, so the chip may route signals and
+supply straps on it anywhere over the block. The kit's TM2.bR rule (5 um
+between TopMetal2 lines where one is wider than 5 um and they run side by
+side for more than 50 um, *SG13G2 Layout Rules*, section 5.25) is met by the
+block as it stands and binds only the chip's own TopMetal2 shapes, straps
+and rings included. The chip must measure it on its own layout over the
+block. The layout of R08 holds no metal fill, and the sign-off DRC of R08
+did not check density, so fill and the density of every layer over the
+outline (TopMetal2 included) are left to the chip.
+
+8.3 Hand-off abstract
 ---------------------
 
-The abstract ``dpll_array.lef`` obstructs the whole block on every layer that
-the block draws on, Metal1 to TopMetal1, except at the reserved Metal5
+The abstract ``dpll_array.lef`` obstructs the whole outline on every layer
+that the block draws on, Metal1 to TopMetal1, except at the reserved Metal5
 tracks. Each of these is open over its 0.20 um band and the Metal5 spacing of
 0.21 um on either side, so that a minimum-width chip wire on the track keeps
 the minimum spacing to the obstruction. The Metal5 obstruction between two
 openings is a strip 1.06 um high across the block, written with
 ``DESIGNRULEWIDTH 0.20``, so that the chip's router spaces its wires from the
 strip as from a minimum-width wire and a chip wire fits exactly in the band.
-The block's own Metal5 shapes under the strip keep from the band the spacing
-that their own width needs, so a chip wire in the band is clear of them. The
-openings are computed from the Metal5 track grid of the final database.
+The openings are computed from the Metal5 track grid of the final database,
+and the abstract of R08 leaves all 792 open.
 
 ``make views`` writes the abstract and the other hand-off views into
 ``build/views``. It fails when a Metal5 shape of the block itself comes
@@ -84,7 +426,41 @@ The timing models are made from the functional constraints. Their port
 budgets, loads and derates are set aside by ``write_timing_model``, and the
 input driving cell is left out, because the tool would otherwise add the
 driver of the clock port to every arc. The chip's own drivers and loads
-therefore apply. The kit's extraction rules hold one process corner, so the
-three SPEF files hold the same parasitics and the corners differ in their
-Liberty views only. A SPEF given for a corner (``VIEWS_SPEF_slow`` and the
-like) is used in place of the extraction.
+therefore apply. ``make signoff`` gives the views sign-off's extraction of
+each corner, and at R08 the slow and fast SPEF files carry 12% more and 12%
+less capacitance than the typical one, with the same resistance. Without a
+given SPEF (``VIEWS_SPEF_slow`` and the like) each corner is extracted with
+the kit's one set of rules, and the three files then hold the same
+parasitics.
+
+9 Keep-outs and halos
+=====================
+
+The abstract carries no halo, and its size is the die. The block needs no
+keep-out from the chip's cells beyond its outline, because all of its cells
+lie inside the core. The chip must leave room at the pin edges for its router
+to reach the pins at the pitches of section 2.1, which are tightest on the
+south edge (1.92 um on Metal2). No chip shape may enter the outline except on
+the reserved Metal5 tracks, on TopMetal2 and in the TopVia2 cuts onto the
+supply straps.
+
+Inside the block the keep-outs listed below are set by the floorplan and
+grid scripts. They are given so that the chip knows where the block's cells
+and wires are sparse, and they ask nothing of the chip.
+
+==================================  ==========================================
+Keep-out                            Extent
+==================================  ==========================================
+Rows around every SRAM              cut 10 um back on all sides (10.08 um at
+                                    the closest row, R08)
+Rails and stacks around every SRAM  2 um halo
+Spine beside each SRAM strip        x = 947.92 to 1047.92 um, cell density
+                                    at most 40%
+Cells with four or more signal      one site (0.48 um) of padding on each
+pins                                side
+==================================  ==========================================
+
+The spine blockages of R08 span y = 247.04 to 449.82 um, 677.96 to
+880.74 um and 1108.88 to 1311.66 um, one beside each engine's SRAM strip. The
+SRAMs themselves block Metal1 to Metal4, and Metal5 is the only block layer
+that crosses them.
