@@ -269,6 +269,29 @@ module dpll_array_tb;
     logic [15:0] spread;
   } loop_t;
 
+  // loop registers and SRAM words as one update samples them
+  typedef struct packed {
+    logic [15:0] window;
+    logic [15:0] jump;
+    logic [3:0]  lock_count;
+    logic [3:0]  hit_limit;
+    logic [3:0]  shift;
+    logic [15:0] threshold;
+    logic [63:0] coeff;
+    logic        coeff_known;
+    logic [39:0] nominal;
+    logic        nominal_known;
+  } view_t;
+
+  // state that an update reads at its start
+  typedef struct packed {
+    loop_t       s;
+    logic [31:0] build_value;
+    logic        build_known;
+    logic [31:0] sweep_value;
+    logic        sweep_known;
+  } inputs_t;
+
   typedef struct packed {
     int          start;
     int          present;
@@ -294,6 +317,12 @@ module dpll_array_tb;
     logic [39:0] vector_freq;
     logic        has_schedule;
     int          schedule_cycle;
+    int          cancel_at;
+    int          id;
+    logic        ambiguous;
+    logic        unresolved;
+    logic [28:0] in_stamp;
+    inputs_t     inputs;
     loop_t       next;
   } flight_t;
 
@@ -349,6 +378,7 @@ module dpll_array_tb;
   int          ref_last_start   [ENGINES][REFS];
   int          ref_last_present [ENGINES][REFS];
   int          ref_updates      [ENGINES][REFS];
+  bit          ref_hold         [ENGINES][REFS];
 
   logic [11:0] r_enable    [ENGINES];
   logic [15:0] r_window    [ENGINES];
@@ -400,6 +430,49 @@ module dpll_array_tb;
   int          watch_ref;
   int          watch_fall;
 
+  // loss-of-reference ticks, once a loss has shown their phase
+  bit          tick_known  [ENGINES];
+  int          tick_phase  [ENGINES];
+  int          missed      [ENGINES][REFS];
+  int          done_cycle  [ENGINES][REFS];
+  int          clear_due   [ENGINES][REFS];
+  int          clear_cycle [ENGINES][REFS];
+
+  // register and coefficient writes whose landing cycle is still open
+  typedef struct packed {
+    int          id;
+    int          engine;
+    int          ref_index;
+    logic [7:0]  fields;
+    view_t       old_view;
+    view_t       new_view;
+    int          lo;
+    int          hi;
+    int          t_lo;
+    int          t_hi;
+  } write_t;
+
+  typedef struct packed {
+    int          flight_id;
+    int          write_id;
+    int          t_lo;
+    int          t_hi;
+    flight_t     f;
+  } outcome_t;
+
+  typedef struct packed {
+    int          id;
+    int          engine;
+    int          ref_index;
+  } held_t;
+
+  write_t      writes   [$];
+  outcome_t    outcomes [$];
+  held_t       held     [$];
+  int          next_flight_id;
+  int          next_write_id;
+  int          resolved_count;
+
   // interval measurement on the egress pins
   bit          interval_on;
   int          interval_first [ENGINES];
@@ -436,8 +509,33 @@ module dpll_array_tb;
     return value;
   endfunction
 
+  function automatic view_t current_view(int e, int r);
+    view_t v;
+    v.window        = r_window[e];
+    v.jump          = r_jump[e];
+    v.lock_count    = r_lockcount[e];
+    v.hit_limit     = r_hitlimit[e];
+    v.shift         = r_shift[e];
+    v.threshold     = r_threshold[e];
+    v.coeff         = state_cell[e][r][1].value;
+    v.coeff_known   = state_cell[e][r][1].known == '1;
+    v.nominal       = state_cell[e][r][4].value[39:0];
+    v.nominal_known = state_cell[e][r][4].known[39:0] == '1;
+    return v;
+  endfunction
+
+  function automatic inputs_t current_inputs(int e, int r);
+    inputs_t in;
+    in.s           = loop[e][r];
+    in.build_value = hist_cell[e][r][loop[e][r].build].value[31:0];
+    in.build_known = hist_cell[e][r][loop[e][r].build].known[31:0] == '1;
+    in.sweep_value = hist_cell[e][r][loop[e][r].sweep].value[31:0];
+    in.sweep_known = hist_cell[e][r][loop[e][r].sweep].known[31:0] == '1;
+    return in;
+  endfunction
+
   function automatic void compute_update(input int e, input int r, input logic [28:0] stamp,
-                                         inout flight_t f);
+                                         input inputs_t in, input view_t v, inout flight_t f);
     loop_t       s;
     loop_t       ns;
     logic [63:0] coeff;
@@ -450,13 +548,15 @@ module dpll_array_tb;
     longint      delta;
     bit          sweep_known, build_known;
 
-    s       = loop[e][r];
-    coeff   = state_cell[e][r][1].value;
-    nominal = state_cell[e][r][4].value[39:0];
-    if (state_cell[e][r][1].known != '1 || state_cell[e][r][4].known[39:0] != '1)
+    s       = in.s;
+    coeff   = v.coeff;
+    nominal = v.nominal;
+    if (!v.coeff_known || !v.nominal_known)
       fail($sformatf("bench: engine %0d reference %0d updated with unknown coefficients", e, r));
     ns = s;
-    f.stamp = stamp;
+    f.stamp    = stamp;
+    f.in_stamp = stamp;
+    f.inputs   = in;
 
     // first update after initialization
     if (!s.valid) begin
@@ -504,12 +604,12 @@ module dpll_array_tb;
     f.first   = 1'b0;
 
     // phase hit or loop filter
-    if (s.lock && magnitude > (longint'(r_jump[e]) <<< 16)) begin
+    if (s.lock && magnitude > (longint'(v.jump) <<< 16)) begin
       f.hit = 1'b1;
       freq  = clamp_u40(i1);
       ns.p  = 48'((longint'({35'd0, stamp}) <<< 16) + freq);
       ns.hit_count = s.hit_count + 4'd1;
-      if (ns.hit_count >= r_hitlimit[e]) begin
+      if (ns.hit_count >= v.hit_limit) begin
         ns.lock       = 1'b0;
         ns.lock_count = '0;
         ns.hit_count  = '0;
@@ -526,9 +626,9 @@ module dpll_array_tb;
       ns.i2 = i2[47:0];
       ns.p  = 48'(p + freq);
       ns.hit_count = '0;
-      if (magnitude <= (longint'(r_window[e]) <<< 16)) begin
+      if (magnitude <= (longint'(v.window) <<< 16)) begin
         ns.lock_count = (s.lock_count == 4'd15) ? 4'd15 : s.lock_count + 4'd1;
-        if (ns.lock_count >= r_lockcount[e]) ns.lock = 1'b1;
+        if (ns.lock_count >= v.lock_count) ns.lock = 1'b1;
       end else begin
         ns.lock_count = '0;
         ns.lock       = 1'b0;
@@ -537,15 +637,15 @@ module dpll_array_tb;
     f.freq = freq[39:0];
 
     // history entry being built
-    k  = int'(r_shift[e]);
+    k  = int'(v.shift);
     fv = f.freq[39:8];
     term = ({1'b0, fv} + {25'd0, s.n}) >> k;
-    build_known = hist_cell[e][r][s.build].known[31:0] == '1;
+    build_known = in.build_known;
     if (s.n == 0) begin
       entry = term[31:0];
       f.hist_known = 1'b1;
     end else begin
-      entry = hist_cell[e][r][s.build].value[31:0] + term[31:0];
+      entry = in.build_value + term[31:0];
       f.hist_known = build_known;
     end
     f.hist_write = 1'b1;
@@ -553,8 +653,8 @@ module dpll_array_tb;
     f.hist_value = entry;
 
     // holdover quality sweep
-    swept       = hist_cell[e][r][s.sweep].value[31:0];
-    sweep_known = hist_cell[e][r][s.sweep].known[31:0] == '1;
+    swept       = in.sweep_value;
+    sweep_known = in.sweep_known;
     if (s.sweep != s.build) begin
       delta = longint'({32'd0, swept}) - longint'({32'd0, fv});
       if (delta < 0) delta = -delta;
@@ -574,7 +674,7 @@ module dpll_array_tb;
         ns.holdover       = 1'b0;
         ns.holdover_known = 1'b1;
       end else begin
-        ns.holdover       = ns.spread <= r_threshold[e];
+        ns.holdover       = ns.spread <= v.threshold;
         ns.holdover_known = ns.spread_known;
       end
       ns.spread       = '0;
@@ -587,6 +687,332 @@ module dpll_array_tb;
     f.s2       = {ns.spread, ns.i2};
     f.s2_known = ns.spread_known ? '1 : {16'd0, 48'hffff_ffff_ffff};
     f.next     = ns;
+  endfunction
+
+  // ==========================================================================
+  // Writes that land while updates are in flight
+  // ==========================================================================
+
+  // fields W, J, L, H, k, Q, COEFFICIENTS, NOMINAL and the update cycle that samples each
+  function automatic int field_offset(int k);
+    case (k)
+      0, 1:    return 3;
+      2, 3:    return 5;
+      4:       return 4;
+      5:       return 10;
+      6:       return 1;
+      default: return 2;
+    endcase
+  endfunction
+
+  function automatic logic [7:0] changed_fields(view_t a, view_t b);
+    logic [7:0] m;
+    m[0] = a.window != b.window;
+    m[1] = a.jump != b.jump;
+    m[2] = a.lock_count != b.lock_count;
+    m[3] = a.hit_limit != b.hit_limit;
+    m[4] = a.shift != b.shift;
+    m[5] = a.threshold != b.threshold;
+    m[6] = a.coeff != b.coeff || a.coeff_known != b.coeff_known;
+    m[7] = a.nominal != b.nominal || a.nominal_known != b.nominal_known;
+    return m;
+  endfunction
+
+  function automatic view_t mix_view(view_t base, write_t w, logic [7:0] take_new);
+    view_t v;
+    v = base;
+    for (int k = 0; k < 8; k++) begin
+      view_t src;
+      if (!w.fields[k]) continue;
+      src = take_new[k] ? w.new_view : w.old_view;
+      case (k)
+        0: v.window     = src.window;
+        1: v.jump       = src.jump;
+        2: v.lock_count = src.lock_count;
+        3: v.hit_limit  = src.hit_limit;
+        4: v.shift      = src.shift;
+        5: v.threshold  = src.threshold;
+        6: begin
+          v.coeff       = src.coeff;
+          v.coeff_known = src.coeff_known;
+        end
+        default: begin
+          v.nominal       = src.nominal;
+          v.nominal_known = src.nominal_known;
+        end
+      endcase
+    end
+    return v;
+  endfunction
+
+  function automatic bit same_result(flight_t a, flight_t b);
+    return a.first == b.first && a.hit == b.hit && a.freq == b.freq && a.next == b.next &&
+           a.s0 == b.s0 && a.s1 == b.s1 && a.s2 == b.s2 && a.s2_known == b.s2_known &&
+           a.hist_write == b.hist_write && a.hist_entry == b.hist_entry &&
+           a.hist_value == b.hist_value && a.hist_known == b.hist_known;
+  endfunction
+
+  // the one open write, if any, that an update of r starting at s may see
+  function automatic int write_for(int e, int r, int s);
+    int found;
+    found = -1;
+    foreach (writes[i]) begin
+      bit hit;
+      if (writes[i].engine != e || (writes[i].ref_index >= 0 && writes[i].ref_index != r)) continue;
+      hit = 1'b0;
+      for (int k = 0; k < 8; k++)
+        if (writes[i].fields[k] && s + field_offset(k) > writes[i].lo && s + field_offset(k) <= writes[i].hi)
+          hit = 1'b1;
+      if (!hit) continue;
+      if (found >= 0) fail($sformatf("bench: two writes in flight for one update of engine %0d reference %0d", e, r));
+      found = i;
+    end
+    return found;
+  endfunction
+
+  // One outcome for each landing cycle range that the update's sampling
+  // cycles tell apart, merged where the results agree.
+  function automatic void branch_update(int e, int r, int s, int wi, inout flight_t f);
+    write_t      w;
+    int          low, high, cut_count;
+    int          cuts [$];
+    flight_t     results [$];
+    int          range_lo [$];
+    int          range_hi [$];
+    view_t       base;
+
+    w    = writes[wi];
+    base = current_view(e, r);
+    low  = (w.lo > w.t_lo) ? w.lo : w.t_lo;
+    high = (w.hi < w.t_hi) ? w.hi : w.t_hi;
+    for (int k = 0; k < 8; k++) begin
+      int sample;
+      bit seen;
+      if (!w.fields[k]) continue;
+      sample = s + field_offset(k);
+      if (sample <= low || sample > high) continue;
+      seen = 1'b0;
+      foreach (cuts[i]) if (cuts[i] == sample) seen = 1'b1;
+      if (!seen) cuts.push_back(sample);
+    end
+    cuts.sort();
+    cut_count = cuts.size();
+
+    for (int i = 0; i <= cut_count; i++) begin
+      int          a, b, match;
+      logic [7:0]  take_new;
+      flight_t     g;
+      a = (i == 0) ? low : cuts[i-1];
+      b = (i == cut_count) ? high : cuts[i] - 1;
+      if (a > b) continue;
+      for (int k = 0; k < 8; k++) take_new[k] = b < s + field_offset(k);
+      g = f;
+      compute_update(e, r, f.in_stamp, f.inputs, mix_view(base, w, take_new), g);
+      match = -1;
+      foreach (results[j]) if (match < 0 && same_result(results[j], g)) match = j;
+      if (match >= 0) begin
+        if (a < range_lo[match]) range_lo[match] = a;
+        if (b > range_hi[match]) range_hi[match] = b;
+      end else begin
+        results.push_back(g);
+        range_lo.push_back(a);
+        range_hi.push_back(b);
+      end
+    end
+
+    if (results.size() == 0) return;
+    f = results[0];
+    if (results.size() == 1) return;
+    f.ambiguous = 1'b1;
+    f.id        = ++next_flight_id;
+    foreach (results[j]) begin
+      outcome_t o;
+      o.flight_id = f.id;
+      o.write_id  = w.id;
+      o.t_lo      = range_lo[j];
+      o.t_hi      = range_hi[j];
+      o.f         = results[j];
+      outcomes.push_back(o);
+      if (results[j].hit) status_event(e, F_HIT + r, s + WORD_DELAY, s + 1);
+    end
+    pin_free(e, r, s + WORD_DELAY, s + WORD_DELAY);
+
+    // outcomes that the egress word and lock pin cannot tell apart are
+    // settled by reading the state back, so the reference waits for that
+    for (int j = 0; j < results.size(); j++)
+      for (int k = j + 1; k < results.size(); k++)
+        if (results[j].freq == results[k].freq && results[j].next.lock == results[k].next.lock)
+          ref_hold[e][r] = 1'b1;
+  endfunction
+
+  function automatic int outcome_count(int id);
+    int count;
+    count = 0;
+    foreach (outcomes[i]) if (outcomes[i].flight_id == id) count++;
+    return count;
+  endfunction
+
+  function automatic int find_write(int id);
+    foreach (writes[i]) if (writes[i].id == id) return i;
+    return -1;
+  endfunction
+
+  // the landing cycle range of an outcome narrows that of its write
+  function automatic void narrow_write(outcome_t o);
+    int wi;
+    wi = find_write(o.write_id);
+    if (wi < 0) return;
+    if (o.t_lo > writes[wi].t_lo) writes[wi].t_lo = o.t_lo;
+    if (o.t_hi < writes[wi].t_hi) writes[wi].t_hi = o.t_hi;
+    if (writes[wi].t_lo > writes[wi].t_hi)
+      fail($sformatf("engine %0d: updates in flight saw a register or coefficient write land in no single cycle (fields %b)",
+                     writes[wi].engine, writes[wi].fields));
+    resolved_count++;
+  endfunction
+
+  function automatic void drop_outcomes(int id);
+    for (int i = outcomes.size() - 1; i >= 0; i--)
+      if (outcomes[i].flight_id == id) outcomes.delete(i);
+  endfunction
+
+  // keep the outcomes that pass, and settle the flight when one is left
+  function automatic void settle_flight(int e, int i, int c);
+    outcome_t o;
+    int       r;
+    int       count;
+    count = outcome_count(flight[e][i].id);
+    if (count == 0) begin
+      flight[e][i].ambiguous = 1'b0;
+      return;
+    end
+    if (count > 1) return;
+    foreach (outcomes[j]) if (outcomes[j].flight_id == flight[e][i].id) o = outcomes[j];
+    narrow_write(o);
+    drop_outcomes(flight[e][i].id);
+    r = int'(flight[e][i].ref_index);
+    flight[e][i].first      = o.f.first;
+    flight[e][i].hit        = o.f.hit;
+    flight[e][i].freq       = o.f.freq;
+    flight[e][i].s0         = o.f.s0;
+    flight[e][i].s1         = o.f.s1;
+    flight[e][i].s2         = o.f.s2;
+    flight[e][i].s2_known   = o.f.s2_known;
+    flight[e][i].hist_write = o.f.hist_write;
+    flight[e][i].hist_entry = o.f.hist_entry;
+    flight[e][i].hist_value = o.f.hist_value;
+    flight[e][i].hist_known = o.f.hist_known;
+    flight[e][i].next       = o.f.next;
+    flight[e][i].ambiguous  = 1'b0;
+    if (c > flight[e][i].start + WORD_DELAY - 1 && flight[e][i].cancel_at > flight[e][i].start + 10 &&
+        !flight[e][i].cancelled) begin
+      loop[e][r] = o.f.next;
+      if (o.f.hit) s_hit[e][r] = 1'b1;
+    end
+  endfunction
+
+  function automatic void keep_outcomes(int id, bit by_freq, logic [39:0] freq, bit by_lock, logic lock);
+    int count;
+    count = outcome_count(id);
+    for (int i = outcomes.size() - 1; i >= 0; i--) begin
+      if (outcomes[i].flight_id != id) continue;
+      if (by_freq && outcomes[i].f.freq != freq) outcomes.delete(i);
+      else if (by_lock && outcomes[i].f.next.lock != lock) outcomes.delete(i);
+    end
+    if (count > 0 && outcome_count(id) == 0)
+      fail($sformatf("%s %0s matches no outcome of the write in flight", by_freq ? "egress word F" : "lock pin",
+                     by_freq ? $sformatf("%h", freq) : $sformatf("%b", lock)));
+  endfunction
+
+  // the egress word in cycle 11 and the lock pin in cycle 12 settle outcomes
+  function automatic void settle_by_ports(int c);
+    for (int e = 0; e < ENGINES; e++)
+      foreach (flight[e][i]) begin
+        int s;
+        int r;
+        if (!flight[e][i].ambiguous || flight[e][i].unresolved) continue;
+        s = flight[e][i].start;
+        r = int'(flight[e][i].ref_index);
+        if (c == s + WORD_DELAY && !flight[e][i].first && !flight[e][i].cancelled &&
+            flight[e][i].cancel_at > s + 9 && egr_valid[e] === 1'b1 && egr_index[4*e +: 4] == 4'(r)) begin
+          keep_outcomes(flight[e][i].id, 1'b1, egr_freq[40*e +: 40], 1'b0, 1'b0);
+          settle_flight(e, i, c);
+        end
+        if (c == s + WORD_DELAY + 1 && flight[e][i].ambiguous) begin
+          if (lock_vector[12*e + r] === 1'b0 || lock_vector[12*e + r] === 1'b1)
+            keep_outcomes(flight[e][i].id, 1'b0, '0, 1'b1, lock_vector[12*e + r]);
+          settle_flight(e, i, c);
+          if (flight[e][i].ambiguous) begin
+            flight[e][i].unresolved = 1'b1;
+            held.push_back('{flight[e][i].id, e, r});
+            foreach (outcomes[j])
+              if (outcomes[j].flight_id == flight[e][i].id && outcomes[j].f.next.holdover != loop[e][r].holdover)
+                loop[e][r].holdover_known = 1'b0;
+          end
+        end
+      end
+  endfunction
+
+  // a write's landing range is known at its end, which removes outcomes
+  function automatic void close_write(int wi, int c_end, bit landed);
+    int low, high;
+    writes[wi].hi = c_end;
+    low  = landed ? writes[wi].lo : NEVER;
+    high = landed ? c_end : NEVER;
+    if (!landed) writes[wi].t_lo = NEVER;
+    for (int i = outcomes.size() - 1; i >= 0; i--) begin
+      if (outcomes[i].write_id != writes[wi].id) continue;
+      if (outcomes[i].t_lo < low) outcomes[i].t_lo = low;
+      if (outcomes[i].t_hi > high) outcomes[i].t_hi = high;
+      if (outcomes[i].t_lo > outcomes[i].t_hi) outcomes.delete(i);
+    end
+    for (int e = 0; e < ENGINES; e++)
+      foreach (flight[e][i])
+        if (flight[e][i].ambiguous && !flight[e][i].unresolved) settle_flight(e, i, cycle);
+  endfunction
+
+  // open a write and give the updates already in flight their outcomes
+  function automatic void open_write(int e, int r, view_t prior, view_t later, int c_start);
+    write_t w;
+    w.id        = ++next_write_id;
+    w.engine    = e;
+    w.ref_index = r;
+    w.fields    = changed_fields(prior, later);
+    w.old_view  = prior;
+    w.new_view  = later;
+    w.lo        = c_start;
+    w.hi        = NEVER;
+    w.t_lo      = LONG_AGO;
+    w.t_hi      = NEVER;
+    if (w.fields == 0) return;
+    writes.push_back(w);
+    foreach (flight[e][i]) begin
+      int wi;
+      if (r >= 0 && int'(flight[e][i].ref_index) != r) continue;
+      if (flight[e][i].start + 10 < c_start || flight[e][i].cancelled) continue;
+      wi = write_for(e, int'(flight[e][i].ref_index), flight[e][i].start);
+      if (wi < 0) continue;
+      if (flight[e][i].ambiguous) begin
+        fail($sformatf("bench: engine %0d update of reference %0d already waits on another write", e, flight[e][i].ref_index));
+        continue;
+      end
+      branch_update(e, int'(flight[e][i].ref_index), flight[e][i].start, wi, flight[e][i]);
+    end
+  endfunction
+
+  function automatic int open_write_index(int e, int r);
+    for (int i = writes.size() - 1; i >= 0; i--)
+      if (writes[i].engine == e && writes[i].ref_index == r && writes[i].hi == NEVER) return i;
+    return -1;
+  endfunction
+
+  function automatic void retire_writes(int c);
+    for (int i = writes.size() - 1; i >= 0; i--) begin
+      bit used;
+      if (writes[i].hi == NEVER || c <= writes[i].hi + 16) continue;
+      used = 1'b0;
+      foreach (outcomes[j]) if (outcomes[j].write_id == writes[i].id) used = 1'b1;
+      if (!used) writes.delete(i);
+    end
   endfunction
 
   // ==========================================================================
@@ -712,6 +1138,10 @@ module dpll_array_tb;
       loop[e][r].holdover       = 1'b0;
       loop[e][r].holdover_known = 1'b1;
       pend_valid[e][r]          = 1'b0;
+      missed[e][r]              = 0;
+      done_cycle[e][r]          = LONG_AGO;
+      clear_due[e][r]           = NEVER;
+      clear_cycle[e][r]         = LONG_AGO;
       pin_from[e][r]            = c;
       pin_to[e][r]              = c;
       ref_last_start[e][r]      = LONG_AGO;
@@ -721,6 +1151,9 @@ module dpll_array_tb;
       if (vector_expect[i].key / REFS == e) vector_expect.delete(i);
     for (int i = schedule_expect.size() - 1; i >= 0; i--)
       if (schedule_expect[i].key / REFS == e) schedule_expect.delete(i);
+    tick_known[e]  = 1'b0;
+    for (int i = writes.size() - 1; i >= 0; i--) if (writes[i].engine == e) writes.delete(i);
+    for (int i = held.size() - 1; i >= 0; i--) if (held[i].engine == e) held.delete(i);
     last_start[e]  = LONG_AGO;
     last_ref[e]    = -1;
     last_pick[e]   = -1;
@@ -788,12 +1221,19 @@ module dpll_array_tb;
     flight_t f;
     vexp_t   v;
     sexp_t   x;
+    int      wi;
     f = '0;
     f.start     = c;
     f.present   = pend_present[e][r];
     f.ref_index = 4'(r);
     f.contended = c != pend_present[e][r] + SLOT_DELAY + 1;
-    compute_update(e, r, pend_stamp[e][r], f);
+    f.cancel_at = NEVER;
+    foreach (held[i])
+      if (held[i].engine == e && held[i].ref_index == r)
+        fail($sformatf("bench: engine %0d reference %0d updated before its last update was read back", e, r));
+    compute_update(e, r, pend_stamp[e][r], current_inputs(e, r), current_view(e, r), f);
+    wi = write_for(e, r, c);
+    if (wi >= 0) branch_update(e, r, c, wi, f);
     pend_valid[e][r]     = 1'b0;
     last_start[e]        = c;
     last_ref[e]          = r;
@@ -863,6 +1303,8 @@ module dpll_array_tb;
     r = int'(f.ref_index);
     loop[e][r] = f.next;
     if (f.hit) s_hit[e][r] = 1'b1;
+    done_cycle[e][r] = c;
+    missed[e][r]     = 0;
   endfunction
 
   function automatic void apply_writes(int e, int i, int c);
@@ -871,6 +1313,16 @@ module dpll_array_tb;
     f = flight[e][i];
     r = int'(f.ref_index);
     if (f.cancelled && !f.alt_write) return;
+    if (c >= f.cancel_at) return;
+    if (f.unresolved) begin
+      if (c == f.start + 12) begin
+        cell_write(state_cell[e][r][0], f.s0, '0, c);
+        if (f.hist_write) cell_write(hist_cell[e][r][f.hist_entry], {32'd0, f.hist_value}, '0, c);
+      end
+      if (c == f.start + 13) cell_write(state_cell[e][r][2], f.s1, '0, c);
+      if (c == f.start + 14) cell_write(state_cell[e][r][3], f.s2, '0, c);
+      return;
+    end
     if (c == f.start + 12) begin
       if (f.alt_write) cell_maybe(state_cell[e][r][0], f.s0, '1);
       else cell_write(state_cell[e][r][0], f.s0, '1, c);
@@ -903,11 +1355,30 @@ module dpll_array_tb;
 
     // flags at cycle 11, write-back in cycles 12 to 14
     foreach (flight[e][i]) begin
-      if (!flight[e][i].cancelled && !flight[e][i].alt_write && flight[e][i].start + WORD_DELAY == c)
+      if (!flight[e][i].cancelled && !flight[e][i].alt_write && flight[e][i].start + WORD_DELAY == c &&
+          flight[e][i].cancel_at > flight[e][i].start + 10)
         apply_flags(e, i, c);
       if (c >= flight[e][i].start + 12 && c <= flight[e][i].start + 14) apply_writes(e, i, c);
     end
     while (flight[e].size() > 0 && flight[e][0].start + 24 < c) flight[e].pop_front();
+
+    // loss ticks and the clears they cause
+    if (tick_known[e] && r_losstick[e] != 0 && (c - tick_phase[e]) % int'(r_losstick[e]) == 0)
+      for (r = 0; r < REFS; r++) begin
+        if (!r_enable[e][r] || !loop[e][r].valid || done_cycle[e][r] == c) begin
+          missed[e][r] = 0;
+        end else if (missed[e][r] >= 1) begin
+          missed[e][r]    = 2;
+          clear_due[e][r] = c + 1;
+        end else begin
+          missed[e][r] = 1;
+        end
+      end
+    for (r = 0; r < REFS; r++)
+      if (clear_due[e][r] == c) begin
+        clear_due[e][r] = NEVER;
+        exact_clear(e, r, c);
+      end
 
     // start rule and round-robin pick
     since = c - last_start[e];
@@ -937,7 +1408,7 @@ module dpll_array_tb;
       if (r >= REFS) begin
         s_bad[e] = 1'b1;
         status_event(e, F_BAD, c, c - 2);
-      end else if (!r_enable[e][r]) begin
+      end else if (!r_enable[e][r] || clear_cycle[e][r] == c) begin
       end else if (pend_valid[e][r]) begin
         s_overrun[e][r] = 1'b1;
         status_event(e, F_OVERRUN + r, c, c);
@@ -988,6 +1459,44 @@ module dpll_array_tb;
         if (flight[e][i].hist_write && s + 12 <= c && s + 12 >= c - 3)
           cell_forget(hist_cell[e][r][flight[e][i].hist_entry]);
       end
+    end
+  endfunction
+
+  // A loss takes effect in cycle d. The pick and the pending-slot write of d
+  // skip the reference, and an update that started in cycle s gives its word
+  // only if d > s + 9, its flags only if d > s + 10, and each write-back word
+  // only if it is written before d.
+  function automatic void exact_clear(int e, int r, int d);
+    pend_valid[e][r]  = 1'b0;
+    clear_cycle[e][r] = d;
+    foreach (flight[e][i])
+      if (int'(flight[e][i].ref_index) == r && flight[e][i].start + 14 >= d && flight[e][i].cancel_at > d)
+        flight[e][i].cancel_at = d;
+    if (loop[e][r].lock) pin_free(e, r, d, d + 1);
+    loop[e][r].valid          = 1'b0;
+    loop[e][r].lock           = 1'b0;
+    loop[e][r].holdover       = 1'b0;
+    loop[e][r].holdover_known = 1'b1;
+    for (int f = 0; f < 3; f++) mark_unknown(e, 12*f + r, d - 1, d + 2);
+    s_loss[e][r] = 1'b1;
+    status_event(e, F_LOSS + r, d, d - 2);
+    missed[e][r] = 0;
+  endfunction
+
+  // the first loss of an engine shows the tick phase, three cycles before the lock pin falls
+  function automatic void learn_ticks(int e, int fall);
+    int t;
+    int period;
+    t      = fall - 3;
+    period = int'(r_losstick[e]);
+    tick_known[e] = 1'b1;
+    tick_phase[e] = t;
+    for (int r = 0; r < REFS; r++) begin
+      int count;
+      count = 0;
+      if (r_enable[e][r] && loop[e][r].valid && done_cycle[e][r] < t)
+        count = (t - done_cycle[e][r] - 1) / period + 1;
+      missed[e][r] = (count > 1) ? 1 : count;
     end
   endfunction
 
@@ -1170,7 +1679,8 @@ module dpll_array_tb;
       flight_t     f;
       found = -1;
       foreach (flight[e][i])
-        if (!flight[e][i].cancelled && !flight[e][i].first && flight[e][i].start + WORD_DELAY == c)
+        if (!flight[e][i].cancelled && !flight[e][i].first && flight[e][i].start + WORD_DELAY == c &&
+            flight[e][i].cancel_at > flight[e][i].start + 9)
           found = i;
       if (c <= egress_free_until) continue;
       index = egr_index[4*e +: 4];
@@ -1289,8 +1799,13 @@ module dpll_array_tb;
       ing_thermo[32*e +: 32] = rand32();
     end
 
-    if (rst_n !== 1'b1) sb_core_reset(c);
-    else for (int e = 0; e < ENGINES; e++) engine_cycle(e, c);
+    if (rst_n !== 1'b1) begin
+      sb_core_reset(c);
+    end else begin
+      settle_by_ports(c);
+      for (int e = 0; e < ENGINES; e++) engine_cycle(e, c);
+      retire_writes(c);
+    end
 
     if (checking) begin
       check_egress(c);
@@ -1357,6 +1872,25 @@ module dpll_array_tb;
         unk_to[e][F_MASK]   = NEVER;
         irq_free_until      = NEVER;
       end
+      R_WINDOW, R_JUMP, R_COUNTS, R_HISTORY: begin
+        view_t prior;
+        view_t later;
+        prior = current_view(e, 0);
+        later = prior;
+        case (off)
+          R_WINDOW: later.window = data[15:0];
+          R_JUMP:   later.jump   = data[15:0];
+          R_COUNTS: begin
+            later.lock_count = data[3:0];
+            later.hit_limit  = data[11:8];
+          end
+          default: begin
+            later.shift     = (data[3:0] > 4'd8) ? 4'd8 : data[3:0];
+            later.threshold = data[31:16];
+          end
+        endcase
+        open_write(e, -1, prior, later, c);
+      end
       default: ;
     endcase
   endfunction
@@ -1384,6 +1918,11 @@ module dpll_array_tb;
         end
       end
       R_IRQ_MASK: if (unk_to[e][F_MASK] == NEVER) unk_to[e][F_MASK] = c + 3;
+      R_WINDOW, R_JUMP, R_COUNTS, R_HISTORY: begin
+        int wi;
+        wi = open_write_index(e, -1);
+        if (wi >= 0) close_write(wi, c, 1'b0);
+      end
       default: ;
     endcase
     irq_free_until = c + 4;
@@ -1435,8 +1974,8 @@ module dpll_array_tb;
         r_enable[e] = data[11:0];
       end
       R_WINDOW, R_JUMP, R_COUNTS, R_HISTORY: begin
-        if (last_start[e] >= c_start - 15)
-          fail($sformatf("bench: loop register %h of engine %0d written with an update in flight", off, e));
+        int wi;
+        wi = open_write_index(e, -1);
         case (off)
           R_WINDOW: r_window[e] = data[15:0];
           R_JUMP:   r_jump[e]   = data[15:0];
@@ -1449,8 +1988,12 @@ module dpll_array_tb;
             r_threshold[e] = data[31:16];
           end
         endcase
+        if (wi >= 0) close_write(wi, c_end, 1'b1);
       end
-      R_LOSS_TICK: r_losstick[e] = data[23:0];
+      R_LOSS_TICK: begin
+        r_losstick[e] = data[23:0];
+        tick_known[e] = 1'b0;
+      end
       R_LOSS, R_OVERRUN, R_EVENT: begin
         base = (off == R_LOSS) ? F_LOSS : (off == R_OVERRUN) ? F_OVERRUN : F_HIT;
         for (int r = 0; r < REFS; r++) if (data[r]) clear_status(e, base + r, c_start, c_end);
@@ -1493,11 +2036,13 @@ module dpll_array_tb;
     end
     value = {data, stage_value[e]};
     known = {32'hffff_ffff, stage_known[e] ? 32'hffff_ffff : 32'h0};
-    if (r < REFS && (w == 1 || w == 4) && ref_last_start[e][r] + 2 >= c_start && !maybe &&
-        (value != state_cell[e][r][w].value || known != state_cell[e][r][w].known))
-      fail($sformatf("bench: word %0d of engine %0d reference %0d written while an update read it", w, e, r));
     if (maybe) cell_maybe(state_cell[e][r][w], value, known);
     else cell_write(state_cell[e][r][w], value, known, c_end);
+    if (r < REFS && (w == 1 || w == 4)) begin
+      int wi;
+      wi = open_write_index(e, r);
+      if (wi >= 0) close_write(wi, c_end, 1'b1);
+    end
   endfunction
 
   // ==========================================================================
@@ -1569,6 +2114,20 @@ module dpll_array_tb;
     err        = 1'b0;
     aborted    = 1'b0;
     if (write && kind == K_REG) pre_write(e, off, wdata, c_start);
+    if (write && kind == K_STATE && high && r < REFS && (w == 1 || w == 4)) begin
+      view_t prior;
+      view_t later;
+      prior = current_view(e, r);
+      later = prior;
+      if (w == 1) begin
+        later.coeff       = {wdata, stage_value[e]};
+        later.coeff_known = stage_known[e];
+      end else begin
+        later.nominal       = {wdata[7:0], stage_value[e]};
+        later.nominal_known = stage_known[e];
+      end
+      open_write(e, r, prior, later, c_start);
+    end
     if (!write && (kind == K_REG || kind == K_GLOBAL)) begin
       watch_on    = 1'b1;
       watch_addr  = addr;
@@ -1780,7 +2339,6 @@ module dpll_array_tb;
   int          ref_jitter  [ENGINES][REFS];
   logic [63:0] ref_coeff   [ENGINES][REFS];
   logic [39:0] ref_nominal [ENGINES][REFS];
-  bit          ref_hold    [ENGINES][REFS];
   lane_mode_t  lane_mode   [ENGINES];
   logic [11:0] lane_refs   [ENGINES];
   int          lane_rate   [ENGINES];
@@ -2763,6 +3321,204 @@ module dpll_array_tb;
   endtask
 
   // ==========================================================================
+  // Run: loss of reference at an exact cycle
+  // ==========================================================================
+
+  localparam int CANCEL_TICK = 400;
+
+  // one window: two references lose at the tick before cycle d
+  typedef struct packed {
+    int          d;
+    int          target;
+    int          flight_ref;
+    int          offset;
+    int          partner;
+    logic        pick;
+  } window_t;
+
+  // A reference that stops is lost at the second tick, while the others of
+  // its engine keep running. The first loss of an engine shows the tick phase,
+  // and every later one is placed so that its clear meets a pick, a pending-
+  // slot write or an update in flight in a chosen cycle.
+  task automatic cancel_engine(int e);
+    int          due [REFS];
+    bit          run [REFS];
+    int          plan_cycle [$];
+    int          plan_ref [$];
+    window_t     windows [$];
+    int          learn_ref;
+    int          done;
+    int          fall;
+    int          finish;
+    int          phase;
+    int          begin_at;
+
+    for (int r = 0; r < REFS; r++) begin
+      due[r] = cycle + 20 + 12 * r;
+      run[r] = 1'b1;
+    end
+    learn_ref = 5;
+    begin_at  = cycle;
+    phase     = 0;
+    done      = 0;
+    fall      = -1;
+    finish    = NEVER;
+
+    while (cycle < finish) begin
+      bit quiet;
+      bit sent;
+      @(tick);
+
+      // acquisition, then the first loss shows the tick phase
+      if (phase == 0 && cycle > begin_at + 1500) begin
+        bit locked;
+        locked = 1'b1;
+        for (int r = 0; r < REFS; r++) if (!loop[e][r].lock) locked = 1'b0;
+        if (locked || cycle > begin_at + 4000) begin
+          if (!locked) fail($sformatf("cancel: engine %0d not locked after acquisition", e));
+          run[learn_ref] = 1'b0;
+          phase = 1;
+        end
+      end
+      if (phase == 1 && !ref_busy(e, learn_ref) && ref_last_start[e][learn_ref] + 14 < cycle) begin
+        done = ref_last_start[e][learn_ref] + WORD_DELAY;
+        pin_free(e, learn_ref, done + CANCEL_TICK - 4, NEVER);
+        for (int f = 0; f < 3; f++) begin
+          unk_from[e][12*f + learn_ref] = done + CANCEL_TICK - 4;
+          unk_to[e][12*f + learn_ref]   = NEVER;
+        end
+        unk_from[e][F_LOSS + learn_ref] = done + CANCEL_TICK - 4;
+        unk_to[e][F_LOSS + learn_ref]   = NEVER;
+        phase = 2;
+      end
+      if (phase == 2 && lock_vector[12*e + learn_ref] === 1'b0) begin
+        fall = cycle;
+        if (fall < done + CANCEL_TICK - 2 || fall > done + 2 * CANCEL_TICK + 4)
+          fail($sformatf("cancel: engine %0d reference %0d lost %0d cycles after its last update, tick %0d",
+                         e, learn_ref, fall - done, CANCEL_TICK));
+        drop_reference(e, learn_ref, fall, fall);
+        s_loss[e][learn_ref] = 1'b1;
+        event_cycle[e][F_LOSS + learn_ref] = fall;
+        pin_from[e][learn_ref] = fall;
+        pin_to[e][learn_ref]   = fall;
+        for (int f = 0; f < 3; f++) unk_to[e][12*f + learn_ref] = fall + 3;
+        unk_from[e][F_LOSS + learn_ref] = fall - 2;
+        unk_to[e][F_LOSS + learn_ref]   = fall + 3;
+        learn_ticks(e, fall);
+        run[learn_ref] = 1'b1;
+
+        // A pick window for every reference, and windows with an update in
+        // flight that started k cycles before the clear, k spread over the engines.
+        for (int n = 0; n < REFS + 4; n++) begin
+          window_t w;
+          w.d = fall - 2 + CANCEL_TICK * (n + 3);
+          if (n < REFS) begin
+            w.pick       = 1'b1;
+            w.target     = (n + e) % REFS;
+            w.partner    = (w.target + 3) % REFS;
+            w.flight_ref = (w.target + 6) % REFS;
+            w.offset     = 8;
+          end else begin
+            w.pick       = 1'b0;
+            w.flight_ref = (n + e) % REFS;
+            w.target     = w.flight_ref;
+            w.partner    = -1;
+            w.offset     = e + 3 * (n - REFS);
+          end
+          windows.push_back(w);
+        end
+        finish = windows[windows.size() - 1].d + 200;
+        phase  = 3;
+      end
+
+      // stop the window's references two ticks ahead, and plan its samples
+      quiet = 1'b0;
+      foreach (windows[i]) begin
+        int d;
+        int s;
+        d = windows[i].d;
+        s = d - windows[i].offset;
+        if (cycle == d - CANCEL_TICK - 60) begin
+          run[windows[i].target]     = 1'b0;
+          run[windows[i].flight_ref] = 1'b0;
+        end
+        if (cycle == d - 100) begin
+          plan_cycle.push_back(s - 4);
+          plan_ref.push_back(windows[i].flight_ref);
+          if (windows[i].pick) begin
+            plan_cycle.push_back(d - 10);
+            plan_ref.push_back(windows[i].target);
+            plan_cycle.push_back(d - 9);
+            plan_ref.push_back(windows[i].partner);
+            plan_cycle.push_back(d - 3);
+            plan_ref.push_back(windows[i].target);
+            plan_cycle.push_back(d - 2);
+            plan_ref.push_back(windows[i].target);
+          end
+        end
+        if (cycle >= s - 64 && cycle <= d + 3) quiet = 1'b1;
+        if (cycle == d + 4) begin
+          if (clear_cycle[e][windows[i].target] != d || clear_cycle[e][windows[i].flight_ref] != d)
+            fail($sformatf("cancel: engine %0d window at cycle %0d met no loss", e, d));
+          if (ref_last_start[e][windows[i].flight_ref] != s && windows[i].offset > 0)
+            fail($sformatf("cancel: engine %0d window at cycle %0d started no update %0d cycles before", e, d,
+                           windows[i].offset));
+          run[windows[i].target]     = 1'b1;
+          run[windows[i].flight_ref] = 1'b1;
+          $display("cancel: engine %0d references %0d and %0d lost at cycle %0d, update started %0d cycles before%s",
+                   e, windows[i].target, windows[i].flight_ref, d, windows[i].offset,
+                   windows[i].pick ? ", pick and slot writes in the cycle" : "");
+        end
+      end
+
+      // planned samples, then the running references
+      sent = 1'b0;
+      if (plan_cycle.size() > 0 && plan_cycle[0] == cycle) begin
+        send_sample(e, plan_ref[0]);
+        void'(plan_cycle.pop_front());
+        void'(plan_ref.pop_front());
+        sent = 1'b1;
+      end
+      if (!sent && !quiet && cycle - lane_last[e] >= 6)
+        for (int step = 0; step < REFS && !sent; step++) begin
+          int r;
+          r = (cycle + step) % REFS;
+          if (run[r] && due[r] <= cycle && !ref_busy(e, r)) begin
+            send_sample(e, r);
+            due[r] = cycle + 110 + urange(0, 60);
+            sent = 1'b1;
+          end
+        end
+    end
+  endtask
+
+  task automatic run_cancel();
+    logic [31:0] data;
+    bring_up();
+    standard_setup(1'b0);
+    for (int e = 0; e < ENGINES; e++) begin
+      reg_write(e, R_IRQ_MASK, 32'h2);
+      reg_write(e, R_LOSS_TICK, CANCEL_TICK);
+      set_enable(e, 12'hfff);
+    end
+    fork
+      cancel_engine(0);
+      cancel_engine(1);
+      cancel_engine(2);
+      if (ENGINES > 3) cancel_engine(3);
+      if (ENGINES > 4) cancel_engine(4);
+    join
+    wait_all_quiet();
+    for (int e = 0; e < ENGINES; e++) begin
+      reg_read(e, R_OVERRUN, data);
+      if (data[11:0] != 12'h0) fail($sformatf("cancel: engine %0d OVERRUN %h after slot writes in the loss cycle", e, data));
+      reg_read(e, R_LOSS, data);
+      reg_write(e, R_LOSS_TICK, 0);
+      read_all_registers(e);
+    end
+  endtask
+
+  // ==========================================================================
   // Run: lock, phase hits and holdover
   // ==========================================================================
 
@@ -3222,6 +3978,7 @@ module dpll_array_tb;
       "errors":      run_errors();
       "loss":        run_loss();
       "lock_hits":   run_lock_hits();
+      "cancel":      run_cancel();
       default:       fail($sformatf("unknown run %s", test_name));
     endcase
     wait_cycles(20);
