@@ -80,6 +80,9 @@ export POST_PDN_TCL       = $(FLOW_DIR)/post_pdn.tcl
 # Placement
 # -----------------------------------------------------------------------------
 
+# Layer and wire RC fitted to sign-off's extraction (run R09), so that
+# placement, the clock tree and routing repair see sign-off's delays
+export LAYER_PARASITICS_FILE         = $(FLOW_DIR)/layer_rc.tcl
 export PLACE_DENSITY                 = 0.62
 export GPL_TIMING_DRIVEN             = 1
 export GPL_ROUTABILITY_DRIVEN        = 0
@@ -125,10 +128,11 @@ export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/pre_global_route.tcl
 # Detailing
 # -----------------------------------------------------------------------------
 
-export PRE_DETAIL_ROUTE_TCL  = $(FLOW_DIR)/pre_detail_route.tcl
-export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/post_detail_route.tcl
-# Antenna repair after routing runs in the hook, around the fill.
+# The flow's own detailed route (flow/detail_route.tcl) places the fill,
+# lifts the trunk pins to their ladders, routes, and repairs antennas
+# around the fill.
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 # Fill without decap; placed ahead of detailed routing
 export FILL_CELLS            = sg13g2_fill_1 sg13g2_fill_2
 

@@ -7,9 +7,10 @@
 # Reads ECO_IN from the results folder, times it in the mode of ECO_SDC with
 # the sign-off command's parasitics in ECO_SPEF_DIR (one SPEF a corner, with
 # the corner's capacitance scale and the kit's via resistance), repairs
-# slew, capacitance and fanout, then setup and hold (hold only with
-# ECO_HOLD_ONLY set), reroutes every net whose connections changed and
-# writes ECO_OUT. Without a miss it writes the database unchanged.
+# slew, capacitance and fanout, then setup and hold, and global-routes every
+# net whose connections changed into ECO_OUT's stem with _grt. ECO_MODE hold
+# repairs hold only, electrical repairs slew and capacitance only, and check
+# fails on any pin over its limit. Without a miss it writes nothing.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -17,7 +18,7 @@ read_db $::env(RESULTS_DIR)/$::env(ECO_IN)
 # The fill goes before any parasitics are set: taking it out later leaves
 # its supply nets changed under the estimate (EST-0104).
 remove_fillers
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(LAYER_PARASITICS_FILE)
 # Nets that the repair changes are timed from their placement until they are
 # routed. Routed wire runs longer than the Steiner estimate, and sign-off's
 # slow corner takes 1.12 times the capacitance, so the estimate is scaled by
@@ -68,16 +69,87 @@ proc eco_report {title} {
 }
 eco_report "before repair"
 
-set hold_only [expr {[info exists ::env(ECO_HOLD_ONLY)] && $::env(ECO_HOLD_ONLY)}]
+set mode $::env(ECO_MODE)
+if {$mode ni {timing hold electrical check}} {
+  error "eco: unknown ECO_MODE $mode"
+}
+set hold_only [expr {$mode eq "hold"}]
 set setup_slack [sta::worst_slack_cmd max]
 set hold_slack  [sta::worst_slack_cmd min]
 # Fanout is left out: the flow counts antenna diodes as loads, sign-off
 # does not, and no net is over the limit without its diodes.
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-if {($hold_only || ($setup_slack >= $::env(ECO_SETUP_MARGIN) && $electrical == 0)) \
-    && $hold_slack >= $::env(ECO_HOLD_MARGIN)} {
+
+# The final layout, after antenna repair and fill, on its own extraction
+if {$mode eq "check"} {
+  if {$electrical > 0} {
+    report_check_types -max_slew -max_capacitance -verbose
+    error "eco: $electrical pins over their slew or capacitance limit on the final extraction"
+  }
+  puts "eco: no pin over its slew or capacitance limit on the final extraction"
+  exit
+}
+
+# SRAM outputs with their Liberty limit (read from the slow view)
+proc eco_macro_outputs {} {
+  set outputs {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} {
+      continue
+    }
+    set name [$master getName]
+    if {![info exists ::eco_macro_limit($name)]} {
+      set ::eco_macro_limit($name) ""
+      foreach lib $::env(LIB_FILES) {
+        if {[string match "*$name*" [file tail $lib]]} {
+          set handle [open $lib]
+          set text [read $handle]
+          close $handle
+          if {[regexp {direction\s*:\s*output\s*;[^\}]*?max_capacitance\s*:\s*([0-9.eE+-]+)} $text -> limit]} {
+            set ::eco_macro_limit($name) [sta::capacitance_ui_sta $limit]
+          }
+        }
+      }
+      if {$::eco_macro_limit($name) eq ""} {
+        error "eco: no output capacitance limit for $name in LIB_FILES"
+      }
+    }
+    foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"] {
+      if {[get_nets -quiet -of_objects $pin] ne ""} {
+        lappend outputs [list $pin $::eco_macro_limit($name)]
+      }
+    }
+  }
+  return $outputs
+}
+
+# The SRAMs drive their read data over long wires right up to their 64 fF
+# limit, which repair_design leaves alone; those within ECO_CAP_MARGIN of it
+# get a buffer at the pin.
+proc eco_macro_near_limit {} {
+  set near {}
+  set scale [expr {1.0 - $::env(ECO_CAP_MARGIN) / 100.0}]
+  foreach entry [eco_macro_outputs] {
+    lassign $entry pin limit
+    set net [get_nets -of_objects $pin]
+    if {[$net capacitance [sta::cmd_scene] max] > $limit * $scale} {
+      lappend near [get_full_name $pin]
+    }
+  }
+  return $near
+}
+set macro_near [eco_macro_near_limit]
+puts "eco: [llength $macro_near] SRAM outputs within $::env(ECO_CAP_MARGIN)% of their capacitance limit"
+
+# Without a miss the round writes nothing, and its input stands as its result.
+if {$mode eq "electrical" && $electrical == 0 && [llength $macro_near] == 0} {
   puts "eco: nothing to repair"
-  write_db $::env(RESULTS_DIR)/$::env(ECO_OUT)
+  exit
+}
+if {$mode ne "electrical" && ($hold_only || ($setup_slack >= $::env(ECO_SETUP_MARGIN) && $electrical == 0 \
+      && [llength $macro_near] == 0)) && $hold_slack >= $::env(ECO_HOLD_MARGIN)} {
+  puts "eco: nothing to repair"
   exit
 }
 
@@ -167,7 +239,7 @@ proc eco_pin_xy {pin} {
 proc eco_fix_electrical {} {
   set added 0
   set done {}
-  set cap_pins [eco_violators -max_capacitance]
+  set cap_pins [concat [eco_violators -max_capacitance] [eco_macro_near_limit]]
   set slew_pins [eco_violators -max_slew]
   foreach name [concat $cap_pins $slew_pins] {
     set pin [get_pins -quiet $name]
@@ -257,6 +329,13 @@ proc eco_buffer_inputs {} {
 # repair is legal.
 if {$hold_only} {
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+} elseif {$mode eq "electrical"} {
+  set held [eco_hold_diode_fanout]
+  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
+  foreach name $held {
+    unset_dont_touch [get_nets $name]
+  }
+  eco_fix_electrical
 } else {
   # The split is made in the database, outside the repair's bookkeeping:
   # the parasitics are set again, and the split nets, whose extraction no
@@ -346,38 +425,6 @@ foreach net $created {
 puts "eco: $touched nets rerouted"
 global_route -end_incremental
 
-set route_args {}
-append_env_var route_args dbProcessNode -db_process_node 1
-append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-set drc_report $::env(REPORTS_DIR)/eco_[file rootname $::env(ECO_OUT)]_drc.rpt
-detailed_route -output_drc $drc_report -verbose 1 {*}$route_args
-for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
-  repair_antennas
-  detailed_route -output_drc $drc_report -verbose 1 {*}$route_args
-}
-if {[check_antennas] > 0} {
-  puts "eco: antenna violations remain after $round rounds"
-}
-
-# Every net with two or more pins must be routed.
-set unrouted {}
-foreach net [[ord::get_db_block] getNets] {
-  if {![$net isSpecial] && [$net getWire] eq "NULL"
-      && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-    lappend unrouted [$net getName]
-  }
-}
-if {[llength $unrouted] > 0} {
-  error "eco: [llength $unrouted] nets left without wires: [lrange $unrouted 0 9]"
-}
-
-filler_placement $::env(FILL_CELLS)
-global_connect
-# A placement miss is listed, not fatal: the cells are routed by now, and
-# the manufacturability report counts padding misses on the final layout.
-if {[catch {check_placement -verbose} message]} {
-  puts "eco: placement check failed after routing: $message"
-}
-
-write_db $::env(RESULTS_DIR)/$::env(ECO_OUT)
+# Detailed routing, antenna repair and fill follow in a session of their own
+# (flow/detail_route.tcl).
+write_db $::env(RESULTS_DIR)/[file rootname $::env(ECO_OUT)]_grt.odb

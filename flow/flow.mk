@@ -73,7 +73,7 @@ CTS_INPUTS       = $(FLOW_DIR)/pre_cts.tcl $(FLOW_DIR)/post_cts.tcl \
                    $(FLOW_DIR)/shift_hold.tcl \
                    $(FLOW_SDC) constraints/shift.sdc
 GRT_INPUTS       = $(FLOW_DIR)/pre_global_route.tcl
-ROUTE_INPUTS     = $(FLOW_DIR)/pre_detail_route.tcl $(FLOW_DIR)/post_detail_route.tcl
+ROUTE_INPUTS     = $(FLOW_DIR)/detail_route.tcl $(FLOW_DIR)/trunk_ladder.tcl
 
 $(call stage_key,synth,echo $(RTL_FILES); cat $(SYNTH_INPUTS); \
   $(call config_section,Design); $(call config_section,Synthesis))
@@ -84,7 +84,7 @@ $(call stage_key,place,cat $(PLACE_INPUTS); $(call config_section,Placement))
 $(call stage_key,cts,cat $(CTS_INPUTS); $(call config_section,Clocks))
 $(call stage_key,grt,cat $(GRT_INPUTS); $(call config_section,Wiring))
 $(call stage_key,route,cat $(ROUTE_INPUTS); $(call config_section,Detailing))
-$(call stage_key,eco,cat $(FLOW_DIR)/eco.tcl; $(SIGNOFF) --version; $(call config_section,Closure))
+$(call stage_key,eco,cat $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/clock_split.tcl $(FLOW_DIR)/detail_route.tcl $(FLOW_DIR)/trunk_ladder.tcl; $(SIGNOFF) --version; $(call config_section,Closure))
 
 # -----------------------------------------------------------------------------
 # Stages
@@ -145,33 +145,46 @@ $(FLOW_STAMPS)/grt.done: $(FLOW_STAMPS)/cts.done $(FLOW_STAMPS)/grt.key
 	$(ORFS) do-5_1_grt
 	touch $@
 
+# flow/detail_route.tcl in place of the stock step (see its header)
 $(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/grt.done $(FLOW_STAMPS)/route.key
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	ROUTE_IN=5_1_grt.odb ROUTE_OUT=5_2_route.odb ROUTE_FILL_FIRST=1 $(ROUTE_RUN) RUN_LOG_NAME_STEM=5_2_route
+	test -s $(FLOW_RESULTS)/5_2_route.odb
+	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
 # Repair on the routed layout, timed on the sign-off command's extraction of
 # the database that it starts from (doc/closure.rst): two rounds under the
-# flow constraints, the second on the extraction of the first's result, then
-# hold in shift, each in a session of its own. 5_route.odb is the result.
+# flow constraints, the second on the extraction of the first's result, hold
+# in shift, then slew and capacitance with their margins, each in a session
+# of its own. The stage fails if the extraction of its result still has a
+# pin over its limit. 5_route.odb is the result.
 ECO_RUN        = $(ORFS) run RUN_SCRIPT=$(abspath $(FLOW_DIR)/eco.tcl)
+ROUTE_RUN      = $(ORFS) run RUN_SCRIPT=$(abspath $(FLOW_DIR)/detail_route.tcl)
 ECO_PARASITICS = $(SIGNOFF) run $(CONFIG) --only parasitics -D variant=$(FLOW_VARIANT)
 ECO_WORK       = $(BUILD)/eco/$(FLOW_VARIANT)
 
-# $(call eco_round,input stage,output stage,sdc,hold only)
+# $(call eco_round,input stage,output stage,sdc,mode)
 define eco_round
 	$(ECO_PARASITICS) -D stage=$(1) --out $(ECO_WORK)/$(2)
 	test -s $(ECO_WORK)/$(2)/parasitics/slow_1p08V_125C.spef
 	ECO_IN=$(1).odb ECO_OUT=$(2).odb ECO_SPEF_DIR=$(abspath $(ECO_WORK)/$(2)/parasitics) \
-	  ECO_SDC=$(abspath $(3)) ECO_HOLD_ONLY=$(4) $(ECO_RUN) RUN_LOG_NAME_STEM=$(2)
-	test -s $(FLOW_RESULTS)/$(2).odb
+	  ECO_SDC=$(abspath $(3)) ECO_MODE=$(4) $(ECO_RUN) RUN_LOG_NAME_STEM=$(2)
+	if [ "$(4)" != check ]; then \
+	  if [ -s $(FLOW_RESULTS)/$(2)_grt.odb ]; then \
+	    ROUTE_IN=$(2)_grt.odb ROUTE_OUT=$(2).odb $(ROUTE_RUN) RUN_LOG_NAME_STEM=$(2)_route; \
+	  else cp $(FLOW_RESULTS)/$(1).odb $(FLOW_RESULTS)/$(2).odb; fi; \
+	  test -s $(FLOW_RESULTS)/$(2).odb; fi
 endef
 
 $(FLOW_STAMPS)/eco.done: $(FLOW_STAMPS)/route.done $(FLOW_STAMPS)/eco.key
-	rm -f $(FLOW_RESULTS)/5_4_eco_func.* $(FLOW_RESULTS)/5_5_eco_func2.* $(FLOW_RESULTS)/5_6_eco_shift.*
-	$(call eco_round,5_3_fillcell,5_4_eco_func,$(FLOW_SDC),0)
-	$(call eco_round,5_4_eco_func,5_5_eco_func2,$(FLOW_SDC),0)
-	$(call eco_round,5_5_eco_func2,5_6_eco_shift,constraints/shift.sdc,1)
-	cp $(FLOW_RESULTS)/5_6_eco_shift.odb $(FLOW_RESULTS)/5_route.odb
+	rm -f $(FLOW_RESULTS)/5_4_eco_* $(FLOW_RESULTS)/5_5_eco_* $(FLOW_RESULTS)/5_6_eco_* \
+	  $(FLOW_RESULTS)/5_7_eco_*
+	$(call eco_round,5_3_fillcell,5_4_eco_func,$(FLOW_SDC),timing)
+	$(call eco_round,5_4_eco_func,5_5_eco_func2,$(FLOW_SDC),timing)
+	$(call eco_round,5_5_eco_func2,5_6_eco_shift,constraints/shift.sdc,hold)
+	$(call eco_round,5_6_eco_shift,5_7_eco_electrical,$(FLOW_SDC),electrical)
+	$(call eco_round,5_7_eco_electrical,5_8_eco_check,$(FLOW_SDC),check)
+	cp $(FLOW_RESULTS)/5_7_eco_electrical.odb $(FLOW_RESULTS)/5_route.odb
 	touch $@
 
 $(FLOW_STAMPS)/final.done: $(FLOW_STAMPS)/eco.done

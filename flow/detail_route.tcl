@@ -1,0 +1,78 @@
+# =============================================================================
+# detail_route.tcl
+# Detailed routing with trunk ladders, antenna repair and fill
+# =============================================================================
+
+# Reads ROUTE_IN and writes ROUTE_OUT in the results folder. The route stage
+# starts from global routing with ROUTE_FILL_FIRST set, and the ECO stage
+# from its incremental global route. The stock script cannot serve: its
+# route check runs after the hook that swaps the trunk cells to their ladder
+# masters, and fails on the swapped cells (map::at).
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/$::env(ROUTE_IN)
+set stem [file rootname $::env(ROUTE_OUT)]
+
+# Fill without decap, placed before the detailed router so that it routes
+# around them; the fill stage after it then finds the rows full.
+set fill_first [expr {[info exists ::env(ROUTE_FILL_FIRST)] && $::env(ROUTE_FILL_FIRST)}]
+if {$fill_first} {
+  filler_placement $::env(FILL_CELLS)
+  check_placement
+  global_connect
+}
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/${stem}_drc.rpt -verbose 1]
+append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args OR_SEED -or_seed 1
+append_env_var route_args OR_K -or_k 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+
+# Trunk pins lifted to Metal4 for the router, and the ladders written into
+# the nets after it (flow/trunk_ladder.tcl)
+source $::env(FLOW_HOOKS)/trunk_ladder.tcl
+ladder_begin
+detailed_route {*}$route_args
+ladder_end
+
+# The fill placed ahead of the router leaves no site for a diode, so the
+# repair would fail in legalization (DPL-0036): the fill comes out around
+# it. repair_antennas reports success whether or not it found a violation,
+# so each round starts from the checker's count.
+remove_fillers
+for {set round 0} {$round < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {incr round} {
+  if {[check_antennas] == 0} {
+    break
+  }
+  repair_antennas
+  ladder_begin
+  detailed_route {*}$route_args
+  ladder_end
+}
+filler_placement $::env(FILL_CELLS)
+global_connect
+# A placement miss is listed, not fatal: the cells are routed by now, and
+# the manufacturability report counts padding misses on the final layout.
+if {[catch {check_placement -verbose} message]} {
+  puts "route: placement check failed after routing: $message"
+}
+check_antennas -report_file $::env(REPORTS_DIR)/${stem}_antennas.log
+
+# Every net with two or more pins must be routed.
+set unrouted {}
+foreach net [[ord::get_db_block] getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL"
+      && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    lappend unrouted [$net getName]
+  }
+}
+if {[llength $unrouted] > 0} {
+  error "route: [llength $unrouted] nets left without wires: [lrange $unrouted 0 9]"
+}
+
+write_db $::env(RESULTS_DIR)/$::env(ROUTE_OUT)

@@ -1,0 +1,723 @@
+# =============================================================================
+# trunk_ladder.tcl
+# Via ladders that lift clock-trunk pins to Metal4
+# =============================================================================
+
+# The detailed router leaves a Metal1 pin by Metal2 and Metal3 jogs, which
+# break the trunk rule outside the cell. For the detailed router each trunk
+# cell is swapped to a copy of its master whose trunk pins lie on Metal4
+# only, above a stack of Via1, Via2 and Via3 inside the cell, with Metal2 and
+# Metal3 blocked over the stack. After routing the cells go back to their
+# own masters and each stack is written into its net as wire, so the layout
+# keeps the kit's cells and the router never joins a trunk below Metal4.
+
+set ::ladder_rule        MFG_CLOCK_TRUNK
+set ::ladder_pitch_x     0.48
+set ::ladder_pitch_y     0.42
+# patches of 0.20 x 0.76 um (0.152 um2) meet the 0.144 um2 minimum area
+set ::ladder_patch_width 0.20
+set ::ladder_patch_long  0.76
+# Metal2/Metal3 patches stay half a spacing inside the cell, Metal4 half a
+# double spacing, so that ladders of abutting cells keep the rules
+set ::ladder_edge        0.105
+set ::ladder_edge_trunk  0.21
+# half the long side of the via pads, which a patch must cover
+set ::ladder_pad_half    0.145
+set ::ladder_m1_spacing  0.18
+set ::ladder_block_reach 0.15
+set ::ladder_pdn_spacing {Metal2 0.21 Metal3 0.21 Metal4 0.42}
+set ::ladder_vias        {Via1_XY Via1_YX}
+set ::ladder_via2        Via2_YX
+set ::ladder_via3        Via3_XY
+if {![info exists ::ladder_library]} {
+  set ::ladder_library 0
+}
+set ::ladder_dir [expr {[info exists ::env(RESULTS_DIR)] ? $::env(RESULTS_DIR) : "."}]
+
+proc ladder_dbu {um} {
+  return [expr {round($um * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# -----------------------------------------------------------------------------
+# Trunk pins
+# -----------------------------------------------------------------------------
+
+proc ladder_trunk_nets {} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL" && [$rule getName] eq $::ladder_rule} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+# Positions of straight Via1-Via2-Via3 stacks in a net's wire, as "x,y"
+proc ladder_via3_points {net} {
+  set points [dict create]
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return $points
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while {1} {
+    set op [$decoder next]
+    if {$op == $odb::dbWireDecoder_END_DECODE} {
+      break
+    }
+    if {$op == $odb::dbWireDecoder_TECH_VIA} {
+      lassign [$decoder getPoint] x y
+      dict set levels([[[$decoder getTechVia] getBottomLayer] getName]) "$x,$y" 1
+    }
+  }
+  foreach layer {Metal1 Metal2 Metal3} {
+    if {![info exists levels($layer)]} {
+      return $points
+    }
+  }
+  foreach point [dict keys $levels(Metal3)] {
+    if {[dict exists $levels(Metal1) $point] && [dict exists $levels(Metal2) $point]} {
+      dict set points $point 1
+    }
+  }
+  return $points
+}
+
+# A pin holds a ladder where its net's wire has a stack on one of its sites.
+proc ladder_has_stack {iterm via3_points} {
+  set inst [$iterm getInst]
+  foreach site [ladder_sites [$inst getMaster] [$iterm getMTerm]] {
+    lassign [ladder_place_point $inst [lindex $site 1] [lindex $site 2]] x y
+    if {[dict exists $via3_points "$x,$y"]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# -----------------------------------------------------------------------------
+# Ladder sites of a master pin
+# -----------------------------------------------------------------------------
+
+# Track crossings on the pin where a Via1 lands, with its Metal1 pad inside
+# the pin or at least a spacing from every other Metal1 shape of the cell,
+# and where the patches fit inside the cell. Master coordinates; the cell's
+# origin lies on the track grid in every orientation, since the rows and
+# sites are multiples of both pitches. A site is {distance x y via patches}.
+proc ladder_sites {master mterm} {
+  set key "[$master getName]/[$mterm getName]"
+  if {[info exists ::ladder_site_cache($key)]} {
+    return $::ladder_site_cache($key)
+  }
+  set pitch_x [ladder_dbu $::ladder_pitch_x]
+  set pitch_y [ladder_dbu $::ladder_pitch_y]
+  set m1_spacing [ladder_dbu $::ladder_m1_spacing]
+  set width [$master getWidth]
+  set height [$master getHeight]
+  set tech [ord::get_db_tech]
+
+  set boxes [ladder_metal1_boxes [$mterm getMPins]]
+  set others {}
+  foreach other [$master getMTerms] {
+    if {$other ne $mterm} {
+      lappend others {*}[ladder_metal1_boxes [$other getMPins]]
+    }
+  }
+  foreach box [$master getObstructions] {
+    if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq "Metal1"} {
+      lappend others [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set sum_x 0
+  set sum_y 0
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    incr sum_x [expr {($x0 + $x1) / 2}]
+    incr sum_y [expr {($y0 + $y1) / 2}]
+  }
+  set centre_x [expr {double($sum_x) / max(1, [llength $boxes])}]
+  set centre_y [expr {double($sum_y) / max(1, [llength $boxes])}]
+
+  set sites {}
+  set seen {}
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    for {set x [expr {int(ceil(double($x0) / $pitch_x)) * $pitch_x}]} {$x <= $x1} {incr x $pitch_x} {
+      for {set y [expr {int(ceil(double($y0) / $pitch_y)) * $pitch_y}]} {$y <= $y1} {incr y $pitch_y} {
+        if {"$x,$y" in $seen} {
+          continue
+        }
+        set patches [ladder_patches $x $y $width $height]
+        if {$patches eq ""} {
+          continue
+        }
+        foreach via_name $::ladder_vias {
+          lassign [ladder_via_box [$tech findVia $via_name] Metal1] px0 py0 px1 py1
+          set pad [list [expr {$x + $px0}] [expr {$y + $py0}] [expr {$x + $px1}] [expr {$y + $py1}]]
+          if {[lindex $pad 0] < 0 || [lindex $pad 2] > $width} {
+            continue
+          }
+          set legal 1
+          if {![ladder_inside $pad $box]} {
+            foreach other $others {
+              if {[ladder_gap $pad $other] < $m1_spacing} {
+                set legal 0
+                break
+              }
+            }
+          }
+          if {$legal} {
+            set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+            lappend sites [list $distance $x $y $via_name $patches]
+            lappend seen "$x,$y"
+            break
+          }
+        }
+      }
+    }
+  }
+  set sites [lsort -real -index 0 $sites]
+  set ::ladder_site_cache($key) $sites
+  return $sites
+}
+
+proc ladder_metal1_boxes {mpins} {
+  set boxes {}
+  foreach mpin $mpins {
+    foreach box [$mpin getGeometry] {
+      if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq "Metal1"} {
+        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  return $boxes
+}
+
+proc ladder_inside {a b} {
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  return [expr {$ax0 >= $bx0 && $ay0 >= $by0 && $ax1 <= $bx1 && $ay1 <= $by1}]
+}
+
+proc ladder_via_box {via layer_name} {
+  foreach box [$via getBoxes] {
+    if {[[$box getTechLayer] getName] eq $layer_name} {
+      return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  utl::error FLW 960 "Via [$via getName] has no $layer_name shape."
+}
+
+# Patch rectangles of a ladder at (x, y) in master coordinates, by layer:
+# Metal2 and Metal4 run up, Metal3 across, each slid along its length to fit
+# inside the cell while it still covers the via pads. Empty where one
+# cannot fit.
+proc ladder_patches {x y width height} {
+  set long [ladder_dbu $::ladder_patch_long]
+  set half_width [ladder_dbu [expr {$::ladder_patch_width / 2}]]
+  set pad [ladder_dbu $::ladder_pad_half]
+  set patches {}
+  foreach {layer edge across} [list Metal2 $::ladder_edge 0 Metal3 $::ladder_edge 1 Metal4 $::ladder_edge_trunk 0] {
+    set edge [ladder_dbu $edge]
+    if {$across} {
+      set centre $x
+      set limit $width
+      set side $y
+      set side_limit $height
+    } else {
+      set centre $y
+      set limit $height
+      set side $x
+      set side_limit $width
+    }
+    if {$side - $half_width < $edge || $side + $half_width > $side_limit - $edge} {
+      return ""
+    }
+    set low [expr {max($centre - $long / 2, $edge)}]
+    set low [expr {min($low, $limit - $edge - $long)}]
+    if {$low < $edge || $low > $centre - $pad || $low + $long < $centre + $pad} {
+      return ""
+    }
+    if {$across} {
+      lappend patches $layer [list $low [expr {$y - $half_width}] [expr {$low + $long}] [expr {$y + $half_width}]]
+    } else {
+      lappend patches $layer [list [expr {$x - $half_width}] $low [expr {$x + $half_width}] [expr {$low + $long}]]
+    }
+  }
+  return $patches
+}
+
+# -----------------------------------------------------------------------------
+# Power grid shapes near the ladders
+# -----------------------------------------------------------------------------
+
+set ::ladder_bucket_um 20.0
+
+proc ladder_index_grid {} {
+  array unset ::ladder_grid
+  set bucket [ladder_dbu $::ladder_bucket_um]
+  set layers [dict keys $::ladder_pdn_spacing]
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial]} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach sbox [$swire getWires] {
+        if {[$sbox isVia]} {
+          set via [$sbox getTechVia]
+          if {$via eq "NULL"} {
+            set via [$sbox getBlockVia]
+          }
+          lassign [$sbox getViaXY] vx vy
+          foreach box [$via getBoxes] {
+            set name [[$box getTechLayer] getName]
+            if {$name in $layers} {
+              ladder_index_box $name [expr {$vx + [$box xMin]}] [expr {$vy + [$box yMin]}] \
+                [expr {$vx + [$box xMax]}] [expr {$vy + [$box yMax]}] $bucket
+            }
+          }
+        } else {
+          set name [[$sbox getTechLayer] getName]
+          if {$name in $layers} {
+            ladder_index_box $name [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax] $bucket
+          }
+        }
+      }
+    }
+  }
+}
+
+proc ladder_index_box {layer x0 y0 x1 y1 bucket} {
+  for {set bx [expr {$x0 / $bucket}]} {$bx <= $x1 / $bucket} {incr bx} {
+    for {set by [expr {$y0 / $bucket}]} {$by <= $y1 / $bucket} {incr by} {
+      lappend ::ladder_grid($layer,$bx,$by) [list $x0 $y0 $x1 $y1]
+    }
+  }
+}
+
+proc ladder_gap {a b} {
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  set dx [expr {max(0, $bx0 - $ax1, $ax0 - $bx1)}]
+  set dy [expr {max(0, $by0 - $ay1, $ay0 - $by1)}]
+  return [expr {hypot($dx, $dy)}]
+}
+
+proc ladder_clear_of_grid {patches} {
+  set bucket [ladder_dbu $::ladder_bucket_um]
+  foreach {layer rect} $patches {
+    set spacing [ladder_dbu [dict get $::ladder_pdn_spacing $layer]]
+    lassign $rect x0 y0 x1 y1
+    for {set bx [expr {($x0 - $spacing) / $bucket}]} {$bx <= ($x1 + $spacing) / $bucket} {incr bx} {
+      for {set by [expr {($y0 - $spacing) / $bucket}]} {$by <= ($y1 + $spacing) / $bucket} {incr by} {
+        if {![info exists ::ladder_grid($layer,$bx,$by)]} {
+          continue
+        }
+        foreach box $::ladder_grid($layer,$bx,$by) {
+          if {[ladder_gap $rect $box] < $spacing} {
+            return 0
+          }
+        }
+      }
+    }
+  }
+  return 1
+}
+
+# -----------------------------------------------------------------------------
+# Placement transform
+# -----------------------------------------------------------------------------
+
+proc ladder_place_point {inst x y} {
+  set master [$inst getMaster]
+  lassign [$inst getLocation] origin_x origin_y
+  switch -- [$inst getOrient] {
+    R0    { return [list [expr {$origin_x + $x}] [expr {$origin_y + $y}]] }
+    MX    { return [list [expr {$origin_x + $x}] [expr {$origin_y + [$master getHeight] - $y}]] }
+    MY    { return [list [expr {$origin_x + [$master getWidth] - $x}] [expr {$origin_y + $y}]] }
+    R180  { return [list [expr {$origin_x + [$master getWidth] - $x}] [expr {$origin_y + [$master getHeight] - $y}]] }
+    default {
+      utl::error FLW 961 "[$inst getName] has orientation [$inst getOrient]."
+    }
+  }
+}
+
+proc ladder_place_rect {inst rect} {
+  lassign $rect x0 y0 x1 y1
+  lassign [ladder_place_point $inst $x0 $y0] ax ay
+  lassign [ladder_place_point $inst $x1 $y1] bx by
+  return [list [expr {min($ax, $bx)}] [expr {min($ay, $by)}] [expr {max($ax, $bx)}] [expr {max($ay, $by)}]]
+}
+
+proc ladder_place_patches {inst patches} {
+  set placed {}
+  foreach {layer rect} $patches {
+    lappend placed $layer [ladder_place_rect $inst $rect]
+  }
+  return $placed
+}
+
+# -----------------------------------------------------------------------------
+# Ladder masters
+# -----------------------------------------------------------------------------
+
+# A copy of the master with each listed pin on Metal4 at its site; the pin's
+# Metal1 shapes and the Metal2/Metal3 patches become obstructions. The
+# copies are read as a LEF library, since the timing network learns of
+# masters only when their library is read.
+proc ladder_master_name {master choice} {
+  set name "[$master getName]_ladder"
+  foreach pin [lsort [dict keys $choice]] {
+    set site [dict get $choice $pin]
+    append name "_${pin}_[lindex $site 1]_[lindex $site 2]"
+  }
+  return $name
+}
+
+proc ladder_lef_rect {layer x0 y0 x1 y1} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [format "      LAYER %s ;\n        RECT %.3f %.3f %.3f %.3f ;\n" $layer \
+    [expr {double($x0) / $dbu}] [expr {double($y0) / $dbu}] \
+    [expr {double($x1) / $dbu}] [expr {double($y1) / $dbu}]]
+}
+
+# The neighbouring Metal4 tracks beside a ladder pin are blocked, so that no
+# other net runs within the trunk's double spacing of it. The blocks reach
+# far enough past the pin that a wire ending beyond them stays clear too.
+proc ladder_side_blocks {master rect} {
+  lassign $rect x0 y0 x1 y1
+  set pitch [ladder_dbu $::ladder_pitch_x]
+  set reach [ladder_dbu $::ladder_block_reach]
+  set blocks {}
+  foreach offset [list -$pitch $pitch] {
+    set bx0 [expr {max(0, $x0 + $offset)}]
+    set bx1 [expr {min([$master getWidth], $x1 + $offset)}]
+    set by0 [expr {max(0, $y0 - $reach)}]
+    set by1 [expr {min([$master getHeight], $y1 + $reach)}]
+    if {$bx1 > $bx0} {
+      lappend blocks [list $bx0 $by0 $bx1 $by1]
+    }
+  }
+  return $blocks
+}
+
+proc ladder_lef_macro {master choice} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set name [ladder_master_name $master $choice]
+  set text "MACRO $name\n  CLASS CORE ;\n  ORIGIN 0 0 ;\n"
+  append text [format "  SIZE %.3f BY %.3f ;\n" \
+    [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]]
+  append text "  SYMMETRY X Y ;\n  SITE [[$master getSite] getName] ;\n"
+  set obstructions ""
+  foreach mterm [$master getMTerms] {
+    set pin_name [$mterm getName]
+    set direction [string map {INOUT "INOUT" OUTPUT "OUTPUT" INPUT "INPUT"} [$mterm getIoType]]
+    append text "  PIN $pin_name\n    DIRECTION $direction ;\n    USE [$mterm getSigType] ;\n"
+    if {[dict exists $choice $pin_name]} {
+      lassign [dict get $choice $pin_name] distance x y via_name patches
+      append text "    PORT\n" [ladder_lef_rect Metal4 {*}[dict get $patches Metal4]] "    END\n"
+      foreach original [$mterm getMPins] {
+        foreach box [$original getGeometry] {
+          append obstructions [ladder_lef_rect [[$box getTechLayer] getName] \
+            [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+      foreach layer {Metal2 Metal3} {
+        append obstructions [ladder_lef_rect $layer {*}[dict get $patches $layer]]
+      }
+      foreach rect [ladder_side_blocks $master [dict get $patches Metal4]] {
+        append obstructions [ladder_lef_rect Metal4 {*}$rect]
+      }
+    } else {
+      foreach original [$mterm getMPins] {
+        append text "    PORT\n"
+        foreach box [$original getGeometry] {
+          append text [ladder_lef_rect [[$box getTechLayer] getName] \
+            [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+        append text "    END\n"
+      }
+    }
+    append text "  END $pin_name\n"
+  }
+  foreach box [$master getObstructions] {
+    if {[$box getTechLayer] ne "NULL"} {
+      append obstructions [ladder_lef_rect [[$box getTechLayer] getName] \
+        [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  append text "  OBS\n" $obstructions "  END\nEND $name\n\n"
+  return $text
+}
+
+# The timing network compares the cells of a master swap, so every ladder
+# master gets the Liberty cell of its own master, under its name, at each
+# corner. The copies are read before their LEF, which binds them by name.
+proc ladder_liberty_files {} {
+  set files {}
+  if {[info exists ::env(CORNERS)] && $::env(CORNERS) ne ""} {
+    foreach corner $::env(CORNERS) {
+      lappend files $corner $::env([string toupper $corner]_LIB_FILES)
+    }
+  } elseif {[info exists ::env(LIB_FILES)]} {
+    lappend files "" $::env(LIB_FILES)
+  }
+  return $files
+}
+
+proc ladder_liberty_cell {text cell} {
+  set start [string first "cell ($cell)" $text]
+  if {$start < 0} {
+    return ""
+  }
+  set depth 0
+  set open [string first "\{" $text $start]
+  for {set i $open} {$i < [string length $text]} {incr i} {
+    set char [string index $text $i]
+    if {$char eq "\{"} {
+      incr depth
+    } elseif {$char eq "\}"} {
+      incr depth -1
+      if {$depth == 0} {
+        return [string range $text $start $i]
+      }
+    }
+  }
+  utl::error FLW 964 "Liberty cell $cell is not closed."
+}
+
+proc ladder_read_liberty {macros} {
+  set db [ord::get_db]
+  foreach {corner files} [ladder_liberty_files] {
+    set cells ""
+    set header ""
+    dict for {name text} $macros {
+      regexp {^(.*)_ladder_} $name -> base
+      set found 0
+      foreach file $files {
+        if {![info exists ::ladder_liberty_text($file)]} {
+          set handle [open $file]
+          set ::ladder_liberty_text($file) [read $handle]
+          close $handle
+        }
+        set library $::ladder_liberty_text($file)
+        set cell [ladder_liberty_cell $library $base]
+        if {$cell ne ""} {
+          if {$header eq ""} {
+            set first [string first "  cell (" $library]
+            set header [string range $library 0 [expr {$first - 1}]]
+            regsub {library\s*\(\s*[^)]*\)} $header "library (ladder_${::ladder_library}_$corner)" header
+          }
+          append cells "  " [string map [list "cell ($base)" "cell ($name)"] $cell] "\n"
+          set found 1
+          break
+        }
+      }
+      if {!$found} {
+        utl::error FLW 965 "No Liberty cell $base at corner $corner."
+      }
+    }
+    set path [file join $::ladder_dir "ladder_${::ladder_library}_$corner.lib"]
+    set handle [open $path w]
+    puts $handle "$header$cells\}"
+    close $handle
+    if {$corner eq ""} {
+      read_liberty $path
+    } else {
+      read_liberty -corner $corner $path
+    }
+  }
+}
+
+# -----------------------------------------------------------------------------
+# Before and after detailed routing
+# -----------------------------------------------------------------------------
+
+# Every trunk pin without a ladder in its net's wire gets one. Returns the
+# number of pins that had no legal site.
+proc ladder_begin {} {
+  ladder_index_grid
+  set ::ladder_swapped {}
+  set pins [dict create]
+  set kept 0
+  foreach net [ladder_trunk_nets] {
+    set via3_points [ladder_via3_points $net]
+    foreach iterm [$net getITerms] {
+      if {[dict size $via3_points] > 0 && [ladder_has_stack $iterm $via3_points]} {
+        incr kept
+        continue
+      }
+      dict lappend pins [[$iterm getInst] getName] $iterm
+    }
+  }
+
+  set failed 0
+  set block [ord::get_db_block]
+  set spacing [ladder_dbu 0.21]
+  dict for {inst_name iterms} $pins {
+    set inst [$block findInst $inst_name]
+    set master [$inst getMaster]
+    set choice {}
+    set taken {}
+    foreach iterm $iterms {
+      set pin_name [[$iterm getMTerm] getName]
+      set found 0
+      foreach site [ladder_sites $master [$iterm getMTerm]] {
+        set patches [ladder_place_patches $inst [lindex $site 4]]
+        set clear [ladder_clear_of_grid $patches]
+        foreach other $taken {
+          foreach {layer rect} $patches {
+            if {[ladder_gap $rect [dict get $other $layer]] < $spacing} {
+              set clear 0
+            }
+          }
+        }
+        if {$clear} {
+          dict set choice $pin_name $site
+          lappend taken $patches
+          set found 1
+          break
+        }
+      }
+      if {!$found} {
+        incr failed
+        set unladdered([[$iterm getNet] getName]) 1
+        puts "ladder: no site for [$inst getName]/$pin_name ([$master getName])"
+      }
+    }
+    if {[dict size $choice] > 0} {
+      lappend ::ladder_swapped [list $inst $master $choice]
+    }
+  }
+
+  # Trunks whose every pin has a ladder lose their Metal1 to Metal3 guides,
+  # which the router would otherwise take for short cuts between the pins.
+  set guided 0
+  foreach net [ladder_trunk_nets] {
+    if {[$net getWire] ne "NULL" || [info exists unladdered([$net getName])]} {
+      continue
+    }
+    ladder_lift_guides $net
+    incr guided
+  }
+
+  # ladder masters not read yet, as one LEF library
+  set db [ord::get_db]
+  set macros [dict create]
+  foreach entry $::ladder_swapped {
+    lassign $entry inst master choice
+    set name [ladder_master_name $master $choice]
+    if {[$db findMaster $name] eq "NULL" && ![dict exists $macros $name]} {
+      dict set macros $name [ladder_lef_macro $master $choice]
+    }
+  }
+  if {[dict size $macros] > 0} {
+    incr ::ladder_library
+    ladder_read_liberty $macros
+    set path [file join $::ladder_dir "ladder_$::ladder_library.lef"]
+    set handle [open $path w]
+    puts $handle "VERSION 5.8 ;\nBUSBITCHARS \"\[\]\" ;\nDIVIDERCHAR \"/\" ;\n"
+    dict for {name text} $macros {
+      puts -nonewline $handle $text
+    }
+    puts $handle "END LIBRARY"
+    close $handle
+    read_lef -library $path
+  }
+  foreach entry $::ladder_swapped {
+    lassign $entry inst master choice
+    $inst swapMaster [$db findMaster [ladder_master_name $master $choice]]
+  }
+  utl::info FLW 962 "Ladders on [llength $::ladder_swapped] trunk cells, $kept pins kept, $failed pins without a site, guides of $guided trunks on Metal4 and Metal5 only."
+  return $failed
+}
+
+# Each Metal1 to Metal3 guide of the net moves to Metal4, where the pins now
+# are; a pin's guide keeps its mark.
+proc ladder_lift_guides {net} {
+  set metal4 [[ord::get_db_tech] findLayer Metal4]
+  set metal5 [[ord::get_db_tech] findLayer Metal5]
+  set upper [dict create]
+  foreach guide [$net getGuides] {
+    if {[[$guide getLayer] getName] eq "Metal4"} {
+      set box [$guide getBox]
+      dict set upper "[$box xMin],[$box yMin],[$box xMax],[$box yMax]" $guide
+    }
+  }
+  foreach guide [$net getGuides] {
+    if {[[$guide getLayer] getName] ni {Metal1 Metal2 Metal3}} {
+      continue
+    }
+    set box [$guide getBox]
+    set key "[$box xMin],[$box yMin],[$box xMax],[$box yMax]"
+    if {![dict exists $upper $key]} {
+      set lifted [odb::dbGuide_create $net $metal4 $metal5 $box [$guide isCongested]]
+      dict set upper $key $lifted
+    }
+    if {[$guide isConnectedToTerm]} {
+      [dict get $upper $key] setIsConnectedToTerm 1
+    }
+    odb::dbGuide_destroy $guide
+  }
+}
+
+# Cells back to their own masters, and each ladder into its net's wire
+proc ladder_end {} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set metal1 [$tech findLayer Metal1]
+  set stacks [dict create]
+  foreach entry $::ladder_swapped {
+    lassign $entry inst master choice
+    $inst swapMaster $master
+    dict for {pin_name site} $choice {
+      lassign $site distance x y via_name patches
+      set net [[$inst findITerm $pin_name] getNet]
+      if {$net eq "NULL"} {
+        continue
+      }
+      lassign [ladder_place_point $inst $x $y] px py
+      set offsets {}
+      foreach {layer rect} [ladder_place_patches $inst $patches] {
+        lassign $rect x0 y0 x1 y1
+        lappend offsets [list [expr {$x0 - $px}] [expr {$y0 - $py}] [expr {$x1 - $px}] [expr {$y1 - $py}]]
+      }
+      dict lappend stacks [$net getName] [list $px $py $via_name $offsets]
+    }
+  }
+
+  set unrouted 0
+  dict for {net_name points} $stacks {
+    set net [$block findNet $net_name]
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      incr unrouted
+      continue
+    }
+    set scratch [odb::dbNet_create $block "ladder_scratch"]
+    set extra [odb::dbWire_create $scratch]
+    set encoder [odb::dbWireEncoder]
+    $encoder begin $extra
+    foreach point $points {
+      lassign $point x y via_name offsets
+      lassign $offsets metal2 metal3 metal4
+      $encoder newPath $metal1 ROUTED
+      $encoder addPoint $x $y
+      $encoder addTechVia [$tech findVia $via_name]
+      $encoder addRect {*}$metal2
+      $encoder addTechVia [$tech findVia $::ladder_via2]
+      $encoder addRect {*}$metal3
+      $encoder addTechVia [$tech findVia $::ladder_via3]
+      $encoder addRect {*}$metal4
+    }
+    $encoder end
+    $wire append $extra
+    odb::dbWire_destroy $extra
+    odb::dbNet_destroy $scratch
+  }
+  set ::ladder_swapped {}
+  utl::info FLW 963 "Ladders written into [dict size $stacks] trunk nets, $unrouted nets unrouted."
+  return $unrouted
+}
