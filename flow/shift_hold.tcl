@@ -13,7 +13,7 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/4_1_cts.odb
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(LAYER_PARASITICS_FILE)
 if { [file exists $::env(PLATFORM_DIR)/derate.tcl] } {
   source $::env(PLATFORM_DIR)/derate.tcl
 }
