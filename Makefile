@@ -97,7 +97,7 @@ OWN_OUT       ?= $(BUILD)/own
 RECORD        ?=
 SIGNOFF_SPEF   = $(SIGNOFF_OUT)/parasitics
 
-.PHONY: signoff signoff-run own-final
+.PHONY: signoff signoff-run own-final excerpts
 
 # Rebuilds the layout, runs the sign-off command, writes the views from its
 # extraction and runs the project's own checks. Every part runs, and the
@@ -132,6 +132,13 @@ own-final:
 	run scan_shift $(PYTHON) scripts/scan_shift.py --odb $(FINAL_ODB) --work $(OWN_OUT)/scan-shift; \
 	run fourstate bash scripts/fourstate.sh $(OWN_OUT)/fourstate; \
 	exit $$failed
+
+# Short excerpts of a finished sign-off run for runs/ (make excerpts RUN=R11)
+RUN ?=
+excerpts:
+	@test -n "$(RUN)" || { echo "excerpts: name the run, RUN=R.."; exit 1; }
+	$(PYTHON) scripts/run_excerpts.py --signoff $(SIGNOFF_OUT) --own $(OWN_OUT) --run $(RUN) \
+	  --out runs/$(shell echo $(RUN) | tr A-Z a-z)_excerpts.txt
 
 # ----------------------------------------------------------------------------
 # Continuous integration

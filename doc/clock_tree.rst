@@ -51,23 +51,44 @@ The tree builder balances each gated subtree against the free tree from its
 own delay estimates. On this block that left the ``clk`` sinks spread over
 0.87 ns at the slow corner (run R05, placement parasitics), against a limit
 of 0.6 ns; the latest sinks are in the largest gated subtrees. The balance
-pass measures the late arrival of every sink at the slow corner and buffers
-each leaf net whose sinks all arrive more than 0.45 ns before the latest
-sink. A ``sg13g2_buf_8`` is put between the leaf's driver and its sinks, at
-the centre of the sinks, and the pass repeats until no leaf is left below the
-window. A leaf whose latest sink would then pass the latest sink of the clock
-is left alone and counted. Timing repair follows, so the hold buffers are
-sized on the balanced tree.
+pass measures the late arrival of every sink at the slow corner and delays
+each leaf net whose sinks all arrive more than 0.40 ns before the latest
+sink. One delay cell is put on the clock input of the leaf's driving cell,
+the cell of the list below whose delay brings the leaf nearest the middle of
+the window without carrying its latest sink past the clock's latest, and the
+pass repeats until no leaf is left below the window. The leaf net itself is
+not cut, so the leaf keeps its driver and its slew.
+
+The delay cells and the delay that the pass assumes for each, into a leaf
+buffer at the slow corner, are listed below.
+
+=========================  ==========
+Cell                       Delay (ns)
+=========================  ==========
+``sg13g2_buf_8``           0.10
+``sg13g2_dlygate4sd1_1``   0.33
+``sg13g2_dlygate4sd2_1``   0.41
+``sg13g2_dlygate4sd3_1``   0.71
+=========================  ==========
+
+Up to run R08 the pass put a ``sg13g2_buf_8`` between the leaf's driver and
+its sinks, 0.12 ns a round and up to five rounds a leaf, at a 0.45 ns
+window. That added 1,635 buffers in chains beside the leaf drivers, whose
+short nets were 2,048 of the 5,437 trunk shapes off Metal4 and Metal5 in R08
+(``runs/r10_trunk_ladders.rst``). Timing repair follows the pass, so the
+hold buffers are sized on the balanced tree.
 
 4 Trunks and leaves
 ===================
 
 After the balance, every clock net whose loads all pass the clock on
-(buffers, inverters, clock gates) is a trunk and gets the non-default rule
-``MFG_CLOCK_TRUNK`` (double spacing) and the layers Metal4 and Metal5. Nets
-that reach a register or SRAM clock pin are leaves and keep the default rule
-and the signal layers. The global router gives the clock layer range only to
-clock nets that reach no register, which matches this split. The rules are
+(buffers, delay cells, inverters, clock gates) is a trunk and gets the
+non-default rule ``MFG_CLOCK_TRUNK`` (double spacing) and the layers Metal4
+and Metal5. Nets that reach a register or SRAM clock pin are leaves and keep
+the default rule and the signal layers. The global router gives the clock
+layer range only to clock nets that reach no register, which matches this
+split. For detailed routing every trunk pin is lifted to Metal4 by a via
+ladder inside its cell (``manufacturability.rst`` section 3). The rules are
 described in ``manufacturability.rst``.
 
 5 Constraints and repair

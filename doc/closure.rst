@@ -24,8 +24,19 @@ from ``signoff run signoff/dpll_array.toml --only parasitics`` on the
 database that it reads, and reads one SPEF a corner from there. Two rounds
 run under the flow constraints, the second on the extraction of the first's
 result, so that the nets that the first round changed are timed extracted
-before the second; a round that finds nothing to repair writes its input
-unchanged. A third session repairs hold under the shift constraints.
+before the second; a round that finds nothing to repair leaves its input to
+stand as its result. A third session repairs hold under the shift
+constraints, and a fourth repairs slew and capacitance only, with their
+margins, under the flow constraints. The stage ends with a check on the
+extraction of the fourth session's result, after its antenna repair and
+fill, and fails on any pin over its slew or capacitance limit there.
+
+Each round that changes the layout routes in a session of its own
+(``flow/detail_route.tcl``, the same script as the route stage): the round
+writes its incremental global route, and the routing session lifts the
+trunk pins without a ladder to Metal4 (``manufacturability.rst``), routes,
+writes the ladders into the nets, repairs antennas around the fill, and
+places the fill again.
 
 2 Steps
 =======
@@ -49,17 +60,22 @@ scan enable free), at the slow and fast corners:
    buffers along the Steiner estimate, which lies under the routed wire)
    gets a buffer: beside the driver where the driver is over its
    capacitance or its own slew, beside the load where only the load's slew
-   is over (long wires into SRAM pins).
+   is over (long wires into SRAM pins). An SRAM output within
+   ``ECO_CAP_MARGIN`` (10%) of its Liberty limit of 64 fF gets a buffer at
+   the macro pin too: ``repair_design`` left such a pin alone in run R08,
+   where the read-data net of engine 0's history RAM ran 200 um to its
+   capture flop and grew from 63.6 to 64.9 fF through the coupling of a
+   later round's reroute.
 #. ``repair_timing`` for setup and hold, margins ``ECO_SETUP_MARGIN`` and
    ``ECO_HOLD_MARGIN`` (0.03 ns).
 #. Detailed placement; every net whose connections changed (a pin added,
    removed or swapped, a cell resized or moved) loses its wires and is
-   routed again by incremental global routing and detailed routing, with up
-   to three rounds of antenna repair; then the fill. The incremental global
-   router takes up only nets that it sees created, so each net that the
-   repair made is made again after it starts, with its pins, rule and type.
-   The session fails if any net with two or more pins is left without
-   wires.
+   routed again by incremental global routing, then, in the routing
+   session, by detailed routing with up to five rounds of antenna repair;
+   then the fill. The incremental global router takes up only nets that it
+   sees created, so each net that the repair made is made again after it
+   starts, with its pins, rule and type. The routing session fails if any
+   net with two or more pins is left without wires.
 
 The hold session repairs hold only, under ``constraints/shift.sdc``. The
 repair commands run without incremental global routing; the nets that they

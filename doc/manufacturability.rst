@@ -64,6 +64,42 @@ pins. The clock gate's clock input is no register clock pin in the Liberty
 view, so the router and the rule agree on which nets are trunks. The clk and
 pclk pins are on Metal4, so a root net starts on a trunk layer.
 
+The kit's cells have their pins on Metal1, and the detailed router leaves a
+Metal1 pin by Metal2 and Metal3 wherever its guides allow, which on a trunk
+is the whole gcell of each pin (7.2 um) and, for pins in neighbouring
+gcells, the whole way between them. Every trunk pin therefore gets a via
+ladder for detailed routing (``flow/trunk_ladder.tcl``):
+
+#. A ladder site is a crossing of a Metal2/Metal4 track (x a multiple of
+   0.48 um) and a Metal3 track (y a multiple of 0.42 um) on the pin where
+   a Via1 lands with its Metal1 pad inside the pin, or at least 0.18 um
+   from every other Metal1 shape of the cell, and where the patches fit
+   inside the cell: 0.20 x 0.76 um on Metal2 and Metal4 up and on Metal3
+   across (0.152 um2, over the 0.144 um2 minimum area), 0.105 um inside the
+   outline on Metal2 and Metal3 and 0.21 um on Metal4, so that ladders of
+   abutting cells keep the spacing and the trunk spacing. The rows and sites
+   are multiples of both pitches, so a site in master coordinates lies on
+   the tracks in every orientation. The site nearest the pin's centre that
+   keeps 0.21 um (Metal2, Metal3) and 0.42 um (Metal4) from the power grid
+   and from the cell's other ladder is taken.
+#. Before the detailed router, each trunk cell is swapped to a copy of its
+   master in which each trunk pin is a Metal4 rectangle at its site, its
+   Metal1 shapes and the Metal2 and Metal3 patches are obstructions, and the
+   Metal4 tracks beside the pin are obstructed 0.15 um past its ends. The
+   copies are read as a LEF library with a Liberty copy of the original
+   cell at each corner, since the timer compares the cells of a swap. Every
+   trunk whose pins all have a ladder loses its Metal1 to Metal3 guides to
+   Metal4.
+#. After the router, every cell goes back to its own master and each
+   ladder is written into its net's wire: Via1, Via2 and Via3 stacked at
+   the site with the three patches. A later session finds a pin's ladder in
+   the wire (Via1, Via2 and Via3 at one of its sites) and leaves that pin
+   alone, so only new and rerouted trunk pins are lifted again.
+
+The layout therefore holds only the kit's cells, and a trunk's shapes below
+Metal4 are the ladders inside the outlines of its cells. A pin without a
+legal site keeps its Metal1 access and is listed in the route log.
+
 A Metal5 trunk may use only the middle track of a group, the three free
 tracks between two reserved ones. A 0.20 um trunk on the middle track keeps
 0.84 - 0.20 = 0.64 um to a wire that the chip later routes on either
@@ -109,6 +145,12 @@ Count Definition
       inside a clock cell. A reserved track without its obstruction also
       counts.
 ===== ===================================================================
+
+The report reads the wire paths of each net, which leave out the patch
+rectangles of a wire (the router's minimum-area patches and the ladder
+patches). A trunk's patch outside its cells would therefore not be counted.
+The ladder patches lie inside the cells by construction; the router's own
+patches on a trunk were not checked.
 
 ``tests/mfg_negative.sh DATABASE`` plants a signal wire on a reserved track
 and a buffer abutting a padded cell in copies of a database, and shows the
