@@ -472,6 +472,7 @@ module dpll_array_tb;
   int          next_flight_id;
   int          next_write_id;
   int          resolved_count;
+  int          read_back_count;
 
   // interval measurement on the egress pins
   bit          interval_on;
@@ -1833,6 +1834,8 @@ module dpll_array_tb;
   // ==========================================================================
 
   int apb_reg_max;
+  int apb_start_edges;
+  int last_length;
   int apb_sram_max;
   int apb_transfers;
   bit apb_timing_on;
@@ -1872,6 +1875,7 @@ module dpll_array_tb;
         unk_to[e][F_MASK]   = NEVER;
         irq_free_until      = NEVER;
       end
+      R_LOSS_TICK: tick_known[e] = 1'b0;
       R_WINDOW, R_JUMP, R_COUNTS, R_HISTORY: begin
         view_t prior;
         view_t later;
@@ -2090,7 +2094,10 @@ module dpll_array_tb;
     return pclk === 1'b0 && $realtime == pclk_fall_ns;
   endfunction
 
+  // A chained transfer starts in the cycle after the previous one completed,
+  // with apb_psel still high, and a kept one leaves apb_psel high at its end.
   task automatic apb_access(input bit write, input logic [15:0] addr, input logic [31:0] wdata,
+                            input bit chained, input bit keep,
                             output logic [31:0] rdata, output bit err, output bit aborted);
     kind_t       kind;
     int          e, r, w;
@@ -2102,7 +2109,8 @@ module dpll_array_tb;
     bit          reset_late;
 
     if (!at_pclk_negedge()) @(negedge pclk);
-    while (presetn !== 1'b1 || prst_edges < 1) @(negedge pclk);
+    while (presetn !== 1'b1 || prst_edges < apb_start_edges) @(negedge pclk);
+    if (chained && apb_psel !== 1'b1) fail("bench: chained APB transfer without a transfer before it");
 
     decode_address(addr, kind, e, r, w, high, off);
     c_start    = cycle;
@@ -2163,6 +2171,7 @@ module dpll_array_tb;
     end
     c_end    = cycle;
     watch_on = 1'b0;
+    last_length = pcycle - p_start;
     if (!aborted) begin
       rdata = apb_prdata;
       err   = apb_pslverr;
@@ -2221,8 +2230,8 @@ module dpll_array_tb;
         end
       end
       @(negedge pclk);
-      apb_psel    = 1'b0;
       apb_penable = 1'b0;
+      if (!keep) apb_psel = 1'b0;
     end
   endtask
 
@@ -2255,6 +2264,12 @@ module dpll_array_tb;
   int          request_count;
   int          reply_count;
   bit          requester_busy;
+  int          burst_count;
+  bit          burst_write [8];
+  logic [15:0] burst_addr  [8];
+  logic [31:0] burst_wdata [8];
+  logic [31:0] burst_rdata [8];
+  bit          burst_err   [8];
   event        apb_request;
   event        apb_reply;
 
@@ -2264,7 +2279,21 @@ module dpll_array_tb;
     bit          aborted;
     forever begin
       while (request_count == reply_count) @(apb_request or negedge pclk);
-      apb_access(request_write, request_addr, request_wdata, rdata, err, aborted);
+      if (burst_count > 0) begin
+        for (int i = 0; i < burst_count; i++) begin
+          apb_access(burst_write[i], burst_addr[i], burst_wdata[i], i > 0, i < burst_count - 1 && !aborted,
+                     rdata, err, aborted);
+          if (aborted && i < burst_count - 1) begin
+            apb_psel    = 1'b0;
+            apb_penable = 1'b0;
+          end
+          burst_rdata[i] = rdata;
+          burst_err[i]   = err;
+        end
+        burst_count = 0;
+      end else begin
+        apb_access(request_write, request_addr, request_wdata, 1'b0, 1'b0, rdata, err, aborted);
+      end
       reply_rdata   = rdata;
       reply_err     = err;
       reply_aborted = aborted;
@@ -2290,6 +2319,15 @@ module dpll_array_tb;
     aborted = reply_aborted;
     requester_busy = 1'b0;
     -> apb_reply;
+  endtask
+
+  // transfers with no idle cycle between them
+  task automatic apb_burst(int count);
+    logic [31:0] rdata;
+    bit          err, aborted;
+    while (requester_busy) @(apb_reply or negedge pclk);
+    burst_count = count;
+    apb_call(1'b0, burst_addr[0], '0, rdata, err, aborted);
   endtask
 
   task automatic apb_write(logic [15:0] addr, logic [31:0] data);
@@ -2988,6 +3026,27 @@ module dpll_array_tb;
     state_read(e, r, 3, word);
     apb_check(hist_address(e, r, 3));
 
+    // loop words refused on an enabled reference and taken on a disabled one, every engine
+    for (int x = 0; x < ENGINES; x++) begin
+      int on;
+      int off;
+      on  = urange(0, REFS - 1);
+      off = (on + urange(1, REFS - 1)) % REFS;
+      set_enable(x, 12'd1 << on);
+      for (int w = 0; w < 4; w++) begin
+        if (w == 1) continue;
+        apb_write(state_address(x, on, w, 1'b0), rand32());
+        apb_write(state_address(x, off, w, 1'b0), rand32());
+      end
+      apb_write(hist_address(x, on, urange(0, 31)), rand32());
+      apb_write(hist_address(x, off, 5), rand32());
+      apb_write(state_address(x, off, 2, 1'b1), rand32());
+      state_read(x, off, 2, word);
+      state_read(x, on, 2, word);
+      apb_check(hist_address(x, off, 5));
+      set_enable(x, 12'h000);
+    end
+
     // status bits, W1C and the interrupt
     for (int x = 0; x < ENGINES; x++) for (int y = 0; y < REFS; y++) program_reference(x, y);
     set_enable(e, 12'd1 << r);
@@ -3324,7 +3383,7 @@ module dpll_array_tb;
   // Run: loss of reference at an exact cycle
   // ==========================================================================
 
-  localparam int CANCEL_TICK = 400;
+  localparam int CANCEL_TICK = 300;
 
   // one window: two references lose at the tick before cycle d
   typedef struct packed {
@@ -3364,10 +3423,15 @@ module dpll_array_tb;
     fall      = -1;
     finish    = NEVER;
 
-    while (cycle < finish) begin
+    // the references keep running until the tick is off, so no loss meets the write
+    while (cycle < finish || r_losstick[e] != 0) begin
       bit quiet;
       bit sent;
       @(tick);
+      if (cycle == finish)
+        fork
+          reg_write(e, R_LOSS_TICK, 0);
+        join_none
 
       // acquisition, then the first loss shows the tick phase
       if (phase == 0 && cycle > begin_at + 1500) begin
@@ -3513,7 +3577,203 @@ module dpll_array_tb;
       reg_read(e, R_OVERRUN, data);
       if (data[11:0] != 12'h0) fail($sformatf("cancel: engine %0d OVERRUN %h after slot writes in the loss cycle", e, data));
       reg_read(e, R_LOSS, data);
-      reg_write(e, R_LOSS_TICK, 0);
+      read_all_registers(e);
+    end
+  endtask
+
+  // ==========================================================================
+  // Run: register writes and transfers during traffic
+  // ==========================================================================
+
+  function automatic bit all_locked();
+    for (int e = 0; e < ENGINES; e++)
+      for (int r = 0; r < REFS; r++)
+        if (!loop[e][r].lock) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // outcomes that the ports could not tell apart are read back from the SRAM
+  task automatic resolve_held();
+    while (held.size() > 0) begin
+      held_t       h;
+      logic [63:0] s0, s1, s2;
+      logic [31:0] entry, hold;
+      int          e, r, match, count;
+      outcome_t    o;
+      h = held[0];
+      e = h.engine;
+      r = h.ref_index;
+      while (ref_last_start[e][r] + 15 >= cycle) @(tick);
+      state_read(e, r, 0, s0);
+      state_read(e, r, 2, s1);
+      state_read(e, r, 3, s2);
+      entry = '0;
+      foreach (outcomes[j])
+        if (outcomes[j].flight_id == h.id) o = outcomes[j];
+      if (o.f.hist_write) apb_read(hist_address(e, r, int'(o.f.hist_entry)), entry);
+      reg_read(e, R_HOLDOVER, hold);
+      match = -1;
+      count = 0;
+      foreach (outcomes[j]) begin
+        flight_t g;
+        if (outcomes[j].flight_id != h.id) continue;
+        g = outcomes[j].f;
+        if (s0 == g.s0 && s1 == g.s1 && ((s2 ^ g.s2) & g.s2_known) == 0 &&
+            (!g.hist_write || !g.hist_known || entry == g.hist_value) &&
+            (!g.next.holdover_known || hold[r] == g.next.holdover)) begin
+          count++;
+          match = j;
+        end
+      end
+      if (count == 0) begin
+        fail($sformatf("engine %0d reference %0d state read back matches no outcome of the write in flight", e, r));
+      end else begin
+        if (count > 1) fail($sformatf("bench: engine %0d reference %0d outcomes equal in every read-back word", e, r));
+        o = outcomes[match];
+        narrow_write(o);
+        cell_write(state_cell[e][r][0], o.f.s0, '1, cycle);
+        cell_write(state_cell[e][r][2], o.f.s1, '1, cycle);
+        cell_write(state_cell[e][r][3], o.f.s2, o.f.s2_known, cycle);
+        if (o.f.hist_write)
+          cell_write(hist_cell[e][r][o.f.hist_entry], {32'd0, o.f.hist_value},
+                     o.f.hist_known ? 64'h0000_0000_ffff_ffff : '0, cycle);
+        loop[e][r] = o.f.next;
+        read_back_count++;
+      end
+      drop_outcomes(h.id);
+      void'(held.pop_front());
+      ref_hold[e][r] = 1'b0;
+    end
+    for (int e = 0; e < ENGINES; e++)
+      for (int r = 0; r < REFS; r++) ref_hold[e][r] = 1'b0;
+  endtask
+
+  // a write to a loop register of a saturated engine, and time for the updates it meets
+  task automatic write_in_traffic(int e, logic [12:0] off, logic [31:0] data, int settle);
+    reg_write(e, off, data);
+    wait_cycles(settle);
+  endtask
+
+  // new gains committed while an update of the reference may read them
+  task automatic gains_in_traffic(int e, int r, int set);
+    logic [63:0] gains;
+    int          mark;
+    gains = gain_word(set);
+    gains[15:0]  = gains[15:0] ^ 16'h0040;
+    gains[31:16] = gains[31:16] + 16'd11;
+    apb_write(state_address(e, r, 1, 1'b0), gains[31:0]);
+    mark = ref_last_present[e][r];
+    lane_force[e] = r;
+    while (ref_last_present[e][r] == mark) @(tick);
+    apb_write(state_address(e, r, 1, 1'b1), gains[63:32]);
+    ref_coeff[e][r] = gains;
+    wait_cycles(120);
+  endtask
+
+  task automatic mixed_burst(int e, int count);
+    for (int i = 0; i < count; i++) begin
+      int r;
+      r = urange(0, REFS - 1);
+      burst_write[i] = 1'b0;
+      burst_wdata[i] = rand32();
+      case (urange(0, 6))
+        0: burst_addr[i] = reg_address(e, R_LOCK);
+        1: burst_addr[i] = hist_address(e, r, urange(0, 31));
+        2: burst_addr[i] = state_address(e, r, urange(0, 4), 1'b0);
+        3: burst_addr[i] = 16'h0008;
+        4: begin
+          burst_addr[i]  = reg_address(e, R_IRQ_MASK);
+          burst_write[i] = 1'b1;
+          burst_wdata[i] = 32'(urange(0, 15) & 4'hd);
+        end
+        5: begin
+          burst_addr[i]  = hist_address(e, r, urange(0, 31));
+          burst_write[i] = 1'b1;
+        end
+        default: burst_addr[i] = 16'h2034 + 16'(urange(0, 3) * 4);
+      endcase
+    end
+    apb_burst(count);
+  endtask
+
+  // full-width integrator sums: random gains, shifts and nominal words
+  function automatic logic [63:0] wild_gains(int r);
+    logic [63:0] word;
+    word[15:0]  = 16'(rand32());
+    word[31:16] = 16'(rand32());
+    word[47:32] = 16'(rand32());
+    word[52:48] = 5'(urange(0, 20));
+    word[57:53] = 5'(urange(0, 12));
+    word[62:58] = 5'(r % 2 == 0 ? urange(0, 6) : urange(6, 24));
+    word[63]    = 1'b0;
+    return word;
+  endfunction
+
+  task automatic run_traffic();
+    logic [31:0] data;
+    bring_up();
+    standard_setup(1'b1);
+
+    // every reference locked on every lane
+    lanes(LANE_SATURATE);
+    for (int i = 0; i < 15 && !all_locked(); i++) wait_cycles(200);
+    for (int e = 0; e < ENGINES; e++)
+      for (int r = 0; r < REFS; r++)
+        if (!loop[e][r].lock) fail($sformatf("traffic: engine %0d reference %0d not locked", e, r));
+
+    // loop registers and gains written while updates are in flight
+    for (int e = 0; e < ENGINES; e++) begin
+      write_in_traffic(e, R_WINDOW, 32'd0, 130);
+      write_in_traffic(e, R_COUNTS, 32'h0301, 30);
+      write_in_traffic(e, R_WINDOW, 32'd24, 130);
+      write_in_traffic(e, R_JUMP, 32'd0, 130);
+      write_in_traffic(e, R_COUNTS, 32'h0101, 60);
+      write_in_traffic(e, R_JUMP, 32'd400, 200);
+      write_in_traffic(e, R_COUNTS, 32'h0304, 30);
+      write_in_traffic(e, R_HISTORY, {16'd3000, 12'd0, 4'((e % 4) + 1)}, 30);
+      resolve_held();
+      write_in_traffic(e, R_HISTORY, {16'd40, 12'd0, 4'((e % 4) + 1)}, 30);
+      resolve_held();
+      gains_in_traffic(e, urange(0, 9), e);
+    end
+    $display("traffic: %0d updates met a write in flight and were settled, %0d of them by reading the state back",
+             resolved_count, read_back_count);
+    if (resolved_count == 0) fail("traffic: no update met a register or coefficient write in flight");
+
+    // transfers with no idle cycle, and history reads in every slot cycle
+    for (int i = 0; i < 12; i++) mixed_burst(i % ENGINES, urange(2, 6));
+    for (int e = 0; e < ENGINES; e++)
+      for (int i = 0; i < 16; i++) begin
+        int r;
+        r = urange(0, REFS - 1);
+        apb_check(hist_address(e, r, (i % 2 == 0) ? int'(loop[e][r].build) : urange(0, 31)));
+      end
+    lanes(LANE_OFF);
+    wait_all_quiet();
+    for (int e = 0; e < ENGINES; e++) read_all_registers(e);
+
+    // full-width integrator sums on four references of every engine
+    for (int e = 0; e < ENGINES; e++) begin
+      set_enable(e, 12'h000);
+      program_engine(e, 0, 400, 4, 3, e % 4, 3000, 4'h0);
+      for (int r = 0; r < 4; r++) begin
+        ref_coeff[e][r]   = wild_gains(r);
+        ref_nominal[e][r] = (r == 3) ? 40'hff_ffff_f000 | 40'(urange(0, 4095)) : 40'({rand32(), rand32()});
+        program_reference(e, r);
+      end
+      lane_refs[e] = 12'h00f;
+      set_enable(e, 12'h00f);
+    end
+    lanes(LANE_SATURATE);
+    wait_cycles(1500);
+    lanes(LANE_OFF);
+    wait_all_quiet();
+    for (int e = 0; e < ENGINES; e++) begin
+      logic [63:0] word;
+      for (int r = 0; r < 4; r++) begin
+        state_read(e, r, 2, word);
+        state_read(e, r, 3, word);
+      end
       read_all_registers(e);
     end
   endtask
@@ -3774,6 +4034,58 @@ module dpll_array_tb;
       apb_write(first, rand32());
       wait_cycles(urange(20, 80));
     end
+    // presetn in the clk cycle between the core's capture and decode of a request
+    for (int k = 0; k < 18; k++) begin
+      logic [15:0] target;
+      target = hist_address(k % ENGINES, 11, k);
+      fork
+        apb_write(target, rand32());
+        begin
+          @(posedge apb_penable);
+          @(posedge pclk);
+          #(0.6 + 0.5 * k);
+          presetn = 1'b0;
+          #40.0;
+          presetn = 1'b1;
+        end
+      join
+      apb_check(target);
+      apb_check(reg_address(k % ENGINES, R_ENABLE));
+    end
+
+    // transfers from the first and second pclk cycle after presetn, then
+    // register reads whose length may vary only by the two synchronizers
+    for (int k = 1; k <= 4; k++) begin
+      int lengths [$];
+      wait_cycles(urange(5, 30));
+      apb_start_edges = (k % 2 == 1) ? 1 : 2;
+      fork
+        begin
+          wait_reset_slot(2, real'(urange(0, 8)));
+          presetn = 1'b0;
+          #40.0;
+          presetn = 1'b1;
+        end
+        begin
+          @(negedge presetn);
+          if (k <= 2) apb_check(reg_address(k % ENGINES, R_ENABLE));
+          else apb_write(hist_address(k % ENGINES, 11, k), rand32());
+        end
+      join
+      apb_start_edges = 1;
+      for (int i = 0; i < 12; i++) begin
+        repeat (4 + i % 4) @(negedge pclk);
+        apb_check(reg_address(k % ENGINES, R_WINDOW));
+        lengths.push_back(last_length);
+      end
+      lengths.sort();
+      $display("apb_reset: reads of one register took %0d to %0d pclk cycles after presetn", lengths[0],
+               lengths[lengths.size() - 1]);
+      if (lengths[lengths.size() - 1] > lengths[0] + 1)
+        fail($sformatf("apb_reset: reads of one register took %0d to %0d pclk cycles after presetn",
+                       lengths[0], lengths[lengths.size() - 1]));
+    end
+
     for (int e = 0; e < ENGINES; e++)
       for (int r = 0; r < 11; r++)
         if (!loop[e][r].lock) fail($sformatf("apb_reset: engine %0d reference %0d lost lock", e, r));
@@ -3867,6 +4179,11 @@ module dpll_array_tb;
     checking          = 1'b0;
     request_count     = 0;
     reply_count       = 0;
+    burst_count       = 0;
+    next_flight_id    = 0;
+    next_write_id     = 0;
+    resolved_count    = 0;
+    read_back_count   = 0;
     requester_busy    = 1'b0;
     watch_on          = 1'b0;
     watch_active      = 1'b0;
@@ -3875,6 +4192,8 @@ module dpll_array_tb;
     apb_reg_max       = 0;
     apb_sram_max      = 0;
     apb_transfers     = 0;
+    apb_start_edges   = 1;
+    last_length       = 0;
     words_seen        = 0;
     max_latency       = 0;
     uncontended_words = 0;
@@ -3979,6 +4298,7 @@ module dpll_array_tb;
       "loss":        run_loss();
       "lock_hits":   run_lock_hits();
       "cancel":      run_cancel();
+      "traffic":     run_traffic();
       default:       fail($sformatf("unknown run %s", test_name));
     endcase
     wait_cycles(20);
