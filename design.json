@@ -43,7 +43,9 @@
       "+test=registers",
       "+test=errors",
       "+test=loss",
-      "+test=lock_hits"
+      "+test=lock_hits",
+      "+test=cancel",
+      "+test=traffic"
     ]
   },
   "spec": "doc/specification.rst",
