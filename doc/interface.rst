@@ -221,21 +221,51 @@ of an enabled reference
 APB writes a state word or history entry of a          The write takes effect. An update of that reference still in
 disabled reference                                     flight was cancelled by the disable, so it cannot overwrite it.
 APB writes COEFFICIENTS or NOMINAL during traffic      The write takes effect at the first update of that reference
-                                                       whose SRAM read of the word comes after the write. NOMINAL is
-                                                       read only by a reference's first update after initialization.
+                                                       whose SRAM read of the word (cycle 1 for COEFFICIENTS, cycle 2
+                                                       for NOMINAL) comes after the write. NOMINAL is read only by a
+                                                       reference's first update after initialization.
 Event sets a W1C bit in the cycle software clears it   The bit stays set.
 Software clears ENABLE bit r while an update of r is   Lock and holdover-ready of r clear at once and its state-valid
 in flight or a sample of r is pending                  flag clears. The pending sample is dropped and the update in
                                                        flight is cancelled: it emits no further word and changes no
                                                        SRAM word, flag or status.
-Loss of reference while an update of r is in flight    As for a disable, and LOSS bit r is set.
+Loss of reference while an update of r is in flight    As for a disable, and LOSS bit r is set. Section 3.6 gives the
+                                                       cycles.
+Loss of reference in the cycle in which r's pending    The sample is dropped and r is not picked, so another eligible
+sample would be picked or a sample of r is written     reference can be picked in that cycle. A sample written to the
+to its slot                                            slot in that cycle is dropped without OVERRUN.
 Two samples of one reference before the first is       The second is dropped and OVERRUN bit r is set.
 picked
-Software writes an engine register (W, J, L, H, k, Q)  Each update samples these registers in fixed cycles of its
-while updates are in flight                            schedule (W and J in cycle 3, k in cycle 4, L and H in cycle 5,
-                                                       Q in cycle 10), so an update in flight may use the old or the
-                                                       new value. The order is free.
+Software writes an engine register (W, J, L, H, k, Q)  Each update takes each field as the register holds it in one
+while updates are in flight                            cycle of the update: W and J in cycle 3, k in cycle 4, L and H
+                                                       in cycle 5, Q in cycle 10. The write lands in one ``clk`` cycle
+                                                       of its transfer, so an update in flight takes the old or the
+                                                       new value of each field, and once one update has taken the
+                                                       new value every later update takes it too. A HISTORY write can
+                                                       give one update the old k and the new Q.
 =====================================================  ===============================================================
+
+3.6 Loss of reference timing
+----------------------------
+
+A loss takes effect in cycle ``d``, the cycle after the second tick, and the
+reference's ``lock_vector`` bit falls in cycle ``d + 2``. An update of the
+reference whose flags are updated (cycle 11) in the tick's cycle or earlier
+clears the tick count first, so it prevents the loss. In cycle ``d`` the
+reference is not picked, and a sample written to its pending slot is dropped.
+A sample written in cycle ``d + 1`` is kept and starts the loop again from
+its first update. An update of the reference that started in cycle ``s`` ends
+as the table below shows.
+
+=========  ===========  ================================  ==============  ==========================
+d - s      Egress word  Flags                             EVENT hit bit   State words, history entry
+=========  ===========  ================================  ==============  ==========================
+0          not started  not started                       not started     not started
+1 to 9     none         not updated                       not set         not written
+10         leaves       not updated                       not set         not written
+11         leaves       updated in cycle ``d``, then      set on a hit    not written
+                        cleared
+=========  ===========  ================================  ==============  ==========================
 
 4 Register transfers
 ====================
@@ -248,6 +278,11 @@ transfer takes about 10 ``pclk`` cycles. ``apb_pslverr`` is valid with
 when it writes a state word or history entry of an enabled reference, or
 when the core is in reset (section 5). A read that ends with PSLVERR returns
 zero.
+
+A transfer may follow the previous one without an idle cycle, as APB3
+allows. Transfers to one register, each started four or more ``pclk`` cycles
+after the previous one ended, take one of two consecutive lengths, because
+only the two synchronizers add a variable delay.
 
 5 Resets
 ========
