@@ -52,15 +52,22 @@ own delay estimates. On this block that left the ``clk`` sinks spread over
 0.87 ns at the slow corner (run R05, placement parasitics), against a limit
 of 0.6 ns; the latest sinks are in the largest gated subtrees. The balance
 pass measures the late arrival of every sink at the slow corner and delays
-each leaf net whose sinks all arrive more than 0.40 ns before the latest
-sink. One delay cell is put on the clock input of the leaf's driving cell,
-the cell of the list below whose delay brings the leaf nearest the middle of
-the window without carrying its latest sink past the clock's latest, and the
-pass repeats until no leaf is left below the window. The leaf net itself is
-not cut, so the leaf keeps its driver and its slew.
+each leaf net whose sinks all arrive more than 0.35 ns before the latest
+sink at the start of the pass. One delay cell is put on the clock input of
+the leaf's driving cell, the cell of the list below whose shift brings the
+leaf nearest the middle of the window without carrying its latest sink past
+that latest sink. The leaf net itself is not cut, so the leaf keeps its
+driver and its slew. A delay cell drives its leaf buffer with a slow edge,
+so it shifts the leaf by more than its own delay. Each round therefore
+measures the shift that every cell in place gave, chooses new cells by the
+mean of those figures, and moves a leaf that passed the latest sink to the
+next smaller cell and one still early to the next larger, until no leaf
+changes. A first trial that chose by the cells' own delays alone raised the
+latest sink by 0.2 ns a round and was stopped.
 
-The delay cells and the delay that the pass assumes for each, into a leaf
-buffer at the slow corner, are listed below.
+The delay cells and the shift that the pass assumes for each until one is
+measured (the cell's delay into a leaf buffer at the slow corner) are listed
+below.
 
 =========================  ==========
 Cell                       Delay (ns)

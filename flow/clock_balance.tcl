@@ -1,29 +1,33 @@
 # =============================================================================
 # clock_balance.tcl
-# Leaf delay buffers that bring early clock sinks into the skew window
+# Leaf delay cells that bring early clock sinks into the skew window
 # =============================================================================
 
 # The tree builder balances the clock-gate branches against the free tree
 # from estimates, and its first tree on this block spread the clk sinks over
 # 0.87 ns at the slow corner against a 0.6 ns limit (run R05). The late end
 # is set by the largest gated branches. Every leaf net whose sinks all
-# arrive more than the window ahead of the latest sink gets one delay cell
-# on its driver's clock input, chosen to bring the leaf to the middle of the
-# window, once a round, until no such leaf is left. The leaf net itself is
-# left whole. Leaves that even the smallest cell would carry past the latest
-# sink are left alone and listed.
+# arrive more than the window ahead of the clock's latest sink at the start
+# gets one delay cell on its driver's clock input, chosen to bring the leaf
+# to the middle of the window; the leaf net itself is left whole. A delay
+# cell loads its leaf buffer with a slow edge, so the shift is larger than
+# the cell's own delay: each round measures the shift that every inserted
+# cell gave and chooses from those figures. Leaves carried past the latest
+# sink take the next smaller cell, early ones the next larger, until no leaf
+# is left outside the window.
 
 set ::clock_balance_clock   clk
-set ::clock_balance_window  0.40
-set ::clock_balance_rounds  8
-# delay cells and their delay into a leaf buffer at the slow corner (ns)
+set ::clock_balance_window  0.35
+set ::clock_balance_rounds  10
+set ::clock_balance_guard   0.03
+# delay cells, smallest first, with the shift assumed before one is measured
+# (delay into a leaf buffer at the slow corner, ns)
 set ::clock_balance_cells {
   sg13g2_buf_8          0.10
   sg13g2_dlygate4sd1_1  0.33
   sg13g2_dlygate4sd2_1  0.41
   sg13g2_dlygate4sd3_1  0.71
 }
-set ::clock_balance_guard   0.03
 # the SRAM branch alignment (flow/sram_clock.tcl) steps with this buffer
 set ::clock_balance_cell    sg13g2_buf_8
 
@@ -51,22 +55,16 @@ proc clock_balance_arrival {pin} {
   return $arrival
 }
 
-proc clock_balance_round {clock index {apply 1}} {
-  set block [ord::get_db_block]
+# Earliest and latest sink of each leaf net: {low high pins}
+proc clock_balance_leaves {clock} {
   set sinks [clock_balance_sinks $clock]
   if {![llength $sinks]} {
     utl::error FLW 922 "Clock $clock has no register sinks."
   }
-
-  # earliest and latest sink of each leaf net
-  set latest -1e9
   set leaves [dict create]
   foreach pin $sinks {
     set arrival [clock_balance_arrival $pin]
     set net [get_full_name [get_nets -of_objects $pin]]
-    if {$arrival > $latest} {
-      set latest $arrival
-    }
     if {[dict exists $leaves $net]} {
       lassign [dict get $leaves $net] low high pins
       dict set leaves $net [list [expr {min($low, $arrival)}] [expr {max($high, $arrival)}] [lappend pins $pin]]
@@ -74,43 +72,116 @@ proc clock_balance_round {clock index {apply 1}} {
       dict set leaves $net [list $arrival $arrival [list $pin]]
     }
   }
+  return $leaves
+}
 
-  set floor [expr {$latest - $::clock_balance_window}]
+proc clock_balance_span {leaves} {
   set earliest 1e9
+  set latest -1e9
   dict for {net entry} $leaves {
     set earliest [expr {min($earliest, [lindex $entry 0])}]
+    set latest [expr {max($latest, [lindex $entry 1])}]
+  }
+  return [list $earliest $latest]
+}
+
+# Shift of each cell kind: the mean of those measured, else the assumed one
+proc clock_balance_shift {cell} {
+  if {[info exists ::clock_balance_measured($cell)] && [llength $::clock_balance_measured($cell)] > 0} {
+    set sum 0.0
+    foreach value $::clock_balance_measured($cell) {
+      set sum [expr {$sum + $value}]
+    }
+    return [expr {$sum / [llength $::clock_balance_measured($cell)]}]
+  }
+  return [dict get $::clock_balance_cells $cell]
+}
+
+# The cell whose shift brings a leaf nearest the middle of the window
+# without its latest sink passing the target
+proc clock_balance_pick {low high} {
+  set middle [expr {$::clock_balance_target - $::clock_balance_window / 2.0}]
+  set want [expr {$middle - ($low + $high) / 2.0}]
+  set room [expr {$::clock_balance_target - $high - $::clock_balance_guard}]
+  set pick ""
+  set best 1e9
+  foreach {cell assumed} $::clock_balance_cells {
+    set shift [clock_balance_shift $cell]
+    if {$shift <= $room && abs($shift - $want) < $best} {
+      set pick $cell
+      set best [expr {abs($shift - $want)}]
+    }
+  }
+  return $pick
+}
+
+proc clock_balance_step {cell direction} {
+  set cells [dict keys $::clock_balance_cells]
+  set index [expr {[lsearch -exact $cells $cell] + $direction}]
+  if {$index < 0 || $index >= [llength $cells]} {
+    return ""
+  }
+  return [lindex $cells $index]
+}
+
+# One round: insert, resize or keep. Returns the number of changes.
+proc clock_balance_round {clock index} {
+  set block [ord::get_db_block]
+  set leaves [clock_balance_leaves $clock]
+  lassign [clock_balance_span $leaves] earliest latest
+  if {![info exists ::clock_balance_target]} {
+    set ::clock_balance_target $latest
+  }
+  set target $::clock_balance_target
+  set floor [expr {$target - $::clock_balance_window}]
+
+  # shifts of the cells in place, against each leaf's own first arrival
+  array unset ::clock_balance_measured
+  dict for {net entry} $leaves {
+    if {[info exists ::clock_balance_cell_of($net)]} {
+      lassign $::clock_balance_cell_of($net) name first
+      set cell [[[$block findInst $name] getMaster] getName]
+      lassign $entry low high
+      lappend ::clock_balance_measured($cell) [expr {($low + $high) / 2.0 - $first}]
+    }
   }
 
   set inserted 0
+  set resized 0
   set stuck 0
-  set middle [expr {$latest - $::clock_balance_window / 2.0}]
+  set resizes {}
   dict for {net entry} $leaves {
     lassign $entry low high pins
+    if {[info exists ::clock_balance_cell_of($net)]} {
+      lassign $::clock_balance_cell_of($net) name first
+      set inst [$block findInst $name]
+      set cell [[$inst getMaster] getName]
+      set step 0
+      if {$high > $target + $::clock_balance_guard} {
+        set step -1
+      } elseif {$low < $floor} {
+        set step 1
+      }
+      if {$step == 0} {
+        continue
+      }
+      # a leaf that turns back has no cell between the two sizes
+      set next [clock_balance_step $cell $step]
+      if {$next eq "" || [info exists ::clock_balance_last($net)] && $::clock_balance_last($net) == -$step} {
+        incr stuck
+        continue
+      }
+      lappend resizes $inst $next
+      set ::clock_balance_last($net) $step
+      incr resized
+      continue
+    }
     if {$low >= $floor} {
       continue
     }
-    # the cell nearest the shift to the middle that keeps the leaf's latest
-    # sink under the clock's latest
-    set want [expr {$middle - ($low + $high) / 2.0}]
-    set room [expr {$latest - $high - $::clock_balance_guard}]
-    set cell ""
-    set best 1e9
-    foreach {name delay} $::clock_balance_cells {
-      if {$delay <= $room && abs($delay - $want) < $best} {
-        set cell $name
-        set best [expr {abs($delay - $want)}]
-      }
-    }
-    if {$cell eq ""} {
-      incr stuck
-      continue
-    }
-    if {!$apply} {
-      incr inserted
-      continue
-    }
+    set cell [clock_balance_pick $low $high]
     set driver [clock_balance_driver_input [[sta::sta_to_db_pin [lindex $pins 0]] getNet]]
-    if {$driver eq ""} {
+    if {$cell eq "" || $driver eq ""} {
       incr stuck
       continue
     }
@@ -125,15 +196,25 @@ proc clock_balance_round {clock index {apply 1}} {
       utl::error FLW 925 "insert_buffer made no $name on $net."
     }
     foreach iterm [$buffer getITerms] {
-      if {[$iterm isOutputSignal] || [$iterm isInputSignal]} {
+      if {[$iterm isOutputSignal]} {
         [$iterm getNet] setSigType CLOCK
       }
     }
+    set ::clock_balance_cell_of($net) [list [$buffer getName] [expr {($low + $high) / 2.0}]]
     incr inserted
   }
-  utl::info FLW 923 [format "Clock balance round %s: sinks %.3f to %.3f ns, %d leaves below %.3f ns %s, %d left (would pass the latest sink)." \
-    $index $earliest $latest $inserted $floor [expr {$apply ? "buffered" : "found"}] $stuck]
-  return $inserted
+  # resized in the database once the buffering is done, since the estimate
+  # does not follow a swap (EST-0104)
+  foreach {inst next} $resizes {
+    $inst swapMaster [[ord::get_db] findMaster $next]
+  }
+  set shifts {}
+  foreach {cell assumed} $::clock_balance_cells {
+    lappend shifts [format "%s %.3f" $cell [clock_balance_shift $cell]]
+  }
+  utl::info FLW 923 [format "Clock balance round %s: sinks %.3f to %.3f ns against %.3f, %d cells inserted, %d resized, %d leaves out of reach; shifts %s." \
+    $index $earliest $latest $target $inserted $resized $stuck [join $shifts ", "]]
+  return [expr {$inserted + $resized}]
 }
 
 # The clock input pin of a leaf net's driving cell (buffer or clock gate),
@@ -159,18 +240,21 @@ proc clock_balance_driver_input {net} {
 }
 
 proc clock_balance {} {
-  set total 0
+  unset -nocomplain ::clock_balance_target
+  array unset ::clock_balance_cell_of
+  array unset ::clock_balance_last
+  set rounds 0
   for {set index 0} {$index < $::clock_balance_rounds} {incr index} {
     estimate_parasitics -placement
-    set inserted [clock_balance_round $::clock_balance_clock $index]
-    if {$inserted == 0} {
+    if {[clock_balance_round $::clock_balance_clock $index] == 0} {
       break
     }
-    incr total $inserted
+    incr rounds
   }
   estimate_parasitics -placement
-  set left [clock_balance_round $::clock_balance_clock final 0]
+  lassign [clock_balance_span [clock_balance_leaves $::clock_balance_clock]] earliest latest
   global_connect
-  utl::info FLW 924 "Clock balance added $total delay cells; $left leaves still below the window."
-  return $total
+  utl::info FLW 924 [format "Clock balance: %d delay cells in %d rounds, sinks %.3f to %.3f ns." \
+    [array size ::clock_balance_cell_of] $rounds $earliest $latest]
+  return [array size ::clock_balance_cell_of]
 }

@@ -1,0 +1,88 @@
+.. ============================================================================
+.. r10_trunk_ladders.rst
+.. Run record: clock-trunk shapes off Metal4 and Metal5, and via ladders
+.. ============================================================================
+
+=====================================================
+R10 clock-trunk shapes off Metal4 and Metal5
+=====================================================
+
+1 The miss
+==========
+
+The manufacturability report of run R08 read a = 5,437, b = 0, c = 0 on the
+final layout. Every one of the 5,437 shapes is a Metal2 or Metal3 wire or
+via pad of a trunk net outside the cells that the trunk connects; no trunk
+shape on Metal4 or Metal5 was below double spacing.
+
+::
+
+  (a) clock trunk segments off Metal4/Metal5 or below double spacing
+    clock nets                      3984
+    trunk nets                      2297
+    trunk shapes on Metal4/Metal5   20361
+    off Metal4/Metal5               5437
+    below double spacing            0
+
+2 Triage of the R08 layout
+==========================
+
+``openroad -python -exit scripts/trunk_triage.py 6_final.odb 5_3_fillcell.odb``
+sorts the shapes of R08's final layout by the net's type, taken from the
+names that the tree builder and the flow's own passes give, and by cause. A
+net with no Metal4 or Metal5 wire at all was joined below Metal4 (pins too
+close for the router to climb); a net whose off-layer shapes all lie within
+2 um of a connected cell was left by a jog at the pin (no straight via stack
+over the pin); the rest run further along Metal2 or Metal3 inside the pin's
+gcell. Nets whose wire differs between the layout before the ECO
+(``5_3_fillcell``) and the final one were rerouted by the ECO. The totals by
+type are listed below.
+
+===================================  =====  ======
+Net type                             Nets   Shapes
+===================================  =====  ======
+tree builder (``clknet_*``)          661    2,700
+balance buffers (``clkbal_*``)       599    2,048
+other (gated roots, gate outputs)    107    396
+SRAM branches (``sram_align_*``)     36     133
+tree builder, clock-gate input       13     111
+other, clock-gate input              11     49
+===================================  =====  ======
+
+The totals by cause are listed below; 13 of the nets (181 shapes) were
+rerouted by the ECO, the rest are as the route stage left them.
+
+===================================================  =====  ======
+Cause                                                Nets   Shapes
+===================================================  =====  ======
+no Metal4/Metal5 wire, pins joined below Metal4      815    2,859
+Metal2/Metal3 run away from the cells (in the gcell) 418    2,067
+jog at the pin, within 2 um of the cell              194    511
+===================================================  =====  ======
+
+The balance buffers sit beside the leaf driver whose net they cut (median
+span 11 um), up to five in a chain, and the SRAM alignment buffers stand in
+chains below each SRAM. The global route of a trunk has Metal1 to Metal4
+guides in the gcell of every pin (7.2 um) and only Metal4 and Metal5 between
+gcells, so two pins in neighbouring gcells may be joined on Metal3, and the
+router takes Metal2 and Metal3 freely within a pin's gcell before it climbs.
+One R08 net, for example, joins a ``sg13g2_buf_16`` to the abutting balance
+buffer by a 9.3 um Metal3 wire inside their two gcells.
+
+3 Attempts
+==========
+
+3.1 Trunks rerouted alone on R08's routed layout (R10a)
+-------------------------------------------------------
+
+Every trunk of R08's ``5_3_fillcell.odb`` lost its wires and was routed
+again on the routed layout, with each trunk pin lifted to Metal4 by a via
+ladder (``flow/trunk_ladder.tcl``, first form without guide changes). The
+router converged (12,629, 4,407, 4,409, 149, 1, 0 violations), and the
+report read 3,921 shapes off Metal4 and Metal5 and 3,826 below double
+spacing. The router still joined the Metal4 pins through Metal2 and Metal3
+where the guides had those layers, and next to the ladder pins other nets
+ran on the neighbouring Metal4 track, 0.28 um from the trunk (2,394 of the
+3,826). Two fixes followed: trunks whose pins all have a ladder lose their
+Metal1 to Metal3 guides to Metal4, and the Metal4 tracks beside a ladder pin
+are obstructed in the ladder master.
