@@ -3,24 +3,26 @@
 # Detailed routing with trunk ladders, antenna repair and fill
 # =============================================================================
 
-# Reads ROUTE_IN and writes ROUTE_OUT in the results folder. The route stage
-# starts from global routing with ROUTE_FILL_FIRST set, and the ECO stage
-# from its incremental global route. The stock script cannot serve: its
-# route check runs after the hook that swaps the trunk cells to their ladder
-# masters, and fails on the swapped cells (map::at).
+# ROUTE_MODE route reads ROUTE_IN and writes ROUTE_OUT in the results folder;
+# antenna and finish rework ROUTE_OUT in place. The route stage starts from
+# global routing with ROUTE_FILL_FIRST set, the ECO stage from its
+# incremental global route. The stock script cannot serve: its route check
+# runs after the hook that swaps the trunk cells to their ladder masters,
+# and fails on them (map::at). Each antenna round is a session of its own,
+# since the global router marks every net of a swapped cell for rerouting
+# and the next repair_antennas in the same session would reroute them all.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/$::env(ROUTE_IN)
+set mode $::env(ROUTE_MODE)
 set stem [file rootname $::env(ROUTE_OUT)]
-
-# Fill without decap, placed before the detailed router so that it routes
-# around them; the fill stage after it then finds the rows full.
-set fill_first [expr {[info exists ::env(ROUTE_FILL_FIRST)] && $::env(ROUTE_FILL_FIRST)}]
-if {$fill_first} {
-  filler_placement $::env(FILL_CELLS)
-  check_placement
-  global_connect
+set out $::env(RESULTS_DIR)/$::env(ROUTE_OUT)
+if {$mode eq "route"} {
+  read_db $::env(RESULTS_DIR)/$::env(ROUTE_IN)
+} elseif {$mode in {antenna finish}} {
+  read_db $out
+} else {
+  error "route: unknown ROUTE_MODE $mode"
 }
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/${stem}_drc.rpt -verbose 1]
@@ -36,24 +38,57 @@ append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 # Trunk pins lifted to Metal4 for the router, and the ladders written into
 # the nets after it (flow/trunk_ladder.tcl)
 source $::env(FLOW_HOOKS)/trunk_ladder.tcl
-ladder_begin
-detailed_route {*}$route_args
-ladder_end
 
-# The fill placed ahead of the router leaves no site for a diode, so the
-# repair would fail in legalization (DPL-0036): the fill comes out around
-# it. repair_antennas reports success whether or not it found a violation,
-# so each round starts from the checker's count.
-remove_fillers
-for {set round 0} {$round < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {incr round} {
-  if {[check_antennas] == 0} {
-    break
+# -----------------------------------------------------------------------------
+# Route
+# -----------------------------------------------------------------------------
+
+if {$mode eq "route"} {
+  # Fill without decap, placed before the detailed router so that it routes
+  # around them.
+  if {[info exists ::env(ROUTE_FILL_FIRST)] && $::env(ROUTE_FILL_FIRST)} {
+    filler_placement $::env(FILL_CELLS)
+    check_placement
+    global_connect
+  }
+  ladder_begin
+  detailed_route {*}$route_args
+  ladder_end
+  write_db $out
+  exit
+}
+
+# -----------------------------------------------------------------------------
+# Antenna round
+# -----------------------------------------------------------------------------
+
+# The fill leaves no site for a diode, so the repair would fail in
+# legalization (DPL-0036): the fill comes out around it. repair_antennas
+# reports success whether or not it found a violation, so the round starts
+# from the checker's count, which it leaves for the flow to read.
+if {$mode eq "antenna"} {
+  remove_fillers
+  set violations [check_antennas]
+  set handle [open $::env(RESULTS_DIR)/${stem}_antennas.txt w]
+  puts $handle $violations
+  close $handle
+  if {$violations == 0} {
+    puts "route: no antenna violation"
+    exit
   }
   repair_antennas
   ladder_begin
   detailed_route {*}$route_args
   ladder_end
+  write_db $out
+  exit
 }
+
+# -----------------------------------------------------------------------------
+# Finish
+# -----------------------------------------------------------------------------
+
+remove_fillers
 filler_placement $::env(FILL_CELLS)
 global_connect
 # A placement miss is listed, not fatal: the cells are routed by now, and
@@ -74,5 +109,4 @@ foreach net [[ord::get_db_block] getNets] {
 if {[llength $unrouted] > 0} {
   error "route: [llength $unrouted] nets left without wires: [lrange $unrouted 0 9]"
 }
-
-write_db $::env(RESULTS_DIR)/$::env(ROUTE_OUT)
+write_db $out

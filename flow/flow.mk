@@ -147,8 +147,7 @@ $(FLOW_STAMPS)/grt.done: $(FLOW_STAMPS)/cts.done $(FLOW_STAMPS)/grt.key
 
 # flow/detail_route.tcl in place of the stock step (see its header)
 $(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/grt.done $(FLOW_STAMPS)/route.key
-	ROUTE_IN=5_1_grt.odb ROUTE_OUT=5_2_route.odb ROUTE_FILL_FIRST=1 $(ROUTE_RUN) RUN_LOG_NAME_STEM=5_2_route
-	test -s $(FLOW_RESULTS)/5_2_route.odb
+	$(call detail_route,5_1_grt.odb,5_2_route.odb,1)
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
@@ -160,6 +159,20 @@ $(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/grt.done $(FLOW_STAMPS)/route.key
 # pin over its limit. 5_route.odb is the result.
 ECO_RUN        = $(ORFS) run RUN_SCRIPT=$(abspath $(FLOW_DIR)/eco.tcl)
 ROUTE_RUN      = $(ORFS) run RUN_SCRIPT=$(abspath $(FLOW_DIR)/detail_route.tcl)
+ANTENNA_ROUNDS = $(shell sed -n 's/^export MAX_REPAIR_ANTENNAS_ITER_DRT *= *//p' $(FLOW_DIR)/config.mk)
+
+# $(call detail_route,input,output,fill first): the route session, antenna
+# rounds until the checker finds none, then the fill (flow/detail_route.tcl)
+define detail_route
+	ROUTE_MODE=route ROUTE_IN=$(1) ROUTE_OUT=$(2) ROUTE_FILL_FIRST=$(3) $(ROUTE_RUN) \
+	  RUN_LOG_NAME_STEM=$(basename $(2))_route
+	test -s $(FLOW_RESULTS)/$(2)
+	for round in $$(seq 1 $(ANTENNA_ROUNDS)); do \
+	  ROUTE_MODE=antenna ROUTE_OUT=$(2) $(ROUTE_RUN) RUN_LOG_NAME_STEM=$(basename $(2))_antenna$$round || exit 1; \
+	  [ "$$(cat $(FLOW_RESULTS)/$(basename $(2))_antennas.txt)" = 0 ] && break; \
+	done; true
+	ROUTE_MODE=finish ROUTE_OUT=$(2) $(ROUTE_RUN) RUN_LOG_NAME_STEM=$(basename $(2))_finish
+endef
 ECO_PARASITICS = $(SIGNOFF) run $(CONFIG) --only parasitics -D variant=$(FLOW_VARIANT)
 ECO_WORK       = $(BUILD)/eco/$(FLOW_VARIANT)
 
@@ -169,12 +182,18 @@ define eco_round
 	test -s $(ECO_WORK)/$(2)/parasitics/slow_1p08V_125C.spef
 	ECO_IN=$(1).odb ECO_OUT=$(2).odb ECO_SPEF_DIR=$(abspath $(ECO_WORK)/$(2)/parasitics) \
 	  ECO_SDC=$(abspath $(3)) ECO_MODE=$(4) $(ECO_RUN) RUN_LOG_NAME_STEM=$(2)
-	if [ "$(4)" != check ]; then \
-	  if [ -s $(FLOW_RESULTS)/$(2)_grt.odb ]; then \
-	    ROUTE_IN=$(2)_grt.odb ROUTE_OUT=$(2).odb $(ROUTE_RUN) RUN_LOG_NAME_STEM=$(2)_route; \
-	  else cp $(FLOW_RESULTS)/$(1).odb $(FLOW_RESULTS)/$(2).odb; fi; \
-	  test -s $(FLOW_RESULTS)/$(2).odb; fi
+	$(if $(filter check,$(4)),,if [ ! -s $(FLOW_RESULTS)/$(2)_grt.odb ]; then \
+	  cp $(FLOW_RESULTS)/$(1).odb $(FLOW_RESULTS)/$(2).odb; fi)
+	$(if $(filter check,$(4)),,if [ -s $(FLOW_RESULTS)/$(2)_grt.odb ]; then \
+	  $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory eco-route ECO_ROUTE_IN=$(2)_grt.odb \
+	    ECO_ROUTE_OUT=$(2).odb FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES) BUILD=$(BUILD); fi)
+	$(if $(filter check,$(4)),,test -s $(FLOW_RESULTS)/$(2).odb)
 endef
+
+# one ECO round's detailed route, called by eco_round
+.PHONY: eco-route
+eco-route:
+	$(call detail_route,$(ECO_ROUTE_IN),$(ECO_ROUTE_OUT),0)
 
 $(FLOW_STAMPS)/eco.done: $(FLOW_STAMPS)/route.done $(FLOW_STAMPS)/eco.key
 	rm -f $(FLOW_RESULTS)/5_4_eco_* $(FLOW_RESULTS)/5_5_eco_* $(FLOW_RESULTS)/5_6_eco_* \
