@@ -13,13 +13,16 @@ Hartberg-DPLL array verification plan
 The self-checking testbench ``dpll_array_tb`` (``tb/dpll_array_tb.sv``)
 drives the top at its ports only and instantiates it once as ``dut`` with its
 default parameter. It was written from the Hartberg-DPLL array specification
-and the interface specification, without reference to the RTL. Verilator
-builds it with ``--binary --timing``, and each run is selected with
-``+test=NAME``. ``+seed=N`` changes the stimulus and the phase of ``pclk``,
+and the interface specification, without reference to the RTL. Two later
+statements of the interface specification, the cycles in which an update
+samples the loop registers (section 3.5) and the cycles of a loss of
+reference (section 3.6), were written down from the RTL's behaviour, and the
+testbench checks them as specified. Verilator builds it with ``--binary
+--timing``, and each run is selected with ``+test=NAME``. ``+seed=N`` changes the stimulus and the phase of ``pclk``,
 and ``+period_ns`` sets the ``clk`` period (8.695 ns by default).
 
 The testbench holds its own scoreboard of the whole block. It implements the
-loop arithmetic of specification section 3 for each of the 48 references,
+loop arithmetic of specification section 3 for each of the 36 references,
 including decode, phase hit, lock detector, history averaging and holdover
 sweep. It also models the schedule of specification section 4: pending slots,
 the start rule (exactly 8, or 15 and more cycles after the last start), the
@@ -30,13 +33,28 @@ index, frequency word and cycle exactly. A word that is not predicted fails
 the run. The scoreboard also keeps a shadow of both SRAMs, the engine
 registers and the status bits.
 
+The first loss of reference on an engine shows the phase of its tick
+counter, three cycles before the lock bit falls. From then on the scoreboard
+counts ticks for every reference and predicts each loss, and the clear is
+applied in its own cycle as section 3.6 of the interface specification gives
+it. A loop-register or coefficient write lands in an unknown cycle of its
+transfer. Each update whose sampling cycles fall in that transfer is
+computed for every landing cycle range that its sampling cycles tell apart,
+and the results that differ are kept as outcomes. The egress word in cycle
+11 or the lock pin in cycle 12 picks one. Where neither can, the reference is
+held and the outcome is picked by reading back S0 to S2, the history entry
+and HOLDOVER. The landing cycle ranges of all outcomes picked for one write
+must overlap.
+
 Both clocks are free-running and asynchronous. ``pclk`` (20 ns) starts at an
 odd, seed-dependent phase, and the ratio of the periods sweeps the phase
 during a run. Ingress inputs are driven and egress outputs sampled at the
 falling ``clk`` edge. The APB3 master drives at the falling ``pclk`` edge and
 samples ``apb_pready``, ``apb_prdata`` and ``apb_pslverr`` 1 ns before the
-rising edge. Every run has a watchdog of 3 ms of simulated time and a
-200-cycle limit on each APB transfer. No output is judged before ``rst_n``
+rising edge. It can also chain up to eight transfers, each starting in the
+cycle after the previous one completed with ``apb_psel`` still high. Every
+run has a watchdog of 3 ms of simulated time and a 200-cycle limit on each
+APB transfer. No output is judged before ``rst_n``
 has been released, and no check depends on data that the specification
 leaves undefined (the egress fields while ``egr_valid`` is low, or
 ``apb_prdata`` outside a read response).
@@ -70,61 +88,86 @@ state RAM reads                 the word from before or after any write-back in 
 history RAM reads               the entry from before or after any write in the transfer
 ingress after ``rst_n``         samples at the first and second ``clk`` edges after the release
                                 are ignored, from the third edge they are taken
+loss of reference               once the engine's tick phase is known, the cycle of every loss and
+                                what it does to the pick, the pending slot and the updates in
+                                flight (interface specification, section 3.6)
+writes in flight                one permitted outcome for each update that met a loop-register or
+                                coefficient write, and one landing cycle for the write
 ==============================  =================================================================
 
 3 Runs
 ======
 
-The runs and their coverage are listed below. Simulated time was measured
-at ``ENGINES`` = 4 with seed 1, and wall time at ``ENGINES`` = 3 with seed 5,
-where every engine plays every vector case. All ten runs take about 6.3 s
-together.
+The runs and their coverage are listed below. Simulated and wall time were
+measured at ``ENGINES`` = 3 with seed 1 in the sign-off function check of
+commit a99378a (``signoff run signoff/dpll_array.toml --only
+lock,design,bench,coverage,mutants``), on a shared machine. All twelve runs
+take 2.6 ms of simulated time and 5.3 s together.
 
-===========  ========================================================  ===========  =========  =====
-Run          What it checks                                            Findings     Simulated  Wall
-===========  ========================================================  ===========  =========  =====
-workload     isolated samples on idle engines, then one sample per 8   DR-4         189 us     0.4 s
+===========  ========================================================  ============  =========  ======
+Run          What it checks                                            Findings      Simulated  Wall
+===========  ========================================================  ============  =========  ======
+workload     isolated samples on idle engines, then one sample per 8   DR-4          173 us     0.22 s
              cycles on every lane for 5,000 cycles with all 36
              references enabled and locked (8 kHz references among
              them), then random arrivals that meet contention, then
              idle again; register and SRAM reads under load; update
              interval and latency figures
-vectors      the seven loop cases of tests/cases, each played on       DR-2, DR-3,  1 ms       3.1 s
+vectors      the seven loop cases of tests/cases, each played on       DR-2, DR-3,   1 ms       2.71 s
              every engine, with the final history entries and state    DR-4, DR-6
              words read back
-schedule     schedule_offsets (a second sample at each offset 8 to 15  DR-1         49 us      0.1 s
+schedule     schedule_offsets (a second sample at each offset 8 to 15  DR-1          48 us      0.07 s
              after a start, saturation, round robin) on two engines,
              egress cycles against the vector and the scoreboard
-core_reset   ``rst_n`` alone for 40 ns in mid-traffic, asserted in     DR-7         250 us     0.4 s
+core_reset   ``rst_n`` alone for 40 ns in mid-traffic, asserted in     DR-7          192 us     0.34 s
              each ``pclk`` cycle of one transfer and once before it
              starts; samples at the second and third edge after
              release; a transfer in the first cycle after the reset
              ends; registers cleared, SRAM kept
-apb_reset    ``presetn`` alone for 40 ns in each ``pclk`` cycle of a   DR-7         90 us      0.2 s
+apb_reset    ``presetn`` alone for 40 ns in each ``pclk`` cycle of a   DR-7, R2-3    97 us      0.14 s
              transfer and while idle, with traffic; a write or read
-             in the first ``pclk`` cycle after, read back; every lock
+             in the first ``pclk`` cycle after, read back;
+             ``presetn`` in 18 steps of 0.5 ns after a request
+             rises, so that the request falls between its capture
+             and its decode; a transfer from the first and from the
+             second ``pclk`` cycle after ``presetn``, then register
+             reads whose lengths may differ by one cycle; every lock
              kept
-both_resets  both resets together and overlapping in each order, each  DR-7         261 us     0.5 s
+both_resets  both resets together and overlapping in each order, each  DR-7          218 us     0.41 s
              pulse at least 40 ns long, with a transfer in flight;
              first transfers after, registers cleared, SRAM kept
-registers    reset values, read-write fields and masks, ``k`` above    DR-5         271 us     0.6 s
+registers    reset values, read-write fields and masks, ``k`` above    DR-5          240 us     0.41 s
              8, read-only writes, unmapped pages, 64-bit halves
-             (stage, commit, latch, per engine), refused writes, W1C
-             with an event in every cycle of the clear, SRAM access
-             on the word a busy engine updates, gain change with the
-             update between the two halves
-errors       disabled reference dropped, overrun at the pick cycle,    DR-9         133 us     0.3 s
+             (stage, commit, latch, per engine), refused writes, loop
+             words refused on an enabled reference and taken on a
+             disabled one on every engine, W1C with an event in every
+             cycle of the clear, SRAM access on the word a busy
+             engine updates, gain change with the update between the
+             two halves
+errors       disabled reference dropped, overrun at the pick cycle,    DR-9          102 us     0.13 s
              bad index on each lane, overruns under load, disable
              with an update in flight and the next sample pending,
              enable again
-loss         loss of a locked reference at the second tick, LOSS and   DR-9         109 us     0.3 s
+loss         loss of a locked reference at the second tick, LOSS and   DR-9          95 us      0.19 s
              ``irq``, return through the first-update rule, disable
              and enable with a new nominal word
-lock_hits    lock, unlock through the window, phase hit with lock      DR-3, DR-10  142 us     0.3 s
+lock_hits    lock, unlock through the window, phase hit with lock      DR-3, DR-10   127 us     0.22 s
              kept, hit limit, frequency step re-acquired, holdover-
              ready after random SRAM contents and with a zero
              threshold
-===========  ========================================================  ===========  =========  =====
+cancel       every reference of every engine stopped while the others  DR-9, R2-1,   110 us     0.21 s
+             run and lost at the second tick; the first loss of each   R2-5
+             engine gives the tick phase, and every later loss meets
+             a pick (another pending reference is picked instead),
+             slot writes in its cycle and the next, or an update that
+             started 0 to 11 cycles before; OVERRUN stays clear
+traffic      W, J, L and H, k and Q, and COEFFICIENTS written with     DR-5          163 us     0.24 s
+             every lane saturated, each update settled by its word,
+             lock pin or read-back; back-to-back transfers; history
+             reads under load; random gains, shifts and nominal words
+             on every engine, which give full-width integrator sums,
+             saturation, the clamp of F and wraps of P
+===========  ========================================================  ============  =========  ======
 
 The findings DR-8 and DR-11 to DR-16 concern timing, the power grid and the
 layout, and are covered by the sign-off checks, not by this testbench.
@@ -136,7 +179,8 @@ The workload run prints the two figures below. The update interval is the
 mean number of cycles between egress words of each engine during the
 saturated phase, averaged over the engines. The latency is the longest
 number of cycles from the presentation of a sample to its word, over every
-sample that met no contention.
+sample that met no contention. The seed 1 values are those of the sign-off
+run of section 3, at three engines.
 
 ===============================  =====  =========  ======
 Figure                           Limit  Specified  Seed 1
@@ -178,6 +222,9 @@ Case                                            Accepted
 ==============================================  ============================================
 APB write lands at an unknown ``clk`` cycle     flags that it changes are not compared until
                                                 3 cycles after the transfer
+loop-register or coefficient write with         each outcome that a landing cycle within the
+updates in flight                               transfer gives, picked by the egress word,
+                                                the lock pin or a read-back of the state
 W1C clear meets a status event in its transfer  the bit is not compared until the next event
                                                 or clear
 disable with an update in flight                the cycle of the disable is taken from the
@@ -188,46 +235,62 @@ disable with an update in flight                the cycle of the disable is take
 core reset during a write-back                  each state word holds either version
 ``rst_n`` falls in the last ``pclk`` cycle of   either response; a reset seen in any earlier
 a transfer, after ``apb_pready`` rose           cycle of the transfer requires PSLVERR
-loss of reference                               the fall of the lock bit, between one and
-                                                two tick periods after the last update
+first loss of reference of an engine            the fall of the lock bit, between one and
+                                                two tick periods after the last update;
+                                                every later loss is predicted exactly
 ==============================================  ============================================
 
 7 Limitations
 =============
 
-The scoreboard does not model the loss-of-reference tick counter, whose
-phase is not visible at the ports. The loss run takes the loss from the lock
-bit and checks its timing against one and two tick periods. A loss with an
-update in flight is not produced. Back-to-back APB transfers without an idle
-cycle are not exercised. Register writes to loop thresholds are made only
-while the engine is idle, because the cycle at which they land is not
-defined.
+The tick phase of an engine is not visible at the ports until its first loss,
+so that loss is judged against one and two tick periods, and a core reset or
+a LOSS_TICK write makes the phase unknown again. The exact rules of a clear
+are checked on losses only. A disable cannot be placed in a chosen cycle,
+because the cycle in which an ENABLE write lands is not visible, so it is
+judged from the fall of the lock bit with the margins of section 6. A disable
+would not show a sample written to the slot in its cycle either, because
+ENABLE falls in the same cycle as the clear and drops the sample by itself.
+
+The cycle in which a register write lands is only known to lie within its
+transfer of about 20 ``clk`` cycles. The sampling cycles of section 3.5 of
+the interface specification are therefore checked to within one transfer:
+every update takes the old or the new value, later updates never take an
+older value than earlier ones, and the landing cycles implied by all the
+updates that met one write overlap. A NOMINAL write with a first update in
+flight is not made.
+
+The testbench cannot tell in which slot cycle an APB history access is
+served, so the reads under load in the traffic run reach the free slot cycles
+0, 1, 5, 6 and 7 by their random arrival and not by construction.
 
 8 Mutants that survive
 ======================
 
-The mutant check of ``signoff`` (run ``make function``) caught 26 of 30
-mutants over all modules and 15 of 20 in control logic, above its bars of 85%
-and 70%. Line coverage was 98.1% and branch coverage 97.2%. The survivors
-are gaps of this testbench, listed below.
+The mutant check of ``signoff`` (run ``make function``) on commit a99378a
+caught 29 of 30 mutants over all modules and 19 of 20 in control logic,
+against bars of 85% and 70%. One more control mutant was proved equivalent. Line coverage was 99.7% and branch coverage 99.2%. On commit 80655af,
+before the runs cancel and traffic and the additions to apb_reset and
+registers, the same check caught 26 of 30 and 15 of 20, with 98.1% of lines
+and 97.2% of branches. The two survivors are listed below with the reason
+that no test reaches them.
 
-======================================================  ==================================================
-Survivor                                                Missing test
-======================================================  ==================================================
-sample_store: clear ignored in the pick mask            a disable written in the exact cycle in which the
-                                                        reference's pending sample is picked
-sample_store: clear ignored for a same-cycle arrival    a sample arriving in the cycle of its disable
-apb_bridge: wrong state after an abandoned request      a request that falls between its capture and
-                                                        its decode (presetn in that one cycle)
-engine_regs: loss counter cleared while enabled         loss of reference on every reference of every
-                                                        engine, not only on one reference
-engine_regs: update of another reference clears a       loss on one reference while the other references
-loss count                                              of its engine keep running
-engine_regs: refusal of state writes inverted           state-word writes to enabled and disabled
-                                                        references on every engine
-sat_accumulator: one prefix bit of the first            integrator sums with long carry chains on every
-integrator stuck                                        engine
-apb_slave: settle count                                 a transfer started in the first two ``pclk``
-                                                        cycles after presetn rises
-update_engine: history read issue flag                  APB history reads in each history slot cycle
-======================================================  ==================================================
+========================================================  ==================================================
+Survivor                                                  Why no test shows it
+========================================================  ==================================================
+apb_bridge: in WAIT_LOW the held state has bit 2 stuck    The bridge then passes through ACKED and reaches
+at 1 (mutant 6)                                           IDLE one cycle before its settle count ends.
+                                                          After a core reset of at least 40 ns, a new
+                                                          request is raised no sooner than the third
+                                                          ``pclk`` edge after ``rst_n`` rises, and the core
+                                                          sees it no sooner than 48 ns after the rise.
+                                                          Both versions are in IDLE by 44 ns. The runs
+                                                          core_reset,
+                                                          both_resets and apb_reset (``presetn`` between
+                                                          capture and decode) still miss it.
+update_engine: the history read capture is also enabled   The extra capture after a write either falls on
+after a history write (mutant 96)                         the edge at which the value it replaces is used,
+                                                          or is replaced by a read's capture before any use.
+                                                          No port sees it. The history reads in every slot
+                                                          cycle of the traffic run still miss it.
+========================================================  ==================================================
