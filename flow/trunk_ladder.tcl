@@ -105,7 +105,8 @@ proc ladder_has_stack {iterm via3_points} {
 # the pin or at least a spacing from every other Metal1 shape of the cell,
 # and where the patches fit inside the cell. Master coordinates; the cell's
 # origin lies on the track grid in every orientation, since the rows and
-# sites are multiples of both pitches. A site is {distance x y via patches}.
+# sites are multiples of both pitches. A site is {distance x y via
+# patch_sets}.
 proc ladder_sites {master mterm} {
   set key "[$master getName]/[$mterm getName]"
   if {[info exists ::ladder_site_cache($key)]} {
@@ -149,8 +150,8 @@ proc ladder_sites {master mterm} {
         if {"$x,$y" in $seen} {
           continue
         }
-        set patches [ladder_patches $x $y $width $height]
-        if {$patches eq ""} {
+        set patches [ladder_patch_sets $x $y $width $height]
+        if {[llength $patches] == 0} {
           continue
         }
         foreach via_name $::ladder_vias {
@@ -211,10 +212,11 @@ proc ladder_via_box {via layer_name} {
 }
 
 # Patch rectangles of a ladder at (x, y) in master coordinates, by layer:
-# Metal2 and Metal4 run up, Metal3 across, each slid along its length to fit
-# inside the cell while it still covers the via pads. Empty where one
-# cannot fit.
-proc ladder_patches {x y width height} {
+# Metal2 and Metal4 run up, Metal3 across, each centred on the vias or slid
+# to one end of its pads (up_slide for Metal2 and Metal4, across_slide for
+# Metal3: centre, low or high), then kept inside the cell while it still
+# covers the pads. Empty where one cannot fit.
+proc ladder_patches {x y width height {up_slide centre} {across_slide centre}} {
   set long [ladder_dbu $::ladder_patch_long]
   set half_width [ladder_dbu [expr {$::ladder_patch_width / 2}]]
   set pad [ladder_dbu $::ladder_pad_half]
@@ -226,16 +228,23 @@ proc ladder_patches {x y width height} {
       set limit $width
       set side $y
       set side_limit $height
+      set slide $across_slide
     } else {
       set centre $y
       set limit $height
       set side $x
       set side_limit $width
+      set slide $up_slide
     }
     if {$side - $half_width < $edge || $side + $half_width > $side_limit - $edge} {
       return ""
     }
-    set low [expr {max($centre - $long / 2, $edge)}]
+    switch -- $slide {
+      low     { set low [expr {$centre + $pad - $long}] }
+      high    { set low [expr {$centre - $pad}] }
+      default { set low [expr {$centre - $long / 2}] }
+    }
+    set low [expr {max($low, $edge)}]
     set low [expr {min($low, $limit - $edge - $long)}]
     if {$low < $edge || $low > $centre - $pad || $low + $long < $centre + $pad} {
       return ""
@@ -247,6 +256,20 @@ proc ladder_patches {x y width height} {
     }
   }
   return $patches
+}
+
+# Every distinct patch set of a ladder at (x, y), the centred one first
+proc ladder_patch_sets {x y width height} {
+  set sets {}
+  foreach up {centre low high} {
+    foreach across {centre low high} {
+      set patches [ladder_patches $x $y $width $height $up $across]
+      if {$patches ne "" && $patches ni $sets} {
+        lappend sets $patches
+      }
+    }
+  }
+  return $sets
 }
 
 # -----------------------------------------------------------------------------
@@ -371,7 +394,7 @@ proc ladder_master_name {master choice} {
   set name "[$master getName]_ladder"
   foreach pin [lsort [dict keys $choice]] {
     set site [dict get $choice $pin]
-    append name "_${pin}_[lindex $site 1]_[lindex $site 2]"
+    append name "_${pin}_[lindex $site 1]_[lindex $site 2]_[lindex $site 5]"
   }
   return $name
 }
@@ -565,19 +588,26 @@ proc ladder_begin {} {
       set pin_name [[$iterm getMTerm] getName]
       set found 0
       foreach site [ladder_sites $master [$iterm getMTerm]] {
-        set patches [ladder_place_patches $inst [lindex $site 4]]
-        set clear [ladder_clear_of_grid $patches]
-        foreach other $taken {
-          foreach {layer rect} $patches {
-            if {[ladder_gap $rect [dict get $other $layer]] < $spacing} {
-              set clear 0
+        set variant 0
+        foreach patch_set [lindex $site 4] {
+          set patches [ladder_place_patches $inst $patch_set]
+          set clear [ladder_clear_of_grid $patches]
+          foreach other $taken {
+            foreach {layer rect} $patches {
+              if {[ladder_gap $rect [dict get $other $layer]] < $spacing} {
+                set clear 0
+              }
             }
           }
+          if {$clear} {
+            dict set choice $pin_name [list {*}[lrange $site 0 3] $patch_set $variant]
+            lappend taken $patches
+            set found 1
+            break
+          }
+          incr variant
         }
-        if {$clear} {
-          dict set choice $pin_name $site
-          lappend taken $patches
-          set found 1
+        if {$found} {
           break
         }
       }
