@@ -61,8 +61,9 @@ driver and its slew. A delay cell drives its leaf buffer with a slow edge,
 so it shifts the leaf by more than its own delay. Each round therefore
 measures the shift that every cell in place gave, chooses new cells by the
 mean of those figures, and moves a leaf that passed the latest sink to the
-next smaller cell and one still early to the next larger, until no leaf
-changes. A first trial that chose by the cells' own delays alone raised the
+next smaller cell (or takes its cell out where it is the smallest) and one
+still early to the next larger, until no leaf changes. A leaf that turns
+back is left as it is. A first trial that chose by the cells' own delays alone raised the
 latest sink by 0.2 ns a round and was stopped.
 
 The delay cells and the shift that the pass assumes for each until one is

@@ -71,17 +71,21 @@ gcells, the whole way between them. Every trunk pin therefore gets a via
 ladder for detailed routing (``flow/trunk_ladder.tcl``):
 
 #. A ladder site is a crossing of a Metal2/Metal4 track (x a multiple of
-   0.48 um) and a Metal3 track (y a multiple of 0.42 um) on the pin where
-   a Via1 lands with its Metal1 pad inside the pin, or at least 0.18 um
-   from every other Metal1 shape of the cell, and where the patches fit
-   inside the cell: 0.20 x 0.76 um on Metal2 and Metal4 up and on Metal3
-   across (0.152 um2, over the 0.144 um2 minimum area), 0.105 um inside the
-   outline on Metal2 and Metal3 and 0.21 um on Metal4, so that ladders of
-   abutting cells keep the spacing and the trunk spacing. The rows and sites
-   are multiples of both pitches, so a site in master coordinates lies on
-   the tracks in every orientation. The site nearest the pin's centre that
-   keeps 0.21 um (Metal2, Metal3) and 0.42 um (Metal4) from the power grid
-   and from the cell's other ladder is taken.
+   0.48 um) and a Metal3 track (y a multiple of 0.42 um) where a Via1 lands
+   on the pin with its Metal1 pad inside the pin, or at least 0.18 um from
+   every other Metal1 shape of the cell. A Via1 up to one track beside a pin
+   rectangle is joined to it by a Metal1 bridge as tall as its pad. Via2
+   and Via3 stand over the Via1 or up to three tracks from it along Metal2.
+   The patches must fit inside the cell: 0.20 x 0.76 um on Metal2 and
+   Metal4 up and on Metal3 across (0.152 um2, over the 0.144 um2 minimum
+   area), each centred on its vias or slid to one end of their pads, with
+   Metal2 reaching both vias, 0.105 um inside the outline on Metal2 and
+   Metal3 and 0.21 um on Metal4, so that ladders of abutting cells keep the
+   spacing and the trunk spacing. The rows and sites are multiples of both
+   pitches, so a site in master coordinates lies on the tracks in every
+   orientation. Of the sites that keep 0.21 um (Metal2, Metal3) and 0.42 um
+   (Metal4) from the power grid and from the cell's other ladder, the
+   straight stack nearest the pin's centre is taken first.
 #. Before the detailed router, each trunk cell is swapped to a copy of its
    master in which each trunk pin is a Metal4 rectangle at its site, its
    Metal1 shapes and the Metal2 and Metal3 patches are obstructions, and the
@@ -91,14 +95,18 @@ ladder for detailed routing (``flow/trunk_ladder.tcl``):
    trunk whose pins all have a ladder loses its Metal1 to Metal3 guides to
    Metal4.
 #. After the router, every cell goes back to its own master and each
-   ladder is written into its net's wire: Via1, Via2 and Via3 stacked at
-   the site with the three patches. A later session finds a pin's ladder in
-   the wire (Via1, Via2 and Via3 at one of its sites) and leaves that pin
-   alone, so only new and rerouted trunk pins are lifted again.
+   ladder is written into its net's wire: the bridge, Via1, the Metal2 run
+   to the stack, Via2 and Via3, with the three patches. A later session
+   finds a pin's ladder in the wire (its Via1 and Via3 at one of its sites)
+   and leaves that pin alone, so only new and rerouted trunk pins are
+   lifted again.
 
 The layout therefore holds only the kit's cells, and a trunk's shapes below
 Metal4 are the ladders inside the outlines of its cells. A pin without a
-legal site keeps its Metal1 access and is listed in the route log.
+legal site keeps its Metal1 access and is listed in the route log; on the
+global route of run R11, three output pins of ``sg13g2_dlygate4sd1_1``
+under a rail's via array had none until the bridge and the staggered stack
+were added.
 
 A Metal5 trunk may use only the middle track of a group, the three free
 tracks between two reserved ones. A 0.20 um trunk on the middle track keeps

@@ -150,6 +150,7 @@ proc clock_balance_round {clock index} {
   set resized 0
   set stuck 0
   set resizes {}
+  set removals {}
   dict for {net entry} $leaves {
     lassign $entry low high pins
     if {[info exists ::clock_balance_cell_of($net)]} {
@@ -167,7 +168,19 @@ proc clock_balance_round {clock index} {
       }
       # a leaf that turns back has no cell between the two sizes
       set next [clock_balance_step $cell $step]
-      if {$next eq "" || [info exists ::clock_balance_last($net)] && $::clock_balance_last($net) == -$step} {
+      if {[info exists ::clock_balance_last($net)] && $::clock_balance_last($net) == -$step} {
+        incr stuck
+        continue
+      }
+      # the smallest cell still carries the leaf past the target: it goes
+      if {$next eq "" && $step < 0} {
+        lappend removals $inst
+        unset ::clock_balance_cell_of($net)
+        set ::clock_balance_last($net) $step
+        incr resized
+        continue
+      }
+      if {$next eq ""} {
         incr stuck
         continue
       }
@@ -176,7 +189,7 @@ proc clock_balance_round {clock index} {
       incr resized
       continue
     }
-    if {$low >= $floor} {
+    if {$low >= $floor || [info exists ::clock_balance_last($net)]} {
       continue
     }
     set cell [clock_balance_pick $low $high]
@@ -208,6 +221,9 @@ proc clock_balance_round {clock index} {
   foreach {inst next} $resizes {
     $inst swapMaster [[ord::get_db] findMaster $next]
   }
+  foreach inst $removals {
+    clock_balance_remove $inst
+  }
   set shifts {}
   foreach {cell assumed} $::clock_balance_cells {
     lappend shifts [format "%s %.3f" $cell [clock_balance_shift $cell]]
@@ -215,6 +231,32 @@ proc clock_balance_round {clock index} {
   utl::info FLW 923 [format "Clock balance round %s: sinks %.3f to %.3f ns against %.3f, %d cells inserted, %d resized, %d leaves out of reach; shifts %s." \
     $index $earliest $latest $target $inserted $resized $stuck [join $shifts ", "]]
   return [expr {$inserted + $resized}]
+}
+
+# A delay cell out of its leaf: the driver's input goes back to the net that
+# fed the cell.
+proc clock_balance_remove {inst} {
+  set input_net ""
+  set output_net ""
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      set input_net [$iterm getNet]
+    } elseif {[$iterm isOutputSignal]} {
+      set output_net [$iterm getNet]
+    }
+  }
+  set loads {}
+  foreach iterm [$output_net getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      lappend loads $iterm
+    }
+  }
+  odb::dbInst_destroy $inst
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $input_net
+  }
+  odb::dbNet_destroy $output_net
 }
 
 # The clock input pin of a leaf net's driving cell (buffer or clock gate),

@@ -25,6 +25,8 @@ set ::ladder_edge_trunk  0.21
 set ::ladder_pad_half    0.145
 set ::ladder_m1_spacing  0.18
 set ::ladder_block_reach 0.15
+# a site up to one track beside a pin is joined to it on Metal1
+set ::ladder_bridge_reach 0.48
 set ::ladder_pdn_spacing {Metal2 0.21 Metal3 0.21 Metal4 0.42}
 set ::ladder_vias        {Via1_XY Via1_YX}
 set ::ladder_via2        Via2_YX
@@ -53,9 +55,9 @@ proc ladder_trunk_nets {} {
   return $nets
 }
 
-# Positions of straight Via1-Via2-Via3 stacks in a net's wire, as "x,y"
-proc ladder_via3_points {net} {
-  set points [dict create]
+# Via1 and Via3 positions in a net's wire, as {via1 {"x,y" 1 ...} via3 {...}}
+proc ladder_via_points {net} {
+  set points [dict create via1 {} via3 {}]
   set wire [$net getWire]
   if {$wire eq "NULL"} {
     return $points
@@ -69,28 +71,23 @@ proc ladder_via3_points {net} {
     }
     if {$op == $odb::dbWireDecoder_TECH_VIA} {
       lassign [$decoder getPoint] x y
-      dict set levels([[[$decoder getTechVia] getBottomLayer] getName]) "$x,$y" 1
-    }
-  }
-  foreach layer {Metal1 Metal2 Metal3} {
-    if {![info exists levels($layer)]} {
-      return $points
-    }
-  }
-  foreach point [dict keys $levels(Metal3)] {
-    if {[dict exists $levels(Metal1) $point] && [dict exists $levels(Metal2) $point]} {
-      dict set points $point 1
+      switch -- [[[$decoder getTechVia] getBottomLayer] getName] {
+        Metal1 { dict set points via1 "$x,$y" 1 }
+        Metal3 { dict set points via3 "$x,$y" 1 }
+      }
     }
   }
   return $points
 }
 
-# A pin holds a ladder where its net's wire has a stack on one of its sites.
-proc ladder_has_stack {iterm via3_points} {
+# A pin holds a ladder where its net's wire has a Via1 and a Via3 on one of
+# its sites.
+proc ladder_has_stack {iterm points} {
   set inst [$iterm getInst]
   foreach site [ladder_sites [$inst getMaster] [$iterm getMTerm]] {
     lassign [ladder_place_point $inst [lindex $site 1] [lindex $site 2]] x y
-    if {[dict exists $via3_points "$x,$y"]} {
+    lassign [ladder_place_point $inst [lindex $site 1] [lindex $site 6]] ux uy
+    if {[dict exists [dict get $points via1] "$x,$y"] && [dict exists [dict get $points via3] "$ux,$uy"]} {
       return 1
     }
   }
@@ -143,15 +140,12 @@ proc ladder_sites {master mterm} {
 
   set sites {}
   set seen {}
+  set reach [ladder_dbu $::ladder_bridge_reach]
   foreach box $boxes {
     lassign $box x0 y0 x1 y1
-    for {set x [expr {int(ceil(double($x0) / $pitch_x)) * $pitch_x}]} {$x <= $x1} {incr x $pitch_x} {
+    for {set x [expr {int(ceil(double($x0 - $reach) / $pitch_x)) * $pitch_x}]} {$x <= $x1 + $reach} {incr x $pitch_x} {
       for {set y [expr {int(ceil(double($y0) / $pitch_y)) * $pitch_y}]} {$y <= $y1} {incr y $pitch_y} {
         if {"$x,$y" in $seen} {
-          continue
-        }
-        set patches [ladder_patch_sets $x $y $width $height]
-        if {[llength $patches] == 0} {
           continue
         }
         foreach via_name $::ladder_vias {
@@ -160,19 +154,49 @@ proc ladder_sites {master mterm} {
           if {[lindex $pad 0] < 0 || [lindex $pad 2] > $width} {
             continue
           }
+          # a via beside the pin is joined to it by a Metal1 bridge as tall
+          # as its pad
+          set bridge ""
+          set metal [list $pad]
+          if {$x < $x0 || $x > $x1} {
+            if {[lindex $pad 1] < $y0 || [lindex $pad 3] > $y1} {
+              continue
+            }
+            set overlap [ladder_dbu 0.05]
+            if {$x < $x0} {
+              set bridge [list [lindex $pad 0] [lindex $pad 1] [expr {min($x0 + $overlap, $x1)}] [lindex $pad 3]]
+            } else {
+              set bridge [list [expr {max($x1 - $overlap, $x0)}] [lindex $pad 1] [lindex $pad 2] [lindex $pad 3]]
+            }
+            lappend metal $bridge
+          }
           set legal 1
-          if {![ladder_inside $pad $box]} {
-            foreach other $others {
-              if {[ladder_gap $pad $other] < $m1_spacing} {
-                set legal 0
-                break
+          if {$bridge ne "" || ![ladder_inside $pad $box]} {
+            foreach shape $metal {
+              foreach other $others {
+                if {[ladder_gap $shape $other] < $m1_spacing} {
+                  set legal 0
+                  break
+                }
               }
             }
           }
           if {$legal} {
             set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
-            lappend sites [list $distance $x $y $via_name $patches]
-            lappend seen "$x,$y"
+            if {$bridge ne ""} {
+              set distance [expr {$distance + 1e6}]
+            } else {
+              lappend seen "$x,$y"
+            }
+            # Via2 and Via3 straight over the Via1, or up to three tracks
+            # along Metal2 from it, where the upper patches clear the grid
+            foreach step {0 1 -1 2 -2 3 -3} {
+              set upper [expr {$y + $step * $pitch_y}]
+              set patches [ladder_patch_sets $x $upper $width $height $y]
+              if {[llength $patches] > 0} {
+                lappend sites [list [expr {$distance + abs($step) * 1e3}] $x $y $via_name $patches $bridge $upper]
+              }
+            }
             break
           }
         }
@@ -216,7 +240,7 @@ proc ladder_via_box {via layer_name} {
 # to one end of its pads (up_slide for Metal2 and Metal4, across_slide for
 # Metal3: centre, low or high), then kept inside the cell while it still
 # covers the pads. Empty where one cannot fit.
-proc ladder_patches {x y width height {up_slide centre} {across_slide centre}} {
+proc ladder_patches {x y width height {up_slide centre} {across_slide centre} {via1_y ""}} {
   set long [ladder_dbu $::ladder_patch_long]
   set half_width [ladder_dbu [expr {$::ladder_patch_width / 2}]]
   set pad [ladder_dbu $::ladder_pad_half]
@@ -249,21 +273,30 @@ proc ladder_patches {x y width height {up_slide centre} {across_slide centre}} {
     if {$low < $edge || $low > $centre - $pad || $low + $long < $centre + $pad} {
       return ""
     }
+    # Metal2 also reaches down or up to a Via1 off the stack
+    set high [expr {$low + $long}]
+    if {$layer eq "Metal2" && $via1_y ne "" && $via1_y != $y} {
+      set low [expr {min($low, $via1_y - $pad)}]
+      set high [expr {max($high, $via1_y + $pad)}]
+      if {$low < $edge || $high > $limit - $edge} {
+        return ""
+      }
+    }
     if {$across} {
-      lappend patches $layer [list $low [expr {$y - $half_width}] [expr {$low + $long}] [expr {$y + $half_width}]]
+      lappend patches $layer [list $low [expr {$y - $half_width}] $high [expr {$y + $half_width}]]
     } else {
-      lappend patches $layer [list [expr {$x - $half_width}] $low [expr {$x + $half_width}] [expr {$low + $long}]]
+      lappend patches $layer [list [expr {$x - $half_width}] $low [expr {$x + $half_width}] $high]
     }
   }
   return $patches
 }
 
 # Every distinct patch set of a ladder at (x, y), the centred one first
-proc ladder_patch_sets {x y width height} {
+proc ladder_patch_sets {x y width height {via1_y ""}} {
   set sets {}
   foreach up {centre low high} {
     foreach across {centre low high} {
-      set patches [ladder_patches $x $y $width $height $up $across]
+      set patches [ladder_patches $x $y $width $height $up $across $via1_y]
       if {$patches ne "" && $patches ni $sets} {
         lappend sets $patches
       }
@@ -394,7 +427,7 @@ proc ladder_master_name {master choice} {
   set name "[$master getName]_ladder"
   foreach pin [lsort [dict keys $choice]] {
     set site [dict get $choice $pin]
-    append name "_${pin}_[lindex $site 1]_[lindex $site 2]_[lindex $site 5]"
+    append name "_${pin}_[lindex $site 1]_[lindex $site 2]_[lindex $site 7]_[lindex $site 5]"
   }
   return $name
 }
@@ -449,6 +482,10 @@ proc ladder_lef_macro {master choice} {
       }
       foreach layer {Metal2 Metal3} {
         append obstructions [ladder_lef_rect $layer {*}[dict get $patches $layer]]
+      }
+      set bridge [lindex [dict get $choice $pin_name] 6]
+      if {$bridge ne ""} {
+        append obstructions [ladder_lef_rect Metal1 {*}$bridge]
       }
       foreach rect [ladder_side_blocks $master [dict get $patches Metal4]] {
         append obstructions [ladder_lef_rect Metal4 {*}$rect]
@@ -566,9 +603,9 @@ proc ladder_begin {} {
   set pins [dict create]
   set kept 0
   foreach net [ladder_trunk_nets] {
-    set via3_points [ladder_via3_points $net]
+    set via_points [ladder_via_points $net]
     foreach iterm [$net getITerms] {
-      if {[dict size $via3_points] > 0 && [ladder_has_stack $iterm $via3_points]} {
+      if {[dict size [dict get $via_points via3]] > 0 && [ladder_has_stack $iterm $via_points]} {
         incr kept
         continue
       }
@@ -600,7 +637,7 @@ proc ladder_begin {} {
             }
           }
           if {$clear} {
-            dict set choice $pin_name [list {*}[lrange $site 0 3] $patch_set $variant]
+            dict set choice $pin_name [list {*}[lrange $site 0 3] $patch_set $variant [lindex $site 5] [lindex $site 6]]
             lappend taken $patches
             set found 1
             break
@@ -703,18 +740,33 @@ proc ladder_end {} {
     lassign $entry inst master choice
     $inst swapMaster $master
     dict for {pin_name site} $choice {
-      lassign $site distance x y via_name patches
+      lassign $site distance x y via_name patches variant bridge upper
       set net [[$inst findITerm $pin_name] getNet]
       if {$net eq "NULL"} {
         continue
       }
-      lassign [ladder_place_point $inst $x $y] px py
+      lassign [ladder_place_point $inst $x $y] lx ly
+      lassign [ladder_place_point $inst $x $upper] px py
       set offsets {}
-      foreach {layer rect} [ladder_place_patches $inst $patches] {
+      set rects [ladder_place_patches $inst $patches]
+      if {$bridge ne ""} {
+        lappend rects Metal1 [ladder_place_rect $inst $bridge]
+      } else {
+        lappend rects Metal1 ""
+      }
+      foreach {layer rect} $rects {
+        if {$rect eq ""} {
+          lappend offsets ""
+          continue
+        }
         lassign $rect x0 y0 x1 y1
         lappend offsets [list [expr {$x0 - $px}] [expr {$y0 - $py}] [expr {$x1 - $px}] [expr {$y1 - $py}]]
       }
-      dict lappend stacks [$net getName] [list $px $py $via_name $offsets]
+      if {$bridge ne ""} {
+        lassign [ladder_place_rect $inst $bridge] x0 y0 x1 y1
+        lset offsets 3 [list [expr {$x0 - $lx}] [expr {$y0 - $ly}] [expr {$x1 - $lx}] [expr {$y1 - $ly}]]
+      }
+      dict lappend stacks [$net getName] [list $lx $ly $px $py $via_name $offsets]
     }
   }
 
@@ -731,16 +783,22 @@ proc ladder_end {} {
     set encoder [odb::dbWireEncoder]
     $encoder begin $extra
     foreach point $points {
-      lassign $point x y via_name offsets
-      lassign $offsets metal2 metal3 metal4
+      lassign $point lx ly x y via_name offsets
+      lassign $offsets metal2_rect metal3_rect metal4_rect bridge_rect
       $encoder newPath $metal1 ROUTED
-      $encoder addPoint $x $y
+      $encoder addPoint $lx $ly
+      if {$bridge_rect ne ""} {
+        $encoder addRect {*}$bridge_rect
+      }
       $encoder addTechVia [$tech findVia $via_name]
-      $encoder addRect {*}$metal2
+      if {$ly != $y} {
+        $encoder addPoint $x $y
+      }
+      $encoder addRect {*}$metal2_rect
       $encoder addTechVia [$tech findVia $::ladder_via2]
-      $encoder addRect {*}$metal3
+      $encoder addRect {*}$metal3_rect
       $encoder addTechVia [$tech findVia $::ladder_via3]
-      $encoder addRect {*}$metal4
+      $encoder addRect {*}$metal4_rect
     }
     $encoder end
     $wire append $extra
