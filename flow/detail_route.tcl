@@ -51,9 +51,8 @@ if {$mode eq "route"} {
     check_placement
     global_connect
   }
-  ladder_begin
-  detailed_route {*}$route_args
-  ladder_end
+  source $::env(MFG_RULES)
+  ladder_route $route_args $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
   write_db $out
   exit
 }

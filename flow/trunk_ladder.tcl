@@ -730,11 +730,56 @@ proc ladder_lift_guides {net} {
   }
 }
 
+# End points of a wire on Metal4: path points on Metal4 and Via4 places
+proc ladder_wire_metal4_points {wire} {
+  set points {}
+  set layer ""
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while {1} {
+    set op [$decoder next]
+    if {$op == $odb::dbWireDecoder_END_DECODE} {
+      break
+    }
+    if {$op == $odb::dbWireDecoder_PATH || $op == $odb::dbWireDecoder_JUNCTION
+        || $op == $odb::dbWireDecoder_SHORT} {
+      set layer [[$decoder getLayer] getName]
+    } elseif {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+      if {$layer eq "Metal4"} {
+        lappend points [lrange [$decoder getPoint] 0 1]
+      }
+    } elseif {$op == $odb::dbWireDecoder_TECH_VIA} {
+      set via [$decoder getTechVia]
+      set bottom [[$via getBottomLayer] getName]
+      set top [[$via getTopLayer] getName]
+      if {$bottom eq "Metal4"} {
+        lappend points [lrange [$decoder getPoint] 0 1]
+      }
+      set layer [expr {$layer eq $bottom ? $top : $bottom}]
+    }
+  }
+  return $points
+}
+
+# The points among them on a lifted pin, its Metal4 rectangle
+proc ladder_metal4_ends {points box} {
+  lassign $box x0 y0 x1 y1
+  set ends {}
+  foreach point $points {
+    lassign $point x y
+    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1 && $point ni $ends} {
+      lappend ends $point
+    }
+  }
+  return $ends
+}
+
 # Cells back to their own masters, and each ladder into its net's wire
 proc ladder_end {} {
   set block [ord::get_db_block]
   set tech [ord::get_db_tech]
   set metal1 [$tech findLayer Metal1]
+  set metal4 [$tech findLayer Metal4]
   set stacks [dict create]
   foreach entry $::ladder_swapped {
     lassign $entry inst master choice
@@ -778,17 +823,32 @@ proc ladder_end {} {
       incr unrouted
       continue
     }
+    set ends [ladder_wire_metal4_points $wire]
     set scratch [odb::dbNet_create $block "ladder_scratch"]
     set extra [odb::dbWire_create $scratch]
     set encoder [odb::dbWireEncoder]
     $encoder begin $extra
+    # The router's own checks join objects only where their end points
+    # meet, not through patches: the bridge is drawn as wire from inside the
+    # pin to the Via1, and Metal4 as wire from the Via3 to every end of the
+    # router's wire on the lifted pin.
     foreach point $points {
       lassign $point lx ly x y via_name offsets
       lassign $offsets metal2_rect metal3_rect metal4_rect bridge_rect
       $encoder newPath $metal1 ROUTED
-      $encoder addPoint $lx $ly
       if {$bridge_rect ne ""} {
+        lassign $bridge_rect b0 b1 b2 b3
+        set half [expr {[$metal1 getWidth] / 2}]
+        if {abs($b2) > abs($b0)} {
+          set far [expr {$lx + $b2 - $half}]
+        } else {
+          set far [expr {$lx + $b0 + $half}]
+        }
+        $encoder addPoint $far $ly
+        $encoder addPoint $lx $ly
         $encoder addRect {*}$bridge_rect
+      } else {
+        $encoder addPoint $lx $ly
       }
       $encoder addTechVia [$tech findVia $via_name]
       if {$ly != $y} {
@@ -799,6 +859,22 @@ proc ladder_end {} {
       $encoder addRect {*}$metal3_rect
       $encoder addTechVia [$tech findVia $::ladder_via3]
       $encoder addRect {*}$metal4_rect
+      lassign $metal4_rect m0 m1 m2 m3
+      set pin_box [list [expr {$x + $m0}] [expr {$y + $m1}] [expr {$x + $m2}] [expr {$y + $m3}]]
+      foreach end [ladder_metal4_ends $ends $pin_box] {
+        lassign $end ex ey
+        if {$ex == $x && $ey == $y} {
+          continue
+        }
+        $encoder newPath $metal4 ROUTED
+        $encoder addPoint $x $y
+        if {$ey != $y} {
+          $encoder addPoint $x $ey
+        }
+        if {$ex != $x} {
+          $encoder addPoint $ex $ey
+        }
+      }
     }
     $encoder end
     $wire append $extra
@@ -808,4 +884,51 @@ proc ladder_end {} {
   set ::ladder_swapped {}
   utl::info FLW 963 "Ladders written into [dict size $stacks] trunk nets, $unrouted nets unrouted."
   return $unrouted
+}
+
+# -----------------------------------------------------------------------------
+# Two passes of the detailed router
+# -----------------------------------------------------------------------------
+
+# The router leaves its guides where a path there is cheaper, so a trunk
+# routed with every other net still took Metal2 and Metal3 between its
+# ladders (run R10b). The trunks are therefore routed first and alone, on
+# Metal4 and Metal5 only, with the guides of every other net held back; the
+# other nets follow with the trunks in place.
+proc ladder_route {route_args signal_layers} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set trunks [dict create]
+  foreach net [ladder_trunk_nets] {
+    dict set trunks [$net getName] 1
+  }
+  ladder_begin
+
+  set held {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [dict exists $trunks [$net getName]]} {
+      continue
+    }
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      lappend held [list $net [[$guide getLayer] getName] [[$guide getViaLayer] getName] \
+        [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isCongested] [$guide isConnectedToTerm]]
+      odb::dbGuide_destroy $guide
+    }
+  }
+  utl::info FLW 966 "Trunks routed alone on $::mfg_trunk_range, [llength $held] guides of other nets held back."
+  set_routing_layers -signal $::mfg_trunk_range
+  detailed_route {*}$route_args
+  set_routing_layers -signal $signal_layers
+  ladder_end
+
+  foreach entry $held {
+    lassign $entry net layer via_layer x0 y0 x1 y1 congested connected
+    set guide [odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $via_layer] \
+      [odb::new_Rect $x0 $y0 $x1 $y1] $congested]
+    if {$connected} {
+      $guide setIsConnectedToTerm 1
+    }
+  }
+  detailed_route {*}$route_args
 }

@@ -86,3 +86,31 @@ ran on the neighbouring Metal4 track, 0.28 um from the trunk (2,394 of the
 3,826). Two fixes followed: trunks whose pins all have a ladder lose their
 Metal1 to Metal3 guides to Metal4, and the Metal4 tracks beside a ladder pin
 are obstructed in the ladder master.
+
+3.2 Full detailed route with ladders on R08's global route (R10b)
+-----------------------------------------------------------------
+
+The same global route (R08's ``5_1_grt.odb``) was routed again by the
+route stage with ladders on every trunk pin, the Metal1 to Metal3 guides of
+the trunks lifted to Metal4, and the Metal4 tracks beside each ladder pin
+obstructed (variant ``lad``, 6 threads). The router converged as in R08
+(31,612, 4,328, 3,780, 129, 0 violations against R08's 28,578, 3,754,
+3,240, 105, 0) in 31 minutes. The report on the routed layout before
+antenna repair read:
+
+::
+
+  trunk nets                      2297
+  off Metal4/Metal5               1260
+  below double spacing            294
+
+By cause, 1,049 of the 1,260 shapes run along Metal2 or Metal3 away from
+the cells and 148 are jogs at a pin; 12 pins had no ladder site. The
+router had left its guides: one SRAM branch net, with guides on Metal4 and
+Metal5 only, joins its two ladder pins by a 10.3 um Metal3 wire. The 294
+spacing shapes are the router's own wrong-way Metal4 jogs, 0.22 to 0.33 um
+from another net. The first antenna round then stopped the route: with
+every trunk cell swapped to its ladder master, the global router had
+marked the cells' nets, and ``repair_antennas`` in the same session
+rerouted them all globally (GRT-0273 on 70 trunks, their non-default rule
+dropped for congestion). Each antenna round became a session of its own.

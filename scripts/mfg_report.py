@@ -153,6 +153,10 @@ def signal_pin_count(master):
     return sum(1 for mterm in master.getMTerms() if mterm.getSigType() not in ("POWER", "GROUND"))
 
 
+def is_diode(master):
+    return master.getName().startswith("sg13g2_antenna")
+
+
 def is_fill(master):
     return master.getType() == "CORE_SPACER"
 
@@ -163,7 +167,9 @@ def clock_trunks(block):
         raise SectionError("no clock nets are marked in the database (run after the clock tree)")
     trunks = []
     for net in clock_nets.values():
-        loads = [iterm for iterm in net.getITerms() if iterm.isInputSignal()]
+        # an antenna diode is no load: a trunk keeps its rule with diodes on it
+        loads = [iterm for iterm in net.getITerms() if iterm.isInputSignal()
+                 and not is_diode(iterm.getInst().getMaster())]
         if not loads:
             continue
         passes = True

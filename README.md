@@ -108,6 +108,7 @@ Python module (`$PYTHON_EXE`), Python 3, and the IHP SG13G2 kit in
 | `make fourstate` | four-state Icarus check that no control output is unknown after reset |
 | `make check-negative` | shows the project's own checks failing on planted faults |
 | `make own-final` | the own checks on the final layout (manufacturability, grid, current density, skew, scan, four-state) |
+| `make excerpts RUN=R..` | short excerpts of the last sign-off run for `runs/` (`scripts/run_excerpts.py`) |
 
 `build/` may be a link to a cache folder. Stages rerun when the content of
 their inputs changes.
