@@ -170,6 +170,9 @@ proc ladder_sites {master mterm} {
             }
             lappend metal $bridge
           }
+          # Metal1 that leaves the pin keeps the spacing from the cell's
+          # other shapes, and from the pin's own rectangles that it does not
+          # touch (a notch otherwise)
           set legal 1
           if {$bridge ne "" || ![ladder_inside $pad $box]} {
             foreach shape $metal {
@@ -177,6 +180,12 @@ proc ladder_sites {master mterm} {
                 if {[ladder_gap $shape $other] < $m1_spacing} {
                   set legal 0
                   break
+                }
+              }
+              foreach own $boxes {
+                set gap [ladder_gap $shape $own]
+                if {$gap > 0 && $gap < $m1_spacing} {
+                  set legal 0
                 }
               }
             }

@@ -12,14 +12,26 @@ engine count that the sizing rule gives from the placed-cell count.
 
 ![Routed layout, run R08](runs/r08_routed.png)
 
-The block is **not signed off**. One `make signoff` from a clean checkout
-(run R08) rebuilt the layout from RTL to GDS and ran the full `signoff` run,
-the views and the own checks. Setup (+0.084 ns at the slow corner), hold,
-clocks, DRC, LVS, IR and every other check pass; two items stay open, each
-in `signoff/pending` with its figure and cause: one SRAM output pin 0.89 fF
-over its 64 fF capacitance limit at the slow corner, and the own
-manufacturability report's count of clock-trunk wire off Metal4 and Metal5
-(5,437 shapes, the detailed router's pin-access jogs on Metal2 and Metal3).
+The block is **not signed off**. The last complete `make signoff` from a
+clean checkout (run R08) rebuilt the layout from RTL to GDS and ran the full
+`signoff` run, the views and the own checks. Setup (+0.084 ns at the slow
+corner), hold, clocks, DRC, LVS, IR and every other check pass; two items
+stay open, each in `signoff/pending` with its figure and cause: one SRAM
+output pin 0.89 fF over its 64 fF capacitance limit at the slow corner, and
+the own manufacturability report's count of clock-trunk wire off Metal4 and
+Metal5 (5,437 shapes, the detailed router's pin-access jogs on Metal2 and
+Metal3).
+
+The flow has since changed at both causes, and no complete run of it exists
+yet. Trunk pins are lifted to Metal4 by via ladders inside their cells and
+the trunks are routed first and alone on Metal4 and Metal5
+(`doc/manufacturability.rst`, `runs/r10_trunk_ladders.rst`); the clock is
+balanced by one delay cell a leaf in place of chains of buffers; placement,
+clock-tree and route repair read layer RC fitted to sign-off's extraction
+(`runs/r09_rc_correlation.rst`); and the ECO stage buffers SRAM outputs
+near their capacitance limit and ends with a check on the extraction of its
+result. The trial run R11 stopped in the route stage (`runs/r11_trial.rst`),
+so the figures below are still R08's.
 
 The RTL is frozen from commit 4d4fe5d. Later RTL changes need a reason from a
 report, a review or a failing test.
