@@ -24,6 +24,9 @@ R04   3        clock tree       -4.49       \-         -0.59   \-        \-     
 R05   3        detailed route   -0.13       -0.18      \-      0         \-     58,616       1,464,530
 R06   3        GDS, sign-off    -0.417      -3.48      +0.023  0         855    60,245       1,502,681
 R08   3        GDS, sign-off    +0.084      0.00       +0.029  0         0      60,324       1,503,980
+R10a  3        trunk reroute    \-          \-         \-      \-        0      \-           \-
+R10b  3        detailed route   \-          \-         \-      \-        0      \-           \-
+R11   3        detailed route   -0.04       -0.04      \-      0         0      \-           1,475,645
 ====  =======  ===============  ==========  =========  ======  ========  =====  ===========  ==============
 
 R03 ran at commit 2334b61. Area is the placed design area that the flow
@@ -39,6 +42,14 @@ first sign-off run), with the routed layout in ``r06_routed.png``;
 ``r08_signoff.rst`` (R08, ``make signoff`` from a clean checkout with the
 ECO stage on sign-off's extraction), with the routed layout in
 ``r08_routed.png``. R08 figures are sign-off's, like R06's.
+``r09_rc_correlation.rst`` (R09) compares the flow's parasitic estimate
+with sign-off's extraction on R08's databases and fits the layer RC that
+the flow reads since; it is no flow run. ``r10_trunk_ladders.rst`` (R10a,
+R10b) triages the clock-trunk shapes of R08 and records the ladder trials
+on R08's databases; its DRC column is the router's own count.
+``r11_trial.rst`` (R11) is a trial ``make signoff`` at 17f2e9d that stopped
+in the first antenna round of the route stage; its WNS and TNS are the
+flow's own at global route, with the fitted RC.
 
 The RTL is frozen from commit 4d4fe5d. Later RTL changes need a reason from
 a report, a review or a failing test.
