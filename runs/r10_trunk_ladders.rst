@@ -114,3 +114,36 @@ every trunk cell swapped to its ladder master, the global router had
 marked the cells' nets, and ``repair_antennas`` in the same session
 rerouted them all globally (GRT-0273 on 70 trunks, their non-default rule
 dropped for congestion). Each antenna round became a session of its own.
+
+3.3 Trunks routed first and alone (R10c)
+----------------------------------------
+
+With the guides lifted, the router still left them. The trunks of R11's
+global route (1,388 nets, after the delay-cell balance) were therefore
+routed alone: ladders on every pin, every other net's guides held back,
+and the signal layers set to Metal4 and Metal5 for that pass. The router
+converged (3,038, 20, 4, 4, 0 violations) in about 7 minutes on 4 threads,
+and the report on that database read:
+
+::
+
+  trunk nets                      1388
+  off Metal4/Metal5               0
+  below double spacing            26
+
+The 26 are the router's wrong-way Metal4 jogs, 0.22 um from another trunk
+or 0.355 um from a via pad of the grid. A second session of the router on
+that database (the antenna rounds and every ECO round route again) stopped
+twice, which two fixes followed:
+
+- The connectivity check broke 39 trunks (DRT-0206): it joins objects only
+  where their end points meet and does not read patch rectangles, and the
+  ladder's Metal4 patch was the only join to the router's wire. The ladder
+  now draws Metal4 wire from the Via3 to each end point of the router's
+  wire on the lifted pin, and the bridge as wire from inside the pin.
+- 151 spacing markers: 131 on Metal1, where a Via1 pad that left its pin
+  rectangle came 0.035 um from another rectangle of the same pin (a notch),
+  and 20 on Metal4, the router's own jogs against the grid's via pads at
+  less than the trunk spacing. A Metal1 pad or bridge now keeps 0.18 um
+  from every rectangle of its pin that it does not touch; the Metal4 ones
+  the router repairs in its second pass.
