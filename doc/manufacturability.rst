@@ -101,6 +101,14 @@ ladder for detailed routing (``flow/trunk_ladder.tcl``):
    and leaves that pin alone, so only new and rerouted trunk pins are
    lifted again.
 
+#. The router leaves its guides where a path there is cheaper, so the
+   trunks are routed first and alone (``ladder_route``): every other net's
+   guides are held back and the signal layers are set to Metal4 and Metal5
+   for that pass. The ladders are then written, the guides restored, and
+   the router routes the other nets with the trunks in place. Each ladder
+   joins the router's Metal4 wire by wire drawn to the wire's own end
+   points, since the router's connectivity check does not read patches.
+
 The layout therefore holds only the kit's cells, and a trunk's shapes below
 Metal4 are the ladders inside the outlines of its cells. A pin without a
 legal site keeps its Metal1 access and is listed in the route log; on the
