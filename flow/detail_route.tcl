@@ -3,8 +3,9 @@
 # Detailed routing with trunk ladders, antenna repair and fill
 # =============================================================================
 
-# ROUTE_MODE route reads ROUTE_IN and writes ROUTE_OUT in the results folder;
-# antenna and finish rework ROUTE_OUT in place. The route stage starts from
+# ROUTE_MODE trunks reads ROUTE_IN and writes ROUTE_OUT in the results
+# folder with the clock trunks routed; route, antenna and finish rework
+# ROUTE_OUT in place. The route stage starts from
 # global routing with ROUTE_FILL_FIRST set, the ECO stage from its
 # incremental global route. The stock script cannot serve: its route check
 # runs after the hook that swaps the trunk cells to their ladder masters,
@@ -17,9 +18,9 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 set mode $::env(ROUTE_MODE)
 set stem [file rootname $::env(ROUTE_OUT)]
 set out $::env(RESULTS_DIR)/$::env(ROUTE_OUT)
-if {$mode eq "route"} {
+if {$mode eq "trunks"} {
   read_db $::env(RESULTS_DIR)/$::env(ROUTE_IN)
-} elseif {$mode in {antenna finish}} {
+} elseif {$mode in {route antenna finish}} {
   read_db $out
 } else {
   error "route: unknown ROUTE_MODE $mode"
@@ -43,7 +44,7 @@ source $::env(FLOW_HOOKS)/trunk_ladder.tcl
 # Route
 # -----------------------------------------------------------------------------
 
-if {$mode eq "route"} {
+if {$mode eq "trunks"} {
   # Fill without decap, placed before the detailed router so that it routes
   # around them.
   if {[info exists ::env(ROUTE_FILL_FIRST)] && $::env(ROUTE_FILL_FIRST)} {
@@ -52,7 +53,14 @@ if {$mode eq "route"} {
     global_connect
   }
   source $::env(MFG_RULES)
-  ladder_route $route_args $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  ladder_route_trunks $route_args $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  write_db $out
+  exit
+}
+
+# The other nets, with the trunks and their ladders in place
+if {$mode eq "route"} {
+  detailed_route {*}$route_args
   write_db $out
   exit
 }

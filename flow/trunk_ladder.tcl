@@ -903,8 +903,10 @@ proc ladder_end {} {
 # routed with every other net still took Metal2 and Metal3 between its
 # ladders (run R10b). The trunks are therefore routed first and alone, on
 # Metal4 and Metal5 only, with the guides of every other net held back; the
-# other nets follow with the trunks in place.
-proc ladder_route {route_args signal_layers} {
+# other nets follow with the trunks in place, in a session of their own,
+# since the router keeps its first call's layer range for later calls in a
+# session (a second call here crawled at a tenth of its speed).
+proc ladder_route_trunks {route_args signal_layers} {
   set block [ord::get_db_block]
   set tech [ord::get_db_tech]
   set trunks [dict create]
@@ -939,5 +941,4 @@ proc ladder_route {route_args signal_layers} {
       $guide setIsConnectedToTerm 1
     }
   }
-  detailed_route {*}$route_args
 }
