@@ -62,8 +62,8 @@ parts); the README's figures are from it unless a row names another run.
 | Utilization | 52% at the floorplan | 51.6% at the floorplan, 60.0% routed | R02, R08 |
 | Manufacturability counts (trunk, padding, reserved tracks) | 0, 0, 0 | 5,437, 0, 0 | R08 |
 | Reserved Metal5 tracks in the hand-off LEF | all open | 792 of 792 open | R08, `make views` |
-| Testbench coverage | 90% lines and branches | 98.1% lines, 97.2% branches | R08 |
-| Mutants | 85% of 30, 70% of 20 in control | 86.7%, 75.0% (survivors in `doc/verification.rst`) | R08 |
+| Testbench coverage | 90% lines and branches | 99.7% lines, 99.2% branches (12 runs) | `signoff run --only lock,design,bench,coverage,mutants` at a99378a |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 (two survivors, in `doc/verification.rst`) | the same run at a99378a |
 | Four-state reset check | no unknown control output | passes on RTL | R08 (`make own-final`) |
 | Power (typical, workload) | | 51.2 mW, 21.7 mW of it in the clock tree | R08 |
 
