@@ -930,8 +930,14 @@ proc ladder_route_trunks {route_args signal_layers} {
   utl::info FLW 966 "Trunks routed alone on $::mfg_trunk_range, [llength $held] guides of other nets held back."
   set_routing_layers -signal $::mfg_trunk_range
   detailed_route {*}$route_args
-  set_routing_layers -signal $signal_layers
   ladder_end
+  # Checked again with the ladders in the nets and the cells back on their
+  # own masters: the router marks its own wrong-way Metal4 jogs within the
+  # trunk spacing of the grid's via pads only then (26 trunks on R11's
+  # global route), and repairs them on Metal4 and Metal5 here rather than
+  # on Metal2 and Metal3 beside the other nets.
+  detailed_route {*}$route_args
+  set_routing_layers -signal $signal_layers
 
   foreach entry $held {
     lassign $entry net layer via_layer x0 y0 x1 y1 congested connected
