@@ -31,8 +31,19 @@ set ::ladder_pdn_spacing {Metal2 0.21 Metal3 0.21 Metal4 0.42}
 set ::ladder_vias        {Via1_XY Via1_YX}
 set ::ladder_via2        Via2_YX
 set ::ladder_via3        Via3_XY
-if {![info exists ::ladder_library]} {
-  set ::ladder_library 0
+# Libraries of ladder masters are numbered on from those that the database
+# already holds from earlier sessions.
+proc ladder_next_library {} {
+  set last 0
+  foreach lib [[ord::get_db] getLibs] {
+    if {[regexp {^ladder_([0-9]+)$} [$lib getName] -> number]} {
+      set last [expr {max($last, $number)}]
+    }
+  }
+  if {![info exists ::ladder_library] || $::ladder_library < $last} {
+    set ::ladder_library $last
+  }
+  incr ::ladder_library
 }
 set ::ladder_dir [expr {[info exists ::env(RESULTS_DIR)] ? $::env(RESULTS_DIR) : "."}]
 
@@ -557,12 +568,12 @@ proc ladder_liberty_cell {text cell} {
   utl::error FLW 964 "Liberty cell $cell is not closed."
 }
 
-proc ladder_read_liberty {macros} {
+proc ladder_read_liberty {names} {
   set db [ord::get_db]
   foreach {corner files} [ladder_liberty_files] {
     set cells ""
     set header ""
-    dict for {name text} $macros {
+    foreach name $names {
       regexp {^(.*)_ladder_} $name -> base
       set found 0
       foreach file $files {
@@ -679,19 +690,27 @@ proc ladder_begin {} {
     incr guided
   }
 
-  # ladder masters not read yet, as one LEF library
+  # ladder masters not read yet, as one LEF library, and a Liberty copy of
+  # every ladder master that this session's timer lacks
   set db [ord::get_db]
   set macros [dict create]
+  set timed [dict create]
   foreach entry $::ladder_swapped {
     lassign $entry inst master choice
     set name [ladder_master_name $master $choice]
     if {[$db findMaster $name] eq "NULL" && ![dict exists $macros $name]} {
       dict set macros $name [ladder_lef_macro $master $choice]
     }
+    if {[get_lib_cells -quiet */$name] eq ""} {
+      dict set timed $name 1
+    }
+  }
+  if {[dict size $timed] > 0} {
+    ladder_next_library
+    ladder_read_liberty [dict keys $timed]
   }
   if {[dict size $macros] > 0} {
-    incr ::ladder_library
-    ladder_read_liberty $macros
+    ladder_next_library
     set path [file join $::ladder_dir "ladder_$::ladder_library.lef"]
     set handle [open $path w]
     puts $handle "VERSION 5.8 ;\nBUSBITCHARS \"\[\]\" ;\nDIVIDERCHAR \"/\" ;\n"
