@@ -147,3 +147,32 @@ twice, which two fixes followed:
   less than the trunk spacing. A Metal1 pad or bridge now keeps 0.18 um
   from every rectangle of its pin that it does not touch; the Metal4 ones
   the router repairs in its second pass.
+
+3.4 Full route stage in sessions (R10d)
+---------------------------------------
+
+R11's global route was routed again by the route stage as it now stands
+(variant ``lad2``, commit 446c807, 8 threads): the trunks alone in one
+session (3,038 to 0 router violations in six iterations), then the other
+nets in a session of their own (26,173, 2,631, 1,929, 77, 4, 4, 0). In one
+session the second router call had kept the first call's Metal4-Metal5
+range and crawled (10% of its first iteration in 21 minutes, against half a
+minute), so the passes were split. The report read, after the trunk pass
+and after the pass for the other nets:
+
+=========================  ===========  ===============
+Count                      Trunk pass   Both passes
+=========================  ===========  ===============
+Trunk nets                 1,388        1,388
+Off Metal4/Metal5          0            206
+Below double spacing       26           0
+=========================  ===========  ===============
+
+The 206 shapes belong to 31 trunks that the second pass ripped up and
+rerouted with the cells back on their own masters: 10 of them carried the
+trunk pass's spacing markers, the other 21 met the other nets. A second
+router call within the trunk pass, once the ladders are in the nets, now
+repairs the first kind on Metal4 and Metal5 (a7208ed). The first antenna
+session then crashed: it read its ladder masters under a library name that
+the database already held (``ladder_1``), and the timer had no cell for
+masters made in the first session; both are fixed in 9b73abd.
