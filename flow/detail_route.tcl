@@ -4,8 +4,8 @@
 # =============================================================================
 
 # ROUTE_MODE trunks reads ROUTE_IN and writes ROUTE_OUT in the results
-# folder with the clock trunks routed; route, antenna and finish rework
-# ROUTE_OUT in place. The route stage starts from
+# folder with the clock trunks routed; trunk_repair, route, antenna and
+# finish rework ROUTE_OUT in place. The route stage starts from
 # global routing with ROUTE_FILL_FIRST set, the ECO stage from its
 # incremental global route. The stock script cannot serve: its route check
 # runs after the hook that swaps the trunk cells to their ladder masters,
@@ -20,7 +20,7 @@ set stem [file rootname $::env(ROUTE_OUT)]
 set out $::env(RESULTS_DIR)/$::env(ROUTE_OUT)
 if {$mode eq "trunks"} {
   read_db $::env(RESULTS_DIR)/$::env(ROUTE_IN)
-} elseif {$mode in {route antenna finish}} {
+} elseif {$mode in {trunk_repair route antenna finish}} {
   read_db $out
 } else {
   error "route: unknown ROUTE_MODE $mode"
@@ -54,6 +54,13 @@ if {$mode eq "trunks"} {
   }
   source $::env(MFG_RULES)
   ladder_route_trunks $route_args $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  write_db $out
+  exit
+}
+
+if {$mode eq "trunk_repair"} {
+  source $::env(MFG_RULES)
+  ladder_route_trunks $route_args $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 1
   write_db $out
   exit
 }

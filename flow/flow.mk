@@ -161,13 +161,14 @@ ECO_RUN        = $(ORFS) run RUN_SCRIPT=$(abspath $(FLOW_DIR)/eco.tcl)
 ROUTE_RUN      = $(ORFS) run RUN_SCRIPT=$(abspath $(FLOW_DIR)/detail_route.tcl)
 ANTENNA_ROUNDS = $(shell sed -n 's/^export MAX_REPAIR_ANTENNAS_ITER_DRT *= *//p' $(FLOW_DIR)/config.mk)
 
-# $(call detail_route,input,output,fill first): the trunks alone, the other
-# nets, antenna rounds until the checker finds none, then the fill, each in a
-# session of its own (flow/detail_route.tcl)
+# $(call detail_route,input,output,fill first): the trunks alone, their
+# repair, the other nets, antenna rounds until the checker finds none, then
+# the fill, each in a session of its own (flow/detail_route.tcl)
 define detail_route
 	ROUTE_MODE=trunks ROUTE_IN=$(1) ROUTE_OUT=$(2) ROUTE_FILL_FIRST=$(3) $(ROUTE_RUN) \
 	  RUN_LOG_NAME_STEM=$(basename $(2))_trunks
 	test -s $(FLOW_RESULTS)/$(2)
+	ROUTE_MODE=trunk_repair ROUTE_OUT=$(2) $(ROUTE_RUN) RUN_LOG_NAME_STEM=$(basename $(2))_trunk_repair
 	ROUTE_MODE=route ROUTE_OUT=$(2) $(ROUTE_RUN) RUN_LOG_NAME_STEM=$(basename $(2))_route
 	for round in $$(seq 1 $(ANTENNA_ROUNDS)); do \
 	  ROUTE_MODE=antenna ROUTE_OUT=$(2) $(ROUTE_RUN) RUN_LOG_NAME_STEM=$(basename $(2))_antenna$$round || exit 1; \

@@ -923,16 +923,24 @@ proc ladder_end {} {
 # ladders (run R10b). The trunks are therefore routed first and alone, on
 # Metal4 and Metal5 only, with the guides of every other net held back; the
 # other nets follow with the trunks in place, in a session of their own,
-# since the router keeps its first call's layer range for later calls in a
-# session (a second call here crawled at a tenth of its speed).
-proc ladder_route_trunks {route_args signal_layers} {
+# since the router keeps its first call's layer range and cells for later
+# calls in a session (a second call here crawled at a tenth of its speed).
+# With repair set, a session of its own checks the routed trunks again with
+# the ladders in the nets and the cells back on their own masters: the
+# router marks its wrong-way Metal4 jogs within the trunk spacing of the
+# grid's via pads only then (26 trunks on R11's global route), and repairs
+# them here on Metal4 and Metal5 rather than on Metal2 and Metal3 beside
+# the other nets.
+proc ladder_route_trunks {route_args signal_layers {repair 0}} {
   set block [ord::get_db_block]
   set tech [ord::get_db_tech]
   set trunks [dict create]
   foreach net [ladder_trunk_nets] {
     dict set trunks [$net getName] 1
   }
-  ladder_begin
+  if {!$repair} {
+    ladder_begin
+  }
 
   set held {}
   foreach net [$block getNets] {
@@ -949,13 +957,9 @@ proc ladder_route_trunks {route_args signal_layers} {
   utl::info FLW 966 "Trunks routed alone on $::mfg_trunk_range, [llength $held] guides of other nets held back."
   set_routing_layers -signal $::mfg_trunk_range
   detailed_route {*}$route_args
-  ladder_end
-  # Checked again with the ladders in the nets and the cells back on their
-  # own masters: the router marks its own wrong-way Metal4 jogs within the
-  # trunk spacing of the grid's via pads only then (26 trunks on R11's
-  # global route), and repairs them on Metal4 and Metal5 here rather than
-  # on Metal2 and Metal3 beside the other nets.
-  detailed_route {*}$route_args
+  if {!$repair} {
+    ladder_end
+  }
   set_routing_layers -signal $signal_layers
 
   foreach entry $held {
