@@ -33,10 +33,10 @@ fill, and fails on any pin over its slew or capacitance limit there.
 
 Each round that changes the layout routes in a session of its own
 (``flow/detail_route.tcl``, the same script as the route stage): the round
-writes its incremental global route, and the routing session lifts the
-trunk pins without a ladder to Metal4 (``manufacturability.rst``), routes,
-writes the ladders into the nets, repairs antennas around the fill, and
-places the fill again.
+writes its incremental global route, and the routing sessions lift the
+trunk pins without a ladder to Metal4 and route the trunks alone, repair
+them, route the other nets, repair antennas around the fill, and place the
+fill again (``manufacturability.rst`` section 3).
 
 2 Steps
 =======
