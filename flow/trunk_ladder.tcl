@@ -621,14 +621,30 @@ proc ladder_begin {} {
   ladder_index_grid
   set ::ladder_swapped {}
   set pins [dict create]
+  # A trunk whose wire reaches a pin without a ladder (the router took it
+  # up again beside the other nets, or a diode joined it) is routed anew:
+  # its lifted pin would leave that wire on an obstruction.
   set kept 0
+  set reopened 0
   foreach net [ladder_trunk_nets] {
     set via_points [ladder_via_points $net]
+    set missing {}
+    set held {}
     foreach iterm [$net getITerms] {
       if {[dict size [dict get $via_points via3]] > 0 && [ladder_has_stack $iterm $via_points]} {
-        incr kept
-        continue
+        lappend held $iterm
+      } else {
+        lappend missing $iterm
       }
+    }
+    if {[llength $missing] > 0 && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      set missing [concat $missing $held]
+      set held {}
+      incr reopened
+    }
+    incr kept [llength $held]
+    foreach iterm $missing {
       dict lappend pins [[$iterm getInst] getName] $iterm
     }
   }
@@ -725,7 +741,7 @@ proc ladder_begin {} {
     lassign $entry inst master choice
     $inst swapMaster [$db findMaster [ladder_master_name $master $choice]]
   }
-  utl::info FLW 962 "Ladders on [llength $::ladder_swapped] trunk cells, $kept pins kept, $failed pins without a site, guides of $guided trunks on Metal4 and Metal5 only."
+  utl::info FLW 962 "Ladders on [llength $::ladder_swapped] trunk cells, $kept pins kept, $failed pins without a site, $reopened trunks routed anew, guides of $guided trunks on Metal4 and Metal5 only."
   return $failed
 }
 
