@@ -176,3 +176,40 @@ repairs the first kind on Metal4 and Metal5 (a7208ed). The first antenna
 session then crashed: it read its ladder masters under a library name that
 the database already held (``ladder_1``), and the timer had no cell for
 masters made in the first session; both are fixed in 9b73abd.
+
+3.5 Trunk repair session and antenna rounds (R10e)
+--------------------------------------------------
+
+With a session of its own that checks the routed trunks again between the
+trunk pass and the other nets (variant ``lad3``, commit b55e8e5), the trunk
+repair went from 20 markers to 0, and the report on the routed layout read
+122 shapes off Metal4 and Metal5 and none below double spacing, against 206
+and 0 without it. The antenna rounds of R10d (commit d40b54d) then took up
+34 trunks that the other nets' pass had left on Metal1 pins; they are
+routed anew, with their ladders, in the antenna session. After three
+antenna rounds, the fill and the fill stage, R10d's layout read:
+
+::
+
+  trunk nets                      1388
+  off Metal4/Metal5               138
+  below double spacing            0
+
+The shapes that remain belong to trunks that the router ripped up in a pass
+that routes beside them, other nets in the route pass or the diodes in an
+antenna round, and routed again from the cells' Metal1 pins. Holding the
+trunks fixed in those passes (a wire of type FIXED, which the router does
+not rip up) is the next step; it was not tried here.
+
+4 Timing on the fitted RC
+=========================
+
+The first ECO round of R10d read the routed layout on sign-off's
+extraction at WNS -0.55 ns and TNS -5.30 ns at the slow corner, against
+-0.97 ns and -24.79 ns in R08 before its ECO, with the global route's own
+estimate at -0.04 ns (R11) against -0.10 ns (R08). The flow's estimate
+still reads about half a nanosecond better than sign-off on the worst path,
+as the correlation of run R09 predicted, and the ECO's residue fell to a
+fifth in TNS. The round repaired it to +0.03 ns on its estimate, buffered
+three scan inputs and found 15 SRAM outputs within 10% of their
+capacitance limit, and rerouted 618 nets.
