@@ -204,3 +204,24 @@ side by side. A probe that rerouted every trunk net alone, with the routing
 layers set to Metal4 and Metal5 and via access to Metal4, stood at 12,114,
 6,300 and 5,870 router violations after three iterations and was stopped.
 The count stays open.
+
+The ladders of section 3 were tried on the global routes of R08 and of the
+trial run R11 (``runs/r10_trunk_ladders.rst``). The counts on each routed
+layout are listed below.
+
+=======================================================  =========  =======
+Route                                                    Off        Spacing
+=======================================================  =========  =======
+R08, no ladders (final layout)                           5,437      0
+Ladders, lifted guides, one pass (R10b, R08's route)     1,260      294
+Ladders, one pass, delay-cell balance (R11)              750        207
+Trunks alone, before the other nets (R10c, R11's route)  0          26
+Trunks alone, then the other nets (R10d)                 206        0
+Trunks alone, repaired, then the other nets (R10e)       122        0
+R10d after three antenna rounds and the fill             138        0
+=======================================================  =========  =======
+
+The shapes left are trunks that the router ripped up in a later pass, beside
+the other nets or an antenna diode, and routed again from the cells'
+Metal1 pins.
+
