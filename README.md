@@ -23,13 +23,17 @@ Metal5 (5,437 shapes, the detailed router's pin-access jogs on Metal2 and
 Metal3).
 
 The flow has since changed at both causes, and no complete run of it exists
-yet. Trunk pins are lifted to Metal4 by via ladders inside their cells and
+yet. Trunk pins are lifted to Metal4 by via ladders inside their cells, and
 the trunks are routed first and alone on Metal4 and Metal5
-(`doc/manufacturability.rst`, `runs/r10_trunk_ladders.rst`); the clock is
-balanced by one delay cell a leaf in place of chains of buffers; placement,
-clock-tree and route repair read layer RC fitted to sign-off's extraction
-(`runs/r09_rc_correlation.rst`); and the ECO stage buffers SRAM outputs
-near their capacitance limit and ends with a check on the extraction of its
+(`doc/manufacturability.rst`); on the trial layouts of `runs/r10_trunk_ladders.rst`
+this took the trunk count from 5,437 to 122 shapes on the routed layout
+(R10e) and 138 after the antenna rounds (R10d), not yet to zero. The clock is
+balanced by one delay cell a leaf in place of chains of buffers (433 cells
+for 1,635 buffers, R11); placement, clock-tree and route repair read layer
+RC fitted to sign-off's extraction (`runs/r09_rc_correlation.rst`), and the
+routed layout then read -0.55 ns on sign-off's extraction before the ECO
+instead of -0.97 ns (R10d); and the ECO stage buffers SRAM outputs near
+their capacitance limit and ends with a check on the extraction of its
 result. The trial run R11 stopped in the route stage (`runs/r11_trial.rst`),
 so the figures below are still R08's.
 
