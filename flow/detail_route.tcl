@@ -61,6 +61,7 @@ if {$mode eq "trunks"} {
 if {$mode eq "trunk_repair"} {
   source $::env(MFG_RULES)
   ladder_route_trunks $route_args $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 1
+  ladder_fix_trunks
   write_db $out
   exit
 }

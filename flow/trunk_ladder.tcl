@@ -987,3 +987,43 @@ proc ladder_route_trunks {route_args signal_layers {repair 0}} {
     }
   }
 }
+
+# Every laddered trunk's wire is held FIXED for the passes that follow, so
+# that the router, routing the other nets or a diode beside it, does not rip
+# it up and route it again from the cells' Metal1 pins (122 shapes on R10e).
+# The router reads a net's wire type from its first path: each wire gets a
+# first path of type FIXED, 40 nm of Metal4 inside the Metal4 pad of one of
+# its Via3s, which adds no shape.
+proc ladder_fix_trunks {} {
+  set block [ord::get_db_block]
+  set metal4 [[ord::get_db_tech] findLayer Metal4]
+  set fixed 0
+  foreach net [ladder_trunk_nets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    set via3 [dict keys [dict get [ladder_via_points $net] via3]]
+    if {[llength $via3] == 0} {
+      continue
+    }
+    lassign [split [lindex $via3 0] ","] x y
+    set scratch [odb::dbNet_create $block "ladder_scratch"]
+    set head [odb::dbWire_create $scratch]
+    set encoder [odb::dbWireEncoder]
+    $encoder begin $head
+    $encoder newPath $metal4 FIXED
+    $encoder addPoint $x $y
+    $encoder addPoint $x [expr {$y + 40}]
+    $encoder end
+    $head append $wire
+    odb::dbWire_destroy $wire
+    set wire [odb::dbWire_create $net]
+    $wire append $head
+    odb::dbWire_destroy $head
+    odb::dbNet_destroy $scratch
+    incr fixed
+  }
+  utl::info FLW 967 "Wires of $fixed trunks held FIXED."
+  return $fixed
+}
