@@ -27,6 +27,8 @@ set ::ladder_m1_spacing  0.18
 set ::ladder_block_reach 0.15
 # a site up to one track beside a pin is joined to it on Metal1
 set ::ladder_bridge_reach 0.48
+# the trunk passes converged in 6 iterations on the route stage (R10c)
+set ::ladder_trunk_iterations 10
 set ::ladder_pdn_spacing {Metal2 0.21 Metal3 0.21 Metal4 0.42}
 set ::ladder_vias        {Via1_XY Via1_YX}
 set ::ladder_via2        Via2_YX
@@ -971,8 +973,10 @@ proc ladder_route_trunks {route_args signal_layers {repair 0}} {
     }
   }
   utl::info FLW 966 "Trunks routed alone on $::mfg_trunk_range, [llength $held] guides of other nets held back."
+  # Beside routed nets (an ECO round) the trunks alone can stall on a few
+  # markers that only the other nets' pass can clear, so the pass is capped.
   set_routing_layers -signal $::mfg_trunk_range
-  detailed_route {*}$route_args
+  detailed_route {*}$route_args -droute_end_iter $::ladder_trunk_iterations
   if {!$repair} {
     ladder_end
   }
