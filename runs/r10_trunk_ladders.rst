@@ -213,3 +213,27 @@ as the correlation of run R09 predicted, and the ECO's residue fell to a
 fifth in TNS. The round repaired it to +0.03 ns on its estimate, buffered
 three scan inputs and found 15 SRAM outputs within 10% of their
 capacitance limit, and rerouted 618 nets.
+
+3.6 Trunk wires held fixed (R10f)
+---------------------------------
+
+The trunk wires were then held FIXED after their repair session, which the
+router reads as a net not to rip up (commit 569340f, variant ``lad3``,
+R11's global route again). The other nets' pass converged (24,072, 2,488,
+1,805, 86, 6, 5, 5, 0 violations), and the report on the routed layout,
+before antenna repair, read:
+
+::
+
+  trunk nets                      1388
+  off Metal4/Metal5               0
+  below double spacing            122
+
+No trunk shape leaves Metal4 and Metal5 any more. The 122 shapes of 46
+trunks now stand closer than the trunk spacing to other nets, 103 on Metal4
+and 19 on Metal5, most 0.22 to 0.36 um from a signal wire on the next track:
+the router keeps the trunks' double spacing while it routes a trunk, but
+not while it routes another net beside a trunk that it holds fixed. The
+count is the same as R10e's, made of spacing instead of layers. What is left
+is to have the other nets keep the trunk spacing, for example by
+obstructing the tracks beside each trunk wire for that pass.
