@@ -219,9 +219,13 @@ Trunks alone, before the other nets (R10c, R11's route)  0          26
 Trunks alone, then the other nets (R10d)                 206        0
 Trunks alone, repaired, then the other nets (R10e)       122        0
 R10d after three antenna rounds and the fill             138        0
+Trunk wires then held FIXED (R10f)                       0          122
 =======================================================  =========  =======
 
-The shapes left are trunks that the router ripped up in a later pass, beside
-the other nets or an antenna diode, and routed again from the cells'
-Metal1 pins.
+Without the FIXED trunks, the shapes left are trunks that the router ripped
+up in a later pass, beside the other nets or an antenna diode, and routed
+again from the cells' Metal1 pins. With them, no trunk leaves Metal4 and
+Metal5, but other nets end 0.22 to 0.36 um from 46 trunks: the router keeps
+the trunk spacing while it routes a trunk, not while it routes another net
+beside a fixed one.
 

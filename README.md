@@ -27,7 +27,9 @@ yet. Trunk pins are lifted to Metal4 by via ladders inside their cells, and
 the trunks are routed first and alone on Metal4 and Metal5
 (`doc/manufacturability.rst`); on the trial layouts of `runs/r10_trunk_ladders.rst`
 this took the trunk count from 5,437 to 122 shapes on the routed layout
-(R10e) and 138 after the antenna rounds (R10d), not yet to zero. The clock is
+(R10e, and R10f with the trunk wires held fixed, where all 122 are other
+nets closer than the trunk spacing and none is off Metal4 and Metal5), not
+yet to zero. The clock is
 balanced by one delay cell a leaf in place of chains of buffers (433 cells
 for 1,635 buffers, R11); placement, clock-tree and route repair read layer
 RC fitted to sign-off's extraction (`runs/r09_rc_correlation.rst`), and the
