@@ -26,6 +26,10 @@ R06   3        GDS, sign-off    -0.417      -3.48      +0.023  0         855    
 R08   3        GDS, sign-off    +0.084      0.00       +0.029  0         0      60,324       1,503,980
 R10a  3        trunk reroute    \-          \-         \-      \-        0      \-           \-
 R10b  3        detailed route   \-          \-         \-      \-        0      \-           \-
+R10c  3        trunk route      \-          \-         \-      \-        0      \-           \-
+R10d  3        ECO round 1      -0.55       -5.30      \-      \-        0      \-           \-
+R10e  3        detailed route   \-          \-         \-      \-        0      \-           \-
+R10f  3        detailed route   \-          \-         \-      \-        0      \-           \-
 R11   3        detailed route   -0.04       -0.04      \-      0         0      \-           1,475,645
 ====  =======  ===============  ==========  =========  ======  ========  =====  ===========  ==============
 
@@ -46,7 +50,9 @@ ECO stage on sign-off's extraction), with the routed layout in
 with sign-off's extraction on R08's databases and fits the layer RC that
 the flow reads since; it is no flow run. ``r10_trunk_ladders.rst`` (R10a,
 R10b) triages the clock-trunk shapes of R08 and records the ladder trials
-on R08's databases; its DRC column is the router's own count.
+on R08's databases and on R11's global route (R10c to R10f); its DRC
+column is the router's own count, and R10d's WNS and TNS are sign-off's
+extraction of its routed layout before the first ECO round repaired it.
 ``r11_trial.rst`` (R11) is a trial ``make signoff`` at 17f2e9d that stopped
 in the first antenna round of the route stage; its WNS and TNS are the
 flow's own at global route, with the fitted RC.
