@@ -237,3 +237,19 @@ not while it routes another net beside a trunk that it holds fixed. The
 count is the same as R10e's, made of spacing instead of layers. What is left
 is to have the other nets keep the trunk spacing, for example by
 obstructing the tracks beside each trunk wire for that pass.
+
+5 Stages not yet run through
+============================
+
+On R10f's layout the antenna rounds ran in their own sessions (11, 1 and 1
+net violations in rounds 1 to 3; one trunk that took a diode was routed
+anew with its ladders); the session was stopped in round 4 when this record
+was written. On R10d's layout the first ECO round's routing ran as far as
+its pass for the other nets: the trunk pass and the trunk repair, each
+capped at 10 iterations, stopped at 35 and 34 markers beside the routed
+nets, the trunks were then held FIXED, and the pass for the other nets
+stood at 24 violations after 35 iterations (1,737, 285, 252, 7, 5 ... 24)
+when it was stopped. A trunk that still carries a marker must not be held
+fixed, or the other nets' pass cannot clear it; that is open, and so are
+the later ECO rounds, the fill stage after them, the GDS and the sign-off
+run on a layout of this flow.
