@@ -61,7 +61,12 @@ if {$mode eq "trunks"} {
 if {$mode eq "trunk_repair"} {
   source $::env(MFG_RULES)
   ladder_route_trunks $route_args $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 1
-  ladder_fix_trunks
+  # Only the route stage holds the trunks fixed: an ECO round's trunks keep
+  # markers beside the routed nets that the next pass must be free to clear
+  # (R10d, 24 violations left beside fixed trunks).
+  if {[info exists ::env(ROUTE_FIX_TRUNKS)] && $::env(ROUTE_FIX_TRUNKS)} {
+    ladder_fix_trunks
+  }
   write_db $out
   exit
 }

@@ -168,7 +168,8 @@ define detail_route
 	ROUTE_MODE=trunks ROUTE_IN=$(1) ROUTE_OUT=$(2) ROUTE_FILL_FIRST=$(3) $(ROUTE_RUN) \
 	  RUN_LOG_NAME_STEM=$(basename $(2))_trunks
 	test -s $(FLOW_RESULTS)/$(2)
-	ROUTE_MODE=trunk_repair ROUTE_OUT=$(2) $(ROUTE_RUN) RUN_LOG_NAME_STEM=$(basename $(2))_trunk_repair
+	ROUTE_MODE=trunk_repair ROUTE_OUT=$(2) ROUTE_FIX_TRUNKS=$(3) $(ROUTE_RUN) \
+	  RUN_LOG_NAME_STEM=$(basename $(2))_trunk_repair
 	ROUTE_MODE=route ROUTE_OUT=$(2) $(ROUTE_RUN) RUN_LOG_NAME_STEM=$(basename $(2))_route
 	for round in $$(seq 1 $(ANTENNA_ROUNDS)); do \
 	  ROUTE_MODE=antenna ROUTE_OUT=$(2) $(ROUTE_RUN) RUN_LOG_NAME_STEM=$(basename $(2))_antenna$$round || exit 1; \
