@@ -105,7 +105,9 @@ ladder for detailed routing (``flow/trunk_ladder.tcl``):
    trunks are routed first and alone (``ladder_route``): every other net's
    guides are held back and the signal layers are set to Metal4 and Metal5
    for that pass. The ladders are then written, the guides restored, and
-   the router routes the other nets with the trunks in place. Each ladder
+   the router routes the other nets with the trunks in place. In the route
+   stage the trunks are checked again in a session of their own and then
+   held FIXED, so that the later passes do not rip them up. Each ladder
    joins the router's Metal4 wire by wire drawn to the wire's own end
    points, since the router's connectivity check does not read patches.
 

@@ -250,6 +250,7 @@ capped at 10 iterations, stopped at 35 and 34 markers beside the routed
 nets, the trunks were then held FIXED, and the pass for the other nets
 stood at 24 violations after 35 iterations (1,737, 285, 252, 7, 5 ... 24)
 when it was stopped. A trunk that still carries a marker must not be held
-fixed, or the other nets' pass cannot clear it; that is open, and so are
-the later ECO rounds, the fill stage after them, the GDS and the sign-off
-run on a layout of this flow.
+fixed, or the other nets' pass cannot clear it, so only the route stage now
+holds its trunks fixed (29074fe), after a repair that ended at 0 markers in
+R10f; this was not run again. The later ECO rounds, the fill stage after
+them, the GDS and the sign-off run on a layout of this flow are open.
