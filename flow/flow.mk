@@ -165,10 +165,12 @@ ANTENNA_ROUNDS = $(shell sed -n 's/^export MAX_REPAIR_ANTENNAS_ITER_DRT *= *//p'
 # repair, the other nets, antenna rounds until the checker finds none, then
 # the fill, each in a session of its own (flow/detail_route.tcl)
 define detail_route
-	ROUTE_MODE=trunks ROUTE_IN=$(1) ROUTE_OUT=$(2) ROUTE_FILL_FIRST=$(3) $(ROUTE_RUN) \
+	ROUTE_MODE=trunks ROUTE_IN=$(1) ROUTE_OUT=$(2) ROUTE_FILL_FIRST=$(3) \
+	  ROUTE_TRUNK_ITERATIONS=$(if $(filter 1,$(3)),10,4) $(ROUTE_RUN) \
 	  RUN_LOG_NAME_STEM=$(basename $(2))_trunks
 	test -s $(FLOW_RESULTS)/$(2)
-	ROUTE_MODE=trunk_repair ROUTE_OUT=$(2) ROUTE_FIX_TRUNKS=$(3) $(ROUTE_RUN) \
+	ROUTE_MODE=trunk_repair ROUTE_OUT=$(2) ROUTE_FIX_TRUNKS=$(3) \
+	  ROUTE_TRUNK_ITERATIONS=$(if $(filter 1,$(3)),10,4) $(ROUTE_RUN) \
 	  RUN_LOG_NAME_STEM=$(basename $(2))_trunk_repair
 	ROUTE_MODE=route ROUTE_OUT=$(2) $(ROUTE_RUN) RUN_LOG_NAME_STEM=$(basename $(2))_route
 	for round in $$(seq 1 $(ANTENNA_ROUNDS)); do \

@@ -27,8 +27,16 @@ set ::ladder_m1_spacing  0.18
 set ::ladder_block_reach 0.15
 # a site up to one track beside a pin is joined to it on Metal1
 set ::ladder_bridge_reach 0.48
-# the trunk passes converged in 6 iterations on the route stage (R10c)
+# The trunk passes converged in 6 iterations on the route stage (R10c).
+# Beside routed nets (an ECO round) the markers that only the other nets'
+# pass can clear stay, and each stubborn-tile iteration took 9 minutes on 4
+# threads against under 5 for iterations 0 to 3 together (R12 trial on R10d's
+# first ECO round: 421, 141, 119, 78, then 49 from iteration 5 on), so the
+# ECO rounds pass ROUTE_TRUNK_ITERATIONS 4.
 set ::ladder_trunk_iterations 10
+if {[info exists ::env(ROUTE_TRUNK_ITERATIONS)] && $::env(ROUTE_TRUNK_ITERATIONS) ne ""} {
+  set ::ladder_trunk_iterations $::env(ROUTE_TRUNK_ITERATIONS)
+}
 set ::ladder_pdn_spacing {Metal2 0.21 Metal3 0.21 Metal4 0.42}
 set ::ladder_vias        {Via1_XY Via1_YX}
 set ::ladder_via2        Via2_YX
