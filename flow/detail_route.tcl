@@ -72,8 +72,21 @@ if {$mode eq "trunk_repair"} {
 }
 
 # The other nets, with the trunks and their ladders in place
-if {$mode eq "route"} {
+# ROUTE_GUARDS names the blockages of flow/trunk_guard.py, which hold the
+# other nets at the trunks' double spacing while they are routed.
+proc route_guarded {route_args} {
+  set guarded [expr {[info exists ::env(ROUTE_GUARDS)] && $::env(ROUTE_GUARDS) ne ""}]
+  if {$guarded} {
+    ladder_guard_begin $::env(ROUTE_GUARDS)
+  }
   detailed_route {*}$route_args
+  if {$guarded} {
+    ladder_guard_end
+  }
+}
+
+if {$mode eq "route"} {
+  route_guarded $route_args
   write_db $out
   exit
 }
@@ -98,7 +111,7 @@ if {$mode eq "antenna"} {
   }
   repair_antennas
   ladder_begin
-  detailed_route {*}$route_args
+  route_guarded $route_args
   ladder_end
   write_db $out
   exit

@@ -363,8 +363,7 @@ detailed_placement
 eco_report "after repair (changed nets estimated from placement)"
 report_checks -path_delay max -group_path_count 3 -fields {fanout cap slew} -digits 3
 
-# Every changed net loses its wires and is marked for the global router by
-# taking one of its pins off and putting it back.
+# Every changed net loses its wires and is made again for the global router.
 global_route -start_incremental
 set touched 0
 set created {}
@@ -385,20 +384,22 @@ foreach net [[ord::get_db_block] getNets] {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
-  set iterms [$net getITerms]
-  if {[llength $iterms] > 0} {
-    set iterm [lindex $iterms 0]
-    $iterm disconnect
-    $iterm connect $net
-  }
-  incr touched
+  lappend created $net
 }
-# The incremental router takes up only nets that it sees created, so each
-# net that the repair made is made again, with its pins, rule and type.
+# The incremental router takes up only nets that it sees created: a net that
+# only lost a pin and got it back kept its old guides, and 192 of 563 changed
+# nets had a pin over 1 um outside them (a leaf copy 470 um away, across an
+# SRAM), where the detailed router then left shorts on the macro's Metal4
+# supply pins. So each changed or new net is made again, with its pins, rule,
+# type and dont-touch.
 foreach net $created {
   set name [$net getName]
   set type [$net getSigType]
   set rule [$net getNonDefaultRule]
+  set dont_touch [$net isDoNotTouch]
+  if {$dont_touch} {
+    $net setDoNotTouch 0
+  }
   set iterms [$net getITerms]
   set bterms [$net getBTerms]
   foreach iterm $iterms {
@@ -412,6 +413,9 @@ foreach net $created {
   $net setSigType $type
   if {$rule ne "NULL"} {
     $net setNonDefaultRule $rule
+  }
+  if {$dont_touch} {
+    $net setDoNotTouch 1
   }
   # ports first: the router takes a net up as its instance pins join it
   foreach bterm $bterms {

@@ -1039,3 +1039,37 @@ proc ladder_fix_trunks {} {
   utl::info FLW 967 "Wires of $fixed trunks held FIXED."
   return $fixed
 }
+
+# Routing blockages beside the trunks for the passes that route other nets
+# (flow/trunk_guard.py writes them from the database that the pass reads),
+# and their removal before the database is written.
+proc ladder_guard_begin {path} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set ::ladder_guards {}
+  set handle [open $path]
+  while {[gets $handle line] >= 0} {
+    if {[llength $line] != 5} {
+      error "ladder_guard_begin: unparsed line in $path: $line"
+    }
+    lassign $line name x0 y0 x1 y1
+    set layer [$tech findLayer $name]
+    if {$layer eq "NULL"} {
+      error "ladder_guard_begin: no layer $name"
+    }
+    lappend ::ladder_guards [odb::dbObstruction_create $block $layer $x0 $y0 $x1 $y1]
+  }
+  close $handle
+  if {[llength $::ladder_guards] == 0} {
+    error "ladder_guard_begin: $path lists no blockage"
+  }
+  utl::info FLW 968 "[llength $::ladder_guards] blockages keep other nets at double spacing from the trunks."
+}
+
+proc ladder_guard_end {} {
+  foreach obstruction $::ladder_guards {
+    odb::dbObstruction_destroy $obstruction
+  }
+  utl::info FLW 969 "[llength $::ladder_guards] trunk blockages removed."
+  set ::ladder_guards {}
+}
