@@ -367,6 +367,7 @@ report_checks -path_delay max -group_path_count 3 -fields {fanout cap slew} -dig
 global_route -start_incremental
 set touched 0
 set created {}
+set rules {}
 foreach net [[ord::get_db_block] getNets] {
   if {[$net isSpecial]} {
     continue
@@ -411,11 +412,11 @@ foreach net $created {
   odb::dbNet_destroy $net
   set net [odb::dbNet_create [ord::get_db_block] $name]
   $net setSigType $type
+  # The rule goes back on after the global route: with the trunk rule the
+  # router's maze stage stopped on a trunk across an SRAM (GRT-0183, heap
+  # underflow), and the detailed router reads the rule from the net.
   if {$rule ne "NULL"} {
-    $net setNonDefaultRule $rule
-  }
-  if {$dont_touch} {
-    $net setDoNotTouch 1
+    lappend rules $net $rule
   }
   # ports first: the router takes a net up as its instance pins join it
   foreach bterm $bterms {
@@ -424,10 +425,16 @@ foreach net $created {
   foreach iterm $iterms {
     $iterm connect $net
   }
+  if {$dont_touch} {
+    $net setDoNotTouch 1
+  }
   incr touched
 }
 puts "eco: $touched nets rerouted"
 global_route -end_incremental
+foreach {net rule} $rules {
+  $net setNonDefaultRule $rule
+}
 
 # Detailed routing, antenna repair and fill follow in a session of their own
 # (flow/detail_route.tcl).
