@@ -73,9 +73,23 @@ scan enable free), at the slow and fast corners:
    routed again by incremental global routing, then, in the routing
    session, by detailed routing with up to five rounds of antenna repair;
    then the fill. The incremental global router takes up only nets that it
-   sees created, so each net that the repair made is made again after it
-   starts, with its pins, rule and type. The routing session fails if any
-   net with two or more pins is left without wires.
+   sees created, so each net that the repair made or changed is made again
+   after it starts, with its pins, type and dont-touch. A changed net that
+   only lost a pin and got it back kept its old guides: on the first round
+   of R10d, 192 of 563 changed nets had a pin over 1 um outside them (a
+   leaf copy of the clock split 470 um from its trunk's guides, across an
+   SRAM), and the detailed router left shorts on the macro's Metal4 supply
+   pins that 64 iterations did not clear. Made again, no net had a pin over
+   20 um outside its guides. The trunk rule goes back on each trunk net
+   after the global route, since with it the router's maze stage stopped on
+   a trunk across an SRAM (GRT-0183); the detailed router reads the rule
+   from the net. The routing session fails if any net with two or more
+   pins is left without wires.
+#. The routing sessions of a round are those of the route stage
+   (``doc/manufacturability.rst`` section 3), with the trunk passes capped
+   at four router iterations: beside routed nets a trunk pass keeps markers
+   that only the other nets' pass can clear, and each stubborn-tile
+   iteration of it took 9 minutes on 4 threads.
 
 The hold session repairs hold only, under ``constraints/shift.sdc``. The
 repair commands run without incremental global routing; the nets that they
@@ -92,7 +106,11 @@ session, so the session's own closing figures are not sign-off figures; the
 sign-off run on the final database is. A net that changes only by a
 connection that the signature (instance, pin, master, place and orientation
 of every pin, and the ports) does not see would keep stale wires; the
-detailed router's open-net check would then report it.
+detailed router's open-net check would then report it. The guides of the
+remade nets are not checked in the flow: the count above came from a
+separate script on R10d's first round, and 8 changed nets there still had a
+pin between 1 and 20 um outside their guides, which the detailed router
+reaches off its guides.
 
 4 Results
 =========
