@@ -110,6 +110,17 @@ ladder for detailed routing (``flow/trunk_ladder.tcl``):
    held FIXED, so that the later passes do not rip them up. Each ladder
    joins the router's Metal4 wire by wire drawn to the wire's own end
    points, since the router's connectivity check does not read patches.
+#. The router keeps a trunk's double spacing while it routes the trunk,
+   not while it routes another net beside a trunk that is already there.
+   So, in the route stage, the passes that route the other nets (and the
+   antenna rounds) read routing blockages beside the fixed trunks
+   (``flow/trunk_guard.py``): for every Metal4 and Metal5 shape of every
+   trunk, a frame 0.02 um wide one minimum spacing outside the shape, cut
+   back wherever it would come within a minimum spacing of any trunk shape
+   or touch a supply shape or a port pin. Another net then keeps a minimum
+   spacing from the frame, so twice the layer's spacing from the trunk.
+   The blockages are removed before the database is written, so they are
+   in no later stage and not in the GDS.
 
 The layout therefore holds only the kit's cells, and a trunk's shapes below
 Metal4 are the ladders inside the outlines of its cells. A pin without a
@@ -222,6 +233,7 @@ Trunks alone, then the other nets (R10d)                 206        0
 Trunks alone, repaired, then the other nets (R10e)       122        0
 R10d after three antenna rounds and the fill             138        0
 Trunk wires then held FIXED (R10f)                       0          122
+FIXED trunks, blockages beside them (R12b)               0          0
 =======================================================  =========  =======
 
 Without the FIXED trunks, the shapes left are trunks that the router ripped
@@ -230,4 +242,17 @@ again from the cells' Metal1 pins. With them, no trunk leaves Metal4 and
 Metal5, but other nets end 0.22 to 0.36 um from 46 trunks: the router keeps
 the trunk spacing while it routes a trunk, not while it routes another net
 beside a fixed one.
+
+The blockages of section 3 were tried on the trunk-repaired database of the
+route stage of an early start of run R12 (commit 8fd7478, stopped later for
+the ECO fault of ``doc/closure.rst``), in a route pass of its own on 3
+threads (R12b, ``runs/r12_signoff.rst``): 157,410 blockages from 30,765
+trunk shapes of 1,379 trunks; the router went from 23,071 violations to 0
+in seven iterations (the same pass without them: 23,430 to 0 in seven), and
+the report read a = 0 (0 off Metal4 and Metal5, 0 below double spacing),
+b = 0, c = 0 on its result, before the antenna rounds. The ECO rounds reroute
+the nets that the repair changes without these blockages, with the trunks
+free (``doc/closure.rst``), so their reroutes can bring other nets within
+the trunk spacing again; the closing run's figure is the one on its final
+layout.
 

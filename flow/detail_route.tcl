@@ -61,9 +61,9 @@ if {$mode eq "trunks"} {
 if {$mode eq "trunk_repair"} {
   source $::env(MFG_RULES)
   ladder_route_trunks $route_args $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 1
-  # Only the route stage holds the trunks fixed: an ECO round's trunks keep
-  # markers beside the routed nets that the next pass must be free to clear
-  # (R10d, 24 violations left beside fixed trunks).
+  # The trunks are held fixed for the passes that route the other nets. The
+  # 24 violations of R10d's first ECO round beside fixed trunks lay on nets
+  # whose guides the round had left stale (doc/closure.rst).
   if {[info exists ::env(ROUTE_FIX_TRUNKS)] && $::env(ROUTE_FIX_TRUNKS)} {
     ladder_fix_trunks
   }
@@ -109,6 +109,10 @@ if {$mode eq "antenna"} {
     puts "route: no antenna violation"
     exit
   }
+  # the diodes keep the generated placement padding: without it eight
+  # diodes abutted padded cells in R12's route stage
+  source $::env(MFG_RULES)
+  mfg_apply_placement_padding
   repair_antennas
   ladder_begin
   route_guarded $route_args

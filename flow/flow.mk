@@ -163,25 +163,27 @@ ANTENNA_ROUNDS = $(shell sed -n 's/^export MAX_REPAIR_ANTENNAS_ITER_DRT *= *//p'
 
 # $(call detail_route,input,output,fill first): the trunks alone, their
 # repair, the other nets, antenna rounds until the checker finds none, then
-# the fill, each in a session of its own (flow/detail_route.tcl). In the
-# route stage (fill first) the trunks are held fixed after their repair, and
-# the passes that route the other nets read blockages beside them
-# (flow/trunk_guard.py), which keep those nets at the trunks' double spacing.
-route_guards = $(if $(filter 1,$(2)),ROUTE_GUARDS=$(abspath $(FLOW_RESULTS))/$(basename $(1))_guards.txt)
+# the fill, each in a session of its own (flow/detail_route.tcl). The trunks
+# are held fixed after their repair, and the passes that route the other
+# nets read blockages beside them (flow/trunk_guard.py), which keep those
+# nets at the trunks' double spacing, in the route stage and in every ECO
+# round (trial R12c: an ECO round's route so converged from 3,727 router
+# violations to 0 in five iterations).
+route_guards = ROUTE_GUARDS=$(abspath $(FLOW_RESULTS))/$(basename $(1))_guards.txt
 define detail_route
 	ROUTE_MODE=trunks ROUTE_IN=$(1) ROUTE_OUT=$(2) ROUTE_FILL_FIRST=$(3) \
 	  ROUTE_TRUNK_ITERATIONS=$(if $(filter 1,$(3)),10,4) $(ROUTE_RUN) \
 	  RUN_LOG_NAME_STEM=$(basename $(2))_trunks
 	test -s $(FLOW_RESULTS)/$(2)
-	ROUTE_MODE=trunk_repair ROUTE_OUT=$(2) ROUTE_FIX_TRUNKS=$(3) \
+	ROUTE_MODE=trunk_repair ROUTE_OUT=$(2) ROUTE_FIX_TRUNKS=1 \
 	  ROUTE_TRUNK_ITERATIONS=$(if $(filter 1,$(3)),10,4) $(ROUTE_RUN) \
 	  RUN_LOG_NAME_STEM=$(basename $(2))_trunk_repair
-	$(if $(filter 1,$(3)),openroad -python -exit $(FLOW_DIR)/trunk_guard.py $(FLOW_RESULTS)/$(2) \
-	  $(abspath $(FLOW_RESULTS))/$(basename $(2))_guards.txt)
-	ROUTE_MODE=route ROUTE_OUT=$(2) $(call route_guards,$(2),$(3)) $(ROUTE_RUN) \
+	openroad -python -exit $(FLOW_DIR)/trunk_guard.py $(FLOW_RESULTS)/$(2) \
+	  $(abspath $(FLOW_RESULTS))/$(basename $(2))_guards.txt
+	ROUTE_MODE=route ROUTE_OUT=$(2) $(call route_guards,$(2)) $(ROUTE_RUN) \
 	  RUN_LOG_NAME_STEM=$(basename $(2))_route
 	for round in $$(seq 1 $(ANTENNA_ROUNDS)); do \
-	  ROUTE_MODE=antenna ROUTE_OUT=$(2) $(call route_guards,$(2),$(3)) $(ROUTE_RUN) \
+	  ROUTE_MODE=antenna ROUTE_OUT=$(2) $(call route_guards,$(2)) $(ROUTE_RUN) \
 	    RUN_LOG_NAME_STEM=$(basename $(2))_antenna$$round || exit 1; \
 	  [ "$$(cat $(FLOW_RESULTS)/$(basename $(2))_antennas.txt)" = 0 ] && break; \
 	done; true
