@@ -109,11 +109,29 @@ if {$mode eq "antenna"} {
     puts "route: no antenna violation"
     exit
   }
-  # the diodes keep the generated placement padding: without it eight
-  # diodes abutted padded cells in R12's route stage
+  # repair_antennas places its diodes without regard to the placement
+  # padding: eight diodes abutted padded cells in R12's route stage, and six
+  # with the padding set (trial on R12b's route). The diodes are therefore
+  # legalized again with the padding, every other cell locked, so that only
+  # they move; their short nets are routed by the pass that follows.
   source $::env(MFG_RULES)
   mfg_apply_placement_padding
+  set existing {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set existing [$inst getName] [$inst getPlacementStatus]
+  }
   repair_antennas
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[dict exists $existing [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[dict exists $existing [$inst getName]]} {
+      $inst setPlacementStatus [dict get $existing [$inst getName]]
+    }
+  }
   ladder_begin
   route_guarded $route_args
   ladder_end
