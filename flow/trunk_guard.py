@@ -16,51 +16,21 @@
 # the layer's own rule. The output lists one rectangle a line: layer x0 y0 x1
 # y1 in database units.
 
+import os
 import sys
 from collections import defaultdict
 
 import odb
 
+# the shape readers of the manufacturability report, so that the blockages
+# and the report read a wire alike
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "scripts"))
+from mfg_report import swire_shapes, wire_shapes  # noqa: E402
+
 TRUNK_LAYERS = ("Metal4", "Metal5")
 TRUNK_RULE = "MFG_CLOCK_TRUNK"
 FRAME_UM = 0.02
 BUCKET_UM = 5.0
-
-
-def via_boxes(via, x, y):
-    for part in via.getBoxes():
-        yield part.getTechLayer().getName(), (x + part.xMin(), y + part.yMin(), x + part.xMax(), y + part.yMax())
-
-
-def wire_shapes(wire):
-    path_itr = odb.dbWirePathItr()
-    path = odb.dbWirePath()
-    path_shape = odb.dbWirePathShape()
-    path_itr.begin(wire)
-    while path_itr.getNextPath(path):
-        while path_itr.getNextShape(path_shape):
-            shape = path_shape.shape
-            if shape.isVia():
-                via = shape.getTechVia() or shape.getVia()
-                center_x = (shape.xMin() + shape.xMax()) // 2
-                center_y = (shape.yMin() + shape.yMax()) // 2
-                origin = via.getBBox()
-                x = center_x - (origin.xMin() + origin.xMax()) // 2
-                y = center_y - (origin.yMin() + origin.yMax()) // 2
-                yield from via_boxes(via, x, y)
-            else:
-                yield shape.getTechLayer().getName(), (shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax())
-
-
-def swire_shapes(net):
-    for swire in net.getSWires():
-        for box in swire.getWires():
-            if box.isVia():
-                via = box.getTechVia() or box.getBlockVia()
-                x, y = box.getViaXY()
-                yield from via_boxes(via, x, y)
-            else:
-                yield box.getTechLayer().getName(), (box.xMin(), box.yMin(), box.xMax(), box.yMax())
 
 
 def bloat(rect, amount):
@@ -132,7 +102,7 @@ def main():
         wire = net.getWire()
         if wire is None:
             sys.exit(f"trunk_guard: trunk {net.getName()} has no wire")
-        for layer, rect in wire_shapes(wire):
+        for layer, rect, _, _ in wire_shapes(wire):
             if layer in TRUNK_LAYERS:
                 trunk_rects.add((layer, rect))
     if not trunk_rects:
@@ -141,7 +111,7 @@ def main():
     # what a frame must keep a spacing from (trunks) or must not touch
     # (supplies, port pins)
     keep = Index(round(BUCKET_UM * dbu))
-    for layer, rect in trunk_rects:
+    for layer, rect in sorted(trunk_rects):
         keep.add(layer, bloat(rect, spacing[layer]))
     for net in block.getNets():
         if net.getSigType() in ("POWER", "GROUND"):
