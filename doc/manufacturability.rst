@@ -250,9 +250,15 @@ threads (R12b, ``runs/r12_signoff.rst``): 157,410 blockages from 30,765
 trunk shapes of 1,379 trunks; the router went from 23,071 violations to 0
 in seven iterations (the same pass without them: 23,430 to 0 in seven), and
 the report read a = 0 (0 off Metal4 and Metal5, 0 below double spacing),
-b = 0, c = 0 on its result, before the antenna rounds. The ECO rounds reroute
-the nets that the repair changes without these blockages, with the trunks
-free (``doc/closure.rst``), so their reroutes can bring other nets within
-the trunk spacing again; the closing run's figure is the one on its final
-layout.
+b = 0, c = 0 on its result, before the antenna rounds. In run R12 the route
+stage's own layout read a = 3, b = 8, and the final layout a = 124 (99 off
+Metal4 and Metal5, 25 below double spacing), b = 1: R12's ECO rounds
+rerouted the trunks that the repair changed with every layer, beside
+routed nets, and the other nets without the blockages. Since c11ed69 every
+ECO round holds the trunks fixed after its trunk passes and routes the
+other nets beside the blockages (one such round converged to 0 router
+violations, R12c), and since 51cf9ac the antenna rounds legalize their
+diodes again under the padding, with every other cell locked
+(``runs/r12_signoff.rst``). No complete run of those changes exists yet. A
+trunk that an antenna round routes again is still routed with every layer.
 

@@ -31,6 +31,11 @@ R10d  3        ECO round 1      -0.55       -5.30      \-      \-        0      
 R10e  3        detailed route   \-          \-         \-      \-        0      \-           \-
 R10f  3        detailed route   \-          \-         \-      \-        0      \-           \-
 R11   3        detailed route   -0.04       -0.04      \-      0         0      \-           1,475,645
+R12a  3        ECO route        \-          \-         \-      \-        0      \-           \-
+R12b  3        detailed route   \-          \-         \-      \-        0      \-           \-
+R12c  3        ECO route        \-          \-         \-      \-        0      \-           \-
+R12   3        GDS, sign-off    +0.022      0.00       +0.020  0         0      59,497       1,477,428
+R13   3        ECO round 1      \-          \-         \-      \-        0      \-           \-
 ====  =======  ===============  ==========  =========  ======  ========  =====  ===========  ==============
 
 R03 ran at commit 2334b61. Area is the placed design area that the flow
@@ -56,6 +61,14 @@ extraction of its routed layout before the first ECO round repaired it.
 ``r11_trial.rst`` (R11) is a trial ``make signoff`` at 17f2e9d that stopped
 in the first antenna round of the route stage; its WNS and TNS are the
 flow's own at global route, with the fitted RC.
+
+``r12_signoff.rst`` (R12, ``make signoff`` from a clean checkout at
+d06e70f, in one run; R12a to R12c, the trials of the ECO's routing and of
+the trunk blockages that came before and beside it; R13, a start of the
+flow at 51cf9ac on 4 threads, stopped by hand in its first ECO round),
+with the routed layout in ``r12_routed.png`` and the
+sign-off excerpts in ``r12_excerpts.txt``. R12 figures are sign-off's, like
+R08's; its DRC column is sign-off's DRC, the trials' the router's own count.
 
 The RTL is frozen from commit 4d4fe5d. Later RTL changes need a reason from
 a report, a review or a failing test.

@@ -10,68 +10,93 @@ interrupt, and a 32-bit APB3 slave on its own clock reaches every register
 and SRAM. The block has three engines (36 references, six SRAMs), the
 engine count that the sizing rule gives from the placed-cell count.
 
-![Routed layout, run R08](runs/r08_routed.png)
+![Routed layout, run R12](runs/r12_routed.png)
 
 The block is **not signed off**. The last complete `make signoff` from a
-clean checkout (run R08) rebuilt the layout from RTL to GDS and ran the full
-`signoff` run, the views and the own checks. Setup (+0.084 ns at the slow
-corner), hold, clocks, DRC, LVS, IR and every other check pass; two items
-stay open, each in `signoff/pending` with its figure and cause: one SRAM
-output pin 0.89 fF over its 64 fF capacitance limit at the slow corner, and
-the own manufacturability report's count of clock-trunk wire off Metal4 and
-Metal5 (5,437 shapes, the detailed router's pin-access jogs on Metal2 and
-Metal3).
+clean checkout (run R12, commit d06e70f, `runs/r12_signoff.rst`) rebuilt the
+layout from RTL to GDS in one uninterrupted run and ran the full `signoff`
+run, the views and the own checks. Setup (+0.022 ns at the slow corner),
+hold (+0.020 ns at the fast corner), DRC, LVS, IR drop, electrical limits and every other
+sign-off check pass except these, each in `signoff/pending` with its figure
+and cause:
 
-The flow has since changed at both causes, and no complete run of it exists
-yet. Trunk pins are lifted to Metal4 by via ladders inside their cells, and
-the trunks are routed first and alone on Metal4 and Metal5
-(`doc/manufacturability.rst`); on the trial layouts of `runs/r10_trunk_ladders.rst`
-this took the trunk count from 5,437 to 122 shapes on the routed layout
-(R10e, and R10f with the trunk wires held fixed, where all 122 are other
-nets closer than the trunk spacing and none is off Metal4 and Metal5), not
-yet to zero. The clock is
-balanced by one delay cell a leaf in place of chains of buffers (433 cells
-for 1,635 buffers, R11); placement, clock-tree and route repair read layer
-RC fitted to sign-off's extraction (`runs/r09_rc_correlation.rst`), and the
-routed layout then read -0.55 ns on sign-off's extraction before the ECO
-instead of -0.97 ns (R10d); and the ECO stage buffers SRAM outputs near
-their capacitance limit and ends with a check on the extraction of its
-result. The trial run R11 stopped in the route stage (`runs/r11_trial.rst`),
-so the figures below are still R08's.
+- clock-pin slew at the typical corner: 340 ps against 150 ps on 5 of
+  6,508 clock pins, registers that the tree builder hung on five long
+  branch nets of engine 2's multiplier, which as nets with a register load
+  take no trunk rule (sign-off's `clocks` check);
+- core skew of `clk` at the slow corner: 0.613 ns against 0.600 ns (own
+  script `make skew` on sign-off's extraction; 0.419 ns typical, 0.339 ns
+  fast), not yet traced;
+- the own manufacturability report: a = 124 clock-trunk shapes (99 off
+  Metal4 and Metal5, 25 below double spacing), b = 1 padding miss, c = 0.
+  The route stage's own layout read a = 3, b = 8: trunks are routed first
+  and alone on Metal4 and Metal5 with via ladders on their pins, held fixed,
+  and the other nets are routed beside routing blockages that keep them at
+  the trunks' double spacing (`doc/manufacturability.rst`). The rest came
+  from the ECO rounds, which in R12 rerouted the trunks that they changed
+  with every layer and without the blockages. Four attempts at (a) are
+  recorded; the best layout figure is a = b = c = 0 on a route pass of its
+  own (R12b).
+
+R12's verdict also carries one item of the project's own making: the
+pending row of the old electrical miss had nothing left under it, and
+`signoff` fails a row under which nothing fails. The row is removed since.
+
+The flow has changed since R12 at two of these causes, and no complete run
+of the changed flow exists yet: the antenna rounds legalize their diodes
+again under the placement padding (51cf9ac), and the ECO rounds hold the
+trunks fixed and route the other nets beside trunk blockages (c11ed69),
+as the route stage already did in R12. A start of the changed flow on 4
+threads (R13, commit 51cf9ac, stopped at the session's end in its first ECO
+round) read a = 3, b = 0, c = 0 on its route stage's layout.
 
 The RTL is frozen from commit 4d4fe5d. Later RTL changes need a reason from a
 report, a review or a failing test.
 
 ## Targets and results
 
-Each figure names the run that made it. Runs are recorded in `runs/`. R08
-is `make signoff` in a clean clone, whose layout is that of commit e80c596
-(`runs/r08_signoff.rst` tells how the clone was moved forward between its
-parts); the README's figures are from it unless a row names another run.
+Each figure names the run that made it. Runs are recorded in `runs/`. R12
+is one uninterrupted `make signoff` in a clean clone of commit d06e70f
+(`runs/r12_signoff.rst`); the README's figures are from it unless a row
+names another run. Later commits change documents and, where the status
+above says so, the route and ECO stages; no complete run of those changes
+exists yet.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Core clock, slow corner, 5% OCV, 0.26 ns uncertainty | 8.695 ns | met, setup +0.084 ns | R08 |
-| APB clock | 20 ns, 0.6 ns uncertainty | met | R08 |
-| Hold, both modes, slow, typical and fast | 0.05 ns uncertainty | met, worst +0.029 ns (fast) | R08 |
-| Update interval of a busy engine | 8 cycles | 8.00 cycles | R08 (bench) |
-| Latency without contention | 20 cycles | 15 cycles | R08 (bench) |
-| Ingress, egress, status, APB port budgets | 3.9, 3.5, 4.8, 10 ns | in the SDC and met | R08 |
-| Core skew | 0.6 ns | 0.586 ns slow, 0.373 ns typical, 0.315 ns fast | R08, `make skew` |
-| SRAM clock to its capture flops | 0.2 ns | 0.098 ns | R08, `make skew` |
-| Clock-pin slew | 150 ps at typical | 112 ps | R08 |
-| Electrical (slew, capacitance, fanout) | Liberty limits | 1 pin over: 64.89 fF against 64 fF | R08 |
-| Static IR drop | 3% per rail | 0.21% | R08 |
-| Grid current density | DCCURRENTDENSITY | 23% of the limit at worst | R08, `scripts/grid_current.py` |
-| DRC and LVS | clean | clean | R08 |
-| Scan | 8 chains within 10% | 8 chains of 813 or 814 flops; shift passes on the final netlist | R08 |
-| Utilization | 52% at the floorplan | 51.6% at the floorplan, 60.0% routed | R02, R08 |
-| Manufacturability counts (trunk, padding, reserved tracks) | 0, 0, 0 | 5,437, 0, 0 | R08 |
-| Reserved Metal5 tracks in the hand-off LEF | all open | 792 of 792 open | R08, `make views` |
-| Testbench coverage | 90% lines and branches | 99.7% lines, 99.2% branches (12 runs) | `signoff run --only lock,design,bench,coverage,mutants` at a99378a |
-| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 (two survivors, in `doc/verification.rst`) | the same run at a99378a |
-| Four-state reset check | no unknown control output | passes on RTL | R08 (`make own-final`) |
-| Power (typical, workload) | | 51.2 mW, 21.7 mW of it in the clock tree | R08 |
+| Core clock, slow corner, 5% OCV, 0.26 ns uncertainty | 8.695 ns | met, setup +0.022 ns | R12 |
+| APB clock | 20 ns, 0.6 ns uncertainty | met | R12 |
+| Hold, both modes, slow, typical and fast | 0.05 ns uncertainty | met, worst +0.020 ns (fast) | R12 |
+| Update interval of a busy engine | 8 cycles | 8.00 cycles | R12 (bench) |
+| Latency without contention | 20 cycles | 15 cycles | R12 (bench) |
+| Ingress, egress, status, APB port budgets | 3.9, 3.5, 4.8, 10 ns | in the SDC and met | R12 |
+| Core skew | 0.6 ns | **0.613 ns slow**, 0.419 ns typical, 0.339 ns fast (open) | R12, `make skew` |
+| SRAM clock to its capture flops | 0.2 ns | 0.092 ns | R12, `make skew` |
+| Clock-pin slew | 150 ps at typical | **340 ps on 5 of 6,508 pins** (open) | R12 |
+| Electrical (slew, capacitance, fanout) | Liberty limits | met, every pin | R12 |
+| Static IR drop | 3% per rail | 0.26% | R12 |
+| Grid current density | DCCURRENTDENSITY | 27% of the limit at worst (Metal1) | R12, `scripts/grid_current.py` |
+| DRC and LVS | clean | clean | R12 |
+| Scan | 8 chains within 10% | 8 chains of 813 or 814 flops; shift passes on the final netlist | R12 |
+| Utilization | 52% at the floorplan | 51.6% at the floorplan, 58.9% routed | R02, R12 |
+| Manufacturability counts (trunk, padding, reserved tracks) | 0, 0, 0 | **124, 1, 0** (open; 0, 0, 0 on the route pass of R12b) | R12 |
+| Reserved Metal5 tracks in the hand-off LEF | all open | 792 of 792 open | R12, `make views` |
+| Testbench coverage | 90% lines and branches | 99.7% lines, 99.2% branches | R12 |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 (two survivors, in `doc/verification.rst`) | R12 |
+| Four-state reset check | no unknown control output | passes on RTL | R12 (`make own-final`) |
+| Power (typical, workload) | | 48.7 mW, 19.0 mW of it in the clock tree | R12 |
+
+## Release
+
+Release 1.0 is not declared. Its bar is a clean `make signoff` that gives
+SIGNOFF PASS with every own check passing, or whose every miss stands in
+`signoff/pending` after three recorded, well-founded attempts. R12 has
+three misses for which fewer than three attempts exist (clock-pin slew,
+skew, and the padding count b), so `signoff run signoff/dpll_array.toml
+--release` was not run on its database. The next `make signoff` of the
+present flow is the release candidate; its views (`make views`: GDS, LEF
+with the reserved tracks open, Liberty at slow, typical and fast, netlist,
+SPEF a corner, SDC for func and shift) come from that one run.
 
 The outline is fixed at RTL freeze: a die of 1995.84 x 1330.56 um (core
 1939.20 x 1292.76 um) at 1.5:1, which `flow/floorplan.py` derives from a
@@ -81,7 +106,7 @@ R02, the same in R08). The flow configuration gives the generator that cell
 area (`FLOOR_CELL_AREA`), so later synthesis changes cannot move the outline,
 the bands or the macros, and the floorplan check holds the die at that size.
 The derivation is in `doc/floorplan.rst` section 1. Routed, the block reaches
-60.0% utilization (R08), since scan, the clock tree, repair and padding add
+58.9% utilization (R12), since scan, the clock tree, repair and padding add
 area after the floorplan.
 
 ## Layout of the repository
