@@ -220,3 +220,18 @@ Metal4 and Metal5, 13 below double spacing), b = 0, c = 0, from an input
 whose route stage (R10d, trunks not fixed) had left 138 shapes; it is no
 count of the method on a clean route stage. Commit c11ed69 holds the
 trunks fixed and uses the blockages in every ECO round; R12 ran before it.
+
+2.4 A start of the present flow (R13)
+-------------------------------------
+
+``make eco NUM_CORES=4`` in a clean clone of 51cf9ac, started beside R12's
+ECO and sign-off at the lowest priority and stopped by hand in its first
+ECO round. Its route stage: trunk pass, trunk repair and 1,379 trunks held
+FIXED as in R12; the other nets beside the blockages, 23,072, 2,370, 1,671,
+65, 3, 3, 0 router violations; one antenna round (108 to 0), whose diodes
+were legalized again under the padding. ``mfg_report.py`` on the route
+stage's layout: a = 3 (the same Metal3 shapes of ``clkbal_0_114_net19302``
+as in R12), b = 0, c = 0. First ECO round (before repair -0.45 ns, 961
+nets made again): trunk passes stopped at 70 and 78 violations after their
+four iterations; the trunks were then held FIXED and the other nets routed
+beside the blockages, 5,883, 773, 622, 17, 0.
