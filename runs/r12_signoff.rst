@@ -234,4 +234,6 @@ stage's layout: a = 3 (the same Metal3 shapes of ``clkbal_0_114_net19302``
 as in R12), b = 0, c = 0. First ECO round (before repair -0.45 ns, 961
 nets made again): trunk passes stopped at 70 and 78 violations after their
 four iterations; the trunks were then held FIXED and the other nets routed
-beside the blockages, 5,883, 773, 622, 17, 0.
+beside the blockages, 5,883, 773, 622, 17, 0. Its first antenna round
+stood at 2 router violations after nine iterations (725, 41, 23, 5, 5, 2,
+2, 2, 2) when the run was stopped, so the round's layout was not measured.
