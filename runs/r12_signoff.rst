@@ -13,7 +13,7 @@ R12 make signoff from a clean checkout
 R12 is one ``make signoff RECORD=1 NUM_CORES=8`` in a fresh clone of commit
 d06e70f with an empty build folder, on 8 threads, started at 16:58 and not
 stopped or moved to another commit. Three earlier starts of the same
-command were stopped by hand, and their build folders deleted, when the
+command were stopped, and their build folders deleted, when the
 trials of section 2 found faults in stages that they had not reached yet:
 
 =========  ===============  ================================================
@@ -225,7 +225,7 @@ trunks fixed and uses the blockages in every ECO round; R12 ran before it.
 -------------------------------------
 
 ``make eco NUM_CORES=4`` in a clean clone of 51cf9ac, started beside R12's
-ECO and sign-off at the lowest priority and stopped by hand in its first
+ECO and sign-off at the lowest priority and stopped in its first
 ECO round. Its route stage: trunk pass, trunk repair and 1,379 trunks held
 FIXED as in R12; the other nets beside the blockages, 23,072, 2,370, 1,671,
 65, 3, 3, 0 router violations; one antenna round (108 to 0), whose diodes

@@ -65,7 +65,7 @@ flow's own at global route, with the fitted RC.
 ``r12_signoff.rst`` (R12, ``make signoff`` from a clean checkout at
 d06e70f, in one run; R12a to R12c, the trials of the ECO's routing and of
 the trunk blockages that came before and beside it; R13, a start of the
-flow at 51cf9ac on 4 threads, stopped by hand in its first ECO round),
+flow at 51cf9ac on 4 threads, stopped in its first ECO round),
 with the routed layout in ``r12_routed.png`` and the
 sign-off excerpts in ``r12_excerpts.txt``. R12 figures are sign-off's, like
 R08's; its DRC column is sign-off's DRC, the trials' the router's own count.

@@ -47,7 +47,7 @@ of the changed flow exists yet: the antenna rounds legalize their diodes
 again under the placement padding (51cf9ac), and the ECO rounds hold the
 trunks fixed and route the other nets beside trunk blockages (c11ed69),
 as the route stage already did in R12. A start of the changed flow on 4
-threads (R13, commit 51cf9ac, stopped by hand in its first ECO round) read
+threads (R13, commit 51cf9ac, stopped in its first ECO round) read
 a = 3, b = 0, c = 0 on its route stage's layout, and its first ECO round's
 route beside fixed trunks and blockages converged to 0 router violations.
 
