@@ -17,7 +17,19 @@
 # is left outside the window.
 
 set ::clock_balance_clock   clk
-set ::clock_balance_window  0.35
+# The window is set for the extracted layout. In run R12 the balanced tree
+# spread its sinks over 0.414 ns at slow on placement estimates and over
+# 0.613 ns on sign-off's extraction: the estimate's single clock wire RC
+# over-states the delay of the long Metal4/Metal5 trunks, so the subtrees
+# with the longest trunks (engine 2's start and state-capture branches) came
+# out up to 0.2 ns earlier against the mean than estimated, while the latest
+# sinks moved with the mean. A window of 0.30 ns leaves about 0.30 + 0.2 =
+# 0.5 ns for the extracted spread against the 0.6 ns limit (0.35 ns until
+# R12). On R12's placement with the leaf clean-up of flow/clock_split.tcl
+# (trials R14a/b, clock tree stage alone): 0.35 ns gave 429 cells and sinks
+# 2.645 to 2.993 ns, 0.30 ns 513 cells and 2.694 to 2.993 ns; 0.25 ns did
+# not settle (723 cells, 2.743 to 3.213 ns, one leaf out of reach).
+set ::clock_balance_window  0.30
 set ::clock_balance_rounds  10
 set ::clock_balance_guard   0.03
 # delay cells, smallest first, with the shift assumed before one is measured

@@ -110,6 +110,12 @@ export MAX_ROUTING_LAYER = Metal5
 # root buffers every 100 um.
 export CTS_CLUSTER_SIZE       = 8
 export CTS_BUF_DISTANCE       = 100
+# After the tree is built (flow/post_cts.tcl, flow/clock_split.tcl): leaves
+# whose registers lie more than CTS_LEAF_GROUP um apart are split, as the
+# ECO splits leaves over the slew limit (ECO_CLOCK_GROUP), and no tree net
+# is given more than the Liberty's fanout limit.
+export CTS_LEAF_GROUP         = 200
+export CTS_LEAF_FANOUT        = 8
 # Timing repair follows the hook, once the SDC is read with the tree built.
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(FLOW_DIR)/pre_cts.tcl

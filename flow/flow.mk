@@ -70,7 +70,7 @@ PLACE_INPUTS     = $(FLOW_DIR)/pre_place.tcl $(FLOW_DIR)/post_global_place.tcl \
                    $(FLOW_DIR)/scan_stitch.tcl
 CTS_INPUTS       = $(FLOW_DIR)/pre_cts.tcl $(FLOW_DIR)/post_cts.tcl \
                    $(FLOW_DIR)/sram_clock.tcl $(FLOW_DIR)/clock_balance.tcl \
-                   $(FLOW_DIR)/shift_hold.tcl \
+                   $(FLOW_DIR)/clock_split.tcl $(FLOW_DIR)/shift_hold.tcl \
                    $(FLOW_SDC) constraints/shift.sdc
 GRT_INPUTS       = $(FLOW_DIR)/pre_global_route.tcl
 ROUTE_INPUTS     = $(FLOW_DIR)/detail_route.tcl $(FLOW_DIR)/trunk_ladder.tcl

@@ -6,6 +6,14 @@
 # SRAM clock pins join the branches of their capture flops.
 sram_clock_attach
 
+# Registers that the tree builder hung on branch nets move to the nearest
+# leaf below, and leaves whose registers lie more than CTS_LEAF_GROUP um
+# apart are split into groups, each with a copy of its leaf buffer
+# (flow/clock_split.tcl), before the balance measures the leaves.
+source $::env(FLOW_HOOKS)/clock_split.tcl
+clock_rehome_branch_registers
+clock_split_leaves 0 $::env(CTS_LEAF_GROUP) 1
+
 # The port budgets count from the mean clock arrival of the built tree, so
 # the flow constraints are read again now. SDC_FILE is unset in this stage.
 set ::clock_tree_built 1
