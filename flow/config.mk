@@ -129,12 +129,15 @@ export HOLD_SLACK_MARGIN      = 0.05
 # -----------------------------------------------------------------------------
 
 export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/pre_global_route.tcl
-# One antenna iteration after global routing. In R14's first start the
-# second iteration rerouted a root trunk (clknet_2_2_1_clk) with its NDR
-# dropped for congestion and stopped in GRT-0183 (heap underflow in the maze
-# route). The first iteration placed 102 of the 105 diodes; what is left
-# goes to the antenna rounds of the detailed route.
-export MAX_REPAIR_ANTENNAS_ITER_GRT = 1
+# No antenna repair after global routing: the antenna rounds of the
+# detailed route (flow/detail_route.tcl) repair every violation, legalize
+# their diodes under the padding and route with the trunk blockages. In
+# R14's first start the stock repair's second iteration rerouted a root
+# trunk (clknet_2_2_1_clk) with its NDR dropped for congestion and stopped
+# in GRT-0183 (heap underflow in the maze route). With one iteration its
+# diodes stood against two padded cells and the stage's placement check
+# failed (DPL-0033), since repair_antennas ignores the padding.
+export SKIP_ANTENNA_REPAIR   = 1
 
 # -----------------------------------------------------------------------------
 # Detailing
