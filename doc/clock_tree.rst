@@ -29,7 +29,11 @@ Setting or hook                 Purpose
 ``flow/post_cts.tcl``           SRAM branches, balance, trunk rules, repair
 ``flow/clock_balance.tcl``      leaf delay buffers into the skew window
 ``flow/shift_hold.tcl``         hold repair under ``constraints/shift.sdc``
-``flow/clock_split.tcl``        leaf split on the routed layout (ECO stage)
+``flow/clock_split.tcl``        registers off branch nets and wide leaves
+                                split after the tree; leaf split on the
+                                routed layout (ECO stage)
+``CTS_LEAF_GROUP`` = 200 um     widest group of registers on one leaf
+``CTS_LEAF_FANOUT`` = 8         fanout limit kept by both passes
 ==============================  ==============================================
 
 2 SRAM branches
@@ -44,6 +48,30 @@ SRAM gets a clock buffer of the same master as the leaf buffer of its capture
 flops, driven from that leaf buffer's input net and placed below the SRAM's
 clock pin, so the SRAM and its capture flops pass the same number of stages.
 
+2.1 Registers on branch nets and wide leaves
+--------------------------------------------
+
+The tree builder hangs a register on a branch net where the register lies
+nearer to that branch than to any leaf cluster. Such a net drives tree
+buffers and a register, so it takes no trunk rule and runs on the signal
+layers, and its register sees the slowest edge of the block. In run R12 five
+registers of engine 2's multiplier hung on level-6 branch nets 230 to 480 um
+from their drivers, on 1.0 to 1.5 mm of Metal2 to Metal4 wire, and read
+340 ps of clock-pin slew at the typical corner against 150 ps. The gated
+subtrees also left leaves whose registers lay up to 1 mm apart along a band.
+
+After the SRAM branches, every register on a net that also drives tree
+buffers therefore moves to the leaf below that net whose driver lies
+nearest to it. The leaf belongs to the register's own subtree, so the
+register passes the same clock gates, and it gains one leaf stage, which
+brings it towards the insertion delay of the other registers. A leaf already
+at the fanout limit of 8 is skipped. Then every leaf whose registers lie more
+than 200 um apart is split like the ECO's leaf split (section 7), unless its
+parent would pass the fanout limit. On R12's placement this moved 39
+registers from 32 branch nets (one stayed, every leaf below it being full)
+and split 43 leaves with 45 buffer copies, which left no leaf wider than
+200 um.
+
 3 Skew balance
 ==============
 
@@ -52,7 +80,7 @@ own delay estimates. On this block that left the ``clk`` sinks spread over
 0.87 ns at the slow corner (run R05, placement parasitics), against a limit
 of 0.6 ns; the latest sinks are in the largest gated subtrees. The balance
 pass measures the late arrival of every sink at the slow corner and delays
-each leaf net whose sinks all arrive more than 0.35 ns before the latest
+each leaf net with a sink that arrives more than 0.30 ns before the latest
 sink at the start of the pass. One delay cell is put on the clock input of
 the leaf's driving cell, the cell of the list below whose shift brings the
 leaf nearest the middle of the window without carrying its latest sink past
@@ -65,6 +93,18 @@ next smaller cell (or takes its cell out where it is the smallest) and one
 still early to the next larger, until no leaf changes. A leaf that turns
 back is left as it is. A first trial that chose by the cells' own delays alone raised the
 latest sink by 0.2 ns a round and was stopped.
+
+The window is narrower than the limit because the pass measures on
+placement estimates, which give every clock net one wire resistance and
+capacitance. The long trunks are routed on Metal4 and Metal5 at double
+spacing, and their extracted delay is lower than estimated. In R12 the
+balanced sinks spread over 0.414 ns on the estimate and 0.613 ns on
+sign-off's extraction, and the subtrees with the longest trunks (engine 2's
+start and state-capture branches) came out up to 0.2 ns earlier against the
+mean than estimated. A 0.30 ns window leaves about 0.2 ns for that error. On
+R12's placement with the changes of section 2.1, the pass at 0.30 ns placed
+513 cells and left the sinks within 2.694 to 2.993 ns. At 0.25 ns it did not
+settle (723 cells, sinks within 2.743 to 3.213 ns, one leaf out of reach).
 
 The delay cells and the shift that the pass assumes for each until one is
 measured (the cell's delay into a leaf buffer at the slow corner) are listed
@@ -140,22 +180,22 @@ net that then drives only tree cells is a trunk and takes the trunk rule.
 8 Results
 =========
 
-The figures of run R08 (routed, sign-off's extraction) are listed below,
-with R06's, the last layout without the leaf split.
+The figures of run R14 (routed, sign-off's extraction) are listed below,
+with those of R12, the last run before the changes of section 2.1 and the
+0.30 ns window.
 
 =================================  ===========================  ===========================  ==========
-Figure                             R08                          R06                          Limit
+Figure                             R14                          R12                          Limit
 =================================  ===========================  ===========================  ==========
-``clk`` skew, slow / typ / fast    0.586 / 0.373 / 0.315 ns     0.587 / 0.373 / 0.315 ns     0.6 ns
-``pclk`` skew                      0.018 ns at most             0.019 ns at most             0.6 ns
-SRAM to capture-flop skew          0.098 ns at most             0.098 ns at most             0.2 ns
-``clk`` latency, slow              2.71 ns (mean arrival)       2.71 ns                      \-
-Clock-pin slew, typ                112 ps at worst              172 ps on 5 pins             150 ps
-Clock-tree power                   21.7 mW of 51.2 mW           21.7 mW of 51.2 mW           \-
+``clk`` skew, slow / typ / fast    0.487 / 0.316 / 0.252 ns     0.613 / 0.419 / 0.339 ns     0.6 ns
+``pclk`` skew                      0.046 ns at most             0.025 ns at most             0.6 ns
+SRAM to capture-flop skew          0.074 ns at most             0.138 ns at most             0.2 ns
+``clk`` latency, slow              2.68 ns (mean arrival)       2.57 ns                      \-
+Clock-pin slew, typ                81 ps at worst               340 ps on 5 pins             150 ps
+Delay cells of the balance         513                          424                          \-
+Clock-tree power                   18.9 mW of 48.6 mW           19.0 mW of 48.7 mW           \-
 =================================  ===========================  ===========================  ==========
 
-In R08 the ECO split four leaves (sinks up to 1 mm apart, 0.195 to 0.242 ns
-of slew at the slow corner). The clock skew stands 14 ps under its limit at
-the slow corner. 5,437 trunk shapes lie on Metal2 and Metal3 in the routed
-layout, against the trunk rule (``manufacturability.rst`` and the pending
-list): the detailed router leaves the cells' Metal1 pins by jogs there.
+In R14 the ECO found no clock pin over its split threshold and split no
+leaf. Every clock trunk lies on Metal4 and Metal5 at double spacing in the
+routed layout (``manufacturability.rst``).

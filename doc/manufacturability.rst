@@ -259,6 +259,12 @@ ECO round holds the trunks fixed after its trunk passes and routes the
 other nets beside the blockages (one such round converged to 0 router
 violations, R12c), and since 51cf9ac the antenna rounds legalize their
 diodes again under the padding, with every other cell locked
-(``runs/r12_signoff.rst``). No complete run of those changes exists yet. A
-trunk that an antenna round routes again is still routed with every layer.
+(``runs/r12_signoff.rst``).
+
+Run R14 (commit e2a41c5) is the first complete run with those changes. Its
+global route repairs no antennas, so the trunk passes run before any diode
+is placed, and the detailed route's antenna rounds (158, 6 and 0
+violations) routed no trunk again. The report read a = 0, b = 0, c = 0 on
+the route stage's layout and again on the final layout after the four ECO
+rounds, over 1,487 trunk nets (``runs/r14_signoff.rst``).
 

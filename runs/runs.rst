@@ -36,6 +36,12 @@ R12b  3        detailed route   \-          \-         \-      \-        0      
 R12c  3        ECO route        \-          \-         \-      \-        0      \-           \-
 R12   3        GDS, sign-off    +0.022      0.00       +0.020  0         0      59,497       1,477,428
 R13   3        ECO round 1      \-          \-         \-      \-        0      \-           \-
+R14a  3        clock tree       -0.09       -0.09      +0.05   \-        \-     \-           \-
+R14b  3        clock balance    \-          \-         \-      \-        \-     \-           \-
+R14c  3        global route     \-          \-         \-      \-        \-     \-           \-
+R14d  3        global route     \-          \-         \-      \-        \-     \-           \-
+R14e  3        detailed route   \-          \-         \-      0         0      \-           \-
+R14   3        GDS, sign-off    +0.056      0.00       +0.026  0         0      59,703       1,481,209
 ====  =======  ===============  ==========  =========  ======  ========  =====  ===========  ==============
 
 R03 ran at commit 2334b61. Area is the placed design area that the flow
@@ -69,6 +75,15 @@ flow at 51cf9ac on 4 threads, stopped in its first ECO round),
 with the routed layout in ``r12_routed.png`` and the
 sign-off excerpts in ``r12_excerpts.txt``. R12 figures are sign-off's, like
 R08's; its DRC column is sign-off's DRC, the trials' the router's own count.
+
+``r14_signoff.rst`` (R14, ``make signoff`` from a clean checkout at
+e2a41c5, in one run; R14a and R14b, trials of the clock-tree stage on R12's
+placement; R14c, a start at bc11f53 that stopped in global routing; R14d,
+the global route at 14f2e0f on R14c's clock tree, which failed its
+placement check; R14e, the global route and route stage at e2a41c5 on the
+same clock tree, equal to R14's), with the routed layout in
+``r14_routed.png`` and the sign-off excerpts in ``r14_excerpts.txt``. R14a
+figures are the flow's estimate after its repair; R14's are sign-off's.
 
 The RTL is frozen from commit 4d4fe5d. Later RTL changes need a reason from
 a report, a review or a failing test.
