@@ -37,7 +37,7 @@ VIEWS_SPEF_fast ?=
 VIEWS_SPEF_typ  ?=
 VIEWS_ESTIMATE  ?= 0
 
-VIEWS_FILES = dpll_array.gds dpll_array.lef dpll_array.v \
+VIEWS_FILES = dpll_array.gds dpll_array.lef dpll_array.v dpll_array_physical.v \
               $(foreach c,slow fast typ,dpll_array_$(c).lib dpll_array_$(c).spef) \
               dpll_array_func.sdc dpll_array_shift.sdc
 

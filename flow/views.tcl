@@ -34,7 +34,9 @@ if {$step eq "abstract"} {
   puts $facts [format "width   %.*f" $digits $::mfg_reserved_width]
   close $facts
 
-  # Netlist without fill, decap or any other cell lacking signal pins
+  # Netlists with every cell, and without fill, decap or any other cell
+  # lacking signal pins
+  write_verilog $out/dpll_array_physical.v
   set physical {}
   foreach lib [[ord::get_db] getLibs] {
     foreach master [$lib getMasters] {
