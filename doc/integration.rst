@@ -16,28 +16,28 @@ APB slave, clocks, resets and test ports sit on the south edge. Its signal
 routing stays on Metal1 to Metal5, its grid on Metal5 and TopMetal1, and
 nothing is drawn on TopMetal2.
 
-Every figure marked R12 is from run R12, a complete ``make signoff`` from a
-clean checkout of commit d06e70f (*R12 make signoff from a clean checkout*,
+Every figure marked R14 is from run R14, a complete ``make signoff`` from a
+clean checkout of commit e2a41c5 (*R14 make signoff from a clean checkout*,
 section 1), and was read from that run's reports, final database and
 hand-off views. A figure from another run names that run.
 
-The block is not signed off at R12, whose sign-off verdict is SIGNOFF FAIL.
-Three items are open. The clock-pin slew reaches 340 ps at the typical
-corner on 5 of the 6,508 clock pins, against a limit of 150 ps. The core
-skew of ``clk``, measured by the project's own script on sign-off's
-extraction, is 0.613 ns at the slow corner against the specification's
-0.600 ns. The manufacturability report counts a = 124 clock-trunk shapes off
-Metal4 and Metal5 or below double spacing, b = 1 padding miss and c = 0
-wires on reserved tracks. Each item is listed with its cause in
-``signoff/pending``, and none of them concerns a pin, a port budget or the
-reserved tracks.
+The block is signed off and released as 1.0 from the layout of R14. In R14
+every sign-off check and every check of the project's scripts passed. The
+clock-pin slew is 81 ps at worst against 150 ps, the core skew of ``clk`` is
+0.487, 0.316 and 0.252 ns at the slow, typical and fast corners against the
+specification's 0.600 ns, and the manufacturability report counts
+a = b = c = 0. The verdict that R14 recorded was SIGNOFF FAIL only because
+the pending list still held a row of an earlier miss under which nothing
+failed any more. With that row removed, the release run of the sign-off
+command on R14's database gave SIGNOFF PASS (*Hartberg-DPLL
+reference-monitor array*, section Release).
 
 1.1 Outline
 -----------
 
 The outline is a rectangle at 1.5:1, long side east-west, fixed at RTL freeze
 from a starting utilization of 52%. Its derivation is given in *dpll_array
-floorplan*, section 1. The final database of R12 has the outline below, with
+floorplan*, section 1. The final database of R14 has the outline below, with
 its origin at the lower-left die corner.
 
 ==============================  ==========================================
@@ -49,13 +49,13 @@ Core size                       1939.20 x 1292.76 um
 Margin, east and west           28.32 um (59 sites)
 Margin, north and south         18.90 um (5 rows)
 Aspect ratio, die and core      1.500
-Utilization at the floorplan    51.6% (R12, from the frozen R02 cell area)
-Utilization, routed             58.9% with the six SRAMs (R12)
+Utilization at the floorplan    51.6% (R02 cell area on the R14 core)
+Utilization, routed             59.1% with the six SRAMs (R14)
 ==============================  ==========================================
 
 The utilization at the floorplan is below 52% because the core height is
 rounded to whole rows in each of the three engine bands. No cell of the block
-lies outside the core (R12), so the margin holds only wires.
+lies outside the core (R14), so the margin holds only wires.
 
 2 Pins
 ======
@@ -66,13 +66,13 @@ ingress lanes on the west edge and the egress lanes with their 12 lock bits
 on the east edge. The clocks sit on Metal4 either side of the south end of
 the spine, with the scan inputs, test and reset ports west of ``clk`` and
 the APB ports and scan outputs east of ``pclk``. Port functions are given in
-*Hartberg-DPLL interface specification*, section 1. The pins of R12 are listed
+*Hartberg-DPLL interface specification*, section 1. The pins of R14 are listed
 in section 2.1.
 
 2.1 Pin table
 -------------
 
-The table below was generated from the final database of R12
+The table below was generated from the final database of R14
 (``build/flow/results/ihp-sg13g2/dpll_array/base/6_final.odb``).
 
 .. begin pin table
@@ -143,17 +143,17 @@ VSS                 ground  over   TopMetal1     26       56.52    1946.52      
 
 The block has two clocks, each with its own pin and tree. They are listed
 below with the insertion delay of the built tree (the mean arrival at the
-registers) and the skew, at the slow, typical and fast corners of R12.
+registers) and the skew, at the slow, typical and fast corners of R14.
 
 =====  ======================  ========  ====================  ====================
 Clock  Source in the chip      Period    Insertion (ns)        Skew (ns)
 =====  ======================  ========  ====================  ====================
-clk    core clock, 115 MHz     8.695 ns  2.57 / 1.65 / 1.13    0.613 / 0.419 / 0.339
-pclk   APB bus clock, 50 MHz   20.0 ns   1.25 / 0.80 / 0.53    0.025 at most
+clk    core clock, 115 MHz     8.695 ns  2.68 / 1.71 / 1.17    0.487 / 0.316 / 0.252
+pclk   APB bus clock, 50 MHz   20.0 ns   1.23 / 0.78 / 0.53    0.046 at most
 =====  ======================  ========  ====================  ====================
 
-The skew of ``clk`` at the slow corner exceeds the specification's 0.6 ns and
-is open (section 1).
+The skew of both clocks is within the specification's 0.6 ns at the three
+corners (R14).
 
 In the functional mode ``clk`` and ``pclk`` are asynchronous, and the chip can
 drive them from unrelated sources at any phase. Every path between them is a
@@ -166,25 +166,25 @@ clocks of one period and phase, with no skew between their pins allowed for,
 so the chip must deliver ``clk`` and ``pclk`` from one source and balance
 them to the pins in that mode.
 
-The clock-pin slew at the registers reaches 340 ps at the typical corner on
-5 of the 6,508 clock pins, all on registers of engine 2's multiplier, against
-a limit of 150 ps (R12, open as stated in section 1). The next register clock
-pin reads 145 ps. The clock pins present 0.118 pF (``clk``) and
-0.094 pF (``pclk``) at the slow corner in the Liberty views, and the largest
-load of any pin is 0.131 pF (``apb_pwdata[18]``, R12).
+The clock-pin slew at the registers is 81 ps at worst at the typical corner,
+and none of the 6,508 clock pins exceeds the limit of 150 ps (R14). The clock
+pins present 0.152 pF (``clk``) and 0.087 pF (``pclk``) at the slow corner in
+the Liberty views. ``clk`` is the largest load of any pin, and the next is
+0.146 pF (``apb_pwdata[22]``, R14).
 
 4 Port budgets
 ==============
 
 The budgets count from the mean arrival of the capturing or launching clock
 at the block's registers, not from the clock pin. The registers on port paths
-lie within 0.214 ns of that mean for ``clk`` and 0.019 ns for ``pclk`` in the
-functional mode, both at the slow corner, the worst of the three (R12). The
+lie within 0.132 ns of that mean for ``clk`` and 0.034 ns for ``pclk`` in the
+functional mode, both at the slow corner, the worst of the three (R14). The
 Liberty views carry the block's arcs from its clock pins with the insertion
 delay included, so chip timing with them needs no correction. Inputs, the
 clocks included, are timed with an ``sg13g2_buf_2`` as driver and outputs
-with a 20 fF load, under 5% derates early and late on cells and nets. The chip must drive every input at least as strongly and
-load every output with no more than 20 fF, wire included.
+with a 20 fF load, under 5% derates early and late on cells and nets. The
+chip must drive every input at least as strongly and load every output with
+no more than 20 fF, wire included.
 
 4.1 Functional mode
 -------------------
@@ -275,7 +275,7 @@ without glitches, for the whole of the shift.
 ===============
 
 Every flop is a scan flop, and the 6,507 flops are stitched into eight
-chains, chain *i* from ``scan_in[i]`` to ``scan_out[i]``. The chains of R12
+chains, chain *i* from ``scan_in[i]`` to ``scan_out[i]``. The chains of R14
 are listed below, from the chain trace of its final database.
 
 =====  =====  ===========  =======
@@ -295,7 +295,7 @@ The longest chain differs from the shortest by 0.12%, within the
 specification's 10%. A chain shifts in as many cycles as it has flops, and the
 bit presented on ``scan_in[i]`` at edge *n* appears on ``scan_out[i]`` after
 edge *n* + *L* - 1 for a chain of *L* flops. A shift simulation through every
-chain passed on the netlist of R12's final database.
+chain passed on the netlist of R14's final database.
 
 During shift the chip must hold the conditions below.
 
@@ -331,7 +331,7 @@ Metal5 straps 1.00 um wide (one pair every 60.48 um over the core, one strap
 a net every 20.16 um over each SRAM), and rail stacks up to TopMetal1. There
 is no Metal4 strap and no TopMetal2 shape. The grid is described in *Power
 grid*, sections 1 to 4. The worst grid current is 27% of the technology
-LEF's DC limit, on Metal1 (R12).
+LEF's DC limit, on Metal1 (R14).
 
 7.1 IR-drop share
 -----------------
@@ -347,15 +347,15 @@ Limit for the chip, pad to cell     3% (36 mV)            3% (36 mV)
 Block, from its pins to a cell      1.5% (18 mV)          1.5% (18 mV)
 Chip, from its pads to every        1.5% (18 mV)          1.5% (18 mV)
 point of the block's pins
-Block's static drop (R12)           2.58 mV (0.21%)       3.09 mV (0.26%)
+Block's static drop (R14)           2.48 mV (0.21%)       3.17 mV (0.26%)
 ==================================  ====================  ====================
 
-The R12 drop is the sign-off analysis at the workload's typical power
-(48.7 mW), with every point of the TopMetal1 pins held at the supply. A chip
+The R14 drop is the sign-off analysis at the workload's typical power
+(48.6 mW), with every point of the TopMetal1 pins held at the supply. A chip
 that joins the straps only at their north and south ends adds the straps' own
 drop, estimated at 5.4 mV for the grid's design load (*Power grid*, section
 5), and the block still stays within its 18 mV. The split is fixed, so the
-part of the block's share that R12 leaves unused is not available to the
+part of the block's share that R14 leaves unused is not available to the
 chip, because it depends on the block's activity and layout.
 
 8 Routing over the block
@@ -367,19 +367,20 @@ chip, because it depends on the block's activity and layout.
 One Metal5 track in four stays clear across the whole block for the chip.
 The Metal5 tracks of the block run east-west at a 0.42 um pitch from
 y = 0.42 um, and every fourth track from that one is reserved, 792 tracks at
-y = 0.42 + 1.68 *k* um for *k* = 0 to 791 (0.42 to 1329.30 um, R12). Each is
+y = 0.42 + 1.68 *k* um for *k* = 0 to 791 (0.42 to 1329.30 um, R14). Each is
 open from the west die edge to the east one.
 
 A chip wire on a reserved track must be 0.20 um wide and centred on it. It
 crosses the block straight, because Metal4 and TopMetal1 are obstructed over
 the whole outline and no via can be dropped inside it. The block's own Metal5
 shapes keep at least the kit's spacing to such a wire. Its signal wires on the
-tracks beside a reserved one stand 0.22 um from it (21,757 shapes, clock
-leaves included, R12), its 1.00 um supply straps 0.24 um and its stack pads
-0.43 um. The block's clock trunks keep double spacing to a chip wire as
-well. Of their 7,720 Metal5 shapes, 7,699 lie on the middle track between
+tracks beside a reserved one stand 0.22 um from it (22,651 shapes, clock
+leaves included, R14). Its 1.00 um supply straps and 5,875 of its supply
+via pads stand 0.24 um from it, and its other supply shapes at least
+0.43 um (R14). The block's clock trunks keep double spacing to a chip wire as
+well. Of their 8,431 Metal5 shapes, 8,410 lie on the middle track between
 two reserved tracks and keep 0.64 um, and the other 21, on seven trunk
-nets, keep 0.43 um, above the 0.42 um that the trunk rule asks (R12).
+nets, keep 0.43 um, above the 0.42 um that the trunk rule asks (R14).
 
 The manufacturability rules hold a clock trunk to double spacing (0.42 um on
 Metal5) in the chip as in the block. A chip clock trunk beside the block's
@@ -396,10 +397,10 @@ The block draws nothing on TopMetal2, so the chip may route signals and
 supply straps on it anywhere over the block. The kit's TM2.bR rule (5 um
 between TopMetal2 lines where one is wider than 5 um and they run side by
 side for more than 50 um, *SG13G2 Layout Rules*, section 5.25) is met by the
-block as it stands (the sign-off DRC of R12 ran it without a marker) and
+block as it stands (the sign-off DRC of R14 ran it without a marker) and
 binds only the chip's own TopMetal2 shapes, straps and rings included. The
-chip must measure it on its own layout over the block. The layout of R12
-holds no metal fill, and the sign-off DRC of R12 did not run the kit's
+chip must measure it on its own layout over the block. The layout of R14
+holds no metal fill, and the sign-off DRC of R14 did not run the kit's
 density rules, so fill and the density of every layer over the outline
 (TopMetal2 included) are left to the chip.
 
@@ -415,7 +416,7 @@ openings is a strip 1.06 um high across the block, written with
 ``DESIGNRULEWIDTH 0.20``, so that the chip's router spaces its wires from the
 strip as from a minimum-width wire and a chip wire fits exactly in the band.
 The openings are computed from the Metal5 track grid of the final database,
-and the abstract of R12 leaves all 792 open.
+and the abstract of R14 leaves all 792 open.
 
 ``make views`` writes the abstract and the other hand-off views into
 ``build/views``. It fails when a Metal5 shape of the block itself comes
@@ -442,7 +443,7 @@ budgets, loads and derates are set aside by ``write_timing_model``, and the
 input driving cell is left out, because the tool would otherwise add the
 driver of the clock port to every arc. The chip's own drivers and loads
 therefore apply. ``make signoff`` gives the views sign-off's extraction of
-each corner, and at R12 the slow and fast SPEF files carry 12% more and 12%
+each corner, and in R14 the slow and fast SPEF files carry 12% more and 12%
 less capacitance than the typical one, with the same resistance. Without a
 given SPEF (``VIEWS_SPEF_slow`` and the like) each corner is extracted with
 the kit's one set of rules, and the three files then hold the same
@@ -467,7 +468,7 @@ and wires are sparse, and they ask nothing of the chip.
 Keep-out                            Extent
 ==================================  ==========================================
 Rows around every SRAM              cut 10 um back on all sides (10.08 um at
-                                    the closest row, R12)
+                                    the closest row, R14)
 Rails and stacks around every SRAM  2 um halo
 Spine beside each SRAM strip        x = 947.92 to 1047.92 um, cell density
                                     at most 40%
@@ -475,7 +476,7 @@ Cells with four or more signal      one site (0.48 um) of padding on each
 pins                                side
 ==================================  ==========================================
 
-The spine blockages of R12 span y = 247.04 to 449.82 um, 677.96 to
+The spine blockages of R14 span y = 247.04 to 449.82 um, 677.96 to
 880.74 um and 1108.88 to 1311.66 um, one beside each engine's SRAM strip. The
 SRAMs themselves block Metal1 to Metal4, and Metal5 is the only block layer
 that crosses them.

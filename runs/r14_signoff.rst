@@ -221,3 +221,24 @@ placement check failed::
 Start 2 was stopped then. Since e2a41c5 the global route repairs no
 antennas, and the detailed route's rounds, which legalize their diodes
 under the padding, take every violation.
+
+3 Release run
+=============
+
+With the pending list emptied (c31e928), ``signoff run
+signoff/dpll_array.toml --release --out build/signoff/release -j 6`` was run
+on R14's final database in a clean clone of c31e928 whose build folder is
+R14's. It took 14 minutes::
+
+    PASS  clocks       16 of 16 items passed, 264 s
+    PASS  drc          3 of 3 items passed, 718 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS dpll_array: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+The ``record`` check compared the run's figures with ``runs/signoff.csv``
+of R14. ``lock`` was not applicable for the reason of section 1;
+``signoff lock`` in the project passed. The views were written again at
+c5d0e6b, which adds the netlist with every cell, by ``make views`` from
+R14's final database and sign-off's extraction; the hand-off LEF check and
+its negative cases passed.

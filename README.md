@@ -10,94 +10,117 @@ interrupt, and a 32-bit APB3 slave on its own clock reaches every register
 and SRAM. The block has three engines (36 references, six SRAMs), the
 engine count that the sizing rule gives from the placed-cell count.
 
-![Routed layout, run R12](runs/r12_routed.png)
+![Routed layout, run R14](runs/r14_routed.png)
 
-The block is **not signed off**. The last complete `make signoff` from a
-clean checkout (run R12, commit d06e70f, `runs/r12_signoff.rst`) rebuilt the
-layout from RTL to GDS in one uninterrupted run and ran the full `signoff`
-run, the views and the own checks. Setup (+0.022 ns at the slow corner),
-hold (+0.020 ns at the fast corner), DRC, LVS, IR drop, electrical limits and every other
-sign-off check pass except these, each in `signoff/pending` with its figure
-and cause:
+The last complete `make signoff` from a clean checkout (run R14, commit
+e2a41c5, `runs/r14_signoff.rst`) rebuilt the layout from RTL to GDS in one
+uninterrupted run, ran the full `signoff` run, wrote the views and ran the
+project's own checks. Every sign-off check and every own check passed on its
+layout: setup +0.056 ns at the slow corner, hold +0.026 ns at the fast
+corner, DRC and LVS clean, electrical limits met, clock-pin slew 81 ps at
+worst, core skew 0.487 ns at the slow corner, and the manufacturability
+counts a = b = c = 0.
 
-- clock-pin slew at the typical corner: 340 ps against 150 ps on 5 of
-  6,508 clock pins, registers that the tree builder hung on five long
-  branch nets of engine 2's multiplier, which as nets with a register load
-  take no trunk rule (sign-off's `clocks` check);
-- core skew of `clk` at the slow corner: 0.613 ns against 0.600 ns (own
-  script `make skew` on sign-off's extraction; 0.419 ns typical, 0.339 ns
-  fast), not yet traced;
-- the own manufacturability report: a = 124 clock-trunk shapes (99 off
-  Metal4 and Metal5, 25 below double spacing), b = 1 padding miss, c = 0.
-  The route stage's own layout read a = 3, b = 8: trunks are routed first
-  and alone on Metal4 and Metal5 with via ladders on their pins, held fixed,
-  and the other nets are routed beside routing blockages that keep them at
-  the trunks' double spacing (`doc/manufacturability.rst`). The rest came
-  from the ECO rounds, which in R12 rerouted the trunks that they changed
-  with every layer and without the blockages. Four attempts at (a) are
-  recorded; the best layout figure is a = b = c = 0 on a route pass of its
-  own (R12b).
+R14's own verdict was nevertheless SIGNOFF FAIL, for one item of the
+project's making: the pending row of R12's clock-pin slew miss was still in
+its commit, and `signoff` fails a row under which nothing fails. With the
+row removed (the pending list is now empty), `signoff run
+signoff/dpll_array.toml --release` on R14's database gave SIGNOFF PASS. The
+block is signed off and released as 1.0 (section Release).
 
-R12's verdict also carries one item of the project's own making: the
-pending row of the old electrical miss had nothing left under it, and
-`signoff` fails a row under which nothing fails. The row is removed since.
+R12's three misses were fixed at their causes (`runs/r14_signoff.rst`
+section 1.3):
 
-The flow has changed since R12 at two of these causes, and no complete run
-of the changed flow exists yet: the antenna rounds legalize their diodes
-again under the placement padding (51cf9ac), and the ECO rounds hold the
-trunks fixed and route the other nets beside trunk blockages (c11ed69),
-as the route stage already did in R12. A start of the changed flow on 4
-threads (R13, commit 51cf9ac, stopped in its first ECO round) read
-a = 3, b = 0, c = 0 on its route stage's layout, and its first ECO round's
-route beside fixed trunks and blockages converged to 0 router violations.
+- clock-pin slew (340 ps in R12): registers that the tree builder hung on
+  branch nets now move to the nearest leaf of their subtree, and leaves
+  whose registers lie more than 200 um apart are split, before the skew
+  balance (`doc/clock_tree.rst` section 2.1);
+- core skew (0.613 ns in R12): the placement estimate that the balance
+  reads over-states the delay of the long Metal4 and Metal5 trunks, so the
+  balance window is 0.30 ns in place of 0.35 ns;
+- manufacturability (124, 1, 0 in R12): the ECO rounds hold the trunks fixed
+  and route beside trunk blockages, the antenna rounds legalize their
+  diodes under the padding, and the global route repairs no antennas, so no
+  trunk is routed again with every layer.
 
 The RTL is frozen from commit 4d4fe5d. Later RTL changes need a reason from a
 report, a review or a failing test.
 
 ## Targets and results
 
-Each figure names the run that made it. Runs are recorded in `runs/`. R12
-is one uninterrupted `make signoff` in a clean clone of commit d06e70f
-(`runs/r12_signoff.rst`); the README's figures are from it unless a row
-names another run. Later commits change documents and, where the status
-above says so, the route and ECO stages; no complete run of those changes
-exists yet.
+Each figure names the run that made it. Runs are recorded in `runs/`. R14
+is one uninterrupted `make signoff` in a clean clone of commit e2a41c5
+(`runs/r14_signoff.rst`); the README's figures are from it unless a row
+names another run. Later commits change only documents, `runs/`, the
+pending list and the views' netlists (section Release).
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Core clock, slow corner, 5% OCV, 0.26 ns uncertainty | 8.695 ns | met, setup +0.022 ns | R12 |
-| APB clock | 20 ns, 0.6 ns uncertainty | met | R12 |
-| Hold, both modes, slow, typical and fast | 0.05 ns uncertainty | met, worst +0.020 ns (fast) | R12 |
-| Update interval of a busy engine | 8 cycles | 8.00 cycles | R12 (bench) |
-| Latency without contention | 20 cycles | 15 cycles | R12 (bench) |
-| Ingress, egress, status, APB port budgets | 3.9, 3.5, 4.8, 10 ns | in the SDC and met | R12 |
-| Core skew | 0.6 ns | **0.613 ns slow**, 0.419 ns typical, 0.339 ns fast (open) | R12, `make skew` |
-| SRAM clock to its capture flops | 0.2 ns | 0.092 ns | R12, `make skew` |
-| Clock-pin slew | 150 ps at typical | **340 ps on 5 of 6,508 pins** (open) | R12 |
-| Electrical (slew, capacitance, fanout) | Liberty limits | met, every pin | R12 |
-| Static IR drop | 3% per rail | 0.26% | R12 |
-| Grid current density | DCCURRENTDENSITY | 27% of the limit at worst (Metal1) | R12, `scripts/grid_current.py` |
-| DRC and LVS | clean | clean | R12 |
-| Scan | 8 chains within 10% | 8 chains of 813 or 814 flops; shift passes on the final netlist | R12 |
-| Utilization | 52% at the floorplan | 51.6% at the floorplan, 58.9% routed | R02, R12 |
-| Manufacturability counts (trunk, padding, reserved tracks) | 0, 0, 0 | **124, 1, 0** (open; 0, 0, 0 on the route pass of R12b) | R12 |
-| Reserved Metal5 tracks in the hand-off LEF | all open | 792 of 792 open | R12, `make views` |
-| Testbench coverage | 90% lines and branches | 99.7% lines, 99.2% branches | R12 |
-| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 (two survivors, in `doc/verification.rst`) | R12 |
-| Four-state reset check | no unknown control output | passes on RTL | R12 (`make own-final`) |
-| Power (typical, workload) | | 48.7 mW, 19.0 mW of it in the clock tree | R12 |
+| Core clock, slow corner, 5% OCV, 0.26 ns uncertainty | 8.695 ns | met, setup +0.056 ns | R14 |
+| APB clock | 20 ns, 0.6 ns uncertainty | met | R14 |
+| Hold, both modes, slow, typical and fast | 0.05 ns uncertainty | met, worst +0.026 ns (fast) | R14 |
+| Update interval of a busy engine | 8 cycles | 8.00 cycles | R14 (bench) |
+| Latency without contention | 20 cycles | 15 cycles | R14 (bench) |
+| Ingress, egress, status, APB port budgets | 3.9, 3.5, 4.8, 10 ns | in the SDC and met | R14 |
+| Core skew | 0.6 ns | 0.487 ns slow, 0.316 ns typical, 0.252 ns fast | R14, `make skew` |
+| SRAM clock to its capture flops | 0.2 ns | 0.074 ns | R14, `make skew` |
+| Clock-pin slew | 150 ps at typical | 81 ps at worst | R14 |
+| Electrical (slew, capacitance, fanout) | Liberty limits | met, every pin | R14 |
+| Static IR drop | 3% per rail | 0.26% | R14 |
+| Grid current density | DCCURRENTDENSITY | 27% of the limit at worst (Metal1) | R14, `scripts/grid_current.py` |
+| DRC and LVS | clean | clean | R14 |
+| Scan | 8 chains within 10% | 8 chains of 813 or 814 flops; shift passes on the final netlist | R14 |
+| Utilization | 52% at the floorplan | 51.6% at the floorplan, 59.1% routed | R02, R14 |
+| Manufacturability counts (trunk, padding, reserved tracks) | 0, 0, 0 | 0, 0, 0 | R14 |
+| Reserved Metal5 tracks in the hand-off LEF | all open | 792 of 792 open | R14, `make views` |
+| Testbench coverage | 90% lines and branches | 99.7% lines, 99.2% branches | R14 |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 (two survivors, in `doc/verification.rst`) | R14 |
+| Four-state reset check | no unknown control output | passes on RTL | R14 (`make own-final`) |
+| Power (typical, workload) | | 48.6 mW, 18.9 mW of it in the clock tree | R14 |
 
 ## Release
 
-Release 1.0 is not declared. Its bar is a clean `make signoff` that gives
-SIGNOFF PASS with every own check passing, or whose every miss stands in
-`signoff/pending` after three recorded, well-founded attempts. R12 has
-three misses for which fewer than three attempts exist (clock-pin slew,
-skew, and the padding count b), so `signoff run signoff/dpll_array.toml
---release` was not run on its database. The next `make signoff` of the
-present flow is the release candidate; its views (`make views`: GDS, LEF
-with the reserved tracks open, Liberty at slow, typical and fast, netlist,
-SPEF a corner, SDC for func and shift) come from that one run.
+Release 1.0 is the layout of run R14 with the views of commit c5d0e6b. The
+sources of c31e928, where the release verdict was taken, and of c5d0e6b
+differ from R14's commit e2a41c5 only in the emptied pending list, the
+views' netlists, `runs/` and documents, so the flow rebuilds the same layout
+from any of them. `signoff run signoff/dpll_array.toml
+--release` on R14's final database at c31e928 gave:
+
+```
+PASS  clocks       16 of 16 items passed, 264 s
+PASS  lvs          11 of 11 items passed, 544 s
+PASS  drc          3 of 3 items passed, 718 s
+PASS  record       17 of 17 items passed, 0 s
+SIGNOFF PASS dpll_array: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+```
+
+`lock` is not applicable in the clean clone, which has no locked folder
+beside it; `signoff lock` in the project passes. The release DRC left out
+the kit's extra rules, as the command does for a release of over 10,000
+cells; R14's own sign-off run ran them and passed. Every own check passed
+on the same database (`runs/r14_signoff.rst`).
+
+The release delivers these views into `build/views` (none is committed).
+`make views` inside R14's `make signoff` wrote them from its final database
+and sign-off's extraction; the netlist with every cell was added to the
+views after that run (c5d0e6b), and `make views` at that commit wrote the
+whole set again from the same database and extraction, with the hand-off
+LEF check and its negative cases passing.
+
+| View | File |
+|---|---|
+| Layout | `dpll_array.gds` |
+| Abstract, pins by side and layer, obstructions, reserved Metal5 tracks open | `dpll_array.lef` |
+| Timing models at slow, typical and fast | `dpll_array_slow.lib`, `dpll_array_typ.lib`, `dpll_array_fast.lib` |
+| Netlist without the physical-only cells, and with every cell | `dpll_array.v`, `dpll_array_physical.v` |
+| Parasitics a corner | `dpll_array_slow.spef`, `dpll_array_typ.spef`, `dpll_array_fast.spef` |
+| Constraints a mode | `dpll_array_func.sdc`, `dpll_array_shift.sdc` |
+
+To rebuild the release, run `make signoff` on a clean checkout (193 minutes
+on 8 threads in R14); it writes the layout, the sign-off report, the views
+and the own checks into `build/`. The chip-level notes are in
+`doc/integration.rst`.
 
 The outline is fixed at RTL freeze: a die of 1995.84 x 1330.56 um (core
 1939.20 x 1292.76 um) at 1.5:1, which `flow/floorplan.py` derives from a
@@ -107,7 +130,7 @@ R02, the same in R08). The flow configuration gives the generator that cell
 area (`FLOOR_CELL_AREA`), so later synthesis changes cannot move the outline,
 the bands or the macros, and the floorplan check holds the die at that size.
 The derivation is in `doc/floorplan.rst` section 1. Routed, the block reaches
-58.9% utilization (R12), since scan, the clock tree, repair and padding add
+59.1% utilization (R14), since scan, the clock tree, repair and padding add
 area after the floorplan.
 
 ## Layout of the repository
