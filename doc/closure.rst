@@ -115,11 +115,28 @@ reaches off its guides.
 4 Results
 =========
 
-In run R08 (``runs/r08_signoff.rst``) the first round started from
--0.97 ns of setup slack on sign-off's extraction, split four clock leaves,
-buffered two scan inputs, and rerouted 1,125 nets; the second started from
--0.09 ns on one endpoint and rerouted 86; the hold round repaired one
-endpoint. Sign-off then read +0.084 ns of setup at the slow corner, +0.029 ns
-of hold at the fast one, 112 ps of clock-pin slew at the typical one, and one
-pin over a Liberty limit (an SRAM output at 64.89 fF against 64 fF), against
--0.417 ns, 172 ps and 26 pins after the former stage (R06).
+The rounds of runs R08, R12 and R14 are summarized below. The slack before a
+round is sign-off's extraction of the database that the round starts from.
+The final figures are those of the sign-off run on the final database, at
+the slow corner for setup and the fast corner for hold.
+
+=============================  =====================  =====================  =====================
+Figure                         R08                    R12                    R14
+=============================  =====================  =====================  =====================
+Round 1, setup before          -0.97 ns               -0.45 ns               -0.44 ns
+Round 1, nets routed again     1,125                  956                    393
+Round 2, setup before          -0.09 ns               -0.22 ns               -0.40 ns
+Round 2, nets routed again     86                     211                    152
+Hold round                     1 endpoint repaired    4 endpoints, 23 nets   3 nets
+Electrical round               \-                     18 nets                nothing to repair
+Final setup, hold              +0.084, +0.029 ns      +0.022, +0.020 ns      +0.056, +0.026 ns
+Pins over a Liberty limit      1                      0                      0
+=============================  =====================  =====================  =====================
+
+In R08 the first round split four clock leaves, and the SRAM output over its
+capacitance limit then led to the buffer at the macro pin of section 2. In
+R12 the first round split four leaves and buffered 18 SRAM outputs. In R14,
+after the clock-tree changes of ``clock_tree.rst`` section 2.1, no round
+split a leaf, and the first round buffered four scan inputs and one SRAM
+output. R14's second round started from -0.40 ns on few endpoints (TNS
+-0.57 ns, against -5.96 ns before the first).
