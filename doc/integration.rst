@@ -21,16 +21,20 @@ clean checkout of commit e2a41c5 (*R14 make signoff from a clean checkout*,
 section 1), and was read from that run's reports, final database and
 hand-off views. A figure from another run names that run.
 
-The block is signed off and released as 1.0 from the layout of R14. In R14
-every sign-off check and every check of the project's scripts passed. The
-clock-pin slew is 81 ps at worst against 150 ps, the core skew of ``clk`` is
-0.487, 0.316 and 0.252 ns at the slow, typical and fast corners against the
-specification's 0.600 ns, and the manufacturability report counts
-a = b = c = 0. The verdict that R14 recorded was SIGNOFF FAIL only because
-the pending list still held a row of an earlier miss under which nothing
-failed any more. With that row removed, the release run of the sign-off
-command on R14's database gave SIGNOFF PASS (*Hartberg-DPLL
-reference-monitor array*, section Release).
+The block is signed off and released as 1.0 at commit 067d857, from the
+layout of run R15, a complete ``make signoff`` from a clean checkout of that
+commit (*R15 make signoff from a clean checkout (release 1.0)*). R15's final
+database equals R14's byte for byte, so every figure marked R14 holds for
+the release unchanged. In R15 every sign-off check and every check of the
+project's scripts passed, with the verdict SIGNOFF PASS, and the release run
+of the sign-off command on its database gave SIGNOFF PASS too (*Hartberg-DPLL
+reference-monitor array*, section Release). The clock-pin slew is 81 ps at
+worst against 150 ps, the core skew of ``clk`` is 0.487, 0.316 and 0.252 ns
+at the slow, typical and fast corners against the specification's 0.600 ns,
+and the manufacturability report counts a = b = c = 0. R14 recorded SIGNOFF
+FAIL only because the pending list of its commit still held a row of an
+earlier miss under which nothing failed any more; that row was removed
+before R15.
 
 1.1 Outline
 -----------

@@ -42,6 +42,7 @@ R14c  3        global route     \-          \-         \-      \-        \-     
 R14d  3        global route     \-          \-         \-      \-        \-     \-           \-
 R14e  3        detailed route   \-          \-         \-      0         0      \-           \-
 R14   3        GDS, sign-off    +0.056      0.00       +0.026  0         0      59,703       1,481,209
+R15   3        GDS, sign-off    +0.056      0.00       +0.026  0         0      59,703       1,481,209
 ====  =======  ===============  ==========  =========  ======  ========  =====  ===========  ==============
 
 R03 ran at commit 2334b61. Area is the placed design area that the flow
@@ -84,6 +85,12 @@ placement check; R14e, the global route and route stage at e2a41c5 on the
 same clock tree, equal to R14's), with the routed layout in
 ``r14_routed.png`` and the sign-off excerpts in ``r14_excerpts.txt``. R14a
 figures are the flow's estimate after its repair; R14's are sign-off's.
+
+``r15_signoff.rst`` (R15, ``make signoff`` from a clean checkout at
+067d857, in one run, with verdict SIGNOFF PASS, and the release run on its
+database) is the run of release 1.0. Its final database equals R14's byte
+for byte, so ``r14_routed.png`` is its layout picture too; its sign-off
+excerpts are in ``r15_excerpts.txt``.
 
 The RTL is frozen from commit 4d4fe5d. Later RTL changes need a reason from
 a report, a review or a failing test.

@@ -10,23 +10,25 @@ interrupt, and a 32-bit APB3 slave on its own clock reaches every register
 and SRAM. The block has three engines (36 references, six SRAMs), the
 engine count that the sizing rule gives from the placed-cell count.
 
-![Routed layout, run R14](runs/r14_routed.png)
+![Routed layout, runs R14 and R15 (the same final database)](runs/r14_routed.png)
 
-The last complete `make signoff` from a clean checkout (run R14, commit
-e2a41c5, `runs/r14_signoff.rst`) rebuilt the layout from RTL to GDS in one
-uninterrupted run, ran the full `signoff` run, wrote the views and ran the
-project's own checks. Every sign-off check and every own check passed on its
-layout: setup +0.056 ns at the slow corner, hold +0.026 ns at the fast
-corner, DRC and LVS clean, electrical limits met, clock-pin slew 81 ps at
-worst, core skew 0.487 ns at the slow corner, and the manufacturability
-counts a = b = c = 0.
+The last complete `make signoff` from a clean checkout (run R15, commit
+067d857, `runs/r15_signoff.rst`) rebuilt the layout from RTL to GDS in one
+uninterrupted run of 187 minutes on 8 threads, ran the full `signoff` run,
+wrote the views and ran the project's own checks. Its verdict is SIGNOFF
+PASS, and every own check passed: setup +0.056 ns at the slow corner, hold
++0.026 ns at the fast corner, DRC and LVS clean, electrical limits met,
+clock-pin slew 81 ps at worst, core skew 0.487 ns at the slow corner, and
+the manufacturability counts a = b = c = 0. The block is signed off and
+released as 1.0 at commit 067d857 (section Release). Nothing is open: the
+pending list is empty.
 
-R14's own verdict was nevertheless SIGNOFF FAIL, for one item of the
-project's making: the pending row of R12's clock-pin slew miss was still in
-its commit, and `signoff` fails a row under which nothing fails. With the
-row removed (the pending list is now empty), `signoff run
-signoff/dpll_array.toml --release` on R14's database gave SIGNOFF PASS. The
-block is signed off and released as 1.0 (section Release).
+R15's final database equals, byte for byte, that of R14 (commit e2a41c5,
+`runs/r14_signoff.rst`), the run whose figures the documents cite. R14's own
+verdict was SIGNOFF FAIL for one item of the project's making only: the
+pending row of R12's clock-pin slew miss was still in its commit, and
+`signoff` fails a row under which nothing fails. The row was removed before
+R15.
 
 R12's three misses were fixed at their causes (`runs/r14_signoff.rst`
 section 1.3):
@@ -48,49 +50,47 @@ report, a review or a failing test.
 
 ## Targets and results
 
-Each figure names the run that made it. Runs are recorded in `runs/`. R14
-is one uninterrupted `make signoff` in a clean clone of commit e2a41c5
-(`runs/r14_signoff.rst`); the README's figures are from it unless a row
-names another run. Later commits change only documents, `runs/`, the
-pending list and the views' netlists (section Release).
+Each figure names the run that made it. Runs are recorded in `runs/`. R15
+is one uninterrupted `make signoff` in a clean clone of commit 067d857
+(`runs/r15_signoff.rst`); the README's figures are from it unless a row
+names another run. R14 gave the same figures from the same final database.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Core clock, slow corner, 5% OCV, 0.26 ns uncertainty | 8.695 ns | met, setup +0.056 ns | R14 |
-| APB clock | 20 ns, 0.6 ns uncertainty | met | R14 |
-| Hold, both modes, slow, typical and fast | 0.05 ns uncertainty | met, worst +0.026 ns (fast) | R14 |
-| Update interval of a busy engine | 8 cycles | 8.00 cycles | R14 (bench) |
-| Latency without contention | 20 cycles | 15 cycles | R14 (bench) |
-| Ingress, egress, status, APB port budgets | 3.9, 3.5, 4.8, 10 ns | in the SDC and met | R14 |
-| Core skew | 0.6 ns | 0.487 ns slow, 0.316 ns typical, 0.252 ns fast | R14, `make skew` |
-| SRAM clock to its capture flops | 0.2 ns | 0.074 ns | R14, `make skew` |
-| Clock-pin slew | 150 ps at typical | 81 ps at worst | R14 |
-| Electrical (slew, capacitance, fanout) | Liberty limits | met, every pin | R14 |
-| Static IR drop | 3% per rail | 0.26% | R14 |
-| Grid current density | DCCURRENTDENSITY | 27% of the limit at worst (Metal1) | R14, `scripts/grid_current.py` |
-| DRC and LVS | clean | clean | R14 |
-| Scan | 8 chains within 10% | 8 chains of 813 or 814 flops; shift passes on the final netlist | R14 |
-| Utilization | 52% at the floorplan | 51.6% at the floorplan, 59.1% routed | R02, R14 |
-| Manufacturability counts (trunk, padding, reserved tracks) | 0, 0, 0 | 0, 0, 0 | R14 |
-| Reserved Metal5 tracks in the hand-off LEF | all open | 792 of 792 open | R14, `make views` |
-| Testbench coverage | 90% lines and branches | 99.7% lines, 99.2% branches | R14 |
-| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 (two survivors, in `doc/verification.rst`) | R14 |
-| Four-state reset check | no unknown control output | passes on RTL | R14 (`make own-final`) |
-| Power (typical, workload) | | 48.6 mW, 18.9 mW of it in the clock tree | R14 |
+| Core clock, slow corner, 5% OCV, 0.26 ns uncertainty | 8.695 ns | met, setup +0.056 ns | R15 |
+| APB clock | 20 ns, 0.6 ns uncertainty | met | R15 |
+| Hold, both modes, slow, typical and fast | 0.05 ns uncertainty | met, worst +0.026 ns (fast) | R15 |
+| Update interval of a busy engine | 8 cycles | 8.00 cycles | R15 (bench) |
+| Latency without contention | 20 cycles | 15 cycles | R15 (bench) |
+| Ingress, egress, status, APB port budgets | 3.9, 3.5, 4.8, 10 ns | in the SDC and met | R15 |
+| Core skew | 0.6 ns | 0.487 ns slow, 0.316 ns typical, 0.252 ns fast | R15, `make skew` |
+| SRAM clock to its capture flops | 0.2 ns | 0.074 ns | R15, `make skew` |
+| Clock-pin slew | 150 ps at typical | 81 ps at worst | R15 |
+| Electrical (slew, capacitance, fanout) | Liberty limits | met, every pin | R15 |
+| Static IR drop | 3% per rail | 0.26% | R15 |
+| Grid current density | DCCURRENTDENSITY | 27% of the limit at worst (Metal1) | R15, `scripts/grid_current.py` |
+| DRC and LVS | clean | clean | R15 |
+| Scan | 8 chains within 10% | 8 chains of 813 or 814 flops; shift passes on the final netlist | R15 |
+| Utilization | 52% at the floorplan | 51.6% at the floorplan, 59.1% routed | R02, R15 |
+| Manufacturability counts (trunk, padding, reserved tracks) | 0, 0, 0 | 0, 0, 0 | R15 |
+| Reserved Metal5 tracks in the hand-off LEF | all open | 792 of 792 open | R15, `make views` |
+| Testbench coverage | 90% lines and branches | 99.7% lines, 99.2% branches | R15 |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 (two survivors, in `doc/verification.rst`) | R15 |
+| Four-state reset check | no unknown control output | passes on RTL | R15 (`make own-final`) |
+| Power (typical, workload) | | 48.6 mW, 18.9 mW of it in the clock tree | R15 |
 
 ## Release
 
-Release 1.0 is the layout of run R14 with the views of commit c5d0e6b. The
-sources of c31e928, where the release verdict was taken, and of c5d0e6b
-differ from R14's commit e2a41c5 only in the emptied pending list, the
-views' netlists, `runs/` and documents, so the flow rebuilds the same layout
-from any of them. `signoff run signoff/dpll_array.toml
---release` on R14's final database at c31e928 gave:
+Release 1.0 is commit 067d857 and the layout and views that run R15, one
+uninterrupted `make signoff` in a clean clone of that commit, built from it
+(`runs/r15_signoff.rst`). R15's own sign-off run gave SIGNOFF PASS with 28
+checks passed. `signoff run signoff/dpll_array.toml --release` on R15's
+final database, in the same clone, gave:
 
 ```
-PASS  clocks       16 of 16 items passed, 264 s
-PASS  lvs          11 of 11 items passed, 544 s
-PASS  drc          3 of 3 items passed, 718 s
+PASS  clocks       16 of 16 items passed, 325 s
+PASS  drc          3 of 3 items passed, 634 s
+PASS  lvs          11 of 11 items passed, 831 s
 PASS  record       17 of 17 items passed, 0 s
 SIGNOFF PASS dpll_array: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
 ```
@@ -98,15 +98,14 @@ SIGNOFF PASS dpll_array: 29 passed; not applicable: lock, frozen, rebuilt, level
 `lock` is not applicable in the clean clone, which has no locked folder
 beside it; `signoff lock` in the project passes. The release DRC left out
 the kit's extra rules, as the command does for a release of over 10,000
-cells; R14's own sign-off run ran them and passed. Every own check passed
-on the same database (`runs/r14_signoff.rst`).
+cells; R15's own sign-off run ran them on the same GDS and passed. Every own
+check passed on the same database. The commits after 067d857 add only the
+record of R15 to `runs/` and documents.
 
 The release delivers these views into `build/views` (none is committed).
-`make views` inside R14's `make signoff` wrote them from its final database
-and sign-off's extraction; the netlist with every cell was added to the
-views after that run (c5d0e6b), and `make views` at that commit wrote the
-whole set again from the same database and extraction, with the hand-off
-LEF check and its negative cases passing.
+`make views` inside R15's `make signoff` wrote them from its final database
+and sign-off's extraction, each timing view in a session of its own, and the
+hand-off LEF check and its negative cases passed.
 
 | View | File |
 |---|---|
@@ -117,8 +116,8 @@ LEF check and its negative cases passing.
 | Parasitics a corner | `dpll_array_slow.spef`, `dpll_array_typ.spef`, `dpll_array_fast.spef` |
 | Constraints a mode | `dpll_array_func.sdc`, `dpll_array_shift.sdc` |
 
-To rebuild the release, run `make signoff` on a clean checkout (193 minutes
-on 8 threads in R14); it writes the layout, the sign-off report, the views
+To rebuild the release, run `make signoff` on a clean checkout of 067d857
+or later (187 minutes on 8 threads in R15); it writes the layout, the sign-off report, the views
 and the own checks into `build/`. The chip-level notes are in
 `doc/integration.rst`.
 
@@ -130,7 +129,7 @@ R02, the same in R08). The flow configuration gives the generator that cell
 area (`FLOOR_CELL_AREA`), so later synthesis changes cannot move the outline,
 the bands or the macros, and the floorplan check holds the die at that size.
 The derivation is in `doc/floorplan.rst` section 1. Routed, the block reaches
-59.1% utilization (R14), since scan, the clock tree, repair and padding add
+59.1% utilization (R15), since scan, the clock tree, repair and padding add
 area after the floorplan.
 
 ## Layout of the repository
