@@ -113,7 +113,7 @@ engine, as the table below shows.
 Address                   Contents
 ========================  ==============================================
 0x0000 to 0x000B          global registers
-0x2000 * (e+1) + 0x000    engine e registers (0x000 to 0x033)
+0x2000 * (e+1) + 0x000    engine e registers (0x000 to 0x037)
 0x2000 * (e+1) + 0x800    engine e state RAM, 256 words of 64 bits
 0x2000 * (e+1) + 0x1000   engine e history RAM, 512 words of 32 bits
 ========================  ==============================================
@@ -131,9 +131,14 @@ The global registers are listed below.
 Offset   Name        Type  Function
 =======  ==========  ====  ============================================
 0x0000   ID          RO    0x48445031
-0x0004   CONFIG      RO    [3:0] ENGINES, [11:4] references per engine (12)
+0x0004   CONFIG      RO    [3:0] ENGINES, [11:4] references per engine (12),
+                           [15:12] revision
 0x0008   IRQ_STATUS  RO    [E-1:0] interrupt pending, one bit per engine
 =======  ==========  ====  ============================================
+
+The revision field reads 0 in release 1.0 and 1 in release 1.1. Firmware
+reads it to learn whether the LOCK_LOST register and IRQ_MASK bit 4 exist
+(new in release 1.1). ID is the same in both releases.
 
 3.2 Engine registers
 --------------------
@@ -158,12 +163,15 @@ Offset   Name             Type  Fields
 0x024    LOSS             W1C   [11:0] loss of reference
 0x028    OVERRUN          W1C   [11:0] sample overrun
 0x02C    EVENT            W1C   [11:0] phase hit, [16] bad index
-0x030    IRQ_MASK         RW    [0] loss, [1] overrun, [2] phase hit, [3] bad index
+0x030    IRQ_MASK         RW    [0] loss, [1] overrun, [2] phase hit, [3] bad index, [4] lock lost
+0x034    LOCK_LOST        W1C   [11:0] lock lost (new in release 1.1, section 3.7)
 =======  ===============  ====  ==============================================================
 
 Writes of ``k`` above 8 store 8. The engine's interrupt is pending while any
-set bit of LOSS, OVERRUN or EVENT has its class enabled in IRQ_MASK, and
-``irq`` is the OR of all engines' pending bits, registered once.
+set bit of LOSS, OVERRUN, EVENT or LOCK_LOST has its class enabled in
+IRQ_MASK, and ``irq`` is the OR of all engines' pending bits, registered once.
+In release 1.0, IRQ_MASK bit 4 reads zero and ignores writes, and offset 0x034
+is unmapped.
 
 3.3 State RAM
 -------------
@@ -224,7 +232,8 @@ APB writes COEFFICIENTS or NOMINAL during traffic      The write takes effect at
                                                        whose SRAM read of the word (cycle 1 for COEFFICIENTS, cycle 2
                                                        for NOMINAL) comes after the write. NOMINAL is read only by a
                                                        reference's first update after initialization.
-Event sets a W1C bit in the cycle software clears it   The bit stays set.
+Event sets a W1C bit in the cycle software clears it   The bit stays set. Section 3.7 gives the set cycle of
+                                                       LOCK_LOST.
 Software clears ENABLE bit r while an update of r is   Lock and holdover-ready of r clear at once and its state-valid
 in flight or a sample of r is pending                  flag clears. The pending sample is dropped and the update in
                                                        flight is cancelled: it emits no further word and changes no
@@ -267,6 +276,64 @@ d - s      Egress word  Flags                             EVENT hit bit   State 
                         cleared
 =========  ===========  ================================  ==============  ==========================
 
+3.7 Lock-loss status (new in release 1.1)
+-----------------------------------------
+
+LOCK_LOST bit r is set when the lock flag of reference r falls through the
+lock window rule (specification section 3.6), through the hit limit (section
+3.4) or through a loss of reference (section 3.8). A disable of r (section
+3.9) and a core reset never set it, and a core reset clears it. The bit is
+set at the same ``clk`` edge at which the lock flag clears, so it reads one
+from the first cycle in which LOCK bit r reads zero, and ``lock_vector`` bit
+r falls one cycle later. The set cycle of the W1C rule is the last cycle in
+which LOCK bit r still reads one: a clear that lands in that cycle leaves the
+bit set, and a clear that lands one cycle later clears it.
+
+For an update that starts in cycle ``s``, a fall is written in cycle
+``s + 10`` and LOCK_LOST r reads one from cycle ``s + 11``. For a loss that
+takes effect in cycle ``d`` (section 3.6), LOCK_LOST r reads one from cycle
+``d + 1`` if LOCK r reads one in cycle ``d``. The cases in which a fall meets
+another event of the same reference are listed below. ``w`` is the cycle in
+which a write of ENABLE that clears bit r lands, and ``t`` the cycle of the
+second tick, so ``d = t + 1``.
+
+==================================  ==================================================================
+Case                                Outcome
+==================================  ==================================================================
+Window or hit-limit fall written    The update is not cancelled yet. LOCK_LOST r reads one from
+in cycle ``w``                      ``w + 1``, and the disable clears the other flags in ``w + 1``.
+Window or hit-limit fall due in     The update is cancelled by the disable and writes no flag. The
+``w + 1`` or later                  lock flag falls through the disable, and LOCK_LOST r is not set.
+Second tick in cycle ``w``          LOSS r is set, since r is still enabled in the tick's cycle.
+                                    LOCK_LOST r is not set: in cycle ``d`` the reference is disabled,
+                                    and the fall is the disable's.
+Second tick in cycle ``w - 1``      The loss has taken effect before the disable lands. LOSS r is set,
+(``d = w``)                         and LOCK_LOST r reads one from ``d + 1`` if LOCK r reads one in
+                                    ``d``.
+Second tick in cycle ``w + 1`` or   No loss: r is disabled and counts no ticks. LOCK_LOST r is not
+later                               set.
+Update of r whose flags read new    The update clears the tick count, so no loss follows. LOCK_LOST r
+in ``t`` or earlier                 is set only if that update's own flag write is a fall.
+Update of r whose flags read new    The loss still takes effect in ``d``. If the update's write is a
+in ``d`` (``d - s = 11``)           fall, LOCK_LOST r reads one from ``d``. Otherwise, if LOCK r reads
+                                    one in ``d`` (kept or just set by the update), the loss clears it
+                                    and LOCK_LOST r reads one from ``d + 1``.
+Update of r whose flag write is     The update is cancelled and writes no flag. LOCK_LOST r reads one
+due in ``d`` (``d - s = 10``)       from ``d + 1`` if LOCK r, as before the update, reads one in
+                                    ``d``.
+Fall while LOCK_LOST r is already   The bit stays set. Falls are not counted.
+set
+Fall in the cycle in which a clear  The bit stays set.
+of r lands
+Core reset (``rst_n`` low)          LOCK_LOST clears, and the lock flags that the reset clears set no
+                                    bit. A read in the first transfer after the reset returns 0.
+APB reset alone (``presetn`` low)   LOCK_LOST is neither set nor cleared, as for every core register.
+==================================  ==================================================================
+
+The first update of a reference after initialization never sets the bit,
+because its lock flag is already clear. A phase hit below the hit limit keeps
+the lock flag and sets nothing.
+
 4 Register transfers
 ====================
 
@@ -295,7 +362,7 @@ synchronizers are bypassed. The effects and minimum lengths are listed below.
 Reset    Minimum length  Effect
 =======  ==============  ==============================================================================
 rst_n    40 ns           Clears every core-domain register: engines, pending samples, state-valid, lock,
-                         holdover and status flags, the engine registers, egress and ``irq``. SRAM
+                         holdover and status flags, LOCK_LOST, the engine registers, egress and ``irq``. SRAM
                          contents are kept. An APB transfer in flight or started while the core is in
                          reset ends with PSLVERR.
 presetn  40 ns           Clears the APB slave and its half of the handshake. The core domain is not

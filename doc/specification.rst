@@ -29,6 +29,11 @@ sizing rule takes the engine count whose placed cells come nearest the
 planned 32,000. The block is synthesized and laid
 out flat on IHP SG13G2 in one level, with no hardened partition.
 
+This specification describes release 1.1. It adds the lock-loss event of
+section 3.10 to release 1.0, as a functional ECO on the released layout.
+Release 1.0 is built from the RTL in rtl/, and release 1.1 from that RTL with
+the patches in eco/ (``doc/closure.rst`` describes the ECO).
+
 2 Units
 =======
 
@@ -205,6 +210,24 @@ r in the next cycle, drops its pending sample and cancels any update of r in
 flight. A cancelled update emits no word after the cancel and writes no SRAM
 word, flag or status.
 
+3.10 Lock-loss event (new in release 1.1)
+-----------------------------------------
+
+A lock-loss event of reference r occurs when its lock flag goes from set to
+clear through one of three causes:
+
+- an update outside the lock window (section 3.6);
+- a phase hit that reaches the hit limit (section 3.4);
+- a loss of reference (section 3.8).
+
+The event sets LOCK_LOST bit r, which software clears by writing one, and
+can raise the interrupt through IRQ_MASK bit 4. A disable (section 3.9) and a
+core reset clear the lock flag without an event. When a disable and a loss
+meet, the event follows the state of ENABLE in the cycle in which the loss
+takes effect: a loss that finds r already disabled is taken as the
+disable's. The interface specification (section 3.7) gives the cycles and
+every case in which a fall meets another event.
+
 4 Update schedule
 =================
 
@@ -275,7 +298,7 @@ Cycle   Work
 8       I1' registered
 9       F registered
 10      P', history term and sweep difference; word to the egress register
-11      word at the egress pins; flags and status updated
+11      word at the egress pins; flags, status and LOCK_LOST updated
 12-14   write-back
 ======  =========================================================================
 
