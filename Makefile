@@ -141,6 +141,25 @@ excerpts:
 	  --out runs/$(shell echo $(RUN) | tr A-Z a-z)_excerpts.txt
 
 # ----------------------------------------------------------------------------
+# Release 1.1: the lock-loss ECO
+# ----------------------------------------------------------------------------
+
+ECO_CONFIG := signoff/dpll_array_eco.toml
+ECO_SRC    := $(BUILD)/eco/src
+
+.PHONY: eco-sources eco-bench eco-function
+
+# the RTL and testbench with the patches in eco/, which eco/design.json names
+eco-sources:
+	bash scripts/eco_sources.sh $(ECO_SRC)
+
+eco-bench: eco-sources
+	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench
+
+eco-function: eco-sources
+	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants
+
+# ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 
