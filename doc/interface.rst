@@ -138,13 +138,16 @@ Offset   Name        Type  Function
 
 The revision field reads 0 in release 1.0 and 1 in release 1.1. Firmware
 reads it to learn whether the LOCK_LOST register and IRQ_MASK bit 4 exist
-(new in release 1.1). ID is the same in both releases.
+(new in release 1.1). ID is the same in both releases. Firmware that does not
+read the revision field must write zero to IRQ_MASK bit 4, or a lock loss
+raises an interrupt that it never clears.
 
 3.2 Engine registers
 --------------------
 
 Offsets are from the engine's page. Fields not listed read zero and ignore
-writes. W1C bits are cleared by writing one. A W1C bit that an event sets in
+writes, and software writes them as zero, so that a later revision can give
+them a function. W1C bits are cleared by writing one. A W1C bit that an event sets in
 the cycle that software clears it stays set. All fields reset to zero on a
 core reset.
 
@@ -157,7 +160,7 @@ Offset   Name             Type  Fields
 0x00C    COUNTS           RW    [3:0] lock count L, [11:8] hit limit H
 0x010    HISTORY          RW    [3:0] history shift k (0 to 8), [31:16] holdover threshold Q
 0x014    LOSS_TICK        RW    [23:0] loss-of-reference tick period, in clk cycles (0 = off)
-0x018    LOCK             RO    [11:0] lock flags (equal to this engine's lock_vector bits)
+0x018    LOCK             RO    [11:0] lock flags (this engine's lock_vector bits follow one cycle later)
 0x01C    HOLDOVER         RO    [11:0] holdover-ready flags
 0x020    VALID            RO    [11:0] state-valid flags
 0x024    LOSS             W1C   [11:0] loss of reference
@@ -234,12 +237,12 @@ APB writes COEFFICIENTS or NOMINAL during traffic      The write takes effect at
                                                        reference's first update after initialization.
 Event sets a W1C bit in the cycle software clears it   The bit stays set. Section 3.7 gives the set cycle of
                                                        LOCK_LOST.
-Software clears ENABLE bit r while an update of r is   Lock and holdover-ready of r clear at once and its state-valid
-in flight or a sample of r is pending                  flag clears. The pending sample is dropped and the update in
-                                                       flight is cancelled: it emits no further word and changes no
-                                                       SRAM word, flag or status.
-Loss of reference while an update of r is in flight    As for a disable, and LOSS bit r is set. Section 3.6 gives the
-                                                       cycles.
+Software clears ENABLE bit r while an update of r is   Lock, holdover-ready and state-valid of r clear in the cycle
+in flight or a sample of r is pending                  after the write lands (section 3.7). The pending sample is
+                                                       dropped and the update in flight is cancelled: it emits no
+                                                       further word and changes no SRAM word, flag or status.
+Loss of reference while an update of r is in flight    As for a disable, except that LOSS bit r is set, and LOCK_LOST
+                                                       bit r as section 3.7 gives. Section 3.6 gives the cycles.
 Loss of reference in the cycle in which r's pending    The sample is dropped and r is not picked, so another eligible
 sample would be picked or a sample of r is written     reference can be picked in that cycle. A sample written to the
 to its slot                                            slot in that cycle is dropped without OVERRUN.
@@ -258,7 +261,9 @@ while updates are in flight                            cycle of the update: W an
 ----------------------------
 
 A loss takes effect in cycle ``d``, the cycle after the second tick, and the
-reference's ``lock_vector`` bit falls in cycle ``d + 2``. An update of the
+reference's ``lock_vector`` bit falls in cycle ``d + 2``. LOSS bit r is set
+at the second tick if r is enabled in the tick's cycle. It reads one from
+cycle ``d``, and the tick's cycle is its set cycle for the W1C rule. An update of the
 reference whose flags are updated (cycle 11) in the tick's cycle or earlier
 clears the tick count first, so it prevents the loss. In cycle ``d`` the
 reference is not picked, and a sample written to its pending slot is dropped.
@@ -292,21 +297,29 @@ bit set, and a clear that lands one cycle later clears it.
 For an update that starts in cycle ``s``, a fall is written in cycle
 ``s + 10`` and LOCK_LOST r reads one from cycle ``s + 11``. For a loss that
 takes effect in cycle ``d`` (section 3.6), LOCK_LOST r reads one from cycle
-``d + 1`` if LOCK r reads one in cycle ``d``. The cases in which a fall meets
-another event of the same reference are listed below. ``w`` is the cycle in
-which a write of ENABLE that clears bit r lands, and ``t`` the cycle of the
-second tick, so ``d = t + 1``.
+``d + 1`` if r is enabled in cycle ``d`` and LOCK r reads one in that cycle.
+
+A register write lands in cycle ``w`` when the register reads its new value
+from cycle ``w + 1``. After a write of ENABLE that clears bit r lands in
+cycle ``w``, ENABLE bit r reads zero from ``w + 1``, the flags of r clear in
+``w + 1`` and read zero from ``w + 2``, and ``lock_vector`` bit r falls in
+``w + 3``. When a loss and a disable meet one update, the update is
+cancelled from the earlier of cycles ``d`` and ``w + 1``. The cases in which
+a fall meets another event of the same reference are listed below. ``t`` is
+the cycle of the second tick, so ``d = t + 1``.
 
 ==================================  ==================================================================
 Case                                Outcome
 ==================================  ==================================================================
-Window or hit-limit fall written    The update is not cancelled yet. LOCK_LOST r reads one from
-in cycle ``w``                      ``w + 1``, and the disable clears the other flags in ``w + 1``.
+Window or hit-limit fall written    The disable has not cancelled the update yet. Unless a loss takes
+in cycle ``w``                      effect in ``w``, LOCK_LOST r reads one from ``w + 1``, and the
+                                    disable clears the other flags in ``w + 1``.
 Window or hit-limit fall due in     The update is cancelled by the disable and writes no flag. The
 ``w + 1`` or later                  lock flag falls through the disable, and LOCK_LOST r is not set.
-Second tick in cycle ``w``          LOSS r is set, since r is still enabled in the tick's cycle.
-                                    LOCK_LOST r is not set: in cycle ``d`` the reference is disabled,
-                                    and the fall is the disable's.
+Second tick in cycle ``w``          LOSS r is set, since r is still enabled in the tick's cycle. The
+                                    loss sets no LOCK_LOST bit, because r is disabled in cycle ``d``,
+                                    and the fall is the disable's. A fall that an update of r wrote in
+                                    cycle ``w`` or earlier still sets it.
 Second tick in cycle ``w - 1``      The loss has taken effect before the disable lands. LOSS r is set,
 (``d = w``)                         and LOCK_LOST r reads one from ``d + 1`` if LOCK r reads one in
                                     ``d``.
@@ -323,16 +336,19 @@ due in ``d`` (``d - s = 10``)       from ``d + 1`` if LOCK r, as before the upda
                                     ``d``.
 Fall while LOCK_LOST r is already   The bit stays set. Falls are not counted.
 set
-Fall in the cycle in which a clear  The bit stays set.
-of r lands
+Clear of r that lands in the set    The bit stays set.
+cycle
 Core reset (``rst_n`` low)          LOCK_LOST clears, and the lock flags that the reset clears set no
                                     bit. A read in the first transfer after the reset returns 0.
-APB reset alone (``presetn`` low)   LOCK_LOST is neither set nor cleared, as for every core register.
+APB reset alone (``presetn`` low)   The reset neither sets nor clears LOCK_LOST, as for every core
+                                    register. A clear that the core had already taken may still take
+                                    effect (section 5).
 ==================================  ==================================================================
 
 The first update of a reference after initialization never sets the bit,
 because its lock flag is already clear. A phase hit below the hit limit keeps
-the lock flag and sets nothing.
+the lock flag, so it sets no LOCK_LOST bit. Falls of several references in one
+cycle set their bits together.
 
 4 Register transfers
 ====================

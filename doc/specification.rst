@@ -149,7 +149,7 @@ On an update that is not a phase hit::
 
     if m <= W * 2^16:
         lock count' = min(lock count + 1, 15)
-        lock flag set when lock count' >= L
+        lock flag set when lock count' >= L, otherwise kept
     else:
         lock count' = 0
         lock flag cleared
