@@ -19,7 +19,7 @@ SRAM_MODELS := $(KIT_SRAM)/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
                $(KIT_SRAM)/RM_IHPSG13_1P_512x32_c2_bm_bist.v \
                $(KIT_SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 
-.PHONY: all model vectors lint bench function fourstate check-negative test ci early clean
+.PHONY: all model vectors lint bench function fourstate fourstate-eco check-negative test ci early clean
 
 all: place
 
@@ -49,6 +49,9 @@ function:
 
 fourstate:
 	bash scripts/fourstate.sh $(BUILD)/fourstate/rtl
+
+fourstate-eco: eco-sources
+	DESIGN_JSON=eco/design.json bash scripts/fourstate.sh $(BUILD)/fourstate/eco
 
 # ----------------------------------------------------------------------------
 # Negative tests of the project's own checks
@@ -99,9 +102,10 @@ SIGNOFF_SPEF   = $(SIGNOFF_OUT)/parasitics
 
 .PHONY: signoff signoff-run own-final excerpts
 
-# Rebuilds the layout, runs the sign-off command, writes the views from its
-# extraction and runs the project's own checks. Every part runs, and the
-# target fails at the end if any part failed.
+# Rebuilds release 1.0's layout, runs the sign-off command, writes the views
+# from its extraction and runs the project's own checks; then the same for
+# release 1.1, the ECO on that layout. Every part runs, and the target fails
+# at the end if any part failed.
 signoff: final
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-run || status=1; \
@@ -110,6 +114,10 @@ signoff: final
 	  VIEWS_SPEF_fast=$(SIGNOFF_SPEF)/fast_1p32V_m40C.spef \
 	  VIEWS_SPEF_typ=$(SIGNOFF_SPEF)/typ_1p20V_25C.spef || status=1; \
 	$(MAKE) --no-print-directory own-final || status=1; \
+	$(MAKE) --no-print-directory eco-layout || status=1; \
+	$(MAKE) --no-print-directory signoff-eco-run || status=1; \
+	$(MAKE) --no-print-directory views-eco || status=1; \
+	$(MAKE) --no-print-directory own-eco || status=1; \
 	echo "signoff: $$( [ $$status -eq 0 ] && echo every part ran clean || echo some part failed, see above)"; \
 	exit $$status
 
@@ -117,6 +125,7 @@ signoff-run:
 	$(SIGNOFF) run $(CONFIG) $(if $(RECORD),--record)
 
 # Own checks on the final layout, each run whatever the others gave
+FOURSTATE_DESIGN ?= design.json
 own-final:
 	@mkdir -p $(OWN_OUT); failed=0; \
 	run() { name=$$1; shift; echo "own: $$name"; \
@@ -130,7 +139,7 @@ own-final:
 	run skew_extracted bash -c "! grep -q ' estimate$$' $(OWN_OUT)/skew/summary.txt"; \
 	run scan_chains $(PYTHON) scripts/check_scan.py --odb $(FINAL_ODB); \
 	run scan_shift $(PYTHON) scripts/scan_shift.py --odb $(FINAL_ODB) --work $(OWN_OUT)/scan-shift; \
-	run fourstate bash scripts/fourstate.sh $(OWN_OUT)/fourstate; \
+	run fourstate env DESIGN_JSON=$(FOURSTATE_DESIGN) bash scripts/fourstate.sh $(OWN_OUT)/fourstate; \
 	exit $$failed
 
 # Short excerpts of a finished sign-off run for runs/ (make excerpts RUN=R11)
@@ -158,6 +167,28 @@ eco-bench: eco-sources
 
 eco-function: eco-sources
 	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants
+
+include flow/eco.mk
+
+ECO_FINAL       = $(BUILD)/flow/results/ihp-sg13g2/dpll_array/eco
+ECO_SIGNOFF_OUT = $(BUILD)/signoff/dpll_array_eco
+ECO_SPEF        = $(ECO_SIGNOFF_OUT)/parasitics
+
+.PHONY: signoff-eco-run views-eco own-eco
+
+signoff-eco-run: eco-sources
+	$(SIGNOFF) run $(ECO_CONFIG) $(if $(RECORD),--record)
+
+views-eco:
+	$(MAKE) --no-print-directory views VIEWS_FROM= VIEWS_DIR=$(BUILD)/views-eco \
+	  VIEWS_ODB=$(ECO_FINAL)/6_final.odb VIEWS_GDS=$(ECO_FINAL)/6_final.gds \
+	  VIEWS_SPEF_slow=$(ECO_SPEF)/slow_1p08V_125C.spef \
+	  VIEWS_SPEF_fast=$(ECO_SPEF)/fast_1p32V_m40C.spef \
+	  VIEWS_SPEF_typ=$(ECO_SPEF)/typ_1p20V_25C.spef
+
+own-eco: eco-sources
+	$(MAKE) --no-print-directory own-final FINAL_ODB=$(ECO_FINAL)/6_final.odb \
+	  SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) OWN_OUT=$(BUILD)/own-eco FOURSTATE_DESIGN=eco/design.json
 
 # ----------------------------------------------------------------------------
 # Continuous integration

@@ -27,7 +27,7 @@ ID     Severity  Failing case                                                   
 DR-1   serious   An update that writes back in the next slot never writes on an   Every access is timed from its own start: reads in cycles 0 to        test=schedule, vectors schedule_offsets (second
                  idle engine, and a start 9 to 14 cycles after the last reads     3, write-back in 12 to 14. Starts only at +8 or at +15 and            sample at each offset 8 to 15), checked against
                  the state RAM while the previous update writes it.               later; a sample pending at +9 to +14 waits for +15.                   the model
-DR-2   serious   History reads in cycles 0 and 1 need pointers held in S0 to S2,  S0 holds P and both history pointers and is read first; history        test=vectors, history_1mhz and history_8khz
+DR-2   serious   History reads in cycles 0 and 1 need pointers held in S0 to S2,  S0 holds P and both history pointers and is read first; history       test=vectors, history_1mhz and history_8khz
                  which are read only in cycles 1 to 3.                            reads in cycles 2 and 3, history write in 12.                         (entries and spread over several sweeps)
 DR-3   serious   With F at zero after reset the second update sees a whole        A nominal frequency word per reference loads I1 and P on the          test=vectors acquire_1mhz and frequency_step;
                  period of error, is a phase hit, and the loop never acquires.    first update, which emits no word. The jump detector is armed         test=lock_hits
@@ -92,22 +92,90 @@ R2-6   minor     A Metal5 clock trunk on the track next to a reserved one loses 
                  double spacing once the chip routes on the reserved track.       three, and the report treats every reserved track as occupied.        every reserved track taken as occupied)
 =====  ========  ===============================================================  ====================================================================  =================================================
 
-4 Status on the routed layout
-=============================
+4 Status on the released layout
+===============================
 
-The layout findings were checked on the first routed layout (run R06). The
-results are listed below; the function findings are covered by the bench
-runs above, which pass on the RTL and on the final netlist.
+The layout findings were first checked on the first routed layout (run
+R06), where count (a) of the manufacturability report was still open. They
+are checked again below on the released layout of release 1.0 (run R15, its
+sign-off run and ``make own-final``). The function findings are covered by
+the bench runs above, which pass on the RTL and on the final netlist.
 
-=====  ===========================================================================================
-ID     Result on run R06
-=====  ===========================================================================================
-DR-8   Hold met in func and shift at every corner (worst +0.023 ns, fast); constrained check clean
-DR-11  Manufacturability count (c) = 0 on the final database; the planted wire fails it
-DR-12  Hand-off LEF leaves 792 of 792 reserved tracks open; the bloated LEF fails the check
-DR-13  983,980 um2 of cells routed; outline at 52% recomputed in the README
-DR-14  SRAM to capture-flop skew 0.098 ns; the state RAM's write data misses setup by 0.417 ns
-DR-15  Grid check passes; count (c) = 0
-DR-16  Clock pins on Metal4; count (a) = 5,302 from trunk wire below Metal4 elsewhere, open
-R2-6   Trunk spacing count 0; the trunk-layer part of (a) is open
-=====  ===========================================================================================
+=====  ==================================================================  ==================================================================
+ID     Result on run R06                                                   Result on run R15 (release 1.0)
+=====  ==================================================================  ==================================================================
+DR-8   Hold met in func and shift at every corner (worst +0.023 ns,        Hold met in func and shift at every corner (worst +0.026 ns, fast);
+       fast); constrained check clean                                      constrained check 19 of 19
+DR-11  Manufacturability count (c) = 0 on the final database; the          Count (c) = 0 on the final database; the planted wire fails it
+       planted wire fails it
+DR-12  Hand-off LEF leaves 792 of 792 reserved tracks open; the bloated    792 of 792 reserved tracks open; the bloated LEF fails the check
+       LEF fails the check
+DR-13  983,980 um2 of cells routed; outline at 52% recomputed in the       962,508 um2 of cells, 59.1% utilization routed
+       README
+DR-14  SRAM to capture-flop skew 0.098 ns; the state RAM's write data      SRAM to capture-flop skew 0.074 ns at worst; every SRAM path meets
+       misses setup by 0.417 ns                                            setup (worst path of the block +0.056 ns)
+DR-15  Grid check passes; count (c) = 0                                    Grid check and grid current pass; count (c) = 0
+DR-16  Clock pins on Metal4; count (a) = 5,302 from trunk wire below       Clock pins on Metal4; count (a) = 0 (1,487 trunk nets, every shape
+       Metal4 elsewhere, open                                              on Metal4 or Metal5 at double spacing)
+R2-6   Trunk spacing count 0; the trunk-layer part of (a) is open          Trunk spacing count 0; count (a) = 0
+=====  ==================================================================  ==================================================================
+
+5 Review of release 1.1
+=======================
+
+The lock-loss change of release 1.1 (``doc/interface.rst`` section 3.7,
+``doc/specification.rst`` section 3.10) was reviewed before its RTL, against
+the requirements and the changed sections only. Each finding below came with
+a worked case, and the specification was fixed before the RTL patch was
+written. Runs named ``test=NAME`` are runs of the patched testbench
+(``eco/tb.patch``) under ``signoff/dpll_array_eco.toml``.
+
+=====  ========  ===============================================================  ====================================================================  =================================================
+ID     Severity  Failing case                                                     Fix                                                                   Covered by
+=====  ========  ===============================================================  ====================================================================  =================================================
+S-1    serious   A window fall written in the disable's cycle ``w`` while the     A loss that finds r disabled sets no bit, but a fall that an update   test=errors (fall written in ``w``, fall due in
+                 second tick also falls in ``w``: one row sets LOCK_LOST,         wrote in ``w`` or earlier still does. An update is cancelled from     ``w + 1``); test=loss (second tick in ``w - 1``,
+                 another says it is not set.                                      the earlier of ``d`` and ``w + 1``.                                   ``w`` and ``w + 1``)
+S-2    serious   "Lands" and the flag timing of a disable were undefined, so a    A write lands in ``w`` when the register reads new from ``w + 1``.    test=errors, test=loss (LOCK and the lock pin in
+                 loss in ``w + 1`` was set by one rule and not by another.        After a disable the flags read zero from ``w + 2`` and the lock pin   each cycle around the disable)
+                                                                                  falls in ``w + 3``. A loss sets the bit only on an enabled
+                                                                                  reference.
+S-3    serious   LOSS had no set cycle, so a clear that lands in ``d`` had two    LOSS reads one from ``d``, and the tick's cycle is its set cycle.     test=loss (exact loss cycle)
+                 outcomes.
+S-4    serious   A locked reference whose lock count is below a raised L: is the  The lock flag is set when lock count' >= L and is otherwise kept.     test=lock_hits; test=traffic (L written during
+                 flag kept, or is it a window fall that sets LOCK_LOST?                                                                                 updates)
+S-5    serious   Release 1.0 firmware that writes ones to IRQ_MASK bit 4 gets a   Software writes zero to unlisted fields. Firmware that does not read  test=registers (IRQ_MASK bit 4 read back);
+                 lock-loss interrupt on 1.1 that it never clears.                 the revision field must write zero to bit 4.                          integration notes section 10
+S-6    minor     "A phase hit below the limit sets nothing" contradicts the hit   The hit sets its EVENT bit and no LOCK_LOST bit.                      test=lock_hits (hit below the limit)
+                 bit of section 3.4.
+S-7    minor     LOCK is not equal to ``lock_vector`` in the cycle of a fall.     ``lock_vector`` follows LOCK one cycle later.                         test=lock_hits, test=loss (lock pin one cycle
+                                                                                                                                                        after LOCK)
+S-8    minor     "A fall in the cycle in which a clear lands" can mean the write  The row names the set cycle.                                          test=lock_hits (clear in the set cycle and one
+                 cycle or the first cycle in which LOCK reads zero.                                                                                     cycle later)
+S-9    minor     "Loss as for a disable" reads as a loss never setting the bit.   The loss row names LOSS and LOCK_LOST.                                test=loss, test=cancel
+S-10   minor     An APB reset with a clear already taken by the core: the bit     The reset itself neither sets nor clears the bit, and a clear         test=apb_reset (bit read set after each pulse);
+                 clears, although the text says neither set nor cleared.          already taken may still take effect.                                  the taken clear has no directed test
+=====  ========  ===============================================================  ====================================================================  =================================================
+
+The plan of the ECO was reviewed as well. Its cases are listed below, and
+the plan carries each fix.
+
+=====  ========  ===============================================================  ====================================================================  =================================================
+ID     Severity  Failing case                                                     Fix                                                                   Covered by
+=====  ========  ===============================================================  ====================================================================  =================================================
+E-1    serious   A new flop that synthesis leaves ungated, on a gated leaf, sees  Each new flop joins a leaf below the same gate as in the              signoff equiv on the ECO netlist; test=lock_hits
+                 an edge only when that gate opens, so a window fall is never     resynthesized netlist. Every new flop of this change is ungated and   (window cause) in its gate simulation
+                 latched and equiv fails.                                         joins an ungated leaf.
+E-2    serious   A repair round legalizes with no cell locked and may split       The ECO places with every released cell locked and splits no leaf. A  signoff frozen (placement, clock_tree)
+                 leaves, so released cells move.                                  repair round of its own runs only if a miss calls for it.
+E-3    serious   The ECO configuration needs a locked limits file of its own      ``signoff/dpll_array_eco.limits.toml`` is copied from the lock.       signoff lock
+                 name.
+E-4    serious   The router also moves neighbours and trunks, so a nets_rerouted  The goal is set from a trial route of the ECO on the released         signoff goals (nets_rerouted)
+                 goal set from the changed nets alone is missed.                  database.
+E-5    minor     A loss or a fall in the cycle of a disable write.                The specification settles each case (interface section 3.7).          test=errors, test=loss
+E-6    minor     0x038 to 0x7FF must stay unmapped, and the RAM windows           Only offset 0x034 joins the register decode.                          test=registers (0x034, 0x038, 0x03C, 0x040,
+                 unchanged.                                                                                                                             0x3FC, 0x400, 0x7FC, RAM window edges)
+E-7    minor     A scan cut between pclk flops or between synchronizer stages     New flops are cut only into links between two ``clk`` flops, never    scripts/check_scan.py and signoff crossings on
+                 adds a clock change without a lockup latch, or breaks the        after a synchronizer's first stage.                                   the ECO netlist
+                 crossing.
+=====  ========  ===============================================================  ====================================================================  =================================================

@@ -484,3 +484,29 @@ The spine blockages of R14 span y = 247.04 to 449.82 um, 677.96 to
 880.74 um and 1108.88 to 1311.66 um, one beside each engine's SRAM strip. The
 SRAMs themselves block Metal1 to Metal4, and Metal5 is the only block layer
 that crosses them.
+
+10 Release 1.1
+==============
+
+Release 1.1 adds a lock-loss interrupt for the firmware of the sync
+controller. It is an ECO on the released layout of 1.0, so the outline, the
+pins, their order and the supply straps are those of 1.0, and the sections
+above hold for both releases. Only the hand-off views differ, since the
+layout gains the lock-loss logic. The register changes are listed below;
+*Hartberg-DPLL interface specification*, section 3.7, gives every cycle.
+
+=============================  ====================================================================
+Register                       Change in release 1.1
+=============================  ====================================================================
+CONFIG (0x0004), [15:12]       revision: 1 in release 1.1, 0 in release 1.0
+Engine IRQ_MASK (0x030), [4]   lock-lost class, reset to 0 (in release 1.0 it reads 0)
+Engine LOCK_LOST (0x034)       [11:0], W1C: reference r lost its lock through the lock window, the
+                               hit limit or a loss of reference (never through a disable)
+=============================  ====================================================================
+
+A driver reads CONFIG first and uses LOCK_LOST and IRQ_MASK bit 4 only when
+the revision field is 1 or more. A driver written for release 1.0 runs
+unchanged on release 1.1 as long as it writes zero to IRQ_MASK bit 4, which
+every field that is not listed must get. In release 1.0, offset 0x034 ends
+with PSLVERR. A bit of LOCK_LOST stays set until software clears it, so a
+fall followed by a new lock between two reads of LOCK is no longer lost.

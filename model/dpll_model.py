@@ -126,6 +126,7 @@ class Word:
     lock: bool
     holdover: bool
     timestamp: int
+    lock_lost: bool = False
 
 
 class UnknownHistory(Exception):
@@ -176,6 +177,7 @@ class Reference:
 
         config = self.config
         gains = self.coefficients
+        was_locked = self.lock
         error = phase_error(timestamp, self.phase)
         magnitude = abs(error)
         hit = self.lock and magnitude > config.jump << 16
@@ -206,7 +208,8 @@ class Reference:
                 self.lock = False
 
         self._build_history(freq)
-        return Word(freq, hit, self.lock, self.holdover, timestamp)
+        return Word(freq, hit, self.lock, self.holdover, timestamp,
+                    was_locked and not self.lock)
 
     def _initialize(self, timestamp):
         self.integrator1 = self.nominal

@@ -258,6 +258,27 @@ class Loop(unittest.TestCase):
         self.assertTrue(word.hit)
         self.assertFalse(word.lock)
 
+    def test_lock_lost_on_each_fall(self):
+        # falls through the window and through the hit limit, and nothing on
+        # the first update, a lock, a clear lock that stays clear or a hit
+        # below the limit
+        reference = Reference(Config(window=2, jump=100, lock_count=1, hit_limit=1),
+                              Coefficients(), NOMINAL)
+        self.assertIsNone(reference.update(1000))
+        words = [reference.update(error_sample(reference, error))
+                 for error in (0, 0, 3, 5, 0, 500, 0)]
+        self.assertEqual([word.lock for word in words],
+                         [True, True, False, False, True, False, True])
+        self.assertEqual([word.lock_lost for word in words],
+                         [False, False, True, False, False, True, False])
+
+        reference = locked_reference(Config(window=10, jump=100, lock_count=1, hit_limit=2))
+        word = reference.update(error_sample(reference, 500))
+        self.assertTrue(word.hit)
+        self.assertFalse(word.lock_lost)
+        word = reference.update(error_sample(reference, 500))
+        self.assertTrue(word.lock_lost)
+
 
 # ----------------------------------------------------------------------------
 # History and holdover quality

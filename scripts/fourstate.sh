@@ -24,7 +24,8 @@ models=(
 if [ -n "$netlist" ]; then
     design=("$netlist")
 else
-    mapfile -t design < <(python3 -c "import json; print('\n'.join(json.load(open('design.json'))['files']))")
+    mapfile -t design < <(python3 -c "import json, sys; print('\n'.join(json.load(open(sys.argv[1]))['files']))" \
+        "${DESIGN_JSON:-design.json}")
 fi
 
 iverilog -g2012 -DFUNCTIONAL $define -o "$out/fourstate.vvp" -s fourstate_tb \

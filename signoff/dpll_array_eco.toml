@@ -3,7 +3,7 @@
 # Sign-off configuration of release 1.1, the lock-loss ECO
 # ============================================================================
 
-include  = "signoff/dpll_array_eco.limits.toml"
+include  = ["signoff/dpll_array_eco.limits.toml", "signoff/dpll_array_eco.frozen.toml"]
 design   = "eco/design.json"
 patience = 4
 
@@ -25,8 +25,7 @@ gds   = "build/flow/results/ihp-sg13g2/dpll_array/$variant/6_final.gds"
 [frozen]
 start  = "build/flow/results/ihp-sg13g2/dpll_array/base/6_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = []
-reason = "release 1.1 changes only the cones of the lock-loss logic; every other cell of release 1.0 keeps its place"
+reason = "release 1.1 adds the lock-loss logic and its registers and removes the released gates that the patch leaves unloaded (scripts/eco_frozen.py lists them); every other cell of release 1.0 keeps its place, and the tree only gains sinks"
 
 # ----------------------------------------------------------------------------
 # Targets of the ECO

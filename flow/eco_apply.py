@@ -1,0 +1,613 @@
+# ============================================================================
+# eco_apply.py
+# Functional patch, scan and clock hookup on the released database
+# ============================================================================
+# Run as: openroad -python -exit flow/eco_apply.py IN.odb PATCH.json OUT.odb LISTS_DIR
+
+import json
+import re
+import sys
+from collections import defaultdict
+
+import odb
+
+SCAN_FLOP = "sg13g2_sdfrbpq_1"
+FANOUT_LIMIT = 8
+BIN_UM = 20.0
+BIN_TARGET = 0.70
+MACRO_HALO_UM = 10.0
+LEAF_REACH_UM = 60.0
+SCAN_REACH_UM = 400.0
+
+source_odb, patch_path, target_odb, lists_dir = sys.argv[1:5]
+
+db = odb.dbDatabase.create()
+odb.read_db(db, source_odb)
+block = db.getChip().getBlock()
+dbu = block.getDbUnitsPerMicron()
+patch = json.load(open(patch_path))
+
+
+class PatchError(Exception):
+    pass
+
+
+# ----------------------------------------------------------------------------
+# Names and lookups
+# ----------------------------------------------------------------------------
+
+# The database keeps a netlist's escaped names with their brackets escaped
+# again, so both spellings are tried.
+def database_name(name):
+    return name.replace("[", "\\[").replace("]", "\\]")
+
+
+def find_inst(name):
+    inst = block.findInst(name) or block.findInst(database_name(name))
+    if inst is None:
+        raise PatchError(f"no instance {name}")
+    return inst
+
+
+def find_net(name):
+    return block.findNet(name) or block.findNet(database_name(name))
+
+
+def is_diode(inst):
+    return inst.getMaster().getName().startswith("sg13g2_antenna")
+
+
+def driver(net):
+    for iterm in net.getITerms():
+        if iterm.isOutputSignal():
+            return iterm
+    return None
+
+
+def loads(net):
+    return [it for it in net.getITerms() if it.isInputSignal() and not is_diode(it.getInst())]
+
+
+def pin_xy(iterm):
+    inst = iterm.getInst()
+    box = inst.getBBox()
+    return ((box.xMin() + box.xMax()) / 2.0, (box.yMin() + box.yMax()) / 2.0)
+
+
+def net_anchor(net):
+    """Place of a net's driver, or of its port."""
+    source = driver(net)
+    if source is not None:
+        return pin_xy(source)
+    for bterm in net.getBTerms():
+        box = bterm.getBBox()
+        return ((box.xMin() + box.xMax()) / 2.0, (box.yMin() + box.yMax()) / 2.0)
+    return None
+
+
+def distance(a, b):
+    return abs(a[0] - b[0]) + abs(a[1] - b[1])
+
+
+touched_nets = set()
+new_insts = []
+new_names = set()
+removed_insts = []
+report = defaultdict(int)
+
+# ----------------------------------------------------------------------------
+# Removed cells
+# ----------------------------------------------------------------------------
+
+for name in patch["removed"]:
+    inst = find_inst(name)
+    if inst.getMaster().getName() == SCAN_FLOP or inst.getMaster().isBlock():
+        raise PatchError(f"the patch removes register or macro {name}")
+    for iterm in inst.getITerms():
+        net = iterm.getNet()
+        if net is not None and not net.isSpecial():
+            touched_nets.add(net.getName())
+        iterm.disconnect()
+    removed_insts.append(inst.getName())
+    odb.dbInst.destroy(inst)
+    report["removed"] += 1
+
+
+# ----------------------------------------------------------------------------
+# Nets and cells of the patch
+# ----------------------------------------------------------------------------
+
+for name in patch["nets"]:
+    if find_net(name) is not None:
+        raise PatchError(f"new net {name} exists already")
+    net = odb.dbNet.create(block, database_name(name))
+    net.setSigType("SIGNAL")
+    touched_nets.add(net.getName())
+
+# pins to connect once the cells have a place: (iterm, ref)
+pending = []
+cells = {}
+
+
+def create_cell(name, master_name):
+    master = db.findMaster(master_name)
+    if master is None:
+        raise PatchError(f"no master {master_name}")
+    inst = odb.dbInst.create(block, master, database_name(name))
+    if inst is None:
+        raise PatchError(f"cannot create {name}")
+    new_insts.append(inst)
+    new_names.add(inst.getName())
+    cells[inst.getName()] = inst
+    return inst
+
+
+for cell in patch["added"]:
+    inst = create_cell(cell["name"], cell["master"])
+    for pin, ref in cell["pins"].items():
+        iterm = inst.findITerm(pin)
+        if iterm is None:
+            raise PatchError(f"{cell['master']} has no pin {pin}")
+        pending.append((iterm, ref))
+    report["cells added"] += 1
+
+registers = []
+for register in patch["registers"]:
+    if register["new"]:
+        inst = create_cell(register["name"], SCAN_FLOP)
+        report["registers added"] += 1
+    else:
+        inst = find_inst(register.get("instance", register["name"]))
+    registers.append((inst, register))
+    for pin in ("D", "RESET_B", "Q"):
+        if pin in register:
+            pending.append((inst.findITerm(pin), register[pin]))
+
+for change in patch["reconnect"]:
+    inst = find_inst(change["instance"])
+    pending.append((inst.findITerm(change["pin"]), change["net"]))
+
+
+def ref_nets(ref):
+    if "new" in ref:
+        return [find_net(ref["new"])]
+    if "old" in ref:
+        names = [ref["old"]] + [n for n in ref.get("equivalent", []) if n != ref["old"]]
+        nets = [find_net(n) for n in names]
+        if any(net is None for net in nets):
+            raise PatchError(f"reused net missing from the database: {names}")
+        return nets
+    raise PatchError(f"unknown reference {ref}")
+
+
+# ----------------------------------------------------------------------------
+# Initial places
+# ----------------------------------------------------------------------------
+
+# Each new cell starts at the mean of its anchored connections: the drivers
+# of the reused nets it reads and the existing pins it drives. New cells
+# that only meet other new cells take their neighbours' places, so a few
+# passes settle the chains.
+neighbours = defaultdict(list)
+anchors = defaultdict(list)
+by_net = defaultdict(list)
+for iterm, ref in pending:
+    inst = iterm.getInst()
+    if "const" in ref:
+        continue
+    if "new" in ref:
+        by_net[ref["new"]].append(inst)
+    else:
+        anchor = net_anchor(ref_nets(ref)[0])
+        if anchor is not None and inst.getName() in new_names:
+            anchors[inst.getName()].append(anchor)
+for name, members in by_net.items():
+    for inst in members:
+        for other in members:
+            if other is not inst:
+                neighbours[inst.getName()].append(other)
+    # existing loads of a new net anchor it too
+    for inst in members:
+        if inst.getName() not in new_names:
+            for other in members:
+                if other.getName() in new_names:
+                    anchors[other.getName()].append(pin_xy(inst.getITerms()[0]))
+
+core = block.getCoreArea()
+place = {}
+for inst in new_insts:
+    points = anchors[inst.getName()]
+    if points:
+        place[inst.getName()] = (sum(p[0] for p in points) / len(points),
+                                 sum(p[1] for p in points) / len(points))
+for _ in range(20):
+    for inst in new_insts:
+        points = list(anchors[inst.getName()])
+        points += [place[o.getName()] for o in neighbours[inst.getName()]
+                   if o.getName() in place]
+        if points:
+            place[inst.getName()] = (sum(p[0] for p in points) / len(points),
+                                     sum(p[1] for p in points) / len(points))
+unplaced = [inst.getName() for inst in new_insts if inst.getName() not in place]
+if unplaced:
+    raise PatchError(f"{len(unplaced)} new cells have no anchored connection: {unplaced[:5]}")
+
+
+# Each new cell goes to the nearest bin of BIN_UM whose cell area stays under
+# BIN_TARGET with it. Packed at their connections' mean, the patch's gates
+# filled bins to 94% beside the engine registers, and the incremental global
+# route of that placement did not converge (doc/closure.rst section 5).
+bin_size = int(BIN_UM * dbu)
+bin_area = bin_size * bin_size
+occupancy = defaultdict(float)
+
+
+def occupy(box, weight=1.0):
+    for bx in range(box[0] // bin_size, (box[2] - 1) // bin_size + 1):
+        for by in range(box[1] // bin_size, (box[3] - 1) // bin_size + 1):
+            x0 = max(box[0], bx * bin_size)
+            x1 = min(box[2], (bx + 1) * bin_size)
+            y0 = max(box[1], by * bin_size)
+            y1 = min(box[3], (by + 1) * bin_size)
+            if x1 > x0 and y1 > y0:
+                occupancy[(bx, by)] += weight * (x1 - x0) * (y1 - y0)
+
+
+halo = int(MACRO_HALO_UM * dbu)
+for inst in block.getInsts():
+    master = inst.getMaster()
+    if inst.getName() in new_names or master.getName().startswith("sg13g2_fill"):
+        continue
+    box = inst.getBBox()
+    if master.isBlock():
+        occupy((box.xMin() - halo, box.yMin() - halo, box.xMax() + halo, box.yMax() + halo), 4.0)
+    else:
+        occupy((box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+
+
+def set_place(inst, xy):
+    master = inst.getMaster()
+    area = master.getWidth() * master.getHeight()
+    home = (int(xy[0]) // bin_size, int(xy[1]) // bin_size)
+    chosen = None
+    for ring in range(0, 200):
+        ring_bins = [(home[0] + dx, home[1] + dy) for dx in range(-ring, ring + 1) for dy in range(-ring, ring + 1)
+                     if max(abs(dx), abs(dy)) == ring]
+        ring_bins = [b for b in ring_bins
+                     if core.xMin() <= b[0] * bin_size and (b[0] + 1) * bin_size <= core.xMax()
+                     and core.yMin() <= b[1] * bin_size and (b[1] + 1) * bin_size <= core.yMax()]
+        roomy = [b for b in ring_bins if occupancy[b] + area <= BIN_TARGET * bin_area]
+        if roomy:
+            chosen = min(roomy, key=lambda b: distance(((b[0] + 0.5) * bin_size, (b[1] + 0.5) * bin_size), xy))
+            break
+    if chosen is None:
+        raise PatchError(f"no bin with room for {inst.getName()}")
+    x = min(max(int(xy[0]), chosen[0] * bin_size), (chosen[0] + 1) * bin_size - master.getWidth())
+    y = min(max(int(xy[1]), chosen[1] * bin_size), (chosen[1] + 1) * bin_size - master.getHeight())
+    occupancy[chosen] += area
+    inst.setLocation(x, y)
+    inst.setPlacementStatus("PLACED")
+    place[inst.getName()] = (x + master.getWidth() / 2, y + master.getHeight() / 2)
+    report["cells placed away from their connections' mean"] += chosen != home
+
+
+for inst in new_insts:
+    set_place(inst, place[inst.getName()])
+
+# ----------------------------------------------------------------------------
+# Connections
+# ----------------------------------------------------------------------------
+
+# A reused net is taken where it is nearest among the nets that carry the
+# same signal, and only where it has room under the fanout limit.
+ties = {}
+
+
+def tie_net(value, xy):
+    master = "sg13g2_tiehi" if value else "sg13g2_tielo"
+    name = f"eco_tie_{'hi' if value else 'lo'}_{len(ties)}"
+    inst = create_cell(name, master)
+    set_place(inst, xy)
+    net = odb.dbNet.create(block, name)
+    net.setSigType("SIGNAL")
+    inst.findITerm("L_HI" if value else "L_LO").connect(net)
+    touched_nets.add(name)
+    ties[name] = net
+    report["tie cells added"] += 1
+    return net
+
+
+def nearest_net(candidates, xy):
+    roomy = [n for n in candidates if len(loads(n)) < FANOUT_LIMIT] or candidates
+    return min(roomy, key=lambda n: distance(net_anchor(n) or xy, xy))
+
+
+for iterm, ref in pending:
+    inst = iterm.getInst()
+    xy = place.get(inst.getName()) or pin_xy(iterm)
+    if "const" in ref:
+        net = tie_net(ref["const"], xy)
+    elif "new" in ref:
+        net = find_net(ref["new"])
+    else:
+        candidates = ref_nets(ref)
+        if iterm.isOutputSignal():
+            net = candidates[0]
+        else:
+            net = nearest_net(candidates, xy)
+    old = iterm.getNet()
+    if old is not None:
+        touched_nets.add(old.getName())
+        iterm.disconnect()
+    iterm.connect(net)
+    touched_nets.add(net.getName())
+
+# ----------------------------------------------------------------------------
+# Scan enable and chains
+# ----------------------------------------------------------------------------
+
+# Each new flop takes the nearest scan-enable net with room, and is cut into
+# the nearest link between two clk flops that is not inside a synchronizer:
+# a link between pclk flops would need a lockup latch, and a link out of a
+# synchronizer's first stage would break the crossing.
+def is_scan_flop(inst):
+    return inst.getMaster().findMTerm("SCD") is not None
+
+
+def clock_root(iterm):
+    net = iterm.getNet()
+    gates = []
+    for _ in range(64):
+        if net is None:
+            return None, gates
+        for bterm in net.getBTerms():
+            if bterm.getIoType() == "INPUT":
+                return bterm.getName(), gates
+        source = driver(net)
+        if source is None:
+            return None, gates
+        inst = source.getInst()
+        if inst.findITerm("GCLK") is not None:
+            gates.append(inst.getName())
+            net = inst.findITerm("CLK").getNet()
+        elif inst.getMaster().getName().startswith(("sg13g2_buf", "sg13g2_clkbuf", "sg13g2_dlygate")):
+            net = inst.findITerm("A").getNet()
+        else:
+            return None, gates
+    return None, gates
+
+
+def is_first_stage(inst):
+    return re.search(r"\.capture(\[\d+\])?\$", inst.getName().replace("\\", "")) is not None
+
+
+scan_enable_nets = {}
+for inst in block.getInsts():
+    if is_scan_flop(inst) and inst.getName() not in new_names:
+        net = inst.findITerm("SCE").getNet()
+        if net is not None:
+            scan_enable_nets[net.getName()] = net
+
+links = []
+for inst in block.getInsts():
+    if not is_scan_flop(inst) or inst.getName() in new_names:
+        continue
+    scan_in = inst.findITerm("SCD").getNet()
+    source = driver(scan_in) if scan_in is not None else None
+    if source is None or not is_scan_flop(source.getInst()):
+        continue
+    previous = source.getInst()
+    if previous.getName() in new_names or is_first_stage(previous):
+        continue
+    links.append((previous, inst))
+clock_of = {}
+
+
+def domain(inst):
+    if inst.getName() not in clock_of:
+        clock_of[inst.getName()] = clock_root(inst.findITerm("CLK"))[0]
+    return clock_of[inst.getName()]
+
+
+for inst, register in registers:
+    if not register["new"]:
+        continue
+    xy = place[inst.getName()]
+    roomy = [n for n in scan_enable_nets.values() if len(loads(n)) < FANOUT_LIMIT]
+    if not roomy:
+        raise PatchError("no scan-enable net with room")
+    enable = min(roomy, key=lambda n: distance(net_anchor(n), xy))
+    inst.findITerm("SCE").connect(enable)
+    touched_nets.add(enable.getName())
+
+    chosen = None
+    for previous, following in sorted(links, key=lambda link: distance(pin_xy(link[1].findITerm("SCD")), xy)):
+        if distance(pin_xy(following.findITerm("SCD")), xy) > SCAN_REACH_UM * dbu:
+            break
+        if domain(previous) == "clk" and domain(following) == "clk":
+            chosen = (previous, following)
+            break
+    if chosen is None:
+        raise PatchError(f"no clk scan link within {SCAN_REACH_UM} um of {inst.getName()}")
+    links.remove(chosen)
+    previous, following = chosen
+    link_net = following.findITerm("SCD").getNet()
+    following.findITerm("SCD").disconnect()
+    inst.findITerm("SCD").connect(link_net)
+    out = inst.findITerm("Q").getNet()
+    if out is None:
+        out = odb.dbNet.create(block, f"eco_scan_{inst.getId()}")
+        out.setSigType("SIGNAL")
+        inst.findITerm("Q").connect(out)
+    following.findITerm("SCD").connect(out)
+    touched_nets.update({link_net.getName(), out.getName()})
+    links.append((previous, inst))
+    links.append((inst, following))
+    report["scan links cut"] += 1
+
+# ----------------------------------------------------------------------------
+# Clock
+# ----------------------------------------------------------------------------
+
+# A new flop joins the nearest leaf of its engine below the same clock gate
+# as in the resynthesized netlist, or an ungated leaf where synthesis left it
+# ungated. Where no such leaf within LEAF_REACH_UM has room under the fanout
+# limit, a copy of the nearest leaf buffer whose branch net has room is
+# placed beside the flop on that branch, at the level of its siblings.
+def leaf_nets():
+    found = []
+    for net in block.getNets():
+        if net.getSigType() != "CLOCK":
+            continue
+        sinks = [it for it in net.getITerms() if it.getMTerm().getName() == "CLK" and is_scan_flop(it.getInst())]
+        if sinks:
+            found.append(net)
+    return found
+
+
+def engine_of(name):
+    name = name.replace("\\", "")
+    return name.split(".")[0] if name.startswith("engine[") else ""
+
+
+leaves = leaf_nets()
+leaf_info = {}
+for net in leaves:
+    sinks = [it for it in net.getITerms() if it.getMTerm().getName() == "CLK" and is_scan_flop(it.getInst())]
+    root, gates = clock_root(sinks[0])
+    engines = {engine_of(it.getInst().getName()) for it in sinks}
+    leaf_info[net.getName()] = (root, tuple(gates), engines)
+
+for inst, register in registers:
+    if not register["new"]:
+        continue
+    clock = register["clock"]
+    want_gates = () if clock.get("gate") is None else (database_name(clock["gate"]),)
+    want_engine = engine_of(inst.getName())
+    xy = place[inst.getName()]
+    matching = []
+    for net in leaves:
+        root, gates, engines = leaf_info[net.getName()]
+        gate_match = (gates == () and want_gates == ()) or \
+                     (want_gates and gates and gates[0].replace("\\", "") == want_gates[0].replace("\\", ""))
+        if root == clock["port"] and gate_match and (want_engine in engines or not want_engine):
+            matching.append(net)
+    if not matching:
+        raise PatchError(f"no leaf of {clock} for {inst.getName()}")
+    matching.sort(key=lambda n: distance(net_anchor(n), xy))
+    chosen = None
+    for net in matching:
+        if distance(net_anchor(net), xy) > LEAF_REACH_UM * dbu:
+            break
+        if len(loads(net)) < FANOUT_LIMIT:
+            chosen = net
+            break
+    if chosen is None:
+        nearest = None
+        for net in matching:
+            candidate = driver(net).getInst()
+            if len(loads(candidate.findITerm("A").getNet())) < FANOUT_LIMIT:
+                nearest = net
+                break
+        if nearest is None:
+            raise PatchError(f"no branch with room for a new leaf of {inst.getName()}")
+        buffer = driver(nearest).getInst()
+        branch = buffer.findITerm("A").getNet()
+        copy = create_cell(f"eco_clkbuf_leaf_{len(leaves)}", buffer.getMaster().getName())
+        set_place(copy, xy)
+        copy.findITerm("A").connect(branch)
+        chosen = odb.dbNet.create(block, f"eco_clknet_leaf_{len(leaves)}")
+        chosen.setSigType("CLOCK")
+        copy.findITerm("X").connect(chosen)
+        touched_nets.update({branch.getName(), chosen.getName()})
+        leaves.append(chosen)
+        leaf_info[chosen.getName()] = leaf_info[nearest.getName()]
+        report["leaf buffers added"] += 1
+    inst.findITerm("CLK").connect(chosen)
+    touched_nets.add(chosen.getName())
+    report["flops clocked"] += 1
+
+# ----------------------------------------------------------------------------
+# Fanout
+# ----------------------------------------------------------------------------
+
+# A net over the fanout limit hands groups of its loads to buffers beside
+# them, the patch's own loads first, so that a released path gains a stage
+# only where the patch alone cannot make room.
+def limit_fanout(net):
+    added = 0
+    while len(loads(net)) > FANOUT_LIMIT:
+        pins = loads(net)
+        excess = len(pins) - FANOUT_LIMIT + 1
+        ours = [it for it in pins if it.getInst().getName() in new_names]
+        theirs = [it for it in pins if it.getInst().getName() not in new_names and it.getMTerm().getSigType() != "CLOCK"]
+        pool = ours if len(ours) >= 2 else ours + theirs
+        seed = max(pool, key=lambda it: distance(pin_xy(it), net_anchor(net) or pin_xy(it)))
+        group = sorted(pool, key=lambda it: distance(pin_xy(it), pin_xy(seed)))[:min(FANOUT_LIMIT, max(excess, 2))]
+        xy = (sum(pin_xy(it)[0] for it in group) / len(group), sum(pin_xy(it)[1] for it in group) / len(group))
+        index = report["fanout buffers added"]
+        buffer = create_cell(f"eco_fanout_{index}", "sg13g2_buf_2")
+        set_place(buffer, xy)
+        branch = odb.dbNet.create(block, f"eco_fanout_{index}")
+        branch.setSigType("SIGNAL")
+        for it in group:
+            it.disconnect()
+            it.connect(branch)
+        buffer.findITerm("A").connect(net)
+        buffer.findITerm("X").connect(branch)
+        touched_nets.add(branch.getName())
+        report["fanout buffers added"] += 1
+        added += 1
+    return added
+
+
+for name in sorted(touched_nets):
+    net = block.findNet(name)
+    if net is not None and net.getSigType() != "CLOCK":
+        limit_fanout(net)
+
+# ----------------------------------------------------------------------------
+# Checks and output
+# ----------------------------------------------------------------------------
+
+# A net left without a driver keeps only diodes, which go with it, once
+# every pin of the patch is connected
+for name in sorted(touched_nets):
+    net = block.findNet(name)
+    if net is None or driver(net) is not None or net.getBTerms():
+        continue
+    for iterm in list(net.getITerms()):
+        inst = iterm.getInst()
+        if not is_diode(inst):
+            raise PatchError(f"net {name} loses its driver but still feeds {inst.getName()}")
+        removed_insts.append(inst.getName())
+        odb.dbInst.destroy(inst)
+        report["diodes removed"] += 1
+for name in sorted(touched_nets):
+    net = block.findNet(name)
+    if net is not None and not net.getITerms() and not net.getBTerms():
+        odb.dbNet.destroy(net)
+        report["nets removed"] += 1
+touched_nets = {name for name in touched_nets if block.findNet(name) is not None}
+
+for inst in new_insts:
+    for iterm in inst.getITerms():
+        if iterm.getMTerm().getSigType() in ("POWER", "GROUND"):
+            continue
+        if iterm.getNet() is None:
+            raise PatchError(f"pin {inst.getName()}/{iterm.getMTerm().getName()} left unconnected")
+for name in sorted(touched_nets):
+    net = block.findNet(name)
+    if net is not None and len(loads(net)) > FANOUT_LIMIT:
+        raise PatchError(f"net {name} now has {len(loads(net))} loads")
+
+odb.write_db(db, target_odb)
+with open(f"{lists_dir}/eco_cells.txt", "w") as handle:
+    handle.write("\n".join(inst.getName() for inst in new_insts) + "\n")
+with open(f"{lists_dir}/eco_removed.txt", "w") as handle:
+    handle.write("\n".join(removed_insts) + "\n")
+with open(f"{lists_dir}/eco_nets.txt", "w") as handle:
+    handle.write("\n".join(sorted(n for n in touched_nets if block.findNet(n) is not None)) + "\n")
+for key in sorted(report):
+    print(f"eco_apply: {key} {report[key]}")
+print(f"eco_apply: {len(touched_nets)} nets touched, written to {target_odb}")
