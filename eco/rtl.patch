@@ -48,7 +48,7 @@ index 73948f4..f79a460 100644
        .state_valid        (state_valid),
        .update_done        (update_done),
 diff --git a/rtl/engine_regs.sv b/rtl/engine_regs.sv
-index e27842c..0da8f0d 100644
+index e27842c..a678308 100644
 --- a/rtl/engine_regs.sv
 +++ b/rtl/engine_regs.sv
 @@ -27,6 +27,7 @@ module engine_regs #(
@@ -67,16 +67,34 @@ index e27842c..0da8f0d 100644
  
    // --------------------------------------------------------------------------
    // Address decode
-@@ -83,7 +85,7 @@ module engine_regs #(
+@@ -71,6 +73,7 @@ module engine_regs #(
  
+   logic        access;
+   logic        register_hit;
++  logic        lock_lost_hit;
+   logic        state_hit;
+   logic        history_hit;
+   logic [3:0]  register_word;
+@@ -84,6 +87,7 @@ module engine_regs #(
    assign access        = bus_req && bus_address[15:13] == PAGE;
    assign register_word = bus_address[5:2];
--  assign register_hit  = bus_address[12:6] == '0 && register_word <= REG_IRQ_MASK;
-+  assign register_hit  = bus_address[12:6] == '0 && register_word <= REG_LOCK_LOST;
+   assign register_hit  = bus_address[12:6] == '0 && register_word <= REG_IRQ_MASK;
++  assign lock_lost_hit = bus_address[12:6] == '0 && register_word == REG_LOCK_LOST;
    assign state_hit     = bus_address[12:11] == 2'b01;
    assign history_hit   = bus_address[12:11] == 2'b10;
    assign state_word    = bus_address[10:3];
-@@ -104,7 +106,7 @@ module engine_regs #(
+@@ -96,15 +100,17 @@ module engine_regs #(
+   assign history_refused = history_entry[8:5] < 4'(REFERENCES) && ref_enable[history_entry[8:5]];
+ 
+   logic register_write;
++  logic lock_lost_write;
+ 
+-  assign register_write = access && register_hit && bus_write;
++  assign register_write  = access && register_hit && bus_write;
++  assign lock_lost_write = access && lock_lost_hit && bus_write;
+ 
+   // --------------------------------------------------------------------------
+   // Configuration registers
    // --------------------------------------------------------------------------
  
    logic [23:0] loss_tick;
@@ -85,7 +103,7 @@ index e27842c..0da8f0d 100644
    logic [11:0] disable_request;
  
    assign disable_request = (register_write && register_word == REG_ENABLE) ? (ref_enable & ~bus_write_data[11:0]) : '0;
-@@ -143,7 +145,7 @@ module engine_regs #(
+@@ -143,7 +149,7 @@ module engine_regs #(
            loss_tick <= bus_write_data[23:0];
          end
          REG_IRQ_MASK: begin
@@ -94,7 +112,7 @@ index e27842c..0da8f0d 100644
          end
          default: begin
          end
-@@ -206,11 +208,14 @@ module engine_regs #(
+@@ -206,11 +212,14 @@ module engine_regs #(
    logic [REFERENCES-1:0] loss_status;
    logic [REFERENCES-1:0] overrun_status;
    logic [REFERENCES-1:0] hit_status;
@@ -109,11 +127,11 @@ index e27842c..0da8f0d 100644
    logic                  clear_bad_index;
  
    always_comb begin
-@@ -223,6 +228,11 @@ module engine_regs #(
+@@ -223,6 +232,11 @@ module engine_regs #(
    assign clear_overrun   = (register_write && register_word == REG_OVERRUN) ? bus_write_data[11:0] : '0;
    assign clear_hit       = (register_write && register_word == REG_EVENT)   ? bus_write_data[11:0] : '0;
    assign clear_bad_index = register_write && register_word == REG_EVENT && bus_write_data[16];
-+  assign clear_lock_lost = (register_write && register_word == REG_LOCK_LOST) ? bus_write_data[11:0] : '0;
++  assign clear_lock_lost = lock_lost_write ? bus_write_data[11:0] : '0;
 +
 +  // A clear pulse on an enabled reference can only come from a loss, because
 +  // a disable drops the enable in the cycle before its clear pulse
@@ -121,7 +139,7 @@ index e27842c..0da8f0d 100644
  
    // An event in the cycle of a clear wins
    always_ff @(posedge clk or negedge rst_n) begin
-@@ -230,11 +240,13 @@ module engine_regs #(
+@@ -230,11 +244,13 @@ module engine_regs #(
        loss_status      <= '0;
        overrun_status   <= '0;
        hit_status       <= '0;
@@ -135,7 +153,7 @@ index e27842c..0da8f0d 100644
        bad_index_status <= (bad_index_status && !clear_bad_index) || bad_index_event;
      end
    end
-@@ -242,7 +254,8 @@ module engine_regs #(
+@@ -242,7 +258,8 @@ module engine_regs #(
    assign irq_pending = (irq_mask[0] && loss_status != '0)
                      || (irq_mask[1] && overrun_status != '0)
                      || (irq_mask[2] && hit_status != '0)
@@ -145,16 +163,61 @@ index e27842c..0da8f0d 100644
  
    // --------------------------------------------------------------------------
    // Register read
-@@ -264,7 +277,8 @@ module engine_regs #(
+@@ -264,11 +281,25 @@ module engine_regs #(
        REG_LOSS:        register_data = {20'b0, loss_status};
        REG_OVERRUN:     register_data = {20'b0, overrun_status};
        REG_EVENT:       register_data = {15'b0, bad_index_status, 4'b0, hit_status};
 -      REG_IRQ_MASK:    register_data = {28'b0, irq_mask};
-+      REG_IRQ_MASK:    register_data = {27'b0, irq_mask};
-+      REG_LOCK_LOST:   register_data = {20'b0, lock_lost_status};
++      REG_IRQ_MASK:    register_data = {28'b0, irq_mask[3:0]};
        default:         register_data = '0;
      endcase
    end
+ 
++  // The fields of release 1.1 join the read data after the multiplexers of
++  // release 1.0, so that the ECO leaves those multiplexers' gates in place.
++  logic [31:0] revision_data;
++
++  always_comb begin
++    revision_data = '0;
++    if (register_hit && register_word == REG_IRQ_MASK) begin
++      revision_data[4] = irq_mask[4];
++    end
++    if (lock_lost_hit) begin
++      revision_data[11:0] = lock_lost_status;
++    end
++  end
++
+   // --------------------------------------------------------------------------
+   // SRAM access
+   // --------------------------------------------------------------------------
+@@ -319,10 +350,12 @@ module engine_regs #(
+   logic        local_done;
+   logic [31:0] local_data;
+   logic        local_error;
++  logic        base_error;
+ 
+   always_comb begin
+     local_done  = access && !ram_start;
+-    local_error = !(register_hit || state_hit || history_hit) || write_refused;
++    base_error  = !(register_hit || state_hit || history_hit) || write_refused;
++    local_error = base_error && !lock_lost_hit;
+     local_data  = '0;
+     if (!bus_write && register_hit) begin
+       local_data = register_data;
+@@ -337,9 +370,12 @@ module engine_regs #(
+     bus_read_data = '0;
+     if (ram_ack && !ram_write) begin
+       bus_read_data = ram_read_data[31:0];
+-    end else if (local_done && !local_error) begin
++    end else if (local_done && !base_error) begin
+       bus_read_data = local_data;
+     end
++    if (local_done && !bus_write) begin
++      bus_read_data = bus_read_data | revision_data;
++    end
+   end
+ 
+ endmodule
 diff --git a/rtl/update_engine.sv b/rtl/update_engine.sv
 index 58275f5..e86b472 100644
 --- a/rtl/update_engine.sv

@@ -14,7 +14,7 @@ import odb
 SCAN_FLOP = "sg13g2_sdfrbpq_1"
 FANOUT_LIMIT = 8
 BIN_UM = 20.0
-BIN_TARGET = 0.70
+BIN_TARGET = 0.55
 MACRO_HALO_UM = 10.0
 LEAF_REACH_UM = 60.0
 SCAN_REACH_UM = 400.0
@@ -236,7 +236,8 @@ if unplaced:
 # Each new cell goes to the nearest bin of BIN_UM whose cell area stays under
 # BIN_TARGET with it. Packed at their connections' mean, the patch's gates
 # filled bins to 94% beside the engine registers, and the incremental global
-# route of that placement did not converge (doc/closure.rst section 5).
+# route of that placement did not converge; a target of 0.70 left 1,610
+# overflows and 0.55 left 353 (doc/closure.rst section 5).
 bin_size = int(BIN_UM * dbu)
 bin_area = bin_size * bin_size
 occupancy = defaultdict(float)

@@ -114,7 +114,10 @@ foreach name $eco_nets {
   incr remade
 }
 puts "eco: $remade nets made again for the global router"
-global_route -end_incremental
+# Ten congestion rounds, and what overflow they leave goes to the detailed
+# router: the default fifty took over ten minutes without converging on the
+# patch's long nets, and the detailed router clears a few hundred overflows.
+global_route -end_incremental -congestion_iterations 10 -allow_congestion -verbose
 foreach {net rule} $rules {
   $net setNonDefaultRule $rule
 }
