@@ -140,3 +140,50 @@ after the clock-tree changes of ``clock_tree.rst`` section 2.1, no round
 split a leaf, and the first round buffered four scan inputs and one SRAM
 output. R14's second round started from -0.40 ns on few endpoints (TNS
 -0.57 ns, against -5.96 ns before the first).
+
+5 Functional ECO of release 1.1
+===============================
+
+Release 1.1 adds the lock-loss status of ``doc/interface.rst`` section 3.7
+to the released layout of 1.0 as a functional ECO (``make eco-layout``,
+``flow/eco.mk``). The RTL, scripts and configuration of 1.0 stay as they
+are, so ``make signoff`` still rebuilds release 1.0 first, and the ECO works
+on that build's ``6_final.odb``. Its steps are listed below.
+
+#. ``make eco-sources`` applies the patches in ``eco/`` to a copy of the RTL
+   and the testbench under ``build/eco/src``.
+#. The block's own synthesis script resynthesizes the patched RTL as the
+   flow variant ``eco``. Its netlist is the one that sign-off's equiv
+   compares the ECO layout with.
+#. ``scripts/eco_patch.py`` compares every register, output and macro pin
+   of the released netlist with the resynthesized one. Random simulation
+   proposes the nets that the two netlists share, and each is used as a cut
+   point only after Yosys has proved it equal. A sink whose function
+   changed, or that is new, gets the gates of its resynthesized cone down
+   to the proved cut points, and released gates left without a load are
+   removed. Registers keep their names.
+#. ``flow/eco_apply.py`` edits the released database. New gates start at
+   the mean of their connections and go to the nearest 20 um bin whose cell
+   area stays under 55% with them. New flops are scan flops: each takes the
+   nearest scan-enable net with room, and is cut into the nearest scan link
+   between two ``clk`` flops that does not leave a synchronizer's first
+   stage. Each new flop joins the nearest leaf of its engine below the same
+   clock gate as in the resynthesized netlist (all of this change's flops
+   are ungated), or a copy of the nearest leaf buffer whose branch has room.
+   A net over the fanout limit of 8 hands groups of the patch's loads to
+   buffers.
+#. ``flow/eco_place.tcl`` legalizes the new cells with every released cell
+   locked, under the placement padding, and routes the changed nets with
+   the incremental global router.
+#. The route stage's own sessions (``flow/detail_route.tcl``) route the
+   trunks with their ladders, the other nets beside the fixed trunks, the
+   antenna rounds and the fill, and the flow's finish writes the final
+   database and GDS.
+
+The sign-off configuration of the ECO, ``signoff/dpll_array_eco.toml``,
+keeps the ports, pins, their order, the outline, the placement and the clock
+tree of 1.0 frozen. Its exceptions, the removed and the added cells, are
+generated into ``signoff/dpll_array_eco.frozen.toml`` by
+``scripts/eco_frozen.py`` from the lists that ``flow/eco_apply.py`` writes,
+and the ECO stage fails when the committed file no longer matches them.
+

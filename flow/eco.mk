@@ -77,3 +77,4 @@ eco-layout-run:
 	cp $(ECO_BASE)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
 	$(ECO_ORFS) do-finish
 	$(ECO_ORFS) do-gds
+	$(PYTHON) scripts/eco_frozen.py --check $(ECO_RESULTS) signoff/dpll_array_eco.frozen.toml

@@ -17,6 +17,7 @@ BIN_UM = 20.0
 BIN_TARGET = 0.55
 MACRO_HALO_UM = 10.0
 LEAF_REACH_UM = 60.0
+LEAF_SEARCH_UM = 400.0
 SCAN_REACH_UM = 400.0
 
 source_odb, patch_path, target_odb, lists_dir = sys.argv[1:5]
@@ -88,6 +89,57 @@ def net_anchor(net):
 def distance(a, b):
     return abs(a[0] - b[0]) + abs(a[1] - b[1])
 
+
+def is_scan_flop(inst):
+    return inst.getMaster().findMTerm("SCD") is not None
+
+
+def clock_root(iterm):
+    net = iterm.getNet()
+    gates = []
+    for _ in range(64):
+        if net is None:
+            return None, gates
+        for bterm in net.getBTerms():
+            if bterm.getIoType() == "INPUT":
+                return bterm.getName(), gates
+        source = driver(net)
+        if source is None:
+            return None, gates
+        inst = source.getInst()
+        if inst.findITerm("GCLK") is not None:
+            gates.append(inst.getName())
+            net = inst.findITerm("CLK").getNet()
+        elif inst.getMaster().getName().startswith(("sg13g2_buf", "sg13g2_clkbuf", "sg13g2_dlygate")):
+            net = inst.findITerm("A").getNet()
+        else:
+            return None, gates
+    return None, gates
+
+
+def leaf_nets():
+    found = []
+    for net in block.getNets():
+        if net.getSigType() != "CLOCK":
+            continue
+        sinks = [it for it in net.getITerms() if it.getMTerm().getName() == "CLK" and is_scan_flop(it.getInst())]
+        if sinks:
+            found.append(net)
+    return found
+
+
+def engine_of(name):
+    name = name.replace("\\", "")
+    return name.split(".")[0] if name.startswith("engine[") else ""
+
+
+leaves = leaf_nets()
+leaf_info = {}
+for net in leaves:
+    sinks = [it for it in net.getITerms() if it.getMTerm().getName() == "CLK" and is_scan_flop(it.getInst())]
+    root, gates = clock_root(sinks[0])
+    engines = {engine_of(it.getInst().getName()) for it in sinks}
+    leaf_info[net.getName()] = (root, tuple(gates), engines)
 
 touched_nets = set()
 new_insts = []
@@ -292,6 +344,44 @@ def set_place(inst, xy):
     report["cells placed away from their connections' mean"] += chosen != home
 
 
+def matching_leaves(inst, clock):
+    want_gate = None if clock.get("gate") is None else clock["gate"].replace("\\", "")
+    want_engine = engine_of(inst.getName())
+    found = []
+    for net in leaves:
+        root, gates, engines = leaf_info[net.getName()]
+        gate_match = (not gates and want_gate is None) or \
+                     (want_gate is not None and gates and gates[0].replace("\\", "") == want_gate)
+        if root == clock["port"] and gate_match and (want_engine in engines or not want_engine):
+            found.append(net)
+    if not found:
+        raise PatchError(f"no leaf of {clock} for {inst.getName()}")
+    return found
+
+
+# A new flop goes beside the sinks of the nearest leaf with room within
+# LEAF_SEARCH_UM of its connections, so that no trunk gains a leaf: the
+# branches that gained leaf buffers kept router violations against the
+# supply straps and their neighbours once held fixed (doc/closure.rst
+# section 5).
+reserved = {}
+taken = defaultdict(int)
+for inst, register in registers:
+    if not register["new"]:
+        continue
+    xy = place[inst.getName()]
+    candidates = sorted(matching_leaves(inst, register["clock"]), key=lambda n: distance(net_anchor(n), xy))
+    for net in candidates:
+        if distance(net_anchor(net), xy) > LEAF_SEARCH_UM * dbu:
+            break
+        if len(loads(net)) + taken[net.getName()] < FANOUT_LIMIT:
+            taken[net.getName()] += 1
+            reserved[inst.getName()] = net
+            sinks = [it for it in net.getITerms() if it.getMTerm().getName() == "CLK"]
+            place[inst.getName()] = (sum(pin_xy(it)[0] for it in sinks) / len(sinks),
+                                     sum(pin_xy(it)[1] for it in sinks) / len(sinks))
+            break
+
 for inst in new_insts:
     set_place(inst, place[inst.getName()])
 
@@ -351,33 +441,6 @@ for iterm, ref in pending:
 # the nearest link between two clk flops that is not inside a synchronizer:
 # a link between pclk flops would need a lockup latch, and a link out of a
 # synchronizer's first stage would break the crossing.
-def is_scan_flop(inst):
-    return inst.getMaster().findMTerm("SCD") is not None
-
-
-def clock_root(iterm):
-    net = iterm.getNet()
-    gates = []
-    for _ in range(64):
-        if net is None:
-            return None, gates
-        for bterm in net.getBTerms():
-            if bterm.getIoType() == "INPUT":
-                return bterm.getName(), gates
-        source = driver(net)
-        if source is None:
-            return None, gates
-        inst = source.getInst()
-        if inst.findITerm("GCLK") is not None:
-            gates.append(inst.getName())
-            net = inst.findITerm("CLK").getNet()
-        elif inst.getMaster().getName().startswith(("sg13g2_buf", "sg13g2_clkbuf", "sg13g2_dlygate")):
-            net = inst.findITerm("A").getNet()
-        else:
-            return None, gates
-    return None, gates
-
-
 def is_first_stage(inst):
     return re.search(r"\.capture(\[\d+\])?\$", inst.getName().replace("\\", "")) is not None
 
@@ -450,51 +513,23 @@ for inst, register in registers:
 # Clock
 # ----------------------------------------------------------------------------
 
-# A new flop joins the nearest leaf of its engine below the same clock gate
-# as in the resynthesized netlist, or an ungated leaf where synthesis left it
-# ungated. Where no such leaf within LEAF_REACH_UM has room under the fanout
-# limit, a copy of the nearest leaf buffer whose branch net has room is
+# A new flop joins the leaf reserved for it at placement: a leaf of its
+# engine below the same clock gate as in the resynthesized netlist, or an
+# ungated leaf where synthesis left it ungated. A flop with no such leaf
+# within LEAF_SEARCH_UM takes the nearest one with room within LEAF_REACH_UM,
+# or else a copy of the nearest leaf buffer whose branch net has room,
 # placed beside the flop on that branch, at the level of its siblings.
-def leaf_nets():
-    found = []
-    for net in block.getNets():
-        if net.getSigType() != "CLOCK":
-            continue
-        sinks = [it for it in net.getITerms() if it.getMTerm().getName() == "CLK" and is_scan_flop(it.getInst())]
-        if sinks:
-            found.append(net)
-    return found
-
-
-def engine_of(name):
-    name = name.replace("\\", "")
-    return name.split(".")[0] if name.startswith("engine[") else ""
-
-
-leaves = leaf_nets()
-leaf_info = {}
-for net in leaves:
-    sinks = [it for it in net.getITerms() if it.getMTerm().getName() == "CLK" and is_scan_flop(it.getInst())]
-    root, gates = clock_root(sinks[0])
-    engines = {engine_of(it.getInst().getName()) for it in sinks}
-    leaf_info[net.getName()] = (root, tuple(gates), engines)
-
 for inst, register in registers:
     if not register["new"]:
         continue
-    clock = register["clock"]
-    want_gates = () if clock.get("gate") is None else (database_name(clock["gate"]),)
-    want_engine = engine_of(inst.getName())
     xy = place[inst.getName()]
-    matching = []
-    for net in leaves:
-        root, gates, engines = leaf_info[net.getName()]
-        gate_match = (gates == () and want_gates == ()) or \
-                     (want_gates and gates and gates[0].replace("\\", "") == want_gates[0].replace("\\", ""))
-        if root == clock["port"] and gate_match and (want_engine in engines or not want_engine):
-            matching.append(net)
-    if not matching:
-        raise PatchError(f"no leaf of {clock} for {inst.getName()}")
+    if inst.getName() in reserved:
+        chosen = reserved[inst.getName()]
+        inst.findITerm("CLK").connect(chosen)
+        touched_nets.add(chosen.getName())
+        report["flops clocked"] += 1
+        continue
+    matching = matching_leaves(inst, register["clock"])
     matching.sort(key=lambda n: distance(net_anchor(n), xy))
     chosen = None
     for net in matching:
