@@ -294,3 +294,55 @@ after a history write (mutant 96)                         the edge at which the 
                                                           No port sees it. The history reads in every slot
                                                           cycle of the traffic run still miss it.
 ========================================================  ==================================================
+
+9 Release 1.1
+=============
+
+The testbench of release 1.1 is ``tb/dpll_array_tb.sv`` with
+``eco/tb.patch`` applied (``make eco-sources``), run by ``make eco-bench``
+and ``make eco-function`` under ``signoff/dpll_array_eco.toml``. The bench
+of release 1.0 still runs unchanged on the RTL of release 1.0. The
+scoreboard models LOCK_LOST exactly, with the same known and unknown bits
+as the other W1C registers, so every read of offset 0x034 in every run is
+checked, and the interrupt check includes the lock-lost class. The directed
+cases of interface section 3.7 are carried by the runs below.
+
+==========  ==========================================================================
+Run         Lock-loss checks
+==========  ==========================================================================
+registers   IRQ_MASK bit 4 written and read back; CONFIG revision 1, ID unchanged;
+            0x034 OKAY on every engine page; 0x038, 0x03C, 0x040, 0x3FC, 0x400 and
+            0x7FC with PSLVERR, reading zero; the RAM window edges
+lock_hits   window and hit-limit falls in their cycles on every engine; a fall while
+            the bit is set; a hit below the limit; irq under masks 0, 0x0F and 0x10;
+            a clear in the set cycle and one cycle later
+errors      a disable against a window fall written in ``w`` and one due in ``w + 1``
+loss        the loss cycle; updates done at the tick, 10 and 11 cycles before the
+            loss; the second tick in ``w - 1``, ``w`` and ``w + 1``; unlocked losses
+core_reset  LOCK_LOST set before each reset in traffic, cleared after it, and read
+            in the first transfers after it
+apb_reset   LOCK_LOST read set after every ``presetn`` pulse
+traffic     falls during register writes; disables of locked references
+vectors     LOCK_LOST of each case against the falls of the vectors' lock bits
+==========  ==========================================================================
+
+The reference model's words carry a ``lock_lost`` field, and the vector run
+compares it with the hardware; the vector files are unchanged. On the
+configuration of release 1.1 (``make eco-function``) the runs reach 99.7%
+of lines and 99.2% of branches, and the mutant check catches 28 of 30
+mutants over all modules and 20 of 20 in control logic. The survivors are
+apb_bridge mutant 6 of section 8 and a propagate term of the first
+integrator's adder (``sat_accumulator``, ``propagate_level[235]`` stuck at
+1, mutant 26), which no run reaches; no test for it has been written yet.
+On the first RTL patch, which put LOCK_LOST inside the read multiplexer,
+draws with seeds 1 to 3 caught every mutant of the new logic, and so did 21
+mutants of it made by hand. Neither was repeated on the patch that the
+release takes, whose lock-loss logic is the same and whose read term is
+ORed in after the multiplexer.
+
+The bench of release 1.1 has these known gaps. Egress words around a
+disable are accepted whether or not they appear, as in release 1.0. A
+register write still in flight when a loss of the same reference takes
+effect is not modelled, and no run combines the two. A fall written in
+``w`` that also meets a loss, and an APB reset whose clear the core had
+already taken, have no directed test.

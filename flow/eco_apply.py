@@ -289,7 +289,7 @@ if unplaced:
 # BIN_TARGET with it. Packed at their connections' mean, the patch's gates
 # filled bins to 94% beside the engine registers, and the incremental global
 # route of that placement did not converge; a target of 0.70 left 1,610
-# overflows and 0.55 left 353 (doc/closure.rst section 5).
+# overflows and 0.55 left 353 (runs R16b and R16c).
 bin_size = int(BIN_UM * dbu)
 bin_area = bin_size * bin_size
 occupancy = defaultdict(float)
@@ -362,8 +362,8 @@ def matching_leaves(inst, clock):
 # A new flop goes beside the sinks of the nearest leaf with room within
 # LEAF_SEARCH_UM of its connections, so that no trunk gains a leaf: the
 # branches that gained leaf buffers kept router violations against the
-# supply straps and their neighbours once held fixed (doc/closure.rst
-# section 5).
+# supply straps and their neighbours once held fixed (run R16d,
+# runs/r16_eco_trials.rst).
 reserved = {}
 taken = defaultdict(int)
 for inst, register in registers:
@@ -399,10 +399,10 @@ def tie_net(value, xy):
     name = f"eco_tie_{'hi' if value else 'lo'}_{len(ties)}"
     inst = create_cell(name, master)
     set_place(inst, xy)
-    net = odb.dbNet.create(block, name)
+    net = odb.dbNet.create(block, f"{name}_net")
     net.setSigType("SIGNAL")
     inst.findITerm("L_HI" if value else "L_LO").connect(net)
-    touched_nets.add(name)
+    touched_nets.add(net.getName())
     ties[name] = net
     report["tie cells added"] += 1
     return net
@@ -584,7 +584,7 @@ def limit_fanout(net):
         index = report["fanout buffers added"]
         buffer = create_cell(f"eco_fanout_{index}", "sg13g2_buf_2")
         set_place(buffer, xy)
-        branch = odb.dbNet.create(block, f"eco_fanout_{index}")
+        branch = odb.dbNet.create(block, f"eco_fanout_net_{index}")
         branch.setSigType("SIGNAL")
         for it in group:
             it.disconnect()
@@ -636,6 +636,11 @@ for name in sorted(touched_nets):
     net = block.findNet(name)
     if net is not None and len(loads(net)) > FANOUT_LIMIT:
         raise PatchError(f"net {name} now has {len(loads(net))} loads")
+
+# A net named like an instance stops Verilator, which the gate simulations use
+clashes = [inst.getName() for inst in new_insts if block.findNet(inst.getName()) is not None]
+if clashes:
+    raise PatchError(f"{len(clashes)} new cells share a name with a net, first {clashes[0]}")
 
 odb.write_db(db, target_odb)
 with open(f"{lists_dir}/eco_cells.txt", "w") as handle:

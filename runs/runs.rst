@@ -43,6 +43,11 @@ R14d  3        global route     \-          \-         \-      \-        \-     
 R14e  3        detailed route   \-          \-         \-      0         0      \-           \-
 R14   3        GDS, sign-off    +0.056      0.00       +0.026  0         0      59,703       1,481,209
 R15   3        GDS, sign-off    +0.056      0.00       +0.026  0         0      59,703       1,481,209
+R16a  3        ECO to GDS       \-          \-         \-      \-        0      \-           \-
+R16b  3        ECO global rt    \-          \-         \-      \-        \-     \-           \-
+R16c  3        ECO detail rt    \-          \-         \-      1,610     90     \-           \-
+R16d  3        ECO trunk route  \-          \-         \-      0         19     \-           \-
+R16   3        ECO, sign-off    -12.457     -278.1     -0.109  0         0      60,108       \-
 ====  =======  ===============  ==========  =========  ======  ========  =====  ===========  ==============
 
 R03 ran at commit 2334b61. Area is the placed design area that the flow
@@ -92,5 +97,13 @@ database) is the run of release 1.0. Its final database equals R14's byte
 for byte, so ``r14_routed.png`` is its layout picture too; its sign-off
 excerpts are in ``r15_excerpts.txt``.
 
-The RTL is frozen from commit 4d4fe5d. Later RTL changes need a reason from
-a report, a review or a failing test.
+``r16_eco_trials.rst`` (R16a to R16d, trials of the release 1.1 ECO on
+R15's final database, and R16, its first complete ECO layout and sign-off
+run) records the ECO of release 1.1, with the ECO's layout in
+``r16_eco_routed.png``. R16's figures are sign-off's on its final database;
+its DRC column is the router's count, and the trials' overflow is that of
+the incremental global route after ten congestion rounds.
+
+The RTL of release 1.0 is frozen from commit 4d4fe5d. Later RTL changes need
+a reason from a report, a review or a failing test; release 1.1 changes it
+only through the patches in ``eco/``.

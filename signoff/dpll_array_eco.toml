@@ -31,9 +31,27 @@ reason = "release 1.1 adds the lock-loss logic and its registers and removes the
 # Targets of the ECO
 # ----------------------------------------------------------------------------
 
+# Patch of 457 gates, 39 flops and 35 fanout buffers (runs/r16_eco_trials.rst),
+# with room for the antenna diodes of the changed nets
+[[goal]]
+figure = "cells_added"
+max    = 560
+
+# every released cell keeps its place and its size
 [[goal]]
 figure = "cells_moved"
 max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+# the trial route of run R16 rerouted 1,904 nets for the patch's 1,141, since
+# the router also moves neighbours; the goal leaves 10% for the route's
+# spread between runs
+[[goal]]
+figure = "nets_rerouted"
+max    = 2100
 
 # ----------------------------------------------------------------------------
 # Modes

@@ -23,6 +23,20 @@ the manufacturability counts a = b = c = 0. The block is signed off and
 released as 1.0 at commit 067d857 (section Release). Nothing is open: the
 pending list is empty.
 
+Release 1.1 adds a lock-loss interrupt for the firmware (a W1C register
+LOCK_LOST at engine offset 0x034, IRQ_MASK bit 4 and a revision field in
+CONFIG, `doc/interface.rst` section 3.7) as a functional ECO on release
+1.0's layout (`make eco-layout`, `doc/closure.rst` section 5), judged by
+`signoff/dpll_array_eco.toml` with the same limits and a frozen layout.
+Release 1.1 is not signed off. Its first complete trial, run R16
+(`runs/r16_eco_trials.rst`), routed the ECO to GDS with LVS and routing
+clean, no released cell moved and the patched bench passing, and, once 35
+nets that shared their buffers' names were renamed (fixed in the flow
+since), with equivalence, gate simulation and the frozen placement and
+clock tree passing. It missed setup by 12.5 ns and slew and capacitance on
+the patch's long, unbuffered nets, for which the ECO has no repair round
+yet (`signoff/pending`). Release 1.0 stays the released base.
+
 R15's final database equals, byte for byte, that of R14 (commit e2a41c5,
 `runs/r14_signoff.rst`), the run whose figures the documents cite. R14's own
 verdict was SIGNOFF FAIL for one item of the project's making only: the
@@ -117,8 +131,14 @@ hand-off LEF check and its negative cases passed.
 | Constraints a mode | `dpll_array_func.sdc`, `dpll_array_shift.sdc` |
 
 To rebuild the release, run `make signoff` on a clean checkout of 067d857
-or later (187 minutes on 8 threads in R15); it writes the layout, the sign-off report, the views
-and the own checks into `build/`. The chip-level notes are in
+or later; it writes the layout, the sign-off report, the views and the own
+checks into `build/`. Its run time depends on the machine: 187 minutes on
+8 threads in R15 (DRC 3,026 s), and 274 minutes in a clean run of commit
+b90bc6f with the locked folder beside it (DRC 4,559 s), which gave SIGNOFF
+PASS with every figure of the table above equal. From the commits that
+carry release 1.1 on, `make signoff` goes on to build and judge the ECO on
+the rebuilt layout; the ECO layout of R16 took 61 minutes and its sign-off
+run about 55 minutes more. The chip-level notes are in
 `doc/integration.rst`.
 
 The outline is fixed at RTL freeze: a die of 1995.84 x 1330.56 um (core
@@ -136,7 +156,8 @@ area after the floorplan.
 
 | Folder | Contents |
 |---|---|
-| rtl/ | SystemVerilog RTL, one module per file |
+| rtl/ | SystemVerilog RTL of release 1.0, one module per file |
+| eco/ | release 1.1: RTL and testbench patches, and the design file that names the patched copies |
 | tb/ | self-checking top-level testbench |
 | model/ | bit-exact Python reference model and vector generator |
 | tests/cases/ | directed vectors and other test inputs written by the project |
@@ -170,7 +191,12 @@ Python module (`$PYTHON_EXE`), Python 3, and the IHP SG13G2 kit in
 | `make ci-place` | the flow through global placement with its CI checks |
 | `make skew` | clock skew per mode and corner (`scripts/clock_skew.sh`) |
 | `make views` | hand-off views in `build/views`: GDS, LEF with the reserved tracks open, Liberty a corner, netlist, SPEF, SDC a mode |
-| `make signoff` | rebuilds the layout, runs `signoff run signoff/dpll_array.toml`, writes the views and runs the own checks on the final layout (`RECORD=1` renews `runs/signoff.csv`) |
+| `make signoff` | rebuilds the layout, runs `signoff run signoff/dpll_array.toml`, writes the views and runs the own checks on the final layout (`RECORD=1` renews `runs/signoff.csv`); then the same for release 1.1's ECO |
+| `make eco-sources` | the RTL and testbench of release 1.1: `eco/*.patch` applied to a copy in `build/eco/src` |
+| `make eco-bench`, `make eco-function` | the bench, and bench with coverage and mutants, under `signoff/dpll_array_eco.toml` |
+| `make eco-layout` | release 1.1's ECO on the released layout: resynthesis, netlist patch, placement, routing and GDS in `build/flow/results/.../eco` |
+| `make views-eco`, `make own-eco` | the hand-off views and the own checks of the ECO's final layout |
+| `make fourstate-eco` | the four-state check on the patched RTL |
 | `make fourstate` | four-state Icarus check that no control output is unknown after reset |
 | `make check-negative` | shows the project's own checks failing on planted faults |
 | `make own-final` | the own checks on the final layout (manufacturability, grid, current density, skew, scan, four-state) |
