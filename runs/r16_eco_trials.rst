@@ -163,6 +163,9 @@ Scan chains                8 chains of 813 to 836 flops, 2.83% apart
 Scan shift                 8 of 8 chains on the renamed copy; on the final
                            database the Verilator build stopped on the names
 Four-state                 passes on the patched RTL
+Clock skew                 clk 0.533, 0.381 and 0.312 ns at the slow, typical
+                           and fast corners (R15: 0.487, 0.316, 0.252); SRAM
+                           skew 0.074 ns at worst, as in R15
 =========================  ==================================================
 
 4 Open
@@ -171,7 +174,17 @@ Four-state                 passes on the patched RTL
 Release 1.1 is not signed off. Before the next complete run, the ECO needs
 a repair round of its own on sign-off's extraction that buffers and sizes
 only the patch's cells and nets, with every released cell locked and held,
-and new flops kept beside their logic and their leaf. The pending rows of
+and new flops kept beside their logic and their leaf.
+
+A probe of such a round ran outside the flow on the renamed copy, timed on
+its sign-off extraction (the same -12.46 ns as sign-off at the start). With
+every released cell that has no pin on a changed net held dont_touch, and
+every unchanged net too, ``repair_design`` buffered 32 nets and resized 33
+cells, and the estimate rose to -4.52 ns (TNS -58.2 ns from -283.9 ns).
+``repair_timing`` then stopped on a held net (ODB-0372, a pin of a changed
+cell on an unchanged net). The probe did not count how many of the resized
+cells are released ones, which the cells_resized goal of 0 forbids. It is
+not part of the flow and has no database of its own. The pending rows of
 ``signoff/pending`` carry R16's figures. No ``make signoff`` of 1.0 and the
 ECO together has run, and neither ``--release`` nor ``make views-eco`` has
 run on an ECO database.
