@@ -108,6 +108,15 @@ The sign-off run failed. Its main lines are below (notes left out)::
             error run: yosys exited with 1: .../final.v:186644: ERROR: Cannot add cell `\eco_fanout_0' because a signal with the same name was already created
     PASS  routing      6 of 6 items passed, 291 s
     PASS  lvs          11 of 11 items passed, 544 s
+    PASS  drc          3 of 3 items passed, 3148 s
+    ERROR record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for dpll_array_eco: run once with --record, and commit it
+    SIGNOFF FAIL dpll_array_eco (not signed off): 17 passed; failed: gatesim, equiv, rtl, structure, crossings, frozen, power, ir, parasitics, slack, clocks, electrical, goals, record; not applicable: rebuilt, levels, faults
+
+The DRC ran the kit's deck with its extra rules (862 KLayout rules).
+``record`` fails because no run has recorded the ECO configuration's
+figures yet; the closing ``make signoff RECORD=1`` writes them. ``goals``
+failed on the frozen figures that the names stopped.
 
 Three causes stand behind these lines.
 
@@ -136,11 +145,14 @@ that the names had stopped were run on it with ``-D stage=6_final_named``::
     PASS  crossings    9 of 9 items passed, 48 s
     PASS  rtl          6 of 6 items passed, 78 s
     PASS  gatesim      24 of 24 items passed, 238 s
+    PASS  power        4 of 4 items passed, 174 s
+    PASS  ir           2 of 2 items passed, 406 s
     FAIL  frozen       6 of 7 items passed, 95 s
             pass placement: 0 changes
             pass clock_tree: 0 changes
             fail listed: 1 frozen.except names that match no change: eco_*
     figures: cells_added=531 cells_removed=167 cells_resized=0 cells_moved=0 nets_rerouted=1904
+    figures: power_mw=49.071 clock_power_mw=19.176 ir_drop_pct=0.26542
 
 The frozen layout of 1.0 holds: no released cell moved, every removed cell
 and every new register is listed, and the only miss is the exception
@@ -166,6 +178,8 @@ Four-state                 passes on the patched RTL
 Clock skew                 clk 0.533, 0.381 and 0.312 ns at the slow, typical
                            and fast corners (R15: 0.487, 0.316, 0.252); SRAM
                            skew 0.074 ns at worst, as in R15
+Grid current               0 segments over the limit, on the renamed copy's
+                           IR run
 =========================  ==================================================
 
 4 Open

@@ -100,9 +100,10 @@ excerpts are in ``r15_excerpts.txt``.
 ``r16_eco_trials.rst`` (R16a to R16d, trials of the release 1.1 ECO on
 R15's final database, and R16, its first complete ECO layout and sign-off
 run) records the ECO of release 1.1, with the ECO's layout in
-``r16_eco_routed.png``. R16's figures are sign-off's on its final database;
-its DRC column is the router's count, and the trials' overflow is that of
-the incremental global route after ten congestion rounds.
+``r16_eco_routed.png``. R16's figures are sign-off's on its final database,
+with sign-off's DRC; the trials' DRC column is the router's count, and
+their overflow is that of the incremental global route after ten
+congestion rounds.
 
 The RTL of release 1.0 is frozen from commit 4d4fe5d. Later RTL changes need
 a reason from a report, a review or a failing test; release 1.1 changes it

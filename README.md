@@ -20,8 +20,9 @@ PASS, and every own check passed: setup +0.056 ns at the slow corner, hold
 +0.026 ns at the fast corner, DRC and LVS clean, electrical limits met,
 clock-pin slew 81 ps at worst, core skew 0.487 ns at the slow corner, and
 the manufacturability counts a = b = c = 0. The block is signed off and
-released as 1.0 at commit 067d857 (section Release). Nothing is open: the
-pending list is empty.
+released as 1.0 at commit 067d857 (section Release). Nothing of release 1.0
+is open: the pending list holds only rows of release 1.1
+(`dpll_array_eco`).
 
 Release 1.1 adds a lock-loss interrupt for the firmware (a W1C register
 LOCK_LOST at engine offset 0x034, IRQ_MASK bit 4 and a revision field in
@@ -29,8 +30,8 @@ CONFIG, `doc/interface.rst` section 3.7) as a functional ECO on release
 1.0's layout (`make eco-layout`, `doc/closure.rst` section 5), judged by
 `signoff/dpll_array_eco.toml` with the same limits and a frozen layout.
 Release 1.1 is not signed off. Its first complete trial, run R16
-(`runs/r16_eco_trials.rst`), routed the ECO to GDS with LVS and routing
-clean, no released cell moved and the patched bench passing, and, once 35
+(`runs/r16_eco_trials.rst`), routed the ECO to GDS with DRC, LVS and
+routing clean, no released cell moved and the patched bench passing, and, once 35
 nets that shared their buffers' names were renamed (fixed in the flow
 since), with equivalence, gate simulation and the frozen placement and
 clock tree passing. It missed setup by 12.5 ns and slew and capacitance on
@@ -151,6 +152,36 @@ the bands or the macros, and the floorplan check holds the die at that size.
 The derivation is in `doc/floorplan.rst` section 1. Routed, the block reaches
 59.1% utilization (R15), since scan, the clock tree, repair and padding add
 area after the floorplan.
+
+## Release 1.1
+
+Release 1.1 is release 1.0 with the lock-loss interrupt of
+`doc/interface.rst` section 3.7, built as an ECO on 1.0's final database
+(`doc/closure.rst` section 5, `doc/integration.rst` section 10 for the
+firmware). It is not signed off and has no release commit yet. Its first
+complete trial, R16 at commit fff5d10, stands beside release 1.0 below;
+R16's figures are sign-off's on its final database, or the project's own
+checks where the row says so.
+
+| Figure | 1.0 (R15) | 1.1 trial (R16) |
+|---|---|---|
+| Verdict | SIGNOFF PASS | SIGNOFF FAIL |
+| Setup, slow corner | +0.056 ns | -12.457 ns, 223 endpoints |
+| Hold, fast corner | +0.026 ns | -0.109 ns, 3 scan pins of new flops |
+| Electrical | met | 175 pins over slew, 30 over capacitance |
+| Clock-pin slew | 81 ps | 175 ps on one new flop |
+| DRC (with the kit's extra rules), LVS | clean | clean |
+| Power (typical, workload), IR drop | 48.6 mW, 0.26% | 49.1 mW, 0.27% (renamed copy) |
+| Cells placed | 59,703 | 60,108 (531 added, 167 removed, none moved) |
+| Nets rerouted | \- | 1,904 |
+| Core skew, slow (`make skew`) | 0.487 ns | 0.533 ns |
+| Manufacturability a, b, c (own) | 0, 0, 0 | 0, 0, 0 |
+| Scan chains (own) | 813 to 814 flops | 813 to 836 flops, 2.83% apart |
+| Bench, coverage, mutants | pass, 99.7% / 99.2%, 29 of 30 and 19 of 20 | pass, 99.7% / 99.2%, 28 of 30 and 20 of 20 |
+
+What is open is listed in `signoff/pending` and `runs/r16_eco_trials.rst`
+section 4: the ECO has no repair round of its own for the patch's long
+nets, and no `make signoff` of 1.0 and the ECO together has run.
 
 ## Layout of the repository
 
