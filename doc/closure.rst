@@ -167,14 +167,16 @@ on that build's ``6_final.odb``. Its steps are listed below.
    area stays under 55% with them. New flops are scan flops: each takes the
    nearest scan-enable net with room, and is cut into the nearest scan link
    between two ``clk`` flops that does not leave a synchronizer's first
-   stage. Each new flop joins the nearest leaf of its engine below the same
-   clock gate as in the resynthesized netlist (all of this change's flops
-   are ungated), or a copy of the nearest leaf buffer whose branch has room.
-   A net over the fanout limit of 8 hands groups of the patch's loads to
-   buffers.
+   stage. Each new flop joins a leaf of its engine below the same clock
+   gate as in the resynthesized netlist (all of this change's flops are
+   ungated): the nearest one with room within 400 um of its connections,
+   beside whose sinks the flop is placed, so that no trunk changes. Only a
+   flop without such a leaf gets a copy of a leaf buffer on a branch with
+   room. A net over the fanout limit of 8 hands groups of the patch's loads
+   to buffers.
 #. ``flow/eco_place.tcl`` legalizes the new cells with every released cell
    locked, under the placement padding, and routes the changed nets with
-   the incremental global router.
+   the incremental global router, in ten congestion rounds.
 #. The route stage's own sessions (``flow/detail_route.tcl``) route the
    trunks with their ladders, the other nets beside the fixed trunks, the
    antenna rounds and the fill, and the flow's finish writes the final
@@ -187,3 +189,7 @@ generated into ``signoff/dpll_array_eco.frozen.toml`` by
 ``scripts/eco_frozen.py`` from the lists that ``flow/eco_apply.py`` writes,
 and the ECO stage fails when the committed file no longer matches them.
 
+The first complete trial of this ECO (run R16, ``runs/r16_eco_trials.rst``)
+left the released layout frozen and the function equivalent, but missed
+setup and slew on the patch's own long nets. The ECO has no repair round of
+its own yet, so those misses stand in ``signoff/pending``.
