@@ -169,18 +169,37 @@ on that build's ``6_final.odb``. Its steps are listed below.
    between two ``clk`` flops that does not leave a synchronizer's first
    stage. Each new flop joins a leaf of its engine below the same clock
    gate as in the resynthesized netlist (all of this change's flops are
-   ungated): the nearest one with room within 400 um of its connections,
-   beside whose sinks the flop is placed, so that no trunk changes. Only a
-   flop without such a leaf gets a copy of a leaf buffer on a branch with
-   room. A net over the fanout limit of 8 hands groups of the patch's loads
-   to buffers.
+   ungated): the nearest one with room within 400 um of its connections.
+   The flops are placed first, beside their leaf's sinks, in the nearest
+   bin under 85%, so that the leaf's wire stays short and no trunk
+   changes. Only a flop without such a leaf gets a copy of a leaf buffer on
+   a branch with room. A net over the fanout limit of 8 hands groups of the
+   patch's loads to buffers.
 #. ``flow/eco_place.tcl`` legalizes the new cells with every released cell
    locked, under the placement padding, and routes the changed nets with
    the incremental global router, in ten congestion rounds.
 #. The route stage's own sessions (``flow/detail_route.tcl``) route the
    trunks with their ladders, the other nets beside the fixed trunks, the
-   antenna rounds and the fill, and the flow's finish writes the final
-   database and GDS.
+   antenna rounds and the fill.
+#. Repair rounds of the ECO's own (``flow/eco_repair.tcl``), each timed on
+   the sign-off command's extraction of the database that it starts from:
+   two rounds of slew, capacitance, setup and hold under the flow
+   constraints, then hold in shift mode, then a check that fails on any pin
+   over its slew or capacitance limit. Only the ECO's nets (those that the
+   patch changed, and every net with a pin on an ECO cell) may change;
+   every other net, the clock tree's included, is dont-touch, so no leaf is
+   split. A released cell that only drives an ECO net is dont-touch and is
+   buffered, never resized. A released load of an ECO net has to stay free
+   (the resizer cannot buffer a net in front of a dont-touch load), and
+   goes back to its released size after the repair. Pin swapping, cloning
+   and buffer removal are off. Hold is repaired to 0.01 ns, under the
+   release's own +0.026 ns, so that released endpoints that meet their
+   checks are left alone. What the resizer leaves over a limit on the
+   extracted wire gets a buffer beside its driver or load. Every released
+   cell is locked around detailed placement, and the changed nets are
+   routed again with the route stage's sessions. A round without a miss
+   writes nothing.
+#. The flow's finish writes the final database and GDS.
 
 The sign-off configuration of the ECO, ``signoff/dpll_array_eco.toml``,
 keeps the ports, pins, their order, the outline, the placement and the clock

@@ -6,6 +6,7 @@
 ECO_FLOW     := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
 BUILD        ?= build
 PYTHON       ?= python3
+SIGNOFF      ?= signoff
 NUM_CORES    ?= 8
 ECO_WORK_DIR  = $(BUILD)/flow
 ECO_SRC      ?= $(BUILD)/eco/src
@@ -42,11 +43,12 @@ eco-synth: eco-sources
 ECO_LAYOUT_INPUTS = $(ECO_BASE)/6_final.odb $(ECO_BASE)/6_final.v $(ECO_RESULTS)/1_2_yosys.v \
                     scripts/eco_patch.py $(ECO_FLOW)/eco_apply.py $(ECO_FLOW)/eco_place.tcl \
                     $(ECO_FLOW)/detail_route.tcl $(ECO_FLOW)/trunk_ladder.tcl $(ECO_FLOW)/trunk_guard.py \
-                    $(ECO_FLOW)/eco.mk
+                    $(ECO_FLOW)/eco_nets.tcl $(ECO_FLOW)/eco_repair.tcl $(ECO_FLOW)/eco.mk \
+                    constraints/dpll_array.sdc constraints/shift.sdc
 
 eco-layout: eco-synth
 	@mkdir -p $(ECO_STAMPS)
-	@key=$$(cat $(ECO_LAYOUT_INPUTS) | sha256sum | cut -c1-64); \
+	@key=$$( { cat $(ECO_LAYOUT_INPUTS); $(SIGNOFF) --version; } | sha256sum | cut -c1-64); \
 	if [ "$$key" = "$$(cat $(ECO_STAMPS)/layout.key 2>/dev/null)" ] && [ -s $(ECO_RESULTS)/6_final.gds ]; then \
 	  echo "eco: layout is current"; \
 	else \
@@ -55,11 +57,38 @@ eco-layout: eco-synth
 	  echo $$key > $(ECO_STAMPS)/layout.key; \
 	fi
 
+# A repair round of the ECO's own (flow/eco_repair.tcl), timed on the
+# sign-off command's extraction of the database that it starts from, with
+# the route stage's sessions on the nets that it changed. Without a miss the
+# round writes nothing and its input stands as its result; in mode check it
+# fails on a miss.
+# $(call eco_repair,input stage,output stage,sdc,mode)
+ECO_REPAIR_RUN = $(ECO_ORFS) run RUN_SCRIPT=$(abspath $(ECO_FLOW)/eco_repair.tcl)
+ECO_SPEF_WORK  = $(BUILD)/eco/repair
+define eco_repair
+	$(SIGNOFF) run signoff/dpll_array_eco.toml --only parasitics -D stage=$(1) --out $(ECO_SPEF_WORK)/$(2)
+	test -s $(ECO_SPEF_WORK)/$(2)/parasitics/slow_1p08V_125C.spef
+	ECO_IN=$(1).odb ECO_OUT=$(2).odb ECO_SPEF_DIR=$(abspath $(ECO_SPEF_WORK)/$(2)/parasitics) \
+	  ECO_SDC=$(abspath $(3)) ECO_MODE=$(4) ECO_REPAIR_HOLD_MARGIN=$(ECO_REPAIR_HOLD_MARGIN) \
+	  ECO_CELLS=$(abspath $(ECO_RESULTS))/eco_cells.txt ECO_NETS=$(abspath $(ECO_RESULTS))/eco_nets.txt \
+	  ECO_REPAIR_CELLS=$(abspath $(ECO_RESULTS))/eco_repair_cells.txt \
+	  $(ECO_REPAIR_RUN) RUN_LOG_NAME_STEM=$(2)
+	$(if $(filter check,$(4)),,if [ -s $(ECO_RESULTS)/$(2)_grt.odb ]; then \
+	  $(ECO_FLOW_MAKE) eco-route FLOW_VARIANT=eco ECO_ROUTE_IN=$(2)_grt.odb ECO_ROUTE_OUT=$(2).odb; \
+	else cp $(ECO_RESULTS)/$(1).odb $(ECO_RESULTS)/$(2).odb; fi)
+	$(if $(filter check,$(4)),,test -s $(ECO_RESULTS)/$(2).odb)
+endef
+
+# Hold is repaired to a margin under the release's own hold slack at the
+# fast corner (+0.026 ns in run R15), so that no released endpoint that
+# meets its check is touched.
+ECO_REPAIR_HOLD_MARGIN ?= 0.01
+
 # Patch, placement and global route, the route stage's sessions on the
-# changed nets, then the finish and GDS of the flow
+# changed nets, the ECO's repair rounds, then the finish and GDS of the flow
 .PHONY: eco-layout-run
 eco-layout-run:
-	rm -f $(ECO_RESULTS)/5_* $(ECO_RESULTS)/6_*
+	rm -f $(ECO_RESULTS)/5_* $(ECO_RESULTS)/6_* $(ECO_RESULTS)/eco_repair_cells.txt
 	mkdir -p $(ECO_WORK_DIR)/floorplan/eco
 	cp $(ECO_WORK_DIR)/floorplan/base/outline.mk $(ECO_WORK_DIR)/floorplan/eco/outline.mk
 	$(PYTHON) scripts/eco_patch.py --old $(ECO_BASE)/6_final.v --new $(ECO_RESULTS)/1_2_yosys.v \
@@ -73,7 +102,11 @@ eco-layout-run:
 	test -s $(ECO_RESULTS)/5_1_eco_grt.odb
 	$(ECO_FLOW_MAKE) eco-route FLOW_VARIANT=eco ECO_ROUTE_IN=5_1_eco_grt.odb ECO_ROUTE_OUT=5_2_eco_route.odb
 	test -s $(ECO_RESULTS)/5_2_eco_route.odb
-	cp $(ECO_RESULTS)/5_2_eco_route.odb $(ECO_RESULTS)/5_route.odb
+	$(call eco_repair,5_2_eco_route,5_3_eco_timing,constraints/dpll_array.sdc,timing)
+	$(call eco_repair,5_3_eco_timing,5_4_eco_timing2,constraints/dpll_array.sdc,timing)
+	$(call eco_repair,5_4_eco_timing2,5_5_eco_shift,constraints/shift.sdc,hold)
+	$(call eco_repair,5_5_eco_shift,5_6_eco_check,constraints/dpll_array.sdc,check)
+	cp $(ECO_RESULTS)/5_5_eco_shift.odb $(ECO_RESULTS)/5_route.odb
 	cp $(ECO_BASE)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
 	$(ECO_ORFS) do-finish
 	$(ECO_ORFS) do-gds

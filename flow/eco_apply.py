@@ -15,6 +15,8 @@ SCAN_FLOP = "sg13g2_sdfrbpq_1"
 FANOUT_LIMIT = 8
 BIN_UM = 20.0
 BIN_TARGET = 0.55
+FLOP_LEAF_UM = 80.0
+FLOP_RINGS = 8
 MACRO_HALO_UM = 10.0
 LEAF_REACH_UM = 60.0
 LEAF_SEARCH_UM = 400.0
@@ -318,21 +320,26 @@ for inst in block.getInsts():
         occupy((box.xMin(), box.yMin(), box.xMax(), box.yMax()))
 
 
-def set_place(inst, xy):
+def set_place(inst, xy, target=BIN_TARGET, rings=200):
     master = inst.getMaster()
     area = master.getWidth() * master.getHeight()
     home = (int(xy[0]) // bin_size, int(xy[1]) // bin_size)
     chosen = None
-    for ring in range(0, 200):
+    reachable = []
+    for ring in range(0, rings + 1):
         ring_bins = [(home[0] + dx, home[1] + dy) for dx in range(-ring, ring + 1) for dy in range(-ring, ring + 1)
                      if max(abs(dx), abs(dy)) == ring]
         ring_bins = [b for b in ring_bins
                      if core.xMin() <= b[0] * bin_size and (b[0] + 1) * bin_size <= core.xMax()
                      and core.yMin() <= b[1] * bin_size and (b[1] + 1) * bin_size <= core.yMax()]
-        roomy = [b for b in ring_bins if occupancy[b] + area <= BIN_TARGET * bin_area]
+        reachable += ring_bins
+        roomy = [b for b in ring_bins if occupancy[b] + area <= target * bin_area]
         if roomy:
             chosen = min(roomy, key=lambda b: distance(((b[0] + 0.5) * bin_size, (b[1] + 0.5) * bin_size), xy))
             break
+    # within a bounded reach, the emptiest bin when none is under the target
+    if chosen is None and rings < 200 and reachable:
+        chosen = min(reachable, key=lambda b: occupancy[b])
     if chosen is None:
         raise PatchError(f"no bin with room for {inst.getName()}")
     x = min(max(int(xy[0]), chosen[0] * bin_size), (chosen[0] + 1) * bin_size - master.getWidth())
@@ -378,12 +385,33 @@ for inst, register in registers:
             taken[net.getName()] += 1
             reserved[inst.getName()] = net
             sinks = [it for it in net.getITerms() if it.getMTerm().getName() == "CLK"]
-            place[inst.getName()] = (sum(pin_xy(it)[0] for it in sinks) / len(sinks),
-                                     sum(pin_xy(it)[1] for it in sinks) / len(sinks))
+            centre = (sum(pin_xy(it)[0] for it in sinks) / len(sinks),
+                      sum(pin_xy(it)[1] for it in sinks) / len(sinks))
+            # from the leaf's sinks at most FLOP_LEAF_UM towards its logic
+            reach = distance(centre, xy)
+            step = min(1.0, FLOP_LEAF_UM * dbu / reach) if reach > 0 else 0.0
+            place[inst.getName()] = (centre[0] + (xy[0] - centre[0]) * step,
+                                     centre[1] + (xy[1] - centre[1]) * step)
             break
 
+# The flops take their places first: from the leaf's sinks at most
+# FLOP_LEAF_UM on the way to their logic, then in the nearest bin under
+# BIN_TARGET within FLOP_RINGS bins, or the emptiest of those. Spread with no
+# bound, a new flop landed up to 770 um from the leaf that clocks it, and
+# its clock pin broke the slew limit (run R16). Held on the sinks under a
+# target of 85%, the flops went into the register rows, and the incremental
+# global route there took 621 mm and detoured 244 nets by over 100 um
+# (trial R17b, setup -22.6 ns); the placement trials of R17c chose this
+# rule at 475 mm and 148 such nets. The gates keep the places of their
+# connections' mean: drawn towards the flops they made the route 27% longer
+# (trial R17a).
+for inst, register in registers:
+    if register["new"]:
+        set_place(inst, place[inst.getName()], BIN_TARGET, FLOP_RINGS)
+flops = {inst.getName() for inst, register in registers if register["new"]}
 for inst in new_insts:
-    set_place(inst, place[inst.getName()])
+    if inst.getName() not in flops:
+        set_place(inst, place[inst.getName()])
 
 # ----------------------------------------------------------------------------
 # Connections

@@ -7,19 +7,14 @@
 # flow/eco_apply.py) from the results folder and writes ECO_OUT. Only the
 # cells named in ECO_CELLS move; every cell of the released layout is locked
 # around detailed placement. The nets in ECO_NETS lose their wires and are
-# made again for the incremental global router, as in flow/eco.tcl.
+# made again for the incremental global router (flow/eco_nets.tcl).
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(ECO_IN)
 remove_fillers
 
-proc eco_read_list {path} {
-  set handle [open $path]
-  set names [split [string trim [read $handle]] "\n"]
-  close $handle
-  return $names
-}
+source $::env(FLOW_HOOKS)/eco_nets.tcl
 set eco_cells [dict create]
 foreach name [eco_read_list $::env(ECO_CELLS)] {
   dict set eco_cells $name 1
@@ -33,24 +28,7 @@ set eco_nets [eco_read_list $::env(ECO_NETS)]
 source $::env(MFG_RULES)
 mfg_apply_placement_padding
 set block [ord::get_db_block]
-set status [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $eco_cells $name]} {
-    continue
-  }
-  dict set status $name [$inst getPlacementStatus]
-  $inst setPlacementStatus LOCKED
-}
-detailed_placement
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $status $name]} {
-    $inst setPlacementStatus [dict get $status $name]
-  }
-}
-check_placement -verbose
-global_connect
+eco_legalize $eco_cells
 
 foreach name [dict keys $eco_cells] {
   set inst [$block findInst $name]
@@ -58,7 +36,6 @@ foreach name [dict keys $eco_cells] {
     error "eco: cell $name is missing after placement"
   }
 }
-puts "eco: [dict size $eco_cells] cells legalized, [dict size $status] held in place"
 write_db $::env(RESULTS_DIR)/[file rootname $::env(ECO_OUT)]_placed.odb
 
 # -----------------------------------------------------------------------------
@@ -72,54 +49,11 @@ write_db $::env(RESULTS_DIR)/[file rootname $::env(ECO_OUT)]_placed.odb
 mfg_set_trunk_routing_layers
 
 global_route -start_incremental
-set rules {}
-set remade 0
-foreach name $eco_nets {
-  set net [$block findNet $name]
-  if {$net eq "NULL" || [$net isSpecial]} {
-    continue
-  }
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  set type [$net getSigType]
-  set rule [$net getNonDefaultRule]
-  set dont_touch [$net isDoNotTouch]
-  if {$dont_touch} {
-    $net setDoNotTouch 0
-  }
-  set iterms [$net getITerms]
-  set bterms [$net getBTerms]
-  foreach iterm $iterms {
-    $iterm disconnect
-  }
-  foreach bterm $bterms {
-    $bterm disconnect
-  }
-  odb::dbNet_destroy $net
-  set net [odb::dbNet_create $block $name]
-  $net setSigType $type
-  if {$rule ne "NULL"} {
-    lappend rules $net $rule
-  }
-  foreach bterm $bterms {
-    $bterm connect $net
-  }
-  foreach iterm $iterms {
-    $iterm connect $net
-  }
-  if {$dont_touch} {
-    $net setDoNotTouch 1
-  }
-  incr remade
-}
-puts "eco: $remade nets made again for the global router"
+set rules [eco_remake_nets $eco_nets]
 # Ten congestion rounds, and what overflow they leave goes to the detailed
 # router: the default fifty took over ten minutes without converging on the
 # patch's long nets, and the detailed router clears a few hundred overflows.
 global_route -end_incremental -congestion_iterations 10 -allow_congestion -verbose
-foreach {net rule} $rules {
-  $net setNonDefaultRule $rule
-}
+eco_restore_rules $rules
 
 write_db $::env(RESULTS_DIR)/$::env(ECO_OUT)

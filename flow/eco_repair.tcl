@@ -1,0 +1,383 @@
+# =============================================================================
+# eco_repair.tcl
+# Repair round of the release 1.1 ECO, on the sign-off extraction
+# =============================================================================
+
+# Reads ECO_IN from the results folder and times it in the mode of ECO_SDC
+# with the sign-off command's parasitics in ECO_SPEF_DIR (one SPEF a corner).
+# Only the ECO's own logic is repaired:
+#  - the ECO nets are the nets in ECO_NETS (every net that flow/eco_apply.py
+#    changed) and every net with a pin on a cell of ECO_CELLS or of an
+#    earlier repair round (ECO_REPAIR_CELLS);
+#  - every other net, the clock tree's included, is dont-touch, so no leaf
+#    is split and no released net gains a buffer;
+#  - every released cell without an input on an ECO net is dont-touch, so
+#    a released driver of an ECO net is buffered, never resized; a released
+#    load of an ECO net must stay free, since the resizer cannot buffer a
+#    net in front of a dont-touch load (RSZ-3006 on a probe of run R16),
+#    and is put back to its released size after the repair;
+#  - pin swapping, cloning and buffer removal are off: they reconnect
+#    released nets or take out released buffers.
+# Every released cell is locked around detailed placement. The setup margin
+# is ECO_SETUP_MARGIN; hold is repaired to ECO_REPAIR_HOLD_MARGIN, under the
+# release's own hold slack (+0.026 ns), so endpoints that meet their checks
+# are left alone.
+# ECO_MODE timing repairs slew, capacitance, setup and hold; hold repairs
+# hold only; check fails on a pin over its slew or capacitance limit, shows
+# the slack, and writes nothing. The changed nets are global-routed into ECO_OUT's stem
+# with _grt and listed in its stem with _nets.txt, and the round's new
+# cells are added to ECO_REPAIR_CELLS.
+# Without a miss the round writes nothing.
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/$::env(ECO_IN)
+remove_fillers
+source $::env(LAYER_PARASITICS_FILE)
+source $::env(FLOW_HOOKS)/eco_nets.tcl
+
+# Nets that the repair changes are timed from their placement until they are
+# routed, with the release 1.0 rounds' scale on the estimate (flow/eco.tcl).
+set eco_um [sta::distance_ui_sta 1.0]
+set eco_wire_r [sta::resistance_sta_ui [expr {[est::wire_signal_resistance [sta::cmd_scene]] * $eco_um}]]
+set eco_wire_c [sta::capacitance_sta_ui [expr {[est::wire_signal_capacitance [sta::cmd_scene]] * $eco_um}]]
+set_wire_rc -signal -resistance [expr {$eco_wire_r * $::env(ECO_WIRE_SCALE)}] \
+  -capacitance [expr {$eco_wire_c * $::env(ECO_WIRE_SCALE)}]
+set_dont_use $::env(DONT_USE_CELLS)
+
+source $::env(MFG_RULES)
+mfg_apply_placement_padding
+mfg_set_trunk_routing_layers
+
+set ::clock_tree_built 1
+source $::env(ECO_SDC)
+
+array set eco_spef_name {
+  slow slow_1p08V_125C
+  fast fast_1p32V_m40C
+}
+proc eco_read_parasitics {} {
+  global eco_spef_name
+  estimate_parasitics -placement
+  foreach corner $::env(CORNERS) {
+    set spef $::env(ECO_SPEF_DIR)/$eco_spef_name($corner).spef
+    if {![file exists $spef]} {
+      error "eco_repair: no sign-off parasitics for corner $corner ($spef)"
+    }
+    read_spef -corner $corner $spef
+  }
+}
+
+# The ECO cells and nets (see the header)
+set block [ord::get_db_block]
+set eco_cells [dict create]
+foreach name [concat [eco_read_list $::env(ECO_CELLS)] [eco_read_list $::env(ECO_REPAIR_CELLS)]] {
+  dict set eco_cells $name 1
+}
+set eco_nets [dict create]
+foreach name [eco_read_list $::env(ECO_NETS)] {
+  dict set eco_nets $name 1
+}
+foreach name [dict keys $eco_cells] {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "eco_repair: ECO cell $name is missing"
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set eco_nets [$net getName] 1
+    }
+  }
+}
+
+# Wire capacitance of the ECO's signal nets, summed over those that have
+# both an estimate and an extraction
+proc eco_wire_capacitance {names} {
+  set total 0.0
+  foreach name $names {
+    set net [get_nets -quiet $name]
+    if {$net eq "" || [[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} {
+      continue
+    }
+    set total [expr {$total + [$net wire_capacitance [sta::cmd_scene] max]}]
+  }
+  return $total
+}
+
+# The incremental global router sends ECO nets round the released wiring
+# (in run R16, 124 of 1,141 nets by over 100 um), so their extracted wire
+# runs longer than any estimate from their placement, and a repair sized on
+# the release 1.0 rounds' scale stops short (trial R17, its first repair on
+# R16's layout: -0.89 ns estimated, -4.25 ns at sign-off). The scale of the
+# estimate is the ratio of the ECO nets' extracted wire capacitance to their
+# estimate, between ECO_WIRE_SCALE and eco_max_scale.
+set eco_max_scale 3.0
+estimate_parasitics -placement
+set eco_estimated [eco_wire_capacitance [dict keys $eco_nets]]
+eco_read_parasitics
+set eco_extracted [eco_wire_capacitance [dict keys $eco_nets]]
+if {$eco_estimated <= 0.0} {
+  error "eco_repair: the ECO nets have no estimated wire"
+}
+set eco_scale [expr {min(max($eco_extracted / $eco_estimated * $::env(ECO_WIRE_SCALE), \
+  $::env(ECO_WIRE_SCALE)), $eco_max_scale)}]
+puts "eco_repair: ECO nets' wire [format %.4g [sta::capacitance_sta_ui $eco_extracted]] extracted against\
+  [format %.4g [sta::capacitance_sta_ui $eco_estimated]] estimated; estimate scaled by [format %.2f $eco_scale]"
+set_wire_rc -signal -resistance [expr {$eco_wire_r * $eco_scale}] -capacitance [expr {$eco_wire_c * $eco_scale}]
+eco_read_parasitics
+
+proc eco_report {title} {
+  puts "eco_repair: $title"
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
+  report_check_types -max_slew -max_capacitance -violators
+}
+eco_report "before repair"
+
+set mode $::env(ECO_MODE)
+if {$mode ni {timing hold check}} {
+  error "eco_repair: unknown ECO_MODE $mode"
+}
+set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold_slack  [sta::time_sta_ui [sta::worst_slack_cmd min]]
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts "eco_repair: setup [format %.3f $setup_slack] ns, hold [format %.3f $hold_slack] ns,\
+  $electrical pins over a slew or capacitance limit"
+
+# The final layout, after antenna repair and fill, on its own extraction:
+# a pin over its limit fails the stage; slack is shown here and judged by
+# sign-off, whose constraints and corners this session does not repeat.
+if {$mode eq "check"} {
+  if {$setup_slack < 0} {
+    report_checks -path_delay max -group_path_count 3 -fields {fanout cap slew} -digits 3
+  }
+  if {$hold_slack < 0} {
+    report_checks -path_delay min -group_path_count 3 -digits 3
+  }
+  if {$electrical > 0} {
+    report_check_types -max_slew -max_capacitance -verbose
+    error "eco_repair: $electrical pins over their slew or capacitance limit on the final extraction"
+  }
+  puts "eco_repair: no pin over its slew or capacitance limit on the final extraction"
+  exit
+}
+if {($mode eq "hold" || ($setup_slack >= $::env(ECO_SETUP_MARGIN) && $electrical == 0))
+    && $hold_slack >= 0} {
+  puts "eco_repair: nothing to repair"
+  exit
+}
+
+# -----------------------------------------------------------------------------
+# What the repair may change
+# -----------------------------------------------------------------------------
+
+set held_nets 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  if {[$net getSigType] eq "CLOCK" || ![dict exists $eco_nets [$net getName]]} {
+    $net setDoNotTouch 1
+    incr held_nets
+  }
+}
+set released [dict create]
+set held_cells 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $eco_cells $name]} {
+    continue
+  }
+  dict set released $name [[$inst getMaster] getName]
+  set free 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && ![$net isDoNotTouch] && [$iterm isInputSignal]} {
+      set free 1
+      break
+    }
+  }
+  if {!$free} {
+    $inst setDoNotTouch 1
+    incr held_cells
+  }
+}
+puts "eco_repair: [dict size $eco_cells] ECO cells and [dict size $eco_nets] ECO nets;\
+  $held_nets nets and $held_cells released cells held"
+
+set before [eco_signatures]
+set eco_masters [dict create]
+foreach name [dict keys $eco_cells] {
+  dict set eco_masters $name [[[$block findInst $name] getMaster] getName]
+}
+
+# -----------------------------------------------------------------------------
+# Repair
+# -----------------------------------------------------------------------------
+
+# Pins that STA reports over a limit, read from its report.
+proc eco_violators {check} {
+  sta::redirect_string_begin
+  report_check_types $check -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+-?[0-9.]+\s+-?[0-9.]+\s+-?[0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+      lappend pins $name
+    }
+  }
+  return $pins
+}
+
+proc eco_pin_xy {pin} {
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] ok x y
+  return [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+}
+
+# The resizer buffers a net on its Steiner estimate, and a net that it
+# leaves alone keeps the extracted wire, which can run far longer (a
+# detour of the global route): what is still over a limit on an ECO net
+# gets a buffer, beside the driver where the driver is over (capacitance,
+# or its own slew), beside the load where only the load's slew is over, as
+# in the release 1.0 rounds (flow/eco.tcl).
+proc eco_fix_electrical {} {
+  set added 0
+  set done {}
+  set cap_pins [eco_violators -max_capacitance]
+  set slew_pins [eco_violators -max_slew]
+  foreach name [concat $cap_pins $slew_pins] {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq "" || [[sta::sta_to_db_net $net] isDoNotTouch]} {
+      continue
+    }
+    set driver ""
+    foreach p [get_pins -quiet -of_objects $net] {
+      if {[get_property $p direction] eq "output"} {
+        set driver $p
+      }
+    }
+    if {$driver eq "" || [lsearch -exact $done [get_full_name $driver]] >= 0} {
+      continue
+    }
+    set at_driver [expr {[get_property $pin direction] eq "output" \
+      || [lsearch -exact $slew_pins [get_full_name $driver]] >= 0}]
+    # a net with a dont-touch load refuses the buffer (RSZ-3003), and the
+    # miss is left to the check round and sign-off
+    if {$at_driver} {
+      lappend done [get_full_name $driver]
+      if {[catch {insert_buffer -buffer_cell sg13g2_buf_4 -net $net -location [eco_pin_xy $driver] \
+             -buffer_name eco_drive} message]} {
+        puts "eco_repair: no buffer beside driver [get_full_name $driver]: $message"
+        continue
+      }
+      puts "eco_repair: buffer beside driver [get_full_name $driver] for [get_full_name $pin]"
+    } else {
+      if {[catch {insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin -location [eco_pin_xy $pin] \
+             -buffer_name eco_load} message]} {
+        puts "eco_repair: no buffer beside load [get_full_name $pin]: $message"
+        continue
+      }
+      puts "eco_repair: buffer beside load [get_full_name $pin]"
+    }
+    incr added
+  }
+  puts "eco_repair: $added buffers for pins still over a limit on the extraction"
+  return $added
+}
+
+set repair_options {-skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose}
+if {$mode eq "hold"} {
+  repair_timing -hold -hold_margin $::env(ECO_REPAIR_HOLD_MARGIN) {*}$repair_options
+} else {
+  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
+  eco_report "after the electrical repair"
+  eco_fix_electrical
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) {*}$repair_options
+  repair_timing -hold -hold_margin $::env(ECO_REPAIR_HOLD_MARGIN) {*}$repair_options
+}
+
+# Released cells go back to their released size; the buffers in front of
+# their loads stay.
+set restored 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $released $name]} {
+    continue
+  }
+  set master [dict get $released $name]
+  if {[[$inst getMaster] getName] ne $master} {
+    puts "eco_repair: $name back from [[$inst getMaster] getName] to $master"
+    if {![$inst swapMaster [[ord::get_db] findMaster $master]]} {
+      error "eco_repair: cannot put $name back to $master"
+    }
+    incr restored
+  }
+}
+puts "eco_repair: $restored released cells put back to their released size"
+
+# Only the round's new cells and the ECO cells that it resized move.
+set movable [dict create]
+set added {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $released $name]} {
+    continue
+  }
+  if {![dict exists $eco_cells $name]} {
+    lappend added $name
+    dict set movable $name 1
+  }
+}
+foreach name [dict keys $eco_cells] {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "eco_repair: ECO cell $name was removed by the repair"
+  }
+  if {[[$inst getMaster] getName] ne [dict get $eco_masters $name]} {
+    dict set movable $name 1
+  }
+}
+puts "eco_repair: [llength $added] cells added, [dict size $movable] cells to legalize"
+eco_legalize $movable
+eco_report "after repair (changed nets estimated from placement)"
+report_checks -path_delay max -group_path_count 3 -fields {fanout cap slew} -digits 3
+
+# the round's cells join the list that later rounds and sign-off read
+set handle [open $::env(ECO_REPAIR_CELLS) a]
+foreach name $added {
+  puts $handle $name
+}
+close $handle
+
+# -----------------------------------------------------------------------------
+# Incremental global route of every changed net
+# -----------------------------------------------------------------------------
+
+foreach net [$block getNets] {
+  if {[$net isDoNotTouch]} {
+    $net setDoNotTouch 0
+  }
+}
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+  }
+}
+set changed [eco_changed_nets $before]
+set handle [open $::env(RESULTS_DIR)/[file rootname $::env(ECO_OUT)]_nets.txt w]
+puts $handle [join $changed "\n"]
+close $handle
+global_route -start_incremental
+set rules [eco_remake_nets $changed]
+global_route -end_incremental -congestion_iterations 10 -allow_congestion -verbose
+eco_restore_rules $rules
+
+# Detailed routing, antenna repair and fill follow in the route stage's own
+# sessions (flow/detail_route.tcl).
+write_db $::env(RESULTS_DIR)/[file rootname $::env(ECO_OUT)]_grt.odb
