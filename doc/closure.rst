@@ -210,5 +210,12 @@ and the ECO stage fails when the committed file no longer matches them.
 
 The first complete trial of this ECO (run R16, ``runs/r16_eco_trials.rst``)
 left the released layout frozen and the function equivalent, but missed
-setup and slew on the patch's own long nets. The ECO has no repair round of
-its own yet, so those misses stand in ``signoff/pending``.
+setup by 12.457 ns and slew on the patch's own long nets. With the flop
+rule and the repair rounds above, run R17 (``runs/r17_eco_repair.rst``)
+kept the layout frozen and came to -2.691 ns, 7 pins over their slew or
+capacitance limit and 3 new flops' clock pins over 150 ps. The incremental
+global router counts the released wiring as used capacity and routes ECO
+nets round the engine registers, up to 1.5 mm out of their way, and every
+repair round's new nets meet the same detours, so each round gains less on
+the extraction than on its own estimate. Those misses stand in
+``signoff/pending``.

@@ -48,6 +48,9 @@ R16b  3        ECO global rt    \-          \-         \-      \-        \-     
 R16c  3        ECO detail rt    \-          \-         \-      1,610     90     \-           \-
 R16d  3        ECO trunk route  \-          \-         \-      0         19     \-           \-
 R16   3        ECO, sign-off    -12.457     -278.1     -0.109  0         0      60,108       \-
+R17b  3        ECO repair rd 1  -22.581     -338.9     \-      0         0      \-           \-
+R17d  3        ECO repair rd 1  -19.572     -438.1     \-      0         0      \-           \-
+R17   3        ECO, sign-off    -2.691      -27.26     +0.021  0         0      60,283       \-
 ====  =======  ===============  ==========  =========  ======  ========  =====  ===========  ==============
 
 R03 ran at commit 2334b61. Area is the placed design area that the flow
@@ -104,6 +107,12 @@ run) records the ECO of release 1.1, with the ECO's layout in
 with sign-off's DRC; the trials' DRC column is the router's count, and
 their overflow is that of the incremental global route after ten
 congestion rounds.
+
+``r17_eco_repair.rst`` (R17p, R17g, R17a to R17d, R17f and R17) records the
+ECO with repair rounds of its own, with R17's layout in
+``r17_eco_routed.png``. R17b's figures are its first repair round's timing
+of sign-off's extraction of the routed patch, R17d's are sign-off's on that
+routed patch, and R17's are sign-off's on its final database.
 
 The RTL of release 1.0 is frozen from commit 4d4fe5d. Later RTL changes need
 a reason from a report, a review or a failing test; release 1.1 changes it

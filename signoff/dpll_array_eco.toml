@@ -31,11 +31,12 @@ reason = "release 1.1 adds the lock-loss logic and its registers and removes the
 # Targets of the ECO
 # ----------------------------------------------------------------------------
 
-# Patch of 457 gates, 39 flops and 35 fanout buffers (runs/r16_eco_trials.rst),
-# with room for the antenna diodes of the changed nets
+# Patch of 457 gates, 39 flops and 35 fanout buffers, and 216 cells of the
+# repair rounds (run R17, runs/r17_eco_repair.rst), with 10% for the spread
+# of the repair rounds between runs
 [[goal]]
 figure = "cells_added"
-max    = 560
+max    = 820
 
 # every released cell keeps its place and its size
 [[goal]]
@@ -46,12 +47,12 @@ max    = 0
 figure = "cells_resized"
 max    = 0
 
-# the trial route of run R16 rerouted 1,904 nets for the patch's 1,141, since
-# the router also moves neighbours; the goal leaves 10% for the route's
-# spread between runs
+# the trial route of run R17 with its repair rounds rerouted 2,379 nets for
+# the patch's 1,143, since the router also moves neighbours; the goal
+# leaves 10% for the route's spread between runs
 [[goal]]
 figure = "nets_rerouted"
-max    = 2100
+max    = 2620
 
 # ----------------------------------------------------------------------------
 # Modes

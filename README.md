@@ -29,14 +29,16 @@ LOCK_LOST at engine offset 0x034, IRQ_MASK bit 4 and a revision field in
 CONFIG, `doc/interface.rst` section 3.7) as a functional ECO on release
 1.0's layout (`make eco-layout`, `doc/closure.rst` section 5), judged by
 `signoff/dpll_array_eco.toml` with the same limits and a frozen layout.
-Release 1.1 is not signed off. Its first complete trial, run R16
-(`runs/r16_eco_trials.rst`), routed the ECO to GDS with DRC, LVS and
-routing clean, no released cell moved and the patched bench passing, and, once 35
-nets that shared their buffers' names were renamed (fixed in the flow
-since), with equivalence, gate simulation and the frozen placement and
-clock tree passing. It missed setup by 12.5 ns and slew and capacitance on
-the patch's long, unbuffered nets, for which the ECO has no repair round
-yet (`signoff/pending`). Release 1.0 stays the released base.
+Release 1.1 is not signed off. Its latest trial, run R17
+(`runs/r17_eco_repair.rst`), placed the new flops near their leaves and ran
+two repair rounds of the ECO's own on sign-off's extraction. Sign-off of
+its layout passed equivalence, gate simulation, the frozen layout (no
+released cell moved or resized), LVS, DRC (the kit's deck with its extra rules) and routing, and missed
+setup by 2.691 ns on 44 endpoints (R16, with no repair, missed by
+12.457 ns), slew or capacitance on 7 pins and clock-pin slew on 3 new
+flops (`signoff/pending`). The cause is the incremental global route's
+detours round the released wiring, which each repair round meets again.
+Release 1.0 stays the released base.
 
 R15's final database equals, byte for byte, that of R14 (commit e2a41c5,
 `runs/r14_signoff.rst`), the run whose figures the documents cite. R14's own
@@ -138,8 +140,9 @@ checks into `build/`. Its run time depends on the machine: 187 minutes on
 b90bc6f with the locked folder beside it (DRC 4,559 s), which gave SIGNOFF
 PASS with every figure of the table above equal. From the commits that
 carry release 1.1 on, `make signoff` goes on to build and judge the ECO on
-the rebuilt layout; the ECO layout of R16 took 61 minutes and its sign-off
-run about 55 minutes more. The chip-level notes are in
+the rebuilt layout; the ECO layout of R17, with its repair rounds, took
+150 minutes on 8 threads (beside another trial on 6), and its sign-off run
+54 minutes more. The chip-level notes are in
 `doc/integration.rst`.
 
 The outline is fixed at RTL freeze: a die of 1995.84 x 1330.56 um (core
@@ -158,30 +161,33 @@ area after the floorplan.
 Release 1.1 is release 1.0 with the lock-loss interrupt of
 `doc/interface.rst` section 3.7, built as an ECO on 1.0's final database
 (`doc/closure.rst` section 5, `doc/integration.rst` section 10 for the
-firmware). It is not signed off and has no release commit yet. Its first
-complete trial, R16 at commit fff5d10, stands beside release 1.0 below;
-R16's figures are sign-off's on its final database, or the project's own
-checks where the row says so.
+firmware). It is not signed off and has no release commit yet. Its trials
+R16 (commit fff5d10, no repair round) and R17 (the scripts of commit
+caf3e7b, with the ECO's repair rounds) stand beside release 1.0 below; the
+figures are sign-off's on each trial's final database, or the project's
+own checks where the row says so.
 
-| Figure | 1.0 (R15) | 1.1 trial (R16) |
-|---|---|---|
-| Verdict | SIGNOFF PASS | SIGNOFF FAIL |
-| Setup, slow corner | +0.056 ns | -12.457 ns, 223 endpoints |
-| Hold, fast corner | +0.026 ns | -0.109 ns, 3 scan pins of new flops |
-| Electrical | met | 175 pins over slew, 30 over capacitance |
-| Clock-pin slew | 81 ps | 175 ps on one new flop |
-| DRC (with the kit's extra rules), LVS | clean | clean |
-| Power (typical, workload), IR drop | 48.6 mW, 0.26% | 49.1 mW, 0.27% (renamed copy) |
-| Cells placed | 59,703 | 60,108 (531 added, 167 removed, none moved) |
-| Nets rerouted | \- | 1,904 |
-| Core skew, slow (`make skew`) | 0.487 ns | 0.533 ns |
-| Manufacturability a, b, c (own) | 0, 0, 0 | 0, 0, 0 |
-| Scan chains (own) | 813 to 814 flops | 813 to 836 flops, 2.83% apart |
-| Bench, coverage, mutants | pass, 99.7% / 99.2%, 29 of 30 and 19 of 20 | pass, 99.7% / 99.2%, 28 of 30 and 20 of 20 |
+| Figure | 1.0 (R15) | 1.1 trial R16 | 1.1 trial R17 |
+|---|---|---|---|
+| Verdict | SIGNOFF PASS | SIGNOFF FAIL | SIGNOFF FAIL |
+| Setup, slow corner | +0.056 ns | -12.457 ns, 223 endpoints | -2.691 ns, 44 endpoints |
+| Hold, fast corner | +0.026 ns | -0.109 ns, 3 scan pins of new flops | +0.021 ns |
+| Electrical | met | 175 pins over slew, 30 over capacitance | 6 pins over slew, 1 over capacitance |
+| Clock-pin slew | 81 ps | 175 ps on one new flop | 173.75 ps on 3 new flops |
+| DRC (with the kit's extra rules), LVS | clean | clean | clean |
+| Power (typical, workload), IR drop | 48.6 mW, 0.26% | 49.1 mW, 0.27% (renamed copy) | 49.0 mW, 0.26% |
+| Cells placed | 59,703 | 60,108 (531 added, 167 removed, none moved) | 60,283 (747 added, 167 removed, none moved or resized) |
+| Nets rerouted | \- | 1,904 | 2,379 |
+| Core skew, slow (`make skew`) | 0.487 ns | 0.533 ns | 0.587 ns |
+| Manufacturability a, b, c (own) | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 |
+| Scan chains (own) | 813 to 814 flops | 813 to 836 flops, 2.83% apart | 813 to 830 flops, 2.09% apart |
+| Bench, coverage, mutants | pass, 99.7% / 99.2%, 29 of 30 and 19 of 20 | pass, 99.7% / 99.2%, 28 of 30 and 20 of 20 | pass, 99.7% / 99.2%, 28 of 30 and 20 of 20 |
 
-What is open is listed in `signoff/pending` and `runs/r16_eco_trials.rst`
-section 4: the ECO has no repair round of its own for the patch's long
-nets, and no `make signoff` of 1.0 and the ECO together has run.
+What is open is listed in `signoff/pending` and `runs/r17_eco_repair.rst`
+section 4: setup, slew and clock-pin slew on the ECO's own nets and flops,
+after two complete attempts (R16, R17) and a third stopped in its first
+repair round (R17d); and no `make signoff` of 1.0 and the ECO together has
+run.
 
 ## Layout of the repository
 
