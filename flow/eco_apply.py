@@ -17,10 +17,13 @@ BIN_UM = 20.0
 BIN_TARGET = 0.55
 FLOP_LEAF_UM = 80.0
 FLOP_RINGS = 8
+FLOP_BIN_TARGET = 0.85
 MACRO_HALO_UM = 10.0
 LEAF_REACH_UM = 60.0
 LEAF_SEARCH_UM = 400.0
+LEAF_BOX_UM = 400.0
 SCAN_REACH_UM = 400.0
+MEDIAN_PASSES = 30
 
 source_odb, patch_path, target_odb, lists_dir = sys.argv[1:5]
 
@@ -286,6 +289,49 @@ unplaced = [inst.getName() for inst in new_insts if inst.getName() not in place]
 if unplaced:
     raise PatchError(f"{len(unplaced)} new cells have no anchored connection: {unplaced[:5]}")
 
+# From the mean, each new cell then moves into the optimal region of its
+# nets: on each axis, the median of the edges of each net's box without the
+# cell. At the mean, the read-data gates of R17 gathered round the address
+# decode that they all read, and the worst path ran from the engine's read
+# latch to one of them 450 um away and back to its register beside the
+# latch (runs/r18_eco_capacity.rst). In the optimal region a gate with two
+# connections at hand and one far stays at hand, and the far net alone is
+# long. The reused nets that a cell reads count at their driver, as above.
+cell_nets = defaultdict(list)
+for iterm, ref in pending:
+    name = iterm.getInst().getName()
+    if name in new_names and "const" not in ref and "new" not in ref:
+        anchor = net_anchor(ref_nets(ref)[0])
+        if anchor is not None:
+            cell_nets[name].append(([anchor], []))
+for members in by_net.values():
+    fixed = [pin_xy(m.getITerms()[0]) for m in members if m.getName() not in new_names]
+    moving = [m.getName() for m in members if m.getName() in new_names]
+    for name in set(moving):
+        cell_nets[name].append((fixed, [o for o in moving if o != name]))
+
+
+def median_step(current, edges):
+    edges.sort()
+    low, high = edges[(len(edges) - 1) // 2], edges[len(edges) // 2]
+    return min(max(current, low), high)
+
+
+def optimal_regions(names, passes):
+    for _ in range(passes):
+        for name in names:
+            xs, ys = [], []
+            for fixed, others in cell_nets[name]:
+                points = list(fixed) + [place[o] for o in others if o in place]
+                if points:
+                    xs += [min(p[0] for p in points), max(p[0] for p in points)]
+                    ys += [min(p[1] for p in points), max(p[1] for p in points)]
+            if xs:
+                place[name] = (median_step(place[name][0], xs), median_step(place[name][1], ys))
+
+
+optimal_regions([inst.getName() for inst in new_insts], MEDIAN_PASSES)
+
 
 # Each new cell goes to the nearest bin of BIN_UM whose cell area stays under
 # BIN_TARGET with it. Packed at their connections' mean, the patch's gates
@@ -370,45 +416,80 @@ def matching_leaves(inst, clock):
 # LEAF_SEARCH_UM of its connections, so that no trunk gains a leaf: the
 # branches that gained leaf buffers kept router violations against the
 # supply straps and their neighbours once held fixed (run R16d,
-# runs/r16_eco_trials.rst).
+# runs/r16_eco_trials.rst). Of those leaves it takes the nearest whose pins'
+# box, with the flops that it has gained, stays within LEAF_BOX_UM (the
+# released leaves' 99th percentile is 334 um), or else the one whose box
+# grows least: in R17 three flops on one leaf drew 1,139 um of clock wire
+# round the engine 0 history SRAM, and their clock pins broke the slew
+# limit (runs/r18_eco_capacity.rst).
 reserved = {}
 taken = defaultdict(int)
+leaf_flops = defaultdict(list)
+
+
+def half_perimeter(points):
+    return (max(p[0] for p in points) - min(p[0] for p in points)
+            + max(p[1] for p in points) - min(p[1] for p in points))
+
+
 for inst, register in registers:
     if not register["new"]:
         continue
     xy = place[inst.getName()]
     candidates = sorted(matching_leaves(inst, register["clock"]), key=lambda n: distance(net_anchor(n), xy))
+    choices = []
     for net in candidates:
         if distance(net_anchor(net), xy) > LEAF_SEARCH_UM * dbu:
             break
         if len(loads(net)) + taken[net.getName()] < FANOUT_LIMIT:
-            taken[net.getName()] += 1
-            reserved[inst.getName()] = net
             sinks = [it for it in net.getITerms() if it.getMTerm().getName() == "CLK"]
             centre = (sum(pin_xy(it)[0] for it in sinks) / len(sinks),
                       sum(pin_xy(it)[1] for it in sinks) / len(sinks))
             # from the leaf's sinks at most FLOP_LEAF_UM towards its logic
             reach = distance(centre, xy)
             step = min(1.0, FLOP_LEAF_UM * dbu / reach) if reach > 0 else 0.0
-            place[inst.getName()] = (centre[0] + (xy[0] - centre[0]) * step,
-                                     centre[1] + (xy[1] - centre[1]) * step)
-            break
+            target = (centre[0] + (xy[0] - centre[0]) * step, centre[1] + (xy[1] - centre[1]) * step)
+            pins = [pin_xy(it) for it in net.getITerms() if not is_diode(it.getInst())]
+            box = half_perimeter(pins + leaf_flops[net.getName()] + [target])
+            choices.append((box, net, target))
+            if box <= LEAF_BOX_UM * dbu:
+                break
+    if choices:
+        # the nearest leaf whose box stays within LEAF_BOX_UM, or else the
+        # one whose box grows least
+        fits = [c for c in choices if c[0] <= LEAF_BOX_UM * dbu]
+        box, net, target = fits[0] if fits else min(choices, key=lambda c: c[0])
+        report["flops on a leaf over its box limit"] += not fits
+        taken[net.getName()] += 1
+        reserved[inst.getName()] = net
+        leaf_flops[net.getName()].append(target)
+        place[inst.getName()] = target
 
 # The flops take their places first: from the leaf's sinks at most
 # FLOP_LEAF_UM on the way to their logic, then in the nearest bin under
-# BIN_TARGET within FLOP_RINGS bins, or the emptiest of those. Spread with no
-# bound, a new flop landed up to 770 um from the leaf that clocks it, and
-# its clock pin broke the slew limit (run R16). Held on the sinks under a
+# FLOP_BIN_TARGET within FLOP_RINGS bins, or the emptiest of those. Spread
+# with no bound, a new flop landed up to 770 um from the leaf that clocks it,
+# and its clock pin broke the slew limit (run R16). Held on the sinks under a
 # target of 85%, the flops went into the register rows, and the incremental
-# global route there took 621 mm and detoured 244 nets by over 100 um
-# (trial R17b, setup -22.6 ns); the placement trials of R17c chose this
-# rule at 475 mm and 148 such nets. The gates keep the places of their
-# connections' mean: drawn towards the flops they made the route 27% longer
-# (trial R17a).
+# global route there took 621 mm and detoured 244 nets by over 100 um (trial
+# R17b, setup -22.6 ns); the placement trials of R17c chose this rule at 475
+# mm and 148 such nets, under a target of 55%. Both trials ran with the
+# released layer adjustments counted against the free tracks
+# (eco_set_capacities in flow/eco_nets.tcl). With the free tracks as they
+# are, the trials of R18p gave at 55%, 70% and 85% an incremental global
+# route of 353, 338 and 342 mm, an estimated setup of -3.88, -2.40 and -2.01
+# ns (total -21.2, -32.9 and -6.9 ns), and leaves of the new flops with pins'
+# boxes up to 759, 819 and 607 um after legalization. The gates then take
+# their optimal regions again with the flops in place: in the placement
+# trials of R18p that took the estimated setup at the global route from -18.9
+# to -6.3 ns (total -164 to -85 ns), against their optimal regions before the
+# flops moved.
 for inst, register in registers:
     if register["new"]:
-        set_place(inst, place[inst.getName()], BIN_TARGET, FLOP_RINGS)
+        set_place(inst, place[inst.getName()], FLOP_BIN_TARGET, FLOP_RINGS)
 flops = {inst.getName() for inst, register in registers if register["new"]}
+# the gates' optimal regions again, with the flops at their places
+optimal_regions([inst.getName() for inst in new_insts if inst.getName() not in flops], MEDIAN_PASSES)
 for inst in new_insts:
     if inst.getName() not in flops:
         set_place(inst, place[inst.getName()])

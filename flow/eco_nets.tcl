@@ -18,6 +18,33 @@ proc eco_read_list {path} {
   return [lsearch -all -inline -not -exact $names ""]
 }
 
+# The global router's capacities for the ECO's nets. The released database
+# keeps the route stage's layer adjustments (Metal2 0.65, Metal3 0.40,
+# Metal4 and Metal5 0.15; flow/fastroute.tcl, flow/pre_global_route.tcl),
+# and the incremental router takes them off the tracks that the released
+# wires leave free, so that those wires count twice. In R17 it found no
+# room round the engine registers and sent a 63 um two-pin net over 1.2 mm
+# of wire. The ECO's nets take the free tracks as they are (the placement
+# trials of R18p: 475 mm of global route with 148 nets detoured by over
+# 100 um, against 369 mm and 53). Returns the database's values, which
+# eco_restore_capacities puts back, so that the route stage's sessions run
+# as released.
+proc eco_set_capacities {} {
+  set saved {}
+  foreach layer {Metal2 Metal3 Metal4 Metal5} {
+    set tech_layer [[ord::get_db_tech] findLayer $layer]
+    lappend saved $layer [$tech_layer getLayerAdjustment]
+    set_global_routing_layer_adjustment $layer 0.0
+  }
+  return $saved
+}
+
+proc eco_restore_capacities {saved} {
+  foreach {layer value} $saved {
+    [[ord::get_db_tech] findLayer $layer] setLayerAdjustment $value
+  }
+}
+
 # Connections of a net: instance, pin, master, place and orientation of
 # each pin on it, and its ports. A net whose signature changes is drawn again.
 proc eco_net_signature {net} {

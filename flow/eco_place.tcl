@@ -42,11 +42,10 @@ write_db $::env(RESULTS_DIR)/[file rootname $::env(ECO_OUT)]_placed.odb
 # Incremental global route
 # -----------------------------------------------------------------------------
 
-# Trunks on Metal4 and Metal5, and the router's own capacities, as in the
-# repair rounds (flow/eco.tcl). With the global route stage's adjustments
-# (Metal2 0.65, Metal3 0.40) the incremental route of the patch's 1,784 nets
-# still had not converged after ten minutes.
+# Trunks on Metal4 and Metal5, and the free tracks as they are
+# (eco_set_capacities in flow/eco_nets.tcl).
 mfg_set_trunk_routing_layers
+set capacities [eco_set_capacities]
 
 global_route -start_incremental
 set rules [eco_remake_nets $eco_nets]
@@ -55,5 +54,6 @@ set rules [eco_remake_nets $eco_nets]
 # patch's long nets, and the detailed router clears a few hundred overflows.
 global_route -end_incremental -congestion_iterations 10 -allow_congestion -verbose
 eco_restore_rules $rules
+eco_restore_capacities $capacities
 
 write_db $::env(RESULTS_DIR)/$::env(ECO_OUT)

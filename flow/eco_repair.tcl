@@ -373,10 +373,12 @@ set changed [eco_changed_nets $before]
 set handle [open $::env(RESULTS_DIR)/[file rootname $::env(ECO_OUT)]_nets.txt w]
 puts $handle [join $changed "\n"]
 close $handle
+set capacities [eco_set_capacities]
 global_route -start_incremental
 set rules [eco_remake_nets $changed]
 global_route -end_incremental -congestion_iterations 10 -allow_congestion -verbose
 eco_restore_rules $rules
+eco_restore_capacities $capacities
 
 # Detailed routing, antenna repair and fill follow in the route stage's own
 # sessions (flow/detail_route.tcl).
