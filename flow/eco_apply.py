@@ -22,6 +22,7 @@ MACRO_HALO_UM = 10.0
 LEAF_REACH_UM = 60.0
 LEAF_SEARCH_UM = 400.0
 LEAF_BOX_UM = 400.0
+FLOP_GAPS = 12
 SCAN_REACH_UM = 400.0
 MEDIAN_PASSES = 30
 
@@ -432,38 +433,120 @@ def half_perimeter(points):
             + max(p[1] for p in points) - min(p[1] for p in points))
 
 
+# Free gaps in the rows of the released placement, for the new flops. A
+# flop takes an exact place: one site clear of its neighbours on each side,
+# and clear of the macros' halo and the placement blockages. In the placement
+# trials of R18p the detailed placer moved engine 0's new flops 166 to 414 um
+# from their bins, since no gap for a flop lay near them, and the leaves that
+# had been chosen for the bins then spanned up to 607 um.
+site_width = min(row.getSite().getWidth() for row in block.getRows())
+row_height = min(row.getSite().getHeight() for row in block.getRows())
+gaps = defaultdict(list)
+blocked = defaultdict(list)
+for row in block.getRows():
+    x0, y0 = row.getOrigin()
+    gaps[y0].append([x0, x0 + row.getSiteCount() * site_width, x0, row.getOrient()])
+for inst in block.getInsts():
+    master = inst.getMaster()
+    if inst.getName() in new_names or master.getName().startswith("sg13g2_fill") or not inst.isPlaced():
+        continue
+    box = inst.getBBox()
+    grow = halo if master.isBlock() else 0
+    blocked_box = (box.xMin() - grow, box.yMin() - grow, box.xMax() + grow, box.yMax() + grow)
+    for y in gaps:
+        if blocked_box[1] < y + row_height and blocked_box[3] > y:
+            blocked[y].append(blocked_box[0::2])
+for blockage in block.getBlockages():
+    box = blockage.getBBox()
+    for y in gaps:
+        if box.yMin() < y + row_height and box.yMax() > y:
+            blocked[y].append((box.xMin(), box.xMax()))
+free = defaultdict(list)
+for y, spans in gaps.items():
+    for x_lo, x_hi, origin, orient in spans:
+        cursor = x_lo
+        for b_lo, b_hi in sorted(blocked[y]) + [(x_hi, x_hi)]:
+            if b_hi <= cursor:
+                continue
+            if min(b_lo, x_hi) > cursor:
+                free[y].append([cursor, min(b_lo, x_hi), origin, orient])
+            cursor = max(cursor, b_hi)
+            if cursor >= x_hi:
+                break
+free_rows = sorted(free)
+
+
+def nearest_gaps(xy, width, count):
+    """The COUNT nearest places for a cell of WIDTH, as (cost, x, y, row, gap)."""
+    found = []
+    for y in free_rows:
+        dy = abs(y + row_height / 2 - xy[1])
+        if len(found) >= count and dy > found[-1][0]:
+            continue
+        for gap in free[y]:
+            lo, hi, origin = gap[0] + site_width, gap[1] - site_width - width, gap[2]
+            if hi < lo:
+                continue
+            x = min(max(xy[0] - width / 2, lo), hi)
+            x = origin + int(round((x - origin) / site_width)) * site_width
+            if x < lo:
+                x += site_width
+            if x > hi:
+                x -= site_width
+            if x < lo:
+                continue
+            found.append((abs(x + width / 2 - xy[0]) + dy, x, y, gap))
+        found.sort(key=lambda f: f[0])
+        del found[count:]
+    return found
+
+
+def take_gap(inst, x, y, gap):
+    width = inst.getMaster().getWidth()
+    lo, hi, origin, orient = gap
+    row = free[y]
+    row.remove(gap)
+    if x - lo > 0:
+        row.append([lo, x, origin, orient])
+    if hi - (x + width) > 0:
+        row.append([x + width, hi, origin, orient])
+    inst.setOrient(orient)
+    inst.setLocation(x, y)
+    inst.setPlacementStatus("PLACED")
+    place[inst.getName()] = (x + width / 2, y + row_height / 2)
+
+
+# Each new flop then weighs the FLOP_GAPS free places nearest its logic with
+# each leaf of its kind with room within LEAF_SEARCH_UM of the place: it
+# takes the pair of least distance from its logic plus growth of the leaf's
+# box, among those whose box stays within LEAF_BOX_UM, or else the pair
+# whose box is least.
+flop_width = db.findMaster(SCAN_FLOP).getWidth()
 for inst, register in registers:
     if not register["new"]:
         continue
     xy = place[inst.getName()]
-    candidates = sorted(matching_leaves(inst, register["clock"]), key=lambda n: distance(net_anchor(n), xy))
+    leaves_of_kind = [net for net in matching_leaves(inst, register["clock"])
+                      if len(loads(net)) + taken[net.getName()] < FANOUT_LIMIT]
     choices = []
-    for net in candidates:
-        if distance(net_anchor(net), xy) > LEAF_SEARCH_UM * dbu:
-            break
-        if len(loads(net)) + taken[net.getName()] < FANOUT_LIMIT:
-            sinks = [it for it in net.getITerms() if it.getMTerm().getName() == "CLK"]
-            centre = (sum(pin_xy(it)[0] for it in sinks) / len(sinks),
-                      sum(pin_xy(it)[1] for it in sinks) / len(sinks))
-            # from the leaf's sinks at most FLOP_LEAF_UM towards its logic
-            reach = distance(centre, xy)
-            step = min(1.0, FLOP_LEAF_UM * dbu / reach) if reach > 0 else 0.0
-            target = (centre[0] + (xy[0] - centre[0]) * step, centre[1] + (xy[1] - centre[1]) * step)
-            pins = [pin_xy(it) for it in net.getITerms() if not is_diode(it.getInst())]
-            box = half_perimeter(pins + leaf_flops[net.getName()] + [target])
-            choices.append((box, net, target))
-            if box <= LEAF_BOX_UM * dbu:
-                break
-    if choices:
-        # the nearest leaf whose box stays within LEAF_BOX_UM, or else the
-        # one whose box grows least
-        fits = [c for c in choices if c[0] <= LEAF_BOX_UM * dbu]
-        box, net, target = fits[0] if fits else min(choices, key=lambda c: c[0])
-        report["flops on a leaf over its box limit"] += not fits
-        taken[net.getName()] += 1
-        reserved[inst.getName()] = net
-        leaf_flops[net.getName()].append(target)
-        place[inst.getName()] = target
+    for cost, x, y, gap in nearest_gaps(xy, flop_width, FLOP_GAPS):
+        spot = (x + flop_width / 2, y + row_height / 2)
+        for net in leaves_of_kind:
+            if distance(net_anchor(net), spot) > LEAF_SEARCH_UM * dbu:
+                continue
+            pins = [pin_xy(it) for it in net.getITerms() if not is_diode(it.getInst())] + leaf_flops[net.getName()]
+            box = half_perimeter(pins + [spot])
+            choices.append((cost + box - half_perimeter(pins), box, net, x, y, gap, spot))
+    if not choices:
+        continue
+    fits = [c for c in choices if c[1] <= LEAF_BOX_UM * dbu]
+    _, box, net, x, y, gap, spot = min(fits, key=lambda c: c[0]) if fits else min(choices, key=lambda c: c[1])
+    report["flops on a leaf over its box limit"] += not fits
+    taken[net.getName()] += 1
+    reserved[inst.getName()] = net
+    leaf_flops[net.getName()].append(spot)
+    take_gap(inst, x, y, gap)
+    report["flops in a free gap"] += 1
 
 # The flops take their places first: from the leaf's sinks at most
 # FLOP_LEAF_UM on the way to their logic, then in the nearest bin under
@@ -485,8 +568,11 @@ for inst, register in registers:
 # to -6.3 ns (total -164 to -85 ns), against their optimal regions before the
 # flops moved.
 for inst, register in registers:
-    if register["new"]:
+    if register["new"] and inst.getName() not in reserved:
         set_place(inst, place[inst.getName()], FLOP_BIN_TARGET, FLOP_RINGS)
+    elif register["new"]:
+        box = inst.getBBox()
+        occupy((box.xMin(), box.yMin(), box.xMax(), box.yMax()))
 flops = {inst.getName() for inst, register in registers if register["new"]}
 # the gates' optimal regions again, with the flops at their places
 optimal_regions([inst.getName() for inst in new_insts if inst.getName() not in flops], MEDIAN_PASSES)
