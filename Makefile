@@ -105,17 +105,23 @@ SIGNOFF_SPEF   = $(SIGNOFF_OUT)/parasitics
 
 # Rebuilds release 1.0's layout, runs the sign-off command, writes the views
 # from its extraction and runs the project's own checks; then the same for
-# release 1.1, the ECO on that layout. Every part runs, and the target fails
-# at the end if any part failed.
+# release 1.1, the ECO on that layout. The ECO's layout reads only release
+# 1.0's final database, so it runs beside release 1.0's sign-off, views and
+# own checks, with its output in $(BUILD)/eco-layout.log, shown when it
+# ends. Every part runs, and the target fails at the end if any part failed.
 signoff: final
-	@status=0; \
+	@status=0; rm -f $(BUILD)/eco-layout.status; \
+	( $(MAKE) --no-print-directory eco-layout > $(BUILD)/eco-layout.log 2>&1; \
+	  echo $$? > $(BUILD)/eco-layout.status ) & eco=$$!; \
 	$(MAKE) --no-print-directory signoff-run || status=1; \
 	$(MAKE) --no-print-directory views \
 	  VIEWS_SPEF_slow=$(SIGNOFF_SPEF)/slow_1p08V_125C.spef \
 	  VIEWS_SPEF_fast=$(SIGNOFF_SPEF)/fast_1p32V_m40C.spef \
 	  VIEWS_SPEF_typ=$(SIGNOFF_SPEF)/typ_1p20V_25C.spef || status=1; \
 	$(MAKE) --no-print-directory own-final || status=1; \
-	$(MAKE) --no-print-directory eco-layout || status=1; \
+	wait $$eco; cat $(BUILD)/eco-layout.log; \
+	if [ "$$(cat $(BUILD)/eco-layout.status 2>/dev/null)" != 0 ]; then \
+	  echo "signoff: the ECO's layout failed"; status=1; fi; \
 	$(MAKE) --no-print-directory signoff-eco-run || status=1; \
 	$(MAKE) --no-print-directory views-eco || status=1; \
 	$(MAKE) --no-print-directory own-eco || status=1; \

@@ -320,6 +320,14 @@ foreach inst [$block getInsts] {
   }
 }
 puts "eco_repair: $restored released cells put back to their released size"
+# A released cell that the repair had sized up to drive a new connection
+# breaks its limit again at its released size (R18b, round 1: a nor4_1 with
+# 370 um to its new load, 2.70 ns against 2.51): the pins over a limit now
+# get their buffer.
+if {$mode ne "hold" && $restored > 0} {
+  eco_report "after the released sizes came back"
+  eco_fix_electrical
+}
 
 # Only the round's new cells and the ECO cells that it resized move.
 set movable [dict create]
