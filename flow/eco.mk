@@ -102,6 +102,15 @@ eco-layout-run:
 	test -s $(ECO_RESULTS)/5_1_eco_grt.odb
 	$(ECO_FLOW_MAKE) eco-route FLOW_VARIANT=eco ECO_ROUTE_IN=5_1_eco_grt.odb ECO_ROUTE_OUT=5_2_eco_route.odb
 	test -s $(ECO_RESULTS)/5_2_eco_route.odb
+	$(MAKE) --no-print-directory -f $(ECO_FLOW)/eco.mk eco-repair-run BUILD=$(BUILD) NUM_CORES=$(NUM_CORES)
+
+# The repair rounds, finish and GDS on the routed patch (5_2_eco_route.odb),
+# which a trial of the repair alone may start from
+.PHONY: eco-repair-run
+eco-repair-run:
+	rm -f $(ECO_RESULTS)/5_3_* $(ECO_RESULTS)/5_4_* $(ECO_RESULTS)/5_5_* $(ECO_RESULTS)/5_6_* \
+	  $(ECO_RESULTS)/5_route.* $(ECO_RESULTS)/6_* $(ECO_RESULTS)/eco_repair_cells.txt
+	test -s $(ECO_RESULTS)/5_2_eco_route.odb
 	$(call eco_repair,5_2_eco_route,5_3_eco_timing,constraints/dpll_array.sdc,timing)
 	$(call eco_repair,5_3_eco_timing,5_4_eco_timing2,constraints/dpll_array.sdc,timing)
 	$(call eco_repair,5_4_eco_timing2,5_5_eco_shift,constraints/shift.sdc,hold)

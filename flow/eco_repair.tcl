@@ -328,6 +328,14 @@ if {$mode ne "hold" && $restored > 0} {
   eco_report "after the released sizes came back"
   eco_fix_electrical
 }
+# The setup repair's gains on released cells go when those cells come back
+# to their released size (R18b, round 2: -0.041 ns in the repair, -0.48 ns
+# after the sizes came back). A second setup pass may only buffer and split
+# loads, on the ECO's nets, so that no released cell changes.
+if {$mode eq "timing" && $restored > 0} {
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence "buffer,split" -verbose
+  eco_report "after the second setup pass (buffers and split loads only)"
+}
 
 # Only the round's new cells and the ECO cells that it resized move.
 set movable [dict create]
