@@ -163,21 +163,33 @@ on that build's ``6_final.odb``. Its steps are listed below.
    to the proved cut points, and released gates left without a load are
    removed. Registers keep their names.
 #. ``flow/eco_apply.py`` edits the released database. New gates start at
-   the mean of their connections and go to the nearest 20 um bin whose cell
-   area stays under 55% with them. New flops are scan flops: each takes the
-   nearest scan-enable net with room, and is cut into the nearest scan link
+   the mean of their connections and move into the optimal region of their
+   nets (on each axis the median of the edges of each net's box without
+   the gate), then go to the nearest 20 um bin whose cell area stays under
+   55% with them. New flops are scan flops: each takes the nearest
+   scan-enable net with room, and is cut into the nearest scan link
    between two ``clk`` flops that does not leave a synchronizer's first
    stage. Each new flop joins a leaf of its engine below the same clock
    gate as in the resynthesized netlist (all of this change's flops are
-   ungated): the nearest one with room within 400 um of its connections.
-   The flops are placed first, beside their leaf's sinks, in the nearest
-   bin under 85%, so that the leaf's wire stays short and no trunk
-   changes. Only a flop without such a leaf gets a copy of a leaf buffer on
-   a branch with room. A net over the fanout limit of 8 hands groups of the
-   patch's loads to buffers.
+   ungated), and is placed first, in an exact free gap of the rows (a site
+   clear on each side, off the macros' halo and the blockages): of the 12
+   gaps nearest its logic and the leaves of its kind with room within
+   400 um of each, it takes the pair of least distance from its logic plus
+   growth of the leaf's pins' box, among those whose box stays within
+   400 um. So the leaf's wire stays short and no trunk changes. Only a flop
+   without such a leaf gets a copy of a leaf buffer on a branch with room.
+   The gates then take their optimal regions again, with the flops in
+   place. A net over the fanout limit of 8 hands groups of the patch's
+   loads to buffers.
 #. ``flow/eco_place.tcl`` legalizes the new cells with every released cell
    locked, under the placement padding, and routes the changed nets with
-   the incremental global router, in ten congestion rounds.
+   the incremental global router, in ten congestion rounds. The released
+   database keeps the route stage's layer adjustments, which the
+   incremental router would take off the tracks that the released wires
+   leave free, counting those wires twice; the ECO's global routes (here
+   and in the repair rounds) run with the adjustments at zero, and the
+   database's values are put back after them (``eco_set_capacities`` in
+   ``flow/eco_nets.tcl``).
 #. The route stage's own sessions (``flow/detail_route.tcl``) route the
    trunks with their ladders, the other nets beside the fixed trunks, the
    antenna rounds and the fill.
@@ -191,7 +203,10 @@ on that build's ``6_final.odb``. Its steps are listed below.
    split. A released cell that only drives an ECO net is dont-touch and is
    buffered, never resized. A released load of an ECO net has to stay free
    (the resizer cannot buffer a net in front of a dont-touch load), and
-   goes back to its released size after the repair. Pin swapping, cloning
+   goes back to its released size after the repair; a pin that then breaks
+   its limit gets a buffer, and a second setup pass may only buffer and
+   split loads on the ECO's nets, to win back what the released sizes gave
+   up. Pin swapping, cloning
    and buffer removal are off. Hold is repaired to 0.01 ns, under the
    release's own +0.026 ns, so that released endpoints that meet their
    checks are left alone. What the resizer leaves over a limit on the
@@ -212,10 +227,13 @@ The first complete trial of this ECO (run R16, ``runs/r16_eco_trials.rst``)
 left the released layout frozen and the function equivalent, but missed
 setup by 12.457 ns and slew on the patch's own long nets. With the flop
 rule and the repair rounds above, run R17 (``runs/r17_eco_repair.rst``)
-kept the layout frozen and came to -2.691 ns, 7 pins over their slew or
-capacitance limit and 3 new flops' clock pins over 150 ps. The incremental
-global router counts the released wiring as used capacity and routes ECO
-nets round the engine registers, up to 1.5 mm out of their way, and every
-repair round's new nets meet the same detours, so each round gains less on
-the extraction than on its own estimate. Those misses stand in
+came to -2.691 ns, 7 pins over their slew or capacitance limit and 3 new
+flops' clock pins over 150 ps: its incremental global routes had counted
+the released wires twice, through the layer adjustments kept in the
+released database, and sent ECO nets round the engine registers. Routed on
+the free tracks as they are, with the gates in their optimal regions and
+the flops in exact gaps, run R18d (``runs/r18_eco_capacity.rst``) met the
+electrical limits and clock-pin slew and came to -0.423 ns; its second
+repair round stopped on a crash of the resizer, and one Metal5 short at an
+SRAM's edge fails routing and LVS. Those misses stand in
 ``signoff/pending``.

@@ -170,7 +170,7 @@ E-2    serious   A repair round legalizes with no cell locked and may split     
                  leaves, so released cells move.                                  repair round of its own runs only if a miss calls for it, with
                                                                                   every released cell locked, the clock nets dont-touch and
                                                                                   released cells put back to their size (``flow/eco_repair.tcl``;
-                                                                                  run R17: 0 cells moved or resized).
+                                                                                  runs R17 and R18d: 0 cells moved or resized).
 E-3    serious   The ECO configuration needs a locked limits file of its own      ``signoff/dpll_array_eco.limits.toml`` is copied from the lock.       signoff lock
                  name.
 E-4    serious   The router also moves neighbours and trunks, so a nets_rerouted  The goal is set from a trial route of the ECO on the released         signoff goals (nets_rerouted)

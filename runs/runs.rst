@@ -51,6 +51,8 @@ R16   3        ECO, sign-off    -12.457     -278.1     -0.109  0         0      
 R17b  3        ECO repair rd 1  -22.581     -338.9     \-      0         0      \-           \-
 R17d  3        ECO repair rd 1  -19.572     -438.1     \-      0         0      \-           \-
 R17   3        ECO, sign-off    -2.691      -27.26     +0.021  0         0      60,283       \-
+R18b  3        ECO, part s-o    -0.964      -7.006     +0.022  0         \-     60,121       \-
+R18d  3        ECO, sign-off    -0.423      -1.981     +0.022  0         1      60,157       \-
 ====  =======  ===============  ==========  =========  ======  ========  =====  ===========  ==============
 
 R03 ran at commit 2334b61. Area is the placed design area that the flow
@@ -113,6 +115,14 @@ ECO with repair rounds of its own, with R17's layout in
 ``r17_eco_routed.png``. R17b's figures are its first repair round's timing
 of sign-off's extraction of the routed patch, R17d's are sign-off's on that
 routed patch, and R17's are sign-off's on its final database.
+
+``r18_eco_capacity.rst`` (R18p, R18 and R18b to R18d) records the ECO
+routed on the free tracks as they are, with R18d's layout in
+``r18_eco_routed.png`` and its sign-off excerpts in ``r18d_excerpts.txt``.
+R18b's figures are a partial sign-off's (parasitics, slack, electrical,
+clocks and frozen) on its final database; R18d's are sign-off's, whose DRC
+passed, and its DRC column counts the one short that routing and LVS
+found.
 
 The RTL of release 1.0 is frozen from commit 4d4fe5d. Later RTL changes need
 a reason from a report, a review or a failing test; release 1.1 changes it

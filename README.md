@@ -29,15 +29,19 @@ LOCK_LOST at engine offset 0x034, IRQ_MASK bit 4 and a revision field in
 CONFIG, `doc/interface.rst` section 3.7) as a functional ECO on release
 1.0's layout (`make eco-layout`, `doc/closure.rst` section 5), judged by
 `signoff/dpll_array_eco.toml` with the same limits and a frozen layout.
-Release 1.1 is not signed off. Its latest trial, run R17
-(`runs/r17_eco_repair.rst`), placed the new flops near their leaves and ran
-two repair rounds of the ECO's own on sign-off's extraction. Sign-off of
-its layout passed equivalence, gate simulation, the frozen layout (no
-released cell moved or resized), LVS, DRC (the kit's deck with its extra rules) and routing, and missed
-setup by 2.691 ns on 44 endpoints (R16, with no repair, missed by
-12.457 ns), slew or capacitance on 7 pins and clock-pin slew on 3 new
-flops (`signoff/pending`). The cause is the incremental global route's
-detours round the released wiring, which each repair round meets again.
+Release 1.1 is not signed off. Its latest trial, run R18d
+(`runs/r18_eco_capacity.rst`), routed the patch on the free tracks as they
+are (the released database's layer adjustments had been counted against
+them), placed the new cells in their nets' optimal regions and the new
+flops in exact free gaps beside compact leaves, and ran the ECO's repair
+rounds with a second setup pass of buffers and split loads only. Sign-off of its layout
+passed equivalence, gate simulation, the frozen layout (no released cell
+moved or resized), electrical limits, clock-pin slew and hold, and missed
+setup by 0.423 ns on 10 endpoints (R17: 2.691 ns on 44; R16: 12.457 ns),
+with one Metal5 short that fails routing and LVS (`signoff/pending`). Its
+second repair round stopped on a crash of the resizer, and the short lies
+on a reserved Metal5 track at an SRAM's edge, where the ECO's routes now
+take Metal5 at its full capacity.
 Release 1.0 stays the released base.
 
 R15's final database equals, byte for byte, that of R14 (commit e2a41c5,
@@ -140,9 +144,10 @@ checks into `build/`. Its run time depends on the machine: 187 minutes on
 b90bc6f with the locked folder beside it (DRC 4,559 s), which gave SIGNOFF
 PASS with every figure of the table above equal. From the commits that
 carry release 1.1 on, `make signoff` goes on to build and judge the ECO on
-the rebuilt layout; the ECO layout of R17, with its repair rounds, took
-150 minutes on 8 threads (beside another trial on 6), and its sign-off run
-54 minutes more. The chip-level notes are in
+the rebuilt layout, with the ECO's layout beside release 1.0's sign-off.
+The ECO layout took 150 minutes on 8 threads in R17 and 176 minutes on 7
+in R18b (each beside other runs), and the ECO's sign-off run 54 minutes
+(R17) and 64 minutes (R18d, DRC 3,799 s) more. The chip-level notes are in
 `doc/integration.rst`.
 
 The outline is fixed at RTL freeze: a die of 1995.84 x 1330.56 um (core
@@ -162,32 +167,34 @@ Release 1.1 is release 1.0 with the lock-loss interrupt of
 `doc/interface.rst` section 3.7, built as an ECO on 1.0's final database
 (`doc/closure.rst` section 5, `doc/integration.rst` section 10 for the
 firmware). It is not signed off and has no release commit yet. Its trials
-R16 (commit fff5d10, no repair round) and R17 (the scripts of commit
-caf3e7b, with the ECO's repair rounds) stand beside release 1.0 below; the
-figures are sign-off's on each trial's final database, or the project's
-own checks where the row says so.
+R16 (commit fff5d10, no repair round), R17 (the scripts of commit caf3e7b,
+with the ECO's repair rounds) and R18d (the scripts of commit b2623be on
+R18c's routed patch, its second repair round lost to a crash of the
+resizer) stand beside release 1.0 below; the figures are sign-off's on each
+trial's final database, or the project's own checks where the row says so.
 
-| Figure | 1.0 (R15) | 1.1 trial R16 | 1.1 trial R17 |
-|---|---|---|---|
-| Verdict | SIGNOFF PASS | SIGNOFF FAIL | SIGNOFF FAIL |
-| Setup, slow corner | +0.056 ns | -12.457 ns, 223 endpoints | -2.691 ns, 44 endpoints |
-| Hold, fast corner | +0.026 ns | -0.109 ns, 3 scan pins of new flops | +0.021 ns |
-| Electrical | met | 175 pins over slew, 30 over capacitance | 6 pins over slew, 1 over capacitance |
-| Clock-pin slew | 81 ps | 175 ps on one new flop | 173.75 ps on 3 new flops |
-| DRC (with the kit's extra rules), LVS | clean | clean | clean |
-| Power (typical, workload), IR drop | 48.6 mW, 0.26% | 49.1 mW, 0.27% (renamed copy) | 49.0 mW, 0.26% |
-| Cells placed | 59,703 | 60,108 (531 added, 167 removed, none moved) | 60,283 (747 added, 167 removed, none moved or resized) |
-| Nets rerouted | \- | 1,904 | 2,379 |
-| Core skew, slow (`make skew`) | 0.487 ns | 0.533 ns | 0.587 ns |
-| Manufacturability a, b, c (own) | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 |
-| Scan chains (own) | 813 to 814 flops | 813 to 836 flops, 2.83% apart | 813 to 830 flops, 2.09% apart |
-| Bench, coverage, mutants | pass, 99.7% / 99.2%, 29 of 30 and 19 of 20 | pass, 99.7% / 99.2%, 28 of 30 and 20 of 20 | pass, 99.7% / 99.2%, 28 of 30 and 20 of 20 |
+| Figure | 1.0 (R15) | 1.1 trial R16 | 1.1 trial R17 | 1.1 trial R18d |
+|---|---|---|---|---|
+| Verdict | SIGNOFF PASS | SIGNOFF FAIL | SIGNOFF FAIL | SIGNOFF FAIL |
+| Setup, slow corner | +0.056 ns | -12.457 ns, 223 endpoints | -2.691 ns, 44 endpoints | -0.423 ns, 10 endpoints |
+| Hold, fast corner | +0.026 ns | -0.109 ns, 3 scan pins of new flops | +0.021 ns | +0.022 ns |
+| Electrical | met | 175 pins over slew, 30 over capacitance | 6 pins over slew, 1 over capacitance | met |
+| Clock-pin slew | 81 ps | 175 ps on one new flop | 173.75 ps on 3 new flops | met |
+| Routing, LVS | clean | clean | clean | one Metal5 short |
+| DRC (with the kit's extra rules) | clean | clean | clean | clean |
+| Power (typical, workload), IR drop | 48.6 mW, 0.26% | 49.1 mW, 0.27% (renamed copy) | 49.0 mW, 0.26% | 48.9 mW, 0.26% |
+| Cells placed | 59,703 | 60,108 (531 added, 167 removed, none moved) | 60,283 (747 added, 167 removed, none moved or resized) | 60,157 (587 added, 167 removed, none moved or resized) |
+| Nets rerouted | \- | 1,904 | 2,379 | 2,103 |
+| Core skew, slow (`make skew`) | 0.487 ns | 0.533 ns | 0.587 ns | 0.497 ns |
+| Manufacturability a, b, c (own) | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | 0, 0, 1 (the short's wire on a reserved track) |
+| Scan chains (own) | 813 to 814 flops | 813 to 836 flops, 2.83% apart | 813 to 830 flops, 2.09% apart | 813 to 832 flops, 2.34% apart |
+| Bench, coverage, mutants | pass, 99.7% / 99.2%, 29 of 30 and 19 of 20 | pass, 99.7% / 99.2%, 28 of 30 and 20 of 20 | pass, 99.7% / 99.2%, 28 of 30 and 20 of 20 | pass, 99.7% / 99.2%, 28 of 30 and 20 of 20 |
 
-What is open is listed in `signoff/pending` and `runs/r17_eco_repair.rst`
-section 4: setup, slew and clock-pin slew on the ECO's own nets and flops,
-after two complete attempts (R16, R17) and a third stopped in its first
-repair round (R17d); and no `make signoff` of 1.0 and the ECO together has
-run.
+What is open is listed in `signoff/pending` and `runs/r18_eco_capacity.rst`
+section 5: setup on the ECO's lock-loss logic, where the second repair
+round did not run, and one Metal5 short, after three attempts (R16, R17 and
+R18, whose complete trials were R18b and R18d); and no `make signoff` of
+1.0 and the ECO together has run.
 
 ## Layout of the repository
 
@@ -232,6 +239,7 @@ Python module (`$PYTHON_EXE`), Python 3, and the IHP SG13G2 kit in
 | `make eco-sources` | the RTL and testbench of release 1.1: `eco/*.patch` applied to a copy in `build/eco/src` |
 | `make eco-bench`, `make eco-function` | the bench, and bench with coverage and mutants, under `signoff/dpll_array_eco.toml` |
 | `make eco-layout` | release 1.1's ECO on the released layout: resynthesis, netlist patch, placement, routing and GDS in `build/flow/results/.../eco` |
+| `make eco-repair-run` | the ECO's repair rounds, finish and GDS again, from its routed patch `5_2_eco_route.odb` |
 | `make views-eco`, `make own-eco` | the hand-off views and the own checks of the ECO's final layout |
 | `make fourstate-eco` | the four-state check on the patched RTL |
 | `make fourstate` | four-state Icarus check that no control output is unknown after reset |
