@@ -44,6 +44,7 @@ ECO_LAYOUT_INPUTS = $(ECO_BASE)/6_final.odb $(ECO_BASE)/6_final.v $(ECO_RESULTS)
                     scripts/eco_patch.py $(ECO_FLOW)/eco_apply.py $(ECO_FLOW)/eco_place.tcl \
                     $(ECO_FLOW)/detail_route.tcl $(ECO_FLOW)/trunk_ladder.tcl $(ECO_FLOW)/trunk_guard.py \
                     $(ECO_FLOW)/eco_nets.tcl $(ECO_FLOW)/eco_repair.tcl $(ECO_FLOW)/eco.mk \
+                    $(ECO_FLOW)/eco_route_fix.tcl scripts/route_violations.py \
                     constraints/dpll_array.sdc constraints/shift.sdc
 
 eco-layout: eco-synth
@@ -56,6 +57,34 @@ eco-layout: eco-synth
 	  $(MAKE) --no-print-directory -f $(ECO_FLOW)/eco.mk eco-layout-run BUILD=$(BUILD) NUM_CORES=$(NUM_CORES) && \
 	  echo $$key > $(ECO_STAMPS)/layout.key; \
 	fi
+
+# The route stage's sessions on an ECO global route, then up to
+# ECO_FIX_PASSES rip-ups of the nets that the detailed router left in
+# violation (flow/eco_route_fix.tcl), each routed again by the same
+# sessions. The route fails if a violation is left: the router's own passes
+# end with them in its report and the stage would go on.
+# $(call eco_route,global route,output stage)
+ECO_REPORTS    = $(ECO_WORK_DIR)/reports/ihp-sg13g2/dpll_array/eco
+ECO_FIX_PASSES ?= 2
+define eco_route
+	rm -f $(ECO_REPORTS)/$(2)_drc.rpt
+	$(ECO_FLOW_MAKE) eco-route FLOW_VARIANT=eco ECO_ROUTE_IN=$(1) ECO_ROUTE_OUT=$(2).odb
+	test -s $(ECO_RESULTS)/$(2).odb
+	for pass in $$(seq 1 $(ECO_FIX_PASSES)); do \
+	  $(PYTHON) scripts/route_violations.py $(ECO_REPORTS)/$(2)_drc.rpt \
+	    --nets $(ECO_RESULTS)/$(2)_fix$$pass.txt || exit 1; \
+	  [ -s $(ECO_RESULTS)/$(2)_fix$$pass.txt ] || break; \
+	  cp $(ECO_REPORTS)/$(2)_drc.rpt $(ECO_REPORTS)/$(2)_fix$${pass}_drc.rpt; \
+	  ECO_IN=$(2).odb ECO_OUT=$(2)_fix$${pass}_grt.odb \
+	    ECO_FIX_NETS=$(abspath $(ECO_RESULTS))/$(2)_fix$$pass.txt \
+	    $(ECO_ORFS) run RUN_SCRIPT=$(abspath $(ECO_FLOW)/eco_route_fix.tcl) \
+	    RUN_LOG_NAME_STEM=$(2)_fix$$pass || exit 1; \
+	  test -s $(ECO_RESULTS)/$(2)_fix$${pass}_grt.odb || exit 1; \
+	  $(ECO_FLOW_MAKE) eco-route FLOW_VARIANT=eco ECO_ROUTE_IN=$(2)_fix$${pass}_grt.odb \
+	    ECO_ROUTE_OUT=$(2).odb || exit 1; \
+	done
+	$(PYTHON) scripts/route_violations.py $(ECO_REPORTS)/$(2)_drc.rpt --check
+endef
 
 # A repair round of the ECO's own (flow/eco_repair.tcl), timed on the
 # sign-off command's extraction of the database that it starts from, with
@@ -73,11 +102,18 @@ define eco_repair
 	  ECO_CELLS=$(abspath $(ECO_RESULTS))/eco_cells.txt ECO_NETS=$(abspath $(ECO_RESULTS))/eco_nets.txt \
 	  ECO_REPAIR_CELLS=$(abspath $(ECO_RESULTS))/eco_repair_cells.txt \
 	  $(ECO_REPAIR_RUN) RUN_LOG_NAME_STEM=$(2)
+	$(if $(filter check,$(4)),,if [ ! -s $(ECO_RESULTS)/$(2)_grt.odb ]; then \
+	  cp $(ECO_RESULTS)/$(1).odb $(ECO_RESULTS)/$(2).odb; fi)
 	$(if $(filter check,$(4)),,if [ -s $(ECO_RESULTS)/$(2)_grt.odb ]; then \
-	  $(ECO_FLOW_MAKE) eco-route FLOW_VARIANT=eco ECO_ROUTE_IN=$(2)_grt.odb ECO_ROUTE_OUT=$(2).odb; \
-	else cp $(ECO_RESULTS)/$(1).odb $(ECO_RESULTS)/$(2).odb; fi)
+	  $(MAKE) --no-print-directory -f $(ECO_FLOW)/eco.mk eco-route-checked BUILD=$(BUILD) \
+	    NUM_CORES=$(NUM_CORES) ECO_ROUTE_IN=$(2)_grt.odb ECO_ROUTE_STAGE=$(2); fi)
 	$(if $(filter check,$(4)),,test -s $(ECO_RESULTS)/$(2).odb)
 endef
+
+# one checked ECO route, for the repair rounds
+.PHONY: eco-route-checked
+eco-route-checked:
+	$(call eco_route,$(ECO_ROUTE_IN),$(ECO_ROUTE_STAGE))
 
 # Hold is repaired to a margin under the release's own hold slack at the
 # fast corner (+0.026 ns in run R15), so that no released endpoint that
@@ -100,8 +136,7 @@ eco-layout-run:
 	  ECO_CELLS=$(abspath $(ECO_RESULTS))/eco_cells.txt ECO_NETS=$(abspath $(ECO_RESULTS))/eco_nets.txt \
 	  $(ECO_ORFS) run RUN_SCRIPT=$(abspath $(ECO_FLOW)/eco_place.tcl) RUN_LOG_NAME_STEM=5_1_eco_place
 	test -s $(ECO_RESULTS)/5_1_eco_grt.odb
-	$(ECO_FLOW_MAKE) eco-route FLOW_VARIANT=eco ECO_ROUTE_IN=5_1_eco_grt.odb ECO_ROUTE_OUT=5_2_eco_route.odb
-	test -s $(ECO_RESULTS)/5_2_eco_route.odb
+	$(call eco_route,5_1_eco_grt.odb,5_2_eco_route)
 	$(MAKE) --no-print-directory -f $(ECO_FLOW)/eco.mk eco-repair-run BUILD=$(BUILD) NUM_CORES=$(NUM_CORES)
 
 # The repair rounds, finish and GDS on the routed patch (5_2_eco_route.odb),
@@ -109,13 +144,15 @@ eco-layout-run:
 .PHONY: eco-repair-run
 eco-repair-run:
 	rm -f $(ECO_RESULTS)/5_3_* $(ECO_RESULTS)/5_4_* $(ECO_RESULTS)/5_5_* $(ECO_RESULTS)/5_6_* \
+	  $(ECO_RESULTS)/5_7_* \
 	  $(ECO_RESULTS)/5_route.* $(ECO_RESULTS)/6_* $(ECO_RESULTS)/eco_repair_cells.txt
 	test -s $(ECO_RESULTS)/5_2_eco_route.odb
 	$(call eco_repair,5_2_eco_route,5_3_eco_timing,constraints/dpll_array.sdc,timing)
 	$(call eco_repair,5_3_eco_timing,5_4_eco_timing2,constraints/dpll_array.sdc,timing)
-	$(call eco_repair,5_4_eco_timing2,5_5_eco_shift,constraints/shift.sdc,hold)
-	$(call eco_repair,5_5_eco_shift,5_6_eco_check,constraints/dpll_array.sdc,check)
-	cp $(ECO_RESULTS)/5_5_eco_shift.odb $(ECO_RESULTS)/5_route.odb
+	$(call eco_repair,5_4_eco_timing2,5_5_eco_timing3,constraints/dpll_array.sdc,timing)
+	$(call eco_repair,5_5_eco_timing3,5_6_eco_shift,constraints/shift.sdc,hold)
+	$(call eco_repair,5_6_eco_shift,5_7_eco_check,constraints/dpll_array.sdc,check)
+	cp $(ECO_RESULTS)/5_6_eco_shift.odb $(ECO_RESULTS)/5_route.odb
 	cp $(ECO_BASE)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
 	$(ECO_ORFS) do-finish
 	$(ECO_ORFS) do-gds

@@ -291,6 +291,19 @@ proc eco_fix_electrical {} {
   return $added
 }
 
+# On a routed layout repair_timing switches the estimate of the nets that
+# it changes to the detailed route (design_is_routed), which this version
+# serves through the global router's route map; after a read_spef no such
+# map exists, and the repair stopped on a segfault at its first move in
+# every trial on the first round's routed layout (R18d's second round:
+# dbInst::swapMaster into GlobalRouter::addDirtyNet on a size-up, and
+# GlobalRouter::getPinGridPositions on a rebuffer). The round times every
+# net on the extraction and each net that it changes from its placement
+# (see above), so the repair keeps the placement estimate.
+rename design_is_routed eco_design_is_routed
+proc design_is_routed {args} {
+  return 0
+}
 set repair_options {-skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose}
 if {$mode eq "hold"} {
   repair_timing -hold -hold_margin $::env(ECO_REPAIR_HOLD_MARGIN) {*}$repair_options
