@@ -7,8 +7,9 @@
 #
 # REPORT is the file that detailed_route -output_drc writes (flow/detail_route.tcl):
 # per violation a "violation type:" line, a "srcs:" line and a "bbox =" line.
-# Prints the count and each violation. --nets writes the signal nets that
-# the violations name, one a line, for flow/eco_route_fix.tcl. --check fails
+# Prints the count and each violation. --nets writes the nets that the
+# violations name, one a line, spelt as in the report and the database
+# (brackets escaped), for flow/eco_route_fix.tcl. --check fails
 # on any violation. A missing report or a line of another form fails, so
 # that a report the parser does not understand is never read as clean.
 
@@ -46,7 +47,7 @@ def parse(path):
         if match and current is not None and "box" not in current:
             for token in match.group(1).split():
                 if token.startswith("net:"):
-                    current["nets"].append(plain(token[4:]))
+                    current["nets"].append(token[4:])
                 elif token == "obstruction:":
                     current["obstruction"] = True
                 elif token.startswith("inst:") or token.startswith("iterm:") or token.startswith("bterm:"):
@@ -78,7 +79,8 @@ def main():
     nets = []
     for violation in violations:
         x0, y0, x1, y1 = violation["box"]
-        sources = list(violation["nets"]) + (["obstruction"] if violation["obstruction"] else [])
+        sources = [plain(net) for net in violation["nets"]]
+        sources += ["obstruction"] if violation["obstruction"] else []
         sources += violation.get("others", [])
         print(f"route_violations: {violation['type']} on {violation['layer']} at "
               f"({x0:.2f}, {y0:.2f})-({x1:.2f}, {y1:.2f}): {' '.join(sources)}")
