@@ -62,6 +62,7 @@ check-negative:
 	bash tests/mfg_negative.sh $(BUILD)/flow/results/ihp-sg13g2/dpll_array/base/3_place.odb $(BUILD)/mfg-negative
 	bash tests/scan_negative.sh $(BUILD)/scan-shift/netlist.v $(BUILD)/scan-shift/scan_chains.txt $(BUILD)/scan-negative
 	bash tests/eco_frozen_negative.sh $(BUILD)/eco-frozen-negative
+	bash tests/route_violations_negative.sh $(BUILD)/route-violations-negative
 
 # ----------------------------------------------------------------------------
 # Flow
