@@ -399,6 +399,12 @@ foreach inst [$block getInsts] {
   }
 }
 set changed [eco_changed_nets $before]
+# A miss that the repair cannot touch (a path of released nets only) leaves
+# every net as it was: the round then writes nothing, and its input stands.
+if {[llength $changed] == 0} {
+  puts "eco_repair: the repair changed no net; the round writes nothing"
+  exit
+}
 set handle [open $::env(RESULTS_DIR)/[file rootname $::env(ECO_OUT)]_nets.txt w]
 puts $handle [join $changed "\n"]
 close $handle
