@@ -192,12 +192,22 @@ on that build's ``6_final.odb``. Its steps are listed below.
    ``flow/eco_nets.tcl``).
 #. The route stage's own sessions (``flow/detail_route.tcl``) route the
    trunks with their ladders, the other nets beside the fixed trunks, the
-   antenna rounds and the fill.
+   antenna rounds and the fill. ``scripts/route_violations.py`` then reads
+   the detailed router's report, since its passes end without failing
+   when violations are left. Up to two times, the nets that a violation
+   names lose their wires, are global-routed again with every other wire
+   in place (``flow/eco_route_fix.tcl``), and the sessions run again; a
+   violation left after that, or one on a clock or special net, fails the
+   stage. Every route of the ECO, the repair rounds' included, ends so.
 #. Repair rounds of the ECO's own (``flow/eco_repair.tcl``), each timed on
    the sign-off command's extraction of the database that it starts from:
-   two rounds of slew, capacitance, setup and hold under the flow
+   three rounds of slew, capacitance, setup and hold under the flow
    constraints, then hold in shift mode, then a check that fails on any pin
-   over its slew or capacitance limit. Only the ECO's nets (those that the
+   over its slew or capacitance limit. On a routed layout the resizer would
+   estimate the nets that it changes from the detailed route through the
+   global router's route map, which a session that reads the extraction
+   does not have (the second round of run R18d stopped on a segfault
+   there); the rounds keep the placement estimate for those nets. Only the ECO's nets (those that the
    patch changed, and every net with a pin on an ECO cell) may change;
    every other net, the clock tree's included, is dont-touch, so no leaf is
    split. A released cell that only drives an ECO net is dont-touch and is
@@ -212,8 +222,8 @@ on that build's ``6_final.odb``. Its steps are listed below.
    checks are left alone. What the resizer leaves over a limit on the
    extracted wire gets a buffer beside its driver or load. Every released
    cell is locked around detailed placement, and the changed nets are
-   routed again with the route stage's sessions. A round without a miss
-   writes nothing.
+   routed again with the route stage's sessions. A round without a miss,
+   or whose repair changed no net, writes nothing.
 #. The flow's finish writes the final database and GDS.
 
 The sign-off configuration of the ECO, ``signoff/dpll_array_eco.toml``,

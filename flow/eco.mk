@@ -60,15 +60,18 @@ eco-layout: eco-synth
 
 # The route stage's sessions on an ECO global route, then up to
 # ECO_FIX_PASSES rip-ups of the nets that the detailed router left in
-# violation (flow/eco_route_fix.tcl), each routed again by the same
-# sessions. The route fails if a violation is left: the router's own passes
-# end with them in its report and the stage would go on.
-# $(call eco_route,global route,output stage)
+# violation (flow/eco_route_fix.tcl), each routed again. The route fails if
+# a violation is left: the router's own passes end with them in its report
+# and the stage would go on. The patch's route (third argument "trunks")
+# runs every session of the route stage (flow/flow.mk eco-route), since the
+# patch adds leaf buffers and sinks to the clock tree; the repair rounds'
+# routes and the rip-ups run the sessions after the trunks' (below).
+# $(call eco_route,global route,output stage,trunks or empty)
 ECO_REPORTS    = $(ECO_WORK_DIR)/reports/ihp-sg13g2/dpll_array/eco
 ECO_FIX_PASSES ?= 2
 define eco_route
 	rm -f $(ECO_REPORTS)/$(2)_drc.rpt
-	$(ECO_FLOW_MAKE) eco-route FLOW_VARIANT=eco ECO_ROUTE_IN=$(1) ECO_ROUTE_OUT=$(2).odb
+	$(if $(filter trunks,$(3)),$(ECO_FLOW_MAKE) eco-route FLOW_VARIANT=eco ECO_ROUTE_IN=$(1) ECO_ROUTE_OUT=$(2).odb,$(MAKE) --no-print-directory -f $(ECO_FLOW)/eco.mk eco-signal-route BUILD=$(BUILD) NUM_CORES=$(NUM_CORES) ECO_ROUTE_IN=$(1) ECO_ROUTE_STAGE=$(2))
 	test -s $(ECO_RESULTS)/$(2).odb
 	for pass in $$(seq 1 $(ECO_FIX_PASSES)); do \
 	  $(PYTHON) scripts/route_violations.py $(ECO_REPORTS)/$(2)_drc.rpt \
@@ -80,11 +83,39 @@ define eco_route
 	    $(ECO_ORFS) run RUN_SCRIPT=$(abspath $(ECO_FLOW)/eco_route_fix.tcl) \
 	    RUN_LOG_NAME_STEM=$(2)_fix$$pass || exit 1; \
 	  test -s $(ECO_RESULTS)/$(2)_fix$${pass}_grt.odb || exit 1; \
-	  $(ECO_FLOW_MAKE) eco-route FLOW_VARIANT=eco ECO_ROUTE_IN=$(2)_fix$${pass}_grt.odb \
-	    ECO_ROUTE_OUT=$(2).odb || exit 1; \
+	  $(MAKE) --no-print-directory -f $(ECO_FLOW)/eco.mk eco-signal-route BUILD=$(BUILD) \
+	    NUM_CORES=$(NUM_CORES) ECO_ROUTE_IN=$(2)_fix$${pass}_grt.odb ECO_ROUTE_STAGE=$(2) || exit 1; \
 	done
 	$(PYTHON) scripts/route_violations.py $(ECO_REPORTS)/$(2)_drc.rpt --check
 endef
+
+# The route stage's sessions after the trunks' (flow/detail_route.tcl): the
+# other nets beside the trunks' guards, the antenna rounds and the finish.
+# Neither a repair round nor a rip-up changes a net of the clock tree (the
+# repair holds every clock net dont-touch, and flow/eco_route_fix.tcl
+# refuses one), so the trunks and their ladders, routed and held FIXED by
+# the patch's route, stay as they are. Their two sessions took 14 of the
+# 70 minutes of run R18d's first round's route, and 11 of 50 of the second
+# round's route in a trial on R18d's layout.
+ECO_ROUTE_RUN      = $(ECO_ORFS) run RUN_SCRIPT=$(abspath $(ECO_FLOW)/detail_route.tcl)
+ECO_ANTENNA_ROUNDS = $(shell sed -n 's/^export MAX_REPAIR_ANTENNAS_ITER_DRT *= *//p' $(ECO_FLOW)/config.mk)
+ECO_GUARDS         = ROUTE_GUARDS=$(abspath $(ECO_RESULTS))/$(ECO_ROUTE_STAGE)_guards.txt
+.PHONY: eco-signal-route
+eco-signal-route:
+	test -s $(ECO_RESULTS)/$(ECO_ROUTE_IN)
+	test -n "$(ECO_ANTENNA_ROUNDS)"
+	cp $(ECO_RESULTS)/$(ECO_ROUTE_IN) $(ECO_RESULTS)/$(ECO_ROUTE_STAGE).odb
+	openroad -python -exit $(ECO_FLOW)/trunk_guard.py $(ECO_RESULTS)/$(ECO_ROUTE_STAGE).odb \
+	  $(abspath $(ECO_RESULTS))/$(ECO_ROUTE_STAGE)_guards.txt
+	ROUTE_MODE=route ROUTE_OUT=$(ECO_ROUTE_STAGE).odb $(ECO_GUARDS) $(ECO_ROUTE_RUN) \
+	  RUN_LOG_NAME_STEM=$(ECO_ROUTE_STAGE)_route
+	for round in $$(seq 1 $(ECO_ANTENNA_ROUNDS)); do \
+	  ROUTE_MODE=antenna ROUTE_OUT=$(ECO_ROUTE_STAGE).odb $(ECO_GUARDS) $(ECO_ROUTE_RUN) \
+	    RUN_LOG_NAME_STEM=$(ECO_ROUTE_STAGE)_antenna$$round || exit 1; \
+	  [ "$$(cat $(ECO_RESULTS)/$(ECO_ROUTE_STAGE)_antennas.txt)" = 0 ] && break; \
+	done; true
+	ROUTE_MODE=finish ROUTE_OUT=$(ECO_ROUTE_STAGE).odb $(ECO_ROUTE_RUN) \
+	  RUN_LOG_NAME_STEM=$(ECO_ROUTE_STAGE)_finish
 
 # A repair round of the ECO's own (flow/eco_repair.tcl), timed on the
 # sign-off command's extraction of the database that it starts from, with
@@ -136,7 +167,7 @@ eco-layout-run:
 	  ECO_CELLS=$(abspath $(ECO_RESULTS))/eco_cells.txt ECO_NETS=$(abspath $(ECO_RESULTS))/eco_nets.txt \
 	  $(ECO_ORFS) run RUN_SCRIPT=$(abspath $(ECO_FLOW)/eco_place.tcl) RUN_LOG_NAME_STEM=5_1_eco_place
 	test -s $(ECO_RESULTS)/5_1_eco_grt.odb
-	$(call eco_route,5_1_eco_grt.odb,5_2_eco_route)
+	$(call eco_route,5_1_eco_grt.odb,5_2_eco_route,trunks)
 	$(MAKE) --no-print-directory -f $(ECO_FLOW)/eco.mk eco-repair-run BUILD=$(BUILD) NUM_CORES=$(NUM_CORES)
 
 # The repair rounds, finish and GDS on the routed patch (5_2_eco_route.odb),
