@@ -44,7 +44,7 @@ ECO_LAYOUT_INPUTS = $(ECO_BASE)/6_final.odb $(ECO_BASE)/6_final.v $(ECO_RESULTS)
                     scripts/eco_patch.py $(ECO_FLOW)/eco_apply.py $(ECO_FLOW)/eco_place.tcl \
                     $(ECO_FLOW)/detail_route.tcl $(ECO_FLOW)/trunk_ladder.tcl $(ECO_FLOW)/trunk_guard.py \
                     $(ECO_FLOW)/eco_nets.tcl $(ECO_FLOW)/eco_repair.tcl $(ECO_FLOW)/eco.mk \
-                    $(ECO_FLOW)/eco_route_fix.tcl scripts/route_violations.py \
+                    $(ECO_FLOW)/eco_route_fix.tcl scripts/route_violations.py scripts/spef_merge.py \
                     constraints/dpll_array.sdc constraints/shift.sdc
 
 eco-layout: eco-synth

@@ -127,6 +127,68 @@ puts "eco_repair: ECO nets' wire [format %.4g [sta::capacitance_sta_ui $eco_extr
 set_wire_rc -signal -resistance [expr {$eco_wire_r * $eco_scale}] -capacitance [expr {$eco_wire_c * $eco_scale}]
 eco_read_parasitics
 
+# Pins of each signal net
+proc eco_pin_sets {} {
+  set sets [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    foreach bterm [$net getBTerms] {
+      lappend pins "port/[$bterm getName]"
+    }
+    dict set sets [$net getName] [lsort $pins]
+  }
+  return $sets
+}
+
+# The resizer drops the extracted parasitics of the nets at a cell that it
+# resizes and estimates them from placement, but a swap of the master in the
+# database, which puts a released cell back to its size, leaves the nets at
+# that cell with no wire at all. In R18d's first round and in the second
+# round of a trial on its layout, the released flop engine[0].ref_clear[6]
+# drove 0.173 pF on the extraction and 0.016 pF, its pins alone, after its
+# load _59675_ came back to its size: the round saw its path met, and the
+# next extraction found it 0.42 ns short. Estimating every net instead
+# showed released paths that the extraction meets 1.49 ns short (a trial on
+# the same layout). So every net whose pins are still those that the
+# extraction saw takes its extracted wire again, and every other net (new,
+# cut or joined by the repair) its placement estimate on the scale above:
+# scripts/spef_merge.py writes both into one SPEF for each corner, since a
+# read_spef drops the parasitics of every net that its file lacks.
+proc eco_reannotate {before stem} {
+  global eco_spef_name
+  set now [eco_pin_sets]
+  set same {}
+  dict for {name pins} $now {
+    if {[dict exists $before $name] && [dict get $before $name] eq $pins} {
+      lappend same $name
+    }
+  }
+  set listing $::env(RESULTS_DIR)/${stem}_extracted_nets.txt
+  set handle [open $listing w]
+  puts $handle [join $same "\n"]
+  close $handle
+  set estimate $::env(RESULTS_DIR)/${stem}_estimate
+  estimate_parasitics -placement -spef_file $estimate.spef
+  set script [file dirname $::env(FLOW_HOOKS)]/scripts/spef_merge.py
+  foreach corner $::env(CORNERS) {
+    if {![file exists ${estimate}_$corner.spef]} {
+      error "eco_repair: no estimate written for corner $corner (${estimate}_$corner.spef)"
+    }
+    set merged $::env(RESULTS_DIR)/${stem}_merged_$corner.spef
+    puts [exec python3 $script $::env(ECO_SPEF_DIR)/$eco_spef_name($corner).spef \
+      ${estimate}_$corner.spef $listing $merged]
+    read_spef -corner $corner $merged
+    file delete ${estimate}_$corner.spef $merged
+  }
+  puts "eco_repair: [llength $same] of [dict size $now] nets on their extracted wire, the others estimated"
+}
+
 proc eco_report {title} {
   puts "eco_repair: $title"
   report_worst_slack -max
@@ -135,6 +197,8 @@ proc eco_report {title} {
   report_check_types -max_slew -max_capacitance -violators
 }
 eco_report "before repair"
+set extracted_pins [eco_pin_sets]
+set eco_stem [file rootname $::env(ECO_OUT)]
 
 set mode $::env(ECO_MODE)
 if {$mode ni {timing hold check}} {
@@ -333,6 +397,9 @@ foreach inst [$block getInsts] {
   }
 }
 puts "eco_repair: $restored released cells put back to their released size"
+if {$restored > 0} {
+  eco_reannotate $extracted_pins $eco_stem
+}
 # A released cell that the repair had sized up to drive a new connection
 # breaks its limit again at its released size (R18b, round 1: a nor4_1 with
 # 370 um to its new load, 2.70 ns against 2.51): the pins over a limit now
@@ -374,6 +441,9 @@ foreach name [dict keys $eco_cells] {
 }
 puts "eco_repair: [llength $added] cells added, [dict size $movable] cells to legalize"
 eco_legalize $movable
+if {$restored > 0} {
+  eco_reannotate $extracted_pins $eco_stem
+}
 eco_report "after repair (changed nets estimated from placement)"
 report_checks -path_delay max -group_path_count 3 -fields {fanout cap slew} -digits 3
 
