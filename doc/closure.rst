@@ -196,9 +196,12 @@ on that build's ``6_final.odb``. Its steps are listed below.
    the detailed router's report, since its passes end without failing
    when violations are left. Up to two times, the nets that a violation
    names lose their wires, are global-routed again with every other wire
-   in place (``flow/eco_route_fix.tcl``), and the sessions run again; a
+   in place (``flow/eco_route_fix.tcl``), and are routed again; a
    violation left after that, or one on a clock or special net, fails the
    stage. Every route of the ECO, the repair rounds' included, ends so.
+   Only the patch's route runs the trunks' two sessions: a repair round or
+   a rip-up changes no net of the clock tree, so its route starts at the
+   other nets, beside the trunks that the patch's route left FIXED.
 #. Repair rounds of the ECO's own (``flow/eco_repair.tcl``), each timed on
    the sign-off command's extraction of the database that it starts from:
    three rounds of slew, capacitance, setup and hold under the flow
@@ -213,10 +216,14 @@ on that build's ``6_final.odb``. Its steps are listed below.
    split. A released cell that only drives an ECO net is dont-touch and is
    buffered, never resized. A released load of an ECO net has to stay free
    (the resizer cannot buffer a net in front of a dont-touch load), and
-   goes back to its released size after the repair; a pin that then breaks
-   its limit gets a buffer, and a second setup pass may only buffer and
-   split loads on the ECO's nets, to win back what the released sizes gave
-   up. Pin swapping, cloning
+   goes back to its released size after the repair. That swap leaves the
+   nets at the cell with no wire, so every net whose pins are still those
+   that the extraction saw then takes its extracted wire again and every
+   other net its placement estimate, in one merged SPEF for each corner
+   (``scripts/spef_merge.py``; a ``read_spef`` drops the parasitics of each
+   net that its file lacks). A pin that then breaks its limit gets a
+   buffer, and a second setup pass may only buffer and split loads on the
+   ECO's nets, to win back what the released sizes gave up. Pin swapping, cloning
    and buffer removal are off. Hold is repaired to 0.01 ns, under the
    release's own +0.026 ns, so that released endpoints that meet their
    checks are left alone. What the resizer leaves over a limit on the
@@ -245,5 +252,15 @@ the free tracks as they are, with the gates in their optimal regions and
 the flops in exact gaps, run R18d (``runs/r18_eco_capacity.rst``) met the
 electrical limits and clock-pin slew and came to -0.423 ns; its second
 repair round stopped on a crash of the resizer, and one Metal5 short at an
-SRAM's edge fails routing and LVS. Those misses stand in
-``signoff/pending``.
+SRAM's edge failed routing and LVS. The runs of ``runs/r19_eco_route_parasitics.rst``
+found the three causes: the route stage goes on past the router's
+violations, all of which lay on the reserved Metal5 track at the engine 0
+history SRAM's lower edge; the resizer's estimate on a routed layout needs
+a route map that a session on the extraction lacks; and the swap that puts
+released cells back to their size left the nets at those cells with no
+wire, so that the rounds saw paths met that the extraction found 0.42 ns
+short. With the route check, the placement estimate and the merged SPEF of
+step 7, one round on trial R19x's layout (R19y) passed sign-off's setup
+(+0.030 ns), hold, routing and LVS. R21, the same scripts from the released
+database, failed its first round's route check: a short at that SRAM's
+edge stayed through two rip-ups.

@@ -53,6 +53,9 @@ R17d  3        ECO repair rd 1  -19.572     -438.1     \-      0         0      
 R17   3        ECO, sign-off    -2.691      -27.26     +0.021  0         0      60,283       \-
 R18b  3        ECO, part s-o    -0.964      -7.006     +0.022  0         \-     60,121       \-
 R18d  3        ECO, sign-off    -0.423      -1.981     +0.022  0         1      60,157       \-
+R19x  3        ECO check rd     -0.423      -1.92      +0.022  \-        0      \-           \-
+R19y  3        ECO, sign-off    +0.030      0.00       +0.022  0         0      60,172       \-
+R21   3        ECO repair rd 1  \-          \-         \-      \-        1      \-           \-
 ====  =======  ===============  ==========  =========  ======  ========  =====  ===========  ==============
 
 R03 ran at commit 2334b61. Area is the placed design area that the flow
@@ -123,6 +126,14 @@ R18b's figures are a partial sign-off's (parasitics, slack, electrical,
 clocks and frozen) on its final database; R18d's are sign-off's, whose DRC
 passed, and its DRC column counts the one short that routing and LVS
 found.
+
+``r19_eco_route_parasitics.rst`` (R19p, R19, R20, R19x, R19y and R21)
+records the ECO with a checked route and re-annotated repair rounds, with
+R19y's layout in ``r19y_eco_routed.png`` and its sign-off excerpts in
+``r19y_excerpts.txt``. R19x's figures are its check round's timing of
+sign-off's extraction under the flow constraints; R19y's are sign-off's on
+its final database; R21's DRC column is the router's count after two
+rip-ups, on which its first round's route check failed.
 
 The RTL of release 1.0 is frozen from commit 4d4fe5d. Later RTL changes need
 a reason from a report, a review or a failing test; release 1.1 changes it

@@ -29,19 +29,25 @@ LOCK_LOST at engine offset 0x034, IRQ_MASK bit 4 and a revision field in
 CONFIG, `doc/interface.rst` section 3.7) as a functional ECO on release
 1.0's layout (`make eco-layout`, `doc/closure.rst` section 5), judged by
 `signoff/dpll_array_eco.toml` with the same limits and a frozen layout.
-Release 1.1 is not signed off. Its latest trial, run R18d
-(`runs/r18_eco_capacity.rst`), routed the patch on the free tracks as they
-are (the released database's layer adjustments had been counted against
-them), placed the new cells in their nets' optimal regions and the new
-flops in exact free gaps beside compact leaves, and ran the ECO's repair
-rounds with a second setup pass of buffers and split loads only. Sign-off of its layout
-passed equivalence, gate simulation, the frozen layout (no released cell
-moved or resized), electrical limits, clock-pin slew and hold, and missed
-setup by 0.423 ns on 10 endpoints (R17: 2.691 ns on 44; R16: 12.457 ns),
-with one Metal5 short that fails routing and LVS (`signoff/pending`). Its
-second repair round stopped on a crash of the resizer, and the short lies
-on a reserved Metal5 track at an SRAM's edge, where the ECO's routes now
-take Metal5 at its full capacity.
+Release 1.1 is not signed off: no `make signoff` of release 1.0 and the
+ECO at one commit has run yet, and the ECO's own layout at the current
+commit does not build yet. The fourth attempt (runs R19 to R21,
+`runs/r19_eco_route_parasitics.rst`) found the causes of trial R18d's misses
+(`runs/r18_eco_capacity.rst`: setup -0.423 ns, one Metal5 short, a crash of
+the resizer) and changed the scripts: the ECO's routes fail on a violation
+that the detailed router leaves, after up to two rip-ups of its nets; the
+repair rounds keep the placement estimate on a routed layout, which ended
+the crash; and once released cells are back at their size, every net whose
+pins the extraction saw takes its extracted wire again (the swap had left
+those nets with no wire, so the rounds had seen paths met that the
+extraction found 0.42 ns short). Trial R19y, one round of these scripts on
+an earlier trial's layout, passed sign-off's setup (+0.030 ns), hold
+(+0.022 ns), routing, LVS, DRC, equivalence, gate simulation, electrical
+limits, clock-pin slew and the frozen layout, and every check of `make own-eco`; nothing failed under the three rows
+that `signoff/pending` held for them, and they are removed. Trial R21, the
+same scripts from the released database, stopped on its first round's
+route check: a short on the reserved Metal5 track at the engine 0 history
+SRAM's lower edge stayed through two rip-ups.
 Release 1.0 stays the released base.
 
 R15's final database equals, byte for byte, that of R14 (commit e2a41c5,
@@ -147,7 +153,9 @@ carry release 1.1 on, `make signoff` goes on to build and judge the ECO on
 the rebuilt layout, with the ECO's layout beside release 1.0's sign-off.
 The ECO layout took 150 minutes on 8 threads in R17 and 176 minutes on 7
 in R18b (each beside other runs), and the ECO's sign-off run 54 minutes
-(R17) and 64 minutes (R18d, DRC 3,799 s) more. The chip-level notes are in
+(R17) and 64 minutes (R18d, DRC 3,799 s) more. In R19 to R21 (8 threads)
+the patch's route took 72 minutes, a rip-up's route 18, and R21's first
+repair round with its route 42 before its rip-ups. The chip-level notes are in
 `doc/integration.rst`.
 
 The outline is fixed at RTL freeze: a die of 1995.84 x 1330.56 um (core
@@ -170,31 +178,34 @@ firmware). It is not signed off and has no release commit yet. Its trials
 R16 (commit fff5d10, no repair round), R17 (the scripts of commit caf3e7b,
 with the ECO's repair rounds) and R18d (the scripts of commit b2623be on
 R18c's routed patch, its second repair round lost to a crash of the
-resizer) stand beside release 1.0 below; the figures are sign-off's on each
-trial's final database, or the project's own checks where the row says so.
+resizer) and R19y (one round of the scripts of commit 1336dba on trial
+R19x's layout, `runs/r19_eco_route_parasitics.rst`) stand beside release
+1.0 below; the figures are sign-off's on each trial's final database, or
+the project's own checks where the row says so.
 
-| Figure | 1.0 (R15) | 1.1 trial R16 | 1.1 trial R17 | 1.1 trial R18d |
-|---|---|---|---|---|
-| Verdict | SIGNOFF PASS | SIGNOFF FAIL | SIGNOFF FAIL | SIGNOFF FAIL |
-| Setup, slow corner | +0.056 ns | -12.457 ns, 223 endpoints | -2.691 ns, 44 endpoints | -0.423 ns, 10 endpoints |
-| Hold, fast corner | +0.026 ns | -0.109 ns, 3 scan pins of new flops | +0.021 ns | +0.022 ns |
-| Electrical | met | 175 pins over slew, 30 over capacitance | 6 pins over slew, 1 over capacitance | met |
-| Clock-pin slew | 81 ps | 175 ps on one new flop | 173.75 ps on 3 new flops | met |
-| Routing, LVS | clean | clean | clean | one Metal5 short |
-| DRC (with the kit's extra rules) | clean | clean | clean | clean |
-| Power (typical, workload), IR drop | 48.6 mW, 0.26% | 49.1 mW, 0.27% (renamed copy) | 49.0 mW, 0.26% | 48.9 mW, 0.26% |
-| Cells placed | 59,703 | 60,108 (531 added, 167 removed, none moved) | 60,283 (747 added, 167 removed, none moved or resized) | 60,157 (587 added, 167 removed, none moved or resized) |
-| Nets rerouted | \- | 1,904 | 2,379 | 2,103 |
-| Core skew, slow (`make skew`) | 0.487 ns | 0.533 ns | 0.587 ns | 0.497 ns |
-| Manufacturability a, b, c (own) | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | 0, 0, 1 (the short's wire on a reserved track) |
-| Scan chains (own) | 813 to 814 flops | 813 to 836 flops, 2.83% apart | 813 to 830 flops, 2.09% apart | 813 to 832 flops, 2.34% apart |
-| Bench, coverage, mutants | pass, 99.7% / 99.2%, 29 of 30 and 19 of 20 | pass, 99.7% / 99.2%, 28 of 30 and 20 of 20 | pass, 99.7% / 99.2%, 28 of 30 and 20 of 20 | pass, 99.7% / 99.2%, 28 of 30 and 20 of 20 |
+| Figure | 1.0 (R15) | 1.1 trial R16 | 1.1 trial R17 | 1.1 trial R18d | 1.1 trial R19y |
+|---|---|---|---|---|---|
+| Verdict | SIGNOFF PASS | SIGNOFF FAIL | SIGNOFF FAIL | SIGNOFF FAIL | SIGNOFF FAIL: only the record and three pending rows that nothing failed under (removed since) |
+| Setup, slow corner | +0.056 ns | -12.457 ns, 223 endpoints | -2.691 ns, 44 endpoints | -0.423 ns, 10 endpoints | +0.030 ns |
+| Hold, fast corner | +0.026 ns | -0.109 ns, 3 scan pins of new flops | +0.021 ns | +0.022 ns | +0.022 ns |
+| Electrical | met | 175 pins over slew, 30 over capacitance | 6 pins over slew, 1 over capacitance | met | met |
+| Clock-pin slew | 81 ps | 175 ps on one new flop | 173.75 ps on 3 new flops | met | 80.9 ps |
+| Routing, LVS | clean | clean | clean | one Metal5 short | clean |
+| DRC (with the kit's extra rules) | clean | clean | clean | clean | clean |
+| Power (typical, workload), IR drop | 48.6 mW, 0.26% | 49.1 mW, 0.27% (renamed copy) | 49.0 mW, 0.26% | 48.9 mW, 0.26% | 48.9 mW, 0.26% |
+| Cells placed | 59,703 | 60,108 (531 added, 167 removed, none moved) | 60,283 (747 added, 167 removed, none moved or resized) | 60,157 (587 added, 167 removed, none moved or resized) | 60,172 (601 added, 167 removed, none moved or resized) |
+| Nets rerouted | \- | 1,904 | 2,379 | 2,103 | 2,140 |
+| Core skew, slow (`make skew`) | 0.487 ns | 0.533 ns | 0.587 ns | 0.497 ns | 0.498 ns |
+| Manufacturability a, b, c (own) | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | 0, 0, 1 (the short's wire on a reserved track) | 0, 0, 0 |
+| Scan chains (own) | 813 to 814 flops | 813 to 836 flops, 2.83% apart | 813 to 830 flops, 2.09% apart | 813 to 832 flops, 2.34% apart | 813 to 832 flops, 2.34% apart |
+| Bench, coverage, mutants | pass, 99.7% / 99.2%, 29 of 30 and 19 of 20 | pass, 99.7% / 99.2%, 28 of 30 and 20 of 20 | pass, 99.7% / 99.2%, 28 of 30 and 20 of 20 | pass, 99.7% / 99.2%, 28 of 30 and 20 of 20 | pass, 99.7% / 99.2%, 28 of 30 and 20 of 20 |
 
-What is open is listed in `signoff/pending` and `runs/r18_eco_capacity.rst`
-section 5: setup on the ECO's lock-loss logic, where the second repair
-round did not run, and one Metal5 short, after three attempts (R16, R17 and
-R18, whose complete trials were R18b and R18d); and no `make signoff` of
-1.0 and the ECO together has run.
+What is open is in `runs/r19_eco_route_parasitics.rst` section 7: the
+route of the ECO's first repair round at the engine 0 history SRAM's lower
+edge, where a short on the reserved Metal5 track stayed through two rip-ups
+in R21; and no `make signoff` of 1.0 and the ECO together has run. R19
+to R21 are a fourth attempt after R16, R17 and R18, on the causes that
+R18d's sign-off showed.
 
 ## Layout of the repository
 
