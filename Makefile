@@ -100,6 +100,8 @@ FINAL_ODB     ?= $(FINAL_RESULTS)/6_final.odb
 SIGNOFF_OUT   ?= $(BUILD)/signoff/dpll_array
 OWN_OUT       ?= $(BUILD)/own
 RECORD        ?=
+RELEASE       ?=
+ECO_NUM_CORES ?= $(NUM_CORES)
 SIGNOFF_SPEF   = $(SIGNOFF_OUT)/parasitics
 
 .PHONY: signoff signoff-run own-final excerpts
@@ -110,9 +112,14 @@ SIGNOFF_SPEF   = $(SIGNOFF_OUT)/parasitics
 # 1.0's final database, so it runs beside release 1.0's sign-off, views and
 # own checks, with its output in $(BUILD)/eco-layout.log, shown when it
 # ends. Every part runs, and the target fails at the end if any part failed.
+# RECORD=1 writes each sign-off run's figures to runs/signoff.csv, and
+# RELEASE=1 runs both under the release bars (signoff run --release), where
+# an open item fails. ECO_NUM_CORES sets the ECO layout's threads; its
+# routes and repair repeat byte for byte at another thread count (runs/r22
+# and runs/r23), as release 1.0's layout does (runs/r23).
 signoff: final
 	@status=0; rm -f $(BUILD)/eco-layout.status; \
-	( $(MAKE) --no-print-directory eco-layout > $(BUILD)/eco-layout.log 2>&1; \
+	( $(MAKE) --no-print-directory eco-layout NUM_CORES=$(ECO_NUM_CORES) > $(BUILD)/eco-layout.log 2>&1; \
 	  echo $$? > $(BUILD)/eco-layout.status ) & eco=$$!; \
 	$(MAKE) --no-print-directory signoff-run || status=1; \
 	$(MAKE) --no-print-directory views \
@@ -130,7 +137,7 @@ signoff: final
 	exit $$status
 
 signoff-run:
-	$(SIGNOFF) run $(CONFIG) $(if $(RECORD),--record)
+	$(SIGNOFF) run $(CONFIG) $(if $(RECORD),--record) $(if $(RELEASE),--release)
 
 # Own checks on the final layout, each run whatever the others gave
 FOURSTATE_DESIGN ?= design.json
@@ -185,7 +192,7 @@ ECO_SPEF        = $(ECO_SIGNOFF_OUT)/parasitics
 .PHONY: signoff-eco-run views-eco own-eco
 
 signoff-eco-run: eco-sources
-	$(SIGNOFF) run $(ECO_CONFIG) $(if $(RECORD),--record)
+	$(SIGNOFF) run $(ECO_CONFIG) $(if $(RECORD),--record) $(if $(RELEASE),--release)
 
 views-eco:
 	$(MAKE) --no-print-directory views VIEWS_FROM= VIEWS_DIR=$(BUILD)/views-eco \

@@ -166,11 +166,20 @@ eco-route-checked:
 # meets its check is touched.
 ECO_REPAIR_HOLD_MARGIN ?= 0.01
 
-# Patch, placement and global route, the route stage's sessions on the
-# changed nets, the ECO's repair rounds, then the finish and GDS of the flow
+# Patch, placement and global route, a repair round before the route, the
+# route stage's sessions on the changed nets, the ECO's repair rounds, then
+# the finish and GDS of the flow. The round before the route times the
+# nets that the patch left on release 1.0's own extraction (sign-off's
+# parasitics of the released database) and the patch's nets on their
+# placement estimate (flow/eco_repair.tcl, ECO_PREROUTE), so that the
+# patch is routed once with most of its repair: in R22 the first round on
+# the routed patch (-4.16 ns, 69 cells) took 63 of the layout's 259
+# minutes, most of it in its route and antenna rounds. Its cells join the
+# repair rounds' list (eco_preroute_cells.txt, copied by eco-repair-run).
 .PHONY: eco-layout-run
 eco-layout-run:
-	rm -f $(ECO_RESULTS)/5_* $(ECO_RESULTS)/6_* $(ECO_RESULTS)/eco_repair_cells.txt
+	rm -f $(ECO_RESULTS)/5_* $(ECO_RESULTS)/6_* $(ECO_RESULTS)/eco_repair_cells.txt \
+	  $(ECO_RESULTS)/eco_preroute_cells.txt
 	mkdir -p $(ECO_WORK_DIR)/floorplan/eco
 	cp $(ECO_WORK_DIR)/floorplan/base/outline.mk $(ECO_WORK_DIR)/floorplan/eco/outline.mk
 	$(PYTHON) scripts/eco_patch.py --old $(ECO_BASE)/6_final.v --new $(ECO_RESULTS)/1_2_yosys.v \
@@ -182,7 +191,18 @@ eco-layout-run:
 	  ECO_CELLS=$(abspath $(ECO_RESULTS))/eco_cells.txt ECO_NETS=$(abspath $(ECO_RESULTS))/eco_nets.txt \
 	  $(ECO_ORFS) run RUN_SCRIPT=$(abspath $(ECO_FLOW)/eco_place.tcl) RUN_LOG_NAME_STEM=5_1_eco_place
 	test -s $(ECO_RESULTS)/5_1_eco_grt.odb
-	$(call eco_route,5_1_eco_grt.odb,5_2_eco_route,trunks)
+	$(SIGNOFF) run signoff/dpll_array.toml --only parasitics --out $(ECO_SPEF_WORK)/release
+	test -s $(ECO_SPEF_WORK)/release/parasitics/slow_1p08V_125C.spef
+	ECO_IN=5_1_eco_grt.odb ECO_OUT=5_1_eco_pre.odb ECO_PREROUTE=1 \
+	  ECO_SPEF_DIR=$(abspath $(ECO_SPEF_WORK)/release/parasitics) \
+	  ECO_SDC=$(abspath constraints/dpll_array.sdc) ECO_MODE=timing ECO_REPAIR_HOLD_MARGIN=$(ECO_REPAIR_HOLD_MARGIN) \
+	  ECO_CELLS=$(abspath $(ECO_RESULTS))/eco_cells.txt ECO_NETS=$(abspath $(ECO_RESULTS))/eco_nets.txt \
+	  ECO_REPAIR_CELLS=$(abspath $(ECO_RESULTS))/eco_preroute_cells.txt \
+	  $(ECO_REPAIR_RUN) RUN_LOG_NAME_STEM=5_1_eco_pre
+	if [ -s $(ECO_RESULTS)/5_1_eco_pre_grt.odb ]; then \
+	  cp $(ECO_RESULTS)/5_1_eco_pre_grt.odb $(ECO_RESULTS)/5_1_eco_route_in.odb; else \
+	  cp $(ECO_RESULTS)/5_1_eco_grt.odb $(ECO_RESULTS)/5_1_eco_route_in.odb; fi
+	$(call eco_route,5_1_eco_route_in.odb,5_2_eco_route,trunks)
 	$(MAKE) --no-print-directory -f $(ECO_FLOW)/eco.mk eco-repair-run BUILD=$(BUILD) NUM_CORES=$(NUM_CORES)
 
 # The repair rounds, finish and GDS on the routed patch (5_2_eco_route.odb),
@@ -192,6 +212,8 @@ eco-repair-run:
 	rm -f $(ECO_RESULTS)/5_3_* $(ECO_RESULTS)/5_4_* $(ECO_RESULTS)/5_5_* $(ECO_RESULTS)/5_6_* \
 	  $(ECO_RESULTS)/5_7_* \
 	  $(ECO_RESULTS)/5_route.* $(ECO_RESULTS)/6_* $(ECO_RESULTS)/eco_repair_cells.txt
+	if [ -f $(ECO_RESULTS)/eco_preroute_cells.txt ]; then \
+	  cp $(ECO_RESULTS)/eco_preroute_cells.txt $(ECO_RESULTS)/eco_repair_cells.txt; fi
 	test -s $(ECO_RESULTS)/5_2_eco_route.odb
 	$(call eco_repair,5_2_eco_route,5_3_eco_timing,constraints/dpll_array.sdc,timing)
 	$(call eco_repair,5_3_eco_timing,5_4_eco_timing2,constraints/dpll_array.sdc,timing)

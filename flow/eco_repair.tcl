@@ -27,7 +27,9 @@
 # the slack, and writes nothing. The changed nets are global-routed into ECO_OUT's stem
 # with _grt and listed in its stem with _nets.txt, and the round's new
 # cells are added to ECO_REPAIR_CELLS.
-# Without a miss the round writes nothing.
+# Without a miss the round writes nothing. With ECO_PREROUTE set the round
+# runs on the placed and globally routed patch before its detailed route,
+# with release 1.0's extraction in ECO_SPEF_DIR (see below).
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -105,28 +107,6 @@ proc eco_wire_capacitance {names} {
   return $total
 }
 
-# The incremental global router sends ECO nets round the released wiring
-# (in run R16, 124 of 1,141 nets by over 100 um), so their extracted wire
-# runs longer than any estimate from their placement, and a repair sized on
-# the release 1.0 rounds' scale stops short (trial R17, its first repair on
-# R16's layout: -0.89 ns estimated, -4.25 ns at sign-off). The scale of the
-# estimate is the ratio of the ECO nets' extracted wire capacitance to their
-# estimate, between ECO_WIRE_SCALE and eco_max_scale.
-set eco_max_scale 3.0
-estimate_parasitics -placement
-set eco_estimated [eco_wire_capacitance [dict keys $eco_nets]]
-eco_read_parasitics
-set eco_extracted [eco_wire_capacitance [dict keys $eco_nets]]
-if {$eco_estimated <= 0.0} {
-  error "eco_repair: the ECO nets have no estimated wire"
-}
-set eco_scale [expr {min(max($eco_extracted / $eco_estimated * $::env(ECO_WIRE_SCALE), \
-  $::env(ECO_WIRE_SCALE)), $eco_max_scale)}]
-puts "eco_repair: ECO nets' wire [format %.4g [sta::capacitance_sta_ui $eco_extracted]] extracted against\
-  [format %.4g [sta::capacitance_sta_ui $eco_estimated]] estimated; estimate scaled by [format %.2f $eco_scale]"
-set_wire_rc -signal -resistance [expr {$eco_wire_r * $eco_scale}] -capacitance [expr {$eco_wire_c * $eco_scale}]
-eco_read_parasitics
-
 # Pins of each signal net
 proc eco_pin_sets {} {
   set sets [dict create]
@@ -196,9 +176,49 @@ proc eco_report {title} {
   report_tns
   report_check_types -max_slew -max_capacitance -violators
 }
-eco_report "before repair"
-set extracted_pins [eco_pin_sets]
+# The incremental global router sends ECO nets round the released wiring
+# (in run R16, 124 of 1,141 nets by over 100 um), so their extracted wire
+# runs longer than any estimate from their placement, and a repair sized on
+# the release 1.0 rounds' scale stops short (trial R17, its first repair on
+# R16's layout: -0.89 ns estimated, -4.25 ns at sign-off). The scale of the
+# estimate is the ratio of the ECO nets' extracted wire capacitance to their
+# estimate, between ECO_WIRE_SCALE and eco_max_scale.
+set eco_max_scale 3.0
 set eco_stem [file rootname $::env(ECO_OUT)]
+set preroute [expr {[info exists ::env(ECO_PREROUTE)] && $::env(ECO_PREROUTE)}]
+if {$preroute} {
+  # Before the patch is routed, ECO_SPEF_DIR holds release 1.0's
+  # extraction of its final database: every net that the patch left as it
+  # was takes its extracted wire, and each net of the patch its placement
+  # estimate on the scale ECO_WIRE_SCALE (the scale that the extraction
+  # gave in every round of run R22).
+  set extracted_pins [dict create]
+  dict for {name pins} [eco_pin_sets] {
+    if {![dict exists $eco_nets $name]} {
+      dict set extracted_pins $name $pins
+    }
+  }
+  puts "eco_repair: before the patch's route, [dict size $extracted_pins] nets on release 1.0's extraction,\
+    the others estimated on the scale $::env(ECO_WIRE_SCALE)"
+  eco_reannotate $extracted_pins $eco_stem
+} else {
+  estimate_parasitics -placement
+  set eco_estimated [eco_wire_capacitance [dict keys $eco_nets]]
+  eco_read_parasitics
+  set eco_extracted [eco_wire_capacitance [dict keys $eco_nets]]
+  if {$eco_estimated <= 0.0} {
+    error "eco_repair: the ECO nets have no estimated wire"
+  }
+  set eco_scale [expr {min(max($eco_extracted / $eco_estimated * $::env(ECO_WIRE_SCALE), \
+    $::env(ECO_WIRE_SCALE)), $eco_max_scale)}]
+  puts "eco_repair: ECO nets' wire [format %.4g [sta::capacitance_sta_ui $eco_extracted]] extracted against\
+    [format %.4g [sta::capacitance_sta_ui $eco_estimated]] estimated; estimate scaled by [format %.2f $eco_scale]"
+  set_wire_rc -signal -resistance [expr {$eco_wire_r * $eco_scale}] -capacitance [expr {$eco_wire_c * $eco_scale}]
+  eco_read_parasitics
+  set extracted_pins [eco_pin_sets]
+}
+
+eco_report "before repair"
 
 set mode $::env(ECO_MODE)
 if {$mode ni {timing hold check}} {
@@ -381,22 +401,27 @@ if {$mode eq "hold"} {
 
 # Released cells go back to their released size; the buffers in front of
 # their loads stay.
-set restored 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $released $name]} {
-    continue
-  }
-  set master [dict get $released $name]
-  if {[[$inst getMaster] getName] ne $master} {
-    puts "eco_repair: $name back from [[$inst getMaster] getName] to $master"
-    if {![$inst swapMaster [[ord::get_db] findMaster $master]]} {
-      error "eco_repair: cannot put $name back to $master"
+proc eco_restore_released {} {
+  global released
+  set restored 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $released $name]} {
+      continue
     }
-    incr restored
+    set master [dict get $released $name]
+    if {[[$inst getMaster] getName] ne $master} {
+      puts "eco_repair: $name back from [[$inst getMaster] getName] to $master"
+      if {![$inst swapMaster [[ord::get_db] findMaster $master]]} {
+        error "eco_repair: cannot put $name back to $master"
+      }
+      incr restored
+    }
   }
+  puts "eco_repair: $restored released cells put back to their released size"
+  return $restored
 }
-puts "eco_repair: $restored released cells put back to their released size"
+set restored [eco_restore_released]
 if {$restored > 0} {
   eco_reannotate $extracted_pins $eco_stem
 }
@@ -411,10 +436,23 @@ if {$mode ne "hold" && $restored > 0} {
 # The setup repair's gains on released cells go when those cells come back
 # to their released size (R18b, round 2: -0.041 ns in the repair, -0.48 ns
 # after the sizes came back). A second setup pass may only buffer and split
-# loads, on the ECO's nets, so that no released cell changes.
+# loads, on the ECO's nets, so that no released cell changes. Pin swapping
+# is off here too: with -sequence alone the pass swapped pins on a released
+# net in a trial of the pre-route round on R22's placement, and the database
+# refused it (ODB-0372, dont-touch net).
+# The pass may still size a released cell up as it buffers (in the trial
+# above, a nor2 and a nor2b beside a leaf buffer, which then overlapped
+# their neighbours): those go back once more, and a pin over its limit at
+# the released size gets its buffer; what is left short goes to the next
+# round on the extraction.
 if {$mode eq "timing" && $restored > 0} {
-  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence "buffer,split" -verbose
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence "buffer,split" {*}$repair_options
   eco_report "after the second setup pass (buffers and split loads only)"
+  if {[eco_restore_released] > 0} {
+    eco_reannotate $extracted_pins $eco_stem
+    eco_fix_electrical
+    eco_report "after the released sizes came back again"
+  }
 }
 
 # Only the round's new cells and the ECO cells that it resized move.
