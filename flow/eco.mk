@@ -44,7 +44,8 @@ ECO_LAYOUT_INPUTS = $(ECO_BASE)/6_final.odb $(ECO_BASE)/6_final.v $(ECO_RESULTS)
                     scripts/eco_patch.py $(ECO_FLOW)/eco_apply.py $(ECO_FLOW)/eco_place.tcl \
                     $(ECO_FLOW)/detail_route.tcl $(ECO_FLOW)/trunk_ladder.tcl $(ECO_FLOW)/trunk_guard.py \
                     $(ECO_FLOW)/macro_guard.py $(ECO_FLOW)/eco_nets.tcl $(ECO_FLOW)/eco_repair.tcl $(ECO_FLOW)/eco.mk \
-                    $(ECO_FLOW)/eco_route_fix.tcl scripts/route_violations.py scripts/spef_merge.py \
+                    $(ECO_FLOW)/eco_route_fix.tcl $(ECO_FLOW)/eco_antenna.tcl \
+                    scripts/route_violations.py scripts/spef_merge.py \
                     constraints/dpll_array.sdc constraints/shift.sdc
 
 eco-layout: eco-synth
@@ -57,6 +58,15 @@ eco-layout: eco-synth
 	  $(MAKE) --no-print-directory -f $(ECO_FLOW)/eco.mk eco-layout-run BUILD=$(BUILD) NUM_CORES=$(NUM_CORES) && \
 	  echo $$key > $(ECO_STAMPS)/layout.key; \
 	fi
+
+# The detailed router's blockages for an ECO global route (eco_guards_begin
+# in flow/eco_nets.tcl): the trunk guards and the Metal5 blockages over the
+# SRAMs of the database that the global route starts from.
+# $(call eco_gr_guards,database,blockage file)
+define eco_gr_guards
+	openroad -python -exit $(ECO_FLOW)/trunk_guard.py $(ECO_RESULTS)/$(1) $(abspath $(ECO_RESULTS))/$(2)
+	openroad -python -exit $(ECO_FLOW)/macro_guard.py $(ECO_RESULTS)/$(1) $(abspath $(ECO_RESULTS))/$(2)
+endef
 
 # The route stage's sessions on an ECO global route, then up to
 # ECO_FIX_PASSES rip-ups of the nets that the detailed router left in
@@ -81,6 +91,7 @@ define eco_route
 	  cp $(ECO_REPORTS)/$(2)_drc.rpt $(ECO_REPORTS)/$(2)_fix$${pass}_drc.rpt; \
 	  ECO_IN=$(2).odb ECO_OUT=$(2)_fix$${pass}_grt.odb \
 	    ECO_FIX_NETS=$(abspath $(ECO_RESULTS))/$(2)_fix$$pass.txt \
+	    ECO_GR_GUARDS=$(abspath $(ECO_RESULTS))/$(2)_guards.txt \
 	    $(ECO_ORFS) run RUN_SCRIPT=$(abspath $(ECO_FLOW)/eco_route_fix.tcl) \
 	    RUN_LOG_NAME_STEM=$(2)_fix$$pass || exit 1; \
 	  test -s $(ECO_RESULTS)/$(2)_fix$${pass}_grt.odb || exit 1; \
@@ -105,6 +116,7 @@ endef
 # (flow/trunk_guard.py) and the blockages of flow/macro_guard.py, which
 # keep the ECO's routes off Metal5 over the SRAMs.
 ECO_ROUTE_RUN      = $(ECO_ORFS) run RUN_SCRIPT=$(abspath $(ECO_FLOW)/detail_route.tcl)
+ECO_ANTENNA_RUN    = $(ECO_ORFS) run RUN_SCRIPT=$(abspath $(ECO_FLOW)/eco_antenna.tcl)
 ECO_ANTENNA_ROUNDS = $(shell sed -n 's/^export MAX_REPAIR_ANTENNAS_ITER_DRT *= *//p' $(ECO_FLOW)/config.mk)
 ECO_GUARDS         = ROUTE_GUARDS=$(abspath $(ECO_RESULTS))/$(ECO_ROUTE_STAGE)_guards.txt
 ECO_ROUTE_TRUNKS  ?=
@@ -125,7 +137,7 @@ eco-signal-route:
 	ROUTE_MODE=route ROUTE_OUT=$(ECO_ROUTE_STAGE).odb $(ECO_GUARDS) $(ECO_ROUTE_RUN) \
 	  RUN_LOG_NAME_STEM=$(ECO_ROUTE_STAGE)_route
 	for round in $$(seq 1 $(ECO_ANTENNA_ROUNDS)); do \
-	  ROUTE_MODE=antenna ROUTE_OUT=$(ECO_ROUTE_STAGE).odb $(ECO_GUARDS) $(ECO_ROUTE_RUN) \
+	  ROUTE_OUT=$(ECO_ROUTE_STAGE).odb $(ECO_GUARDS) $(ECO_ANTENNA_RUN) \
 	    RUN_LOG_NAME_STEM=$(ECO_ROUTE_STAGE)_antenna$$round || exit 1; \
 	  [ "$$(cat $(ECO_RESULTS)/$(ECO_ROUTE_STAGE)_antennas.txt)" = 0 ] && break; \
 	done; true
@@ -143,7 +155,9 @@ ECO_SPEF_WORK  = $(BUILD)/eco/repair
 define eco_repair
 	$(SIGNOFF) run signoff/dpll_array_eco.toml --only parasitics -D stage=$(1) --out $(ECO_SPEF_WORK)/$(2)
 	test -s $(ECO_SPEF_WORK)/$(2)/parasitics/slow_1p08V_125C.spef
+	$(call eco_gr_guards,$(1).odb,$(2)_gr_guards.txt)
 	ECO_IN=$(1).odb ECO_OUT=$(2).odb ECO_SPEF_DIR=$(abspath $(ECO_SPEF_WORK)/$(2)/parasitics) \
+	  ECO_GR_GUARDS=$(abspath $(ECO_RESULTS))/$(2)_gr_guards.txt \
 	  ECO_SDC=$(abspath $(3)) ECO_MODE=$(4) ECO_REPAIR_HOLD_MARGIN=$(ECO_REPAIR_HOLD_MARGIN) \
 	  ECO_CELLS=$(abspath $(ECO_RESULTS))/eco_cells.txt ECO_NETS=$(abspath $(ECO_RESULTS))/eco_nets.txt \
 	  ECO_REPAIR_CELLS=$(abspath $(ECO_RESULTS))/eco_repair_cells.txt \
@@ -187,13 +201,16 @@ eco-layout-run:
 	openroad -python -exit $(ECO_FLOW)/eco_apply.py $(ECO_BASE)/6_final.odb \
 	  $(ECO_RESULTS)/eco_patch.json $(ECO_RESULTS)/5_0_eco_patched.odb $(ECO_RESULTS) \
 	  | tee $(ECO_RESULTS)/eco_apply.txt
+	$(call eco_gr_guards,5_0_eco_patched.odb,5_1_eco_gr_guards.txt)
 	ECO_IN=5_0_eco_patched.odb ECO_OUT=5_1_eco_grt.odb \
+	  ECO_GR_GUARDS=$(abspath $(ECO_RESULTS))/5_1_eco_gr_guards.txt \
 	  ECO_CELLS=$(abspath $(ECO_RESULTS))/eco_cells.txt ECO_NETS=$(abspath $(ECO_RESULTS))/eco_nets.txt \
 	  $(ECO_ORFS) run RUN_SCRIPT=$(abspath $(ECO_FLOW)/eco_place.tcl) RUN_LOG_NAME_STEM=5_1_eco_place
 	test -s $(ECO_RESULTS)/5_1_eco_grt.odb
 	$(SIGNOFF) run signoff/dpll_array.toml --only parasitics --out $(ECO_SPEF_WORK)/release
 	test -s $(ECO_SPEF_WORK)/release/parasitics/slow_1p08V_125C.spef
 	ECO_IN=5_1_eco_grt.odb ECO_OUT=5_1_eco_pre.odb ECO_PREROUTE=1 \
+	  ECO_GR_GUARDS=$(abspath $(ECO_RESULTS))/5_1_eco_gr_guards.txt \
 	  ECO_SPEF_DIR=$(abspath $(ECO_SPEF_WORK)/release/parasitics) \
 	  ECO_SDC=$(abspath constraints/dpll_array.sdc) ECO_MODE=timing ECO_REPAIR_HOLD_MARGIN=$(ECO_REPAIR_HOLD_MARGIN) \
 	  ECO_CELLS=$(abspath $(ECO_RESULTS))/eco_cells.txt ECO_NETS=$(abspath $(ECO_RESULTS))/eco_nets.txt \

@@ -174,3 +174,47 @@ proc eco_legalize {names} {
   puts "eco: [expr {[llength [$block getInsts]] - [dict size $status]}] cells legalized,\
     [dict size $status] held in place"
 }
+
+# The detailed router's sessions of the ECO run beside the trunk guards of
+# flow/trunk_guard.py and the Metal5 blockages of flow/macro_guard.py, which
+# the global router did not see: it gave nets tracks that the detailed
+# router then found blocked, and the router's passes on the last few
+# violations took most of the ECO's route time. In R22's second repair round
+# the router spent 42 of its route's 63 minutes on 3 violations, where a
+# round net crossed a Metal4 clock trunk's guard below the engine 0 history
+# SRAM; the same round with the blockages in its global route (trial R23g)
+# was routed in 7 minutes. Every global route of the ECO therefore runs with
+# the blockages file ECO_GR_GUARDS (written by both scripts for the database
+# that it starts from) in place, and takes them out after.
+proc eco_guards_begin {} {
+  if {![info exists ::env(ECO_GR_GUARDS)] || $::env(ECO_GR_GUARDS) eq ""} {
+    error "eco: ECO_GR_GUARDS names no blockage file for the global route"
+  }
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set ::eco_guards {}
+  set handle [open $::env(ECO_GR_GUARDS)]
+  while {[gets $handle line] >= 0} {
+    if {[llength $line] != 5} {
+      error "eco: unparsed line in $::env(ECO_GR_GUARDS): $line"
+    }
+    lassign $line name x0 y0 x1 y1
+    set layer [$tech findLayer $name]
+    if {$layer eq "NULL"} {
+      error "eco: no layer $name in $::env(ECO_GR_GUARDS)"
+    }
+    lappend ::eco_guards [odb::dbObstruction_create $block $layer $x0 $y0 $x1 $y1]
+  }
+  close $handle
+  if {[llength $::eco_guards] == 0} {
+    error "eco: $::env(ECO_GR_GUARDS) lists no blockage"
+  }
+  puts "eco: [llength $::eco_guards] blockages of the detailed router in the global route"
+}
+
+proc eco_guards_end {} {
+  foreach obstruction $::eco_guards {
+    odb::dbObstruction_destroy $obstruction
+  }
+  set ::eco_guards {}
+}

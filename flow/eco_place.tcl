@@ -46,6 +46,7 @@ write_db $::env(RESULTS_DIR)/[file rootname $::env(ECO_OUT)]_placed.odb
 # (eco_set_capacities in flow/eco_nets.tcl).
 mfg_set_trunk_routing_layers
 set capacities [eco_set_capacities]
+eco_guards_begin
 
 global_route -start_incremental
 set rules [eco_remake_nets $eco_nets]
@@ -55,5 +56,6 @@ set rules [eco_remake_nets $eco_nets]
 global_route -end_incremental -congestion_iterations 10 -allow_congestion -verbose
 eco_restore_rules $rules
 eco_restore_capacities $capacities
+eco_guards_end
 
 write_db $::env(RESULTS_DIR)/$::env(ECO_OUT)

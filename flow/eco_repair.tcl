@@ -517,11 +517,13 @@ set handle [open $::env(RESULTS_DIR)/[file rootname $::env(ECO_OUT)]_nets.txt w]
 puts $handle [join $changed "\n"]
 close $handle
 set capacities [eco_set_capacities]
+eco_guards_begin
 global_route -start_incremental
 set rules [eco_remake_nets $changed]
 global_route -end_incremental -congestion_iterations 10 -allow_congestion -verbose
 eco_restore_rules $rules
 eco_restore_capacities $capacities
+eco_guards_end
 
 # Detailed routing, antenna repair and fill follow in the route stage's own
 # sessions (flow/detail_route.tcl).

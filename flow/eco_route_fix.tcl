@@ -49,10 +49,12 @@ foreach name $names {
 source $::env(MFG_RULES)
 mfg_set_trunk_routing_layers
 set capacities [eco_set_capacities]
+eco_guards_begin
 global_route -start_incremental
 set rules [eco_remake_nets $names]
 global_route -end_incremental -congestion_iterations 10 -allow_congestion -verbose
 eco_restore_rules $rules
 eco_restore_capacities $capacities
+eco_guards_end
 
 write_db $::env(RESULTS_DIR)/$::env(ECO_OUT)
