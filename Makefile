@@ -112,11 +112,15 @@ SIGNOFF_SPEF   = $(SIGNOFF_OUT)/parasitics
 # 1.0's final database, so it runs beside release 1.0's sign-off, views and
 # own checks, with its output in $(BUILD)/eco-layout.log, shown when it
 # ends. Every part runs, and the target fails at the end if any part failed.
-# RECORD=1 writes each sign-off run's figures to runs/signoff.csv, and
-# RELEASE=1 runs both under the release bars (signoff run --release), where
-# an open item fails. ECO_NUM_CORES sets the ECO layout's threads; its
-# routes and repair repeat byte for byte at another thread count (runs/r22
-# and runs/r23), as release 1.0's layout does (runs/r23).
+# RECORD=1 writes each sign-off run's figures to runs/signoff.csv.
+# RELEASE=1 also runs the ECO's sign-off under the release bars (signoff run
+# --release, where an open item fails), which the command does not combine
+# with --record: that run starts beside the ECO's own sign-off run, in
+# $(ECO_RELEASE_OUT), and compares its figures with the committed record.
+# NUM_CORES sets the threads of release 1.0's layout and ECO_NUM_CORES those
+# of the ECO's; both layouts repeat byte for byte at another thread count
+# (runs/r22_eco_macro_guard.rst, runs/r23_eco_route_time.rst).
+ECO_RELEASE_OUT = $(BUILD)/signoff/dpll_array_eco_release
 signoff: final
 	@status=0; rm -f $(BUILD)/eco-layout.status; \
 	( $(MAKE) --no-print-directory eco-layout NUM_CORES=$(ECO_NUM_CORES) > $(BUILD)/eco-layout.log 2>&1; \
@@ -130,14 +134,21 @@ signoff: final
 	wait $$eco; cat $(BUILD)/eco-layout.log; \
 	if [ "$$(cat $(BUILD)/eco-layout.status 2>/dev/null)" != 0 ]; then \
 	  echo "signoff: the ECO's layout failed"; status=1; fi; \
-	$(MAKE) --no-print-directory signoff-eco-run || status=1; \
+	$(MAKE) --no-print-directory eco-sources || status=1; rel=; \
+	if [ -n "$(RELEASE)" ]; then \
+	  ( $(SIGNOFF) run $(ECO_CONFIG) --release --out $(ECO_RELEASE_OUT) > $(BUILD)/eco-release.log 2>&1; \
+	    echo $$? > $(BUILD)/eco-release.status ) & rel=$$!; fi; \
+	$(SIGNOFF) run $(ECO_CONFIG) $(if $(RECORD),--record) || status=1; \
 	$(MAKE) --no-print-directory views-eco || status=1; \
 	$(MAKE) --no-print-directory own-eco || status=1; \
+	if [ -n "$$rel" ]; then wait $$rel; cat $(BUILD)/eco-release.log; \
+	  if [ "$$(cat $(BUILD)/eco-release.status 2>/dev/null)" != 0 ]; then \
+	    echo "signoff: the ECO's release run failed"; status=1; fi; fi; \
 	echo "signoff: $$( [ $$status -eq 0 ] && echo every part ran clean || echo some part failed, see above)"; \
 	exit $$status
 
 signoff-run:
-	$(SIGNOFF) run $(CONFIG) $(if $(RECORD),--record) $(if $(RELEASE),--release)
+	$(SIGNOFF) run $(CONFIG) $(if $(RECORD),--record)
 
 # Own checks on the final layout, each run whatever the others gave
 FOURSTATE_DESIGN ?= design.json
@@ -192,7 +203,7 @@ ECO_SPEF        = $(ECO_SIGNOFF_OUT)/parasitics
 .PHONY: signoff-eco-run views-eco own-eco
 
 signoff-eco-run: eco-sources
-	$(SIGNOFF) run $(ECO_CONFIG) $(if $(RECORD),--record) $(if $(RELEASE),--release)
+	$(SIGNOFF) run $(ECO_CONFIG) $(if $(RECORD),--record)
 
 views-eco:
 	$(MAKE) --no-print-directory views VIEWS_FROM= VIEWS_DIR=$(BUILD)/views-eco \

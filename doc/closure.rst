@@ -189,7 +189,29 @@ on that build's ``6_final.odb``. Its steps are listed below.
    leave free, counting those wires twice; the ECO's global routes (here
    and in the repair rounds) run with the adjustments at zero, and the
    database's values are put back after them (``eco_set_capacities`` in
-   ``flow/eco_nets.tcl``).
+   ``flow/eco_nets.tcl``). Every global route of the ECO (here, in the
+   repair rounds and in a rip-up) also runs with the detailed router's own
+   blockages in place, the trunk guards of ``flow/trunk_guard.py`` and the
+   Metal5 blockages of ``flow/macro_guard.py`` (step 7), written for the
+   database that it starts from (``eco_guards_begin``). Without them the
+   global router gave nets tracks that the detailed router then found
+   blocked: in R22's second repair round the detailed router spent 42 of
+   its route's 63 minutes on three violations where a round net crossed a
+   Metal4 clock trunk's guard at the engine 0 history SRAM's corner, and the same
+   round with the blockages in its global route (trial R23g,
+   ``runs/r23_eco_route_time.rst``) was routed in 7 minutes.
+#. A repair round before the route (``flow/eco_repair.tcl`` with
+   ``ECO_PREROUTE``, the round of step 8 on the placed patch) times every
+   net that the patch left as it was on release 1.0's own extraction
+   (``signoff run signoff/dpll_array.toml --only parasitics`` on the
+   released database) and each of the patch's nets on its placement
+   estimate at the scale 1.3, which is what the extraction gave the ECO's
+   nets in every round of R22. In R22, without it, the first round on the
+   routed patch found -4.16 ns, added 69 cells and took 63 of the layout's
+   259 minutes with its route and antenna rounds; on R22's placement the
+   round before the route found -5.67 ns and left -0.14 ns with 104 cells,
+   so the patch is routed once with most of its repair in it. Its cells
+   join the list of the later rounds' ECO cells.
 #. The route stage's own sessions (``flow/detail_route.tcl``) route the
    trunks with their ladders, the other nets beside the fixed trunks, the
    antenna rounds and the fill. ``scripts/route_violations.py`` then reads
@@ -214,7 +236,11 @@ on that build's ``6_final.odb``. Its steps are listed below.
    The blockages keep clear of every Metal5 shape already drawn by the
    layer's spacing (0.60 um beside a shape 10 um wide or more), so no
    released wire moves for them, and they are removed before the database
-   is written.
+   is written. The ECO's antenna rounds run ``flow/eco_antenna.tcl``, the
+   antenna round of ``flow/detail_route.tcl`` with the blockages in place
+   from before ``repair_antennas``, whose incremental global route of the
+   nets with new diodes then sees them too; the route stage of release 1.0
+   keeps its own script.
 #. Repair rounds of the ECO's own (``flow/eco_repair.tcl``), each timed on
    the sign-off command's extraction of the database that it starts from:
    three rounds of slew, capacitance, setup and hold under the flow
@@ -236,8 +262,10 @@ on that build's ``6_final.odb``. Its steps are listed below.
    (``scripts/spef_merge.py``; a ``read_spef`` drops the parasitics of each
    net that its file lacks). A pin that then breaks its limit gets a
    buffer, and a second setup pass may only buffer and split loads on the
-   ECO's nets, to win back what the released sizes gave up. Pin swapping, cloning
-   and buffer removal are off. Hold is repaired to 0.01 ns, under the
+   ECO's nets, to win back what the released sizes gave up; a released
+   cell that it still sizes up goes back once more, and a pin over its
+   limit then gets its buffer. Pin swapping, cloning and buffer removal
+   are off in every pass. Hold is repaired to 0.01 ns, under the
    release's own +0.026 ns, so that released endpoints that meet their
    checks are left alone. What the resizer leaves over a limit on the
    extracted wire gets a buffer beside its driver or load. Every released
@@ -273,10 +301,10 @@ a route map that a session on the extraction lacks; and the swap that puts
 released cells back to their size left the nets at those cells with no
 wire, so that the rounds saw paths met that the extraction found 0.42 ns
 short. With the route check, the placement estimate and the merged SPEF of
-step 7, one round on trial R19x's layout (R19y) passed sign-off's setup
+step 8, one round on trial R19x's layout (R19y) passed sign-off's setup
 (+0.030 ns), hold, routing and LVS. R21, the same scripts from the released
 database, failed its first round's route check: a short at that SRAM's
-edge stayed through two rip-ups. With the blockages of step 6, R22
+edge stayed through two rip-ups. With the blockages of step 7, R22
 (``runs/r22_eco_macro_guard.rst``), built by ``make eco-layout`` from the
 released database, routed the patch and both of its repair rounds with no
 router violation and no rip-up, and its sign-off failed only the record

@@ -181,8 +181,8 @@ proc eco_legalize {names} {
 # router then found blocked, and the router's passes on the last few
 # violations took most of the ECO's route time. In R22's second repair round
 # the router spent 42 of its route's 63 minutes on 3 violations, where a
-# round net crossed a Metal4 clock trunk's guard below the engine 0 history
-# SRAM; the same round with the blockages in its global route (trial R23g)
+# round net crossed a Metal4 clock trunk's guard at the engine 0 history
+# SRAM's corner; the same round with the blockages in its global route (R23g)
 # was routed in 7 minutes. Every global route of the ECO therefore runs with
 # the blockages file ECO_GR_GUARDS (written by both scripts for the database
 # that it starts from) in place, and takes them out after.
@@ -190,31 +190,13 @@ proc eco_guards_begin {} {
   if {![info exists ::env(ECO_GR_GUARDS)] || $::env(ECO_GR_GUARDS) eq ""} {
     error "eco: ECO_GR_GUARDS names no blockage file for the global route"
   }
-  set block [ord::get_db_block]
-  set tech [ord::get_db_tech]
-  set ::eco_guards {}
-  set handle [open $::env(ECO_GR_GUARDS)]
-  while {[gets $handle line] >= 0} {
-    if {[llength $line] != 5} {
-      error "eco: unparsed line in $::env(ECO_GR_GUARDS): $line"
-    }
-    lassign $line name x0 y0 x1 y1
-    set layer [$tech findLayer $name]
-    if {$layer eq "NULL"} {
-      error "eco: no layer $name in $::env(ECO_GR_GUARDS)"
-    }
-    lappend ::eco_guards [odb::dbObstruction_create $block $layer $x0 $y0 $x1 $y1]
+  # the route sessions' own reader of the file (flow/trunk_ladder.tcl)
+  if {[info procs ladder_guard_begin] eq ""} {
+    uplevel #0 [list source $::env(FLOW_HOOKS)/trunk_ladder.tcl]
   }
-  close $handle
-  if {[llength $::eco_guards] == 0} {
-    error "eco: $::env(ECO_GR_GUARDS) lists no blockage"
-  }
-  puts "eco: [llength $::eco_guards] blockages of the detailed router in the global route"
+  ladder_guard_begin $::env(ECO_GR_GUARDS)
 }
 
 proc eco_guards_end {} {
-  foreach obstruction $::eco_guards {
-    odb::dbObstruction_destroy $obstruction
-  }
-  set ::eco_guards {}
+  ladder_guard_end
 }
