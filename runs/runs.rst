@@ -57,6 +57,10 @@ R19x  3        ECO check rd     -0.423      -1.92      +0.022  \-        0      
 R19y  3        ECO, sign-off    +0.030      0.00       +0.022  0         0      60,172       \-
 R21   3        ECO repair rd 1  \-          \-         \-      \-        1      \-           \-
 R22   3        ECO, sign-off    +0.028      0.00       +0.022  0         0      60,185       \-
+R23b  3        1.0 GDS, 14 thr  \-          \-         \-      \-        \-     59,703       1,481,209
+R23   3        ECO repair rd 1  -0.568      -1.00      +0.022  \-        0      \-           \-
+R23g  3        ECO detail rt    \-          \-         \-      \-        0      \-           \-
+R24   3        ECO, sign-off    +0.025      0.00       +0.023  0         0      60,225       \-
 ====  =======  ===============  ==========  =========  ======  ========  =====  ===========  ==============
 
 R03 ran at commit 2334b61. Area is the placed design area that the flow
@@ -141,6 +145,17 @@ routes keep off Metal5 over the SRAMs, with R22's layout in
 ``r22_eco_routed.png`` and its sign-off excerpts in ``r22_excerpts.txt``.
 R22's figures are sign-off's on its final database, from ``make
 eco-layout`` of the released database with the scripts of commit 8a99bef.
+
+``r23_eco_route_time.rst`` (R23a to R23d, R23g, R23 and R24) records where
+the ECO's layout time went and the scripts that cut it, with R24's layout
+in ``r24_eco_routed.png`` and its sign-off excerpts in
+``r24_excerpts.txt``. R23's figures are its first repair round's timing of
+sign-off's extraction of its routed patch under the flow constraints;
+R23g's DRC column is the router's count at the end of its route; R23b is
+release 1.0's layout rebuilt on 14 threads, whose final database equals
+R15's byte for byte, so its cells and area are R15's; R24's
+figures are sign-off's on its final database, from ``make eco-layout`` of
+the released database with the scripts of commit eac9555.
 
 The RTL of release 1.0 is frozen from commit 4d4fe5d. Later RTL changes need
 a reason from a report, a review or a failing test; release 1.1 changes it

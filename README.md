@@ -30,33 +30,33 @@ CONFIG, `doc/interface.rst` section 3.7) as a functional ECO on release
 1.0's layout (`make eco-layout`, `doc/closure.rst` section 5), judged by
 `signoff/dpll_array_eco.toml` with the same limits and a frozen layout.
 Release 1.1 is not signed off: no `make signoff` of release 1.0 and the
-ECO at one commit has run yet, and the ECO's own layout at the current
-commit does not build yet. The fourth attempt (runs R19 to R21,
-`runs/r19_eco_route_parasitics.rst`) found the causes of trial R18d's misses
-(`runs/r18_eco_capacity.rst`: setup -0.423 ns, one Metal5 short, a crash of
-the resizer) and changed the scripts: the ECO's routes fail on a violation
-that the detailed router leaves, after up to two rip-ups of its nets; the
-repair rounds keep the placement estimate on a routed layout, which ended
-the crash; and once released cells are back at their size, every net whose
-pins the extraction saw takes its extracted wire again (the swap had left
-those nets with no wire, so the rounds had seen paths met that the
-extraction found 0.42 ns short). Trial R19y, one round of these scripts on
-an earlier trial's layout, passed sign-off's setup (+0.030 ns), hold
-(+0.022 ns), routing, LVS, DRC, equivalence, gate simulation, electrical
-limits, clock-pin slew and the frozen layout, and every check of `make own-eco`; nothing failed under the three rows
-that `signoff/pending` held for them, and they are removed. Trial R21, the
-same scripts from the released database, stopped on its first round's
-route check: a short on the reserved Metal5 track at the engine 0 history
-SRAM's lower edge stayed through two rip-ups. Trial R22
-(`runs/r22_eco_macro_guard.rst`) is `make eco-layout` from the released
-database with the scripts of commit 8a99bef, whose ECO routes keep off
-Metal5 over the SRAMs (`flow/macro_guard.py`): its patch and both repair
-rounds routed with no router violation and no rip-up, and its layout
-ran through to the GDS. Its sign-off failed only record, on the missing
-row of `runs/signoff.csv` that only `make signoff RECORD=1` writes: setup
-+0.028 ns, hold +0.022 ns, routing, LVS and DRC clean, and the frozen
-layout passed (608 cells added, 167 removed, none moved or resized).
-Release 1.0 stays the released base.
+ECO at one commit has run yet. Trials R16 to R22 built the ECO and cleared
+its misses at their causes (`runs/r16_eco_trials.rst` to
+`runs/r22_eco_macro_guard.rst`). R22, `make eco-layout` from the released
+database, failed its sign-off only on the record (setup +0.028 ns, hold
++0.022 ns, routing, LVS, DRC and the frozen layout clean), but its layout
+took 259 minutes, so a `make signoff` of both releases would have taken
+about 7.5 hours, more than a session's six hours to land in. Runs R23 and
+R24 (`runs/r23_eco_route_time.rst`) found where the time went and changed
+the scripts at the causes: a repair round before the patch's route, timed
+on release 1.0's own extraction, so that the routed patch needs only a
+small round (-0.370 ns and 8 cells in R24, against -4.16 ns and 69 cells
+in R22); and the detailed router's blockages (trunk guards, Metal5 over the
+SRAMs) in every global route of the ECO, which had sent nets onto tracks
+that the detailed router then found blocked (R22's second round's route
+took 63 minutes, and 7 with the blockages). R24, `make eco-layout
+NUM_CORES=14` from the released database with the scripts of commit
+eac9555, built the ECO's layout in 97 minutes. Its sign-off (`signoff run
+signoff/dpll_array_eco.toml --record`, in R24's work tree) gave SIGNOFF
+PASS with 29 checks passed (lock not applicable there, with no locked
+folder beside it) and wrote the ECO's first rows of `runs/signoff.csv`:
+setup +0.025 ns, hold +0.023 ns, routing, LVS, DRC and the frozen layout
+clean (644 cells added, 167 removed, none moved or resized); `make
+own-eco` and `make views-eco` passed on it. A release run beside it failed
+only the record, which had no ECO row yet. Release 1.0's
+layout rebuilds byte for byte at 14 threads (R23b), so `make signoff
+NUM_CORES=14 ECO_NUM_CORES=14` can run the closing build of both. Release
+1.0 stays the released base.
 
 R15's final database equals, byte for byte, that of R14 (commit e2a41c5,
 `runs/r14_signoff.rst`), the run whose figures the documents cite. R14's own
@@ -167,7 +167,11 @@ repair round with its route 42 before its rip-ups. R22's ECO layout took
 259 minutes on 8 threads beside other runs (the patch's route 110, its
 first repair round 63 and its second 70, most of it in antenna rounds and
 the router's passes on the last few violations), and its sign-off run 50
-minutes (DRC 2,993 s). The chip-level notes are in
+minutes (DRC 2,993 s). R24's ECO layout, with the round before the route
+and the router's blockages in the global routes, took 97 minutes on 14
+threads (`runs/r23_eco_route_time.rst` section 5), and its sign-off run 55
+minutes (DRC 3,051 s) beside a release run of 13 minutes and a CI run. Release 1.0's layout at 14 threads gives the
+released database byte for byte (R23b). The chip-level notes are in
 `doc/integration.rst`.
 
 The outline is fixed at RTL freeze: a die of 1995.84 x 1330.56 um (core
@@ -191,36 +195,37 @@ R16 (commit fff5d10, no repair round), R17 (the scripts of commit caf3e7b,
 with the ECO's repair rounds) and R18d (the scripts of commit b2623be on
 R18c's routed patch, its second repair round lost to a crash of the
 resizer), R19y (one round of the scripts of commit 1336dba on trial
-R19x's layout, `runs/r19_eco_route_parasitics.rst`) and R22 (`make
+R19x's layout, `runs/r19_eco_route_parasitics.rst`) R22 (`make
 eco-layout` from the released database with the scripts of commit
-8a99bef, `runs/r22_eco_macro_guard.rst`) stand beside release 1.0 below; the figures are sign-off's on each trial's final database, or
+8a99bef, `runs/r22_eco_macro_guard.rst`) and R24 (the same with the
+scripts of commit eac9555, `runs/r23_eco_route_time.rst`) stand beside
+release 1.0 below; the figures are sign-off's on each trial's final database, or
 the project's own checks where the row says so.
 
-| Figure | 1.0 (R15) | 1.1 trial R16 | 1.1 trial R17 | 1.1 trial R18d | 1.1 trial R19y | 1.1 trial R22 |
-|---|---|---|---|---|---|---|
-| Verdict | SIGNOFF PASS | SIGNOFF FAIL | SIGNOFF FAIL | SIGNOFF FAIL | SIGNOFF FAIL: only the record and three pending rows that nothing failed under (removed since) | SIGNOFF FAIL: only the record |
-| Setup, slow corner | +0.056 ns | -12.457 ns, 223 endpoints | -2.691 ns, 44 endpoints | -0.423 ns, 10 endpoints | +0.030 ns | +0.028 ns |
-| Hold, fast corner | +0.026 ns | -0.109 ns, 3 scan pins of new flops | +0.021 ns | +0.022 ns | +0.022 ns | +0.022 ns |
-| Electrical | met | 175 pins over slew, 30 over capacitance | 6 pins over slew, 1 over capacitance | met | met | met |
-| Clock-pin slew | 81 ps | 175 ps on one new flop | 173.75 ps on 3 new flops | met | 80.9 ps | 80.9 ps |
-| Routing, LVS | clean | clean | clean | one Metal5 short | clean | clean |
-| DRC (with the kit's extra rules) | clean | clean | clean | clean | clean | clean |
-| Power (typical, workload), IR drop | 48.6 mW, 0.26% | 49.1 mW, 0.27% (renamed copy) | 49.0 mW, 0.26% | 48.9 mW, 0.26% | 48.9 mW, 0.26% | 48.9 mW, 0.26% |
-| Cells placed | 59,703 | 60,108 (531 added, 167 removed, none moved) | 60,283 (747 added, 167 removed, none moved or resized) | 60,157 (587 added, 167 removed, none moved or resized) | 60,172 (601 added, 167 removed, none moved or resized) | 60,185 (608 added, 167 removed, none moved or resized) |
-| Nets rerouted | \- | 1,904 | 2,379 | 2,103 | 2,140 | 2,160 |
-| Core skew, slow (`make skew`) | 0.487 ns | 0.533 ns | 0.587 ns | 0.497 ns | 0.498 ns | 0.497 ns |
-| Manufacturability a, b, c (own) | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | 0, 0, 1 (the short's wire on a reserved track) | 0, 0, 0 | 0, 0, 0 |
-| Scan chains (own) | 813 to 814 flops | 813 to 836 flops, 2.83% apart | 813 to 830 flops, 2.09% apart | 813 to 832 flops, 2.34% apart | 813 to 832 flops, 2.34% apart | 813 to 832 flops, 2.34% apart |
-| Bench, coverage, mutants | pass, 99.7% / 99.2%, 29 of 30 and 19 of 20 | pass, 99.7% / 99.2%, 28 of 30 and 20 of 20 | pass, 99.7% / 99.2%, 28 of 30 and 20 of 20 | pass, 99.7% / 99.2%, 28 of 30 and 20 of 20 | pass, 99.7% / 99.2%, 28 of 30 and 20 of 20 | pass, 99.7% / 99.2%, 28 of 30 and 20 of 20 |
+| Figure | 1.0 (R15) | 1.1 trial R16 | 1.1 trial R17 | 1.1 trial R18d | 1.1 trial R19y | 1.1 trial R22 | 1.1 trial R24 |
+|---|---|---|---|---|---|---|---|
+| Verdict | SIGNOFF PASS | SIGNOFF FAIL | SIGNOFF FAIL | SIGNOFF FAIL | SIGNOFF FAIL: only the record and three pending rows that nothing failed under (removed since) | SIGNOFF FAIL: only the record | SIGNOFF PASS (lock not applicable in its work tree) |
+| Setup, slow corner | +0.056 ns | -12.457 ns, 223 endpoints | -2.691 ns, 44 endpoints | -0.423 ns, 10 endpoints | +0.030 ns | +0.028 ns | +0.025 ns |
+| Hold, fast corner | +0.026 ns | -0.109 ns, 3 scan pins of new flops | +0.021 ns | +0.022 ns | +0.022 ns | +0.022 ns | +0.023 ns |
+| Electrical | met | 175 pins over slew, 30 over capacitance | 6 pins over slew, 1 over capacitance | met | met | met | met |
+| Clock-pin slew | 81 ps | 175 ps on one new flop | 173.75 ps on 3 new flops | met | 80.9 ps | 80.9 ps | 80.9 ps |
+| Routing, LVS | clean | clean | clean | one Metal5 short | clean | clean | clean |
+| DRC (with the kit's extra rules) | clean | clean | clean | clean | clean | clean | clean |
+| Power (typical, workload), IR drop | 48.6 mW, 0.26% | 49.1 mW, 0.27% (renamed copy) | 49.0 mW, 0.26% | 48.9 mW, 0.26% | 48.9 mW, 0.26% | 48.9 mW, 0.26% | 48.8 mW, 0.26% |
+| Cells placed | 59,703 | 60,108 (531 added, 167 removed, none moved) | 60,283 (747 added, 167 removed, none moved or resized) | 60,157 (587 added, 167 removed, none moved or resized) | 60,172 (601 added, 167 removed, none moved or resized) | 60,185 (608 added, 167 removed, none moved or resized) | 60,225 (644 added, 167 removed, none moved or resized) |
+| Nets rerouted | \- | 1,904 | 2,379 | 2,103 | 2,140 | 2,160 | 2,230 |
+| Core skew, slow (`make skew`) | 0.487 ns | 0.533 ns | 0.587 ns | 0.497 ns | 0.498 ns | 0.497 ns | 0.493 ns |
+| Manufacturability a, b, c (own) | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | 0, 0, 1 (the short's wire on a reserved track) | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 |
+| Scan chains (own) | 813 to 814 flops | 813 to 836 flops, 2.83% apart | 813 to 830 flops, 2.09% apart | 813 to 832 flops, 2.34% apart | 813 to 832 flops, 2.34% apart | 813 to 832 flops, 2.34% apart | 813 to 832 flops, 2.34% apart |
+| Bench, coverage, mutants | pass, 99.7% / 99.2%, 29 of 30 and 19 of 20 | pass, 99.7% / 99.2%, 28 of 30 and 20 of 20 | pass, 99.7% / 99.2%, 28 of 30 and 20 of 20 | pass, 99.7% / 99.2%, 28 of 30 and 20 of 20 | pass, 99.7% / 99.2%, 28 of 30 and 20 of 20 | pass, 99.7% / 99.2%, 28 of 30 and 20 of 20 | pass, 99.7% / 99.2%, 28 of 30 and 20 of 20 |
 
-What is open is in `runs/r22_eco_macro_guard.rst` section 6: no `make
-signoff` of 1.0 and the ECO together has run. At R22's times it would take
-about 7.5 hours (release 1.0's layout 131 minutes, the ECO's layout 259,
-the ECO's sign-off about 70), more than a session's six hours to land in;
-the ECO's routes repeat byte for byte at another thread count (R22e), so
-more threads for them are one way to shorten it. R19 to R22 are a fourth
-attempt after R16, R17 and R18, on the causes that R18d's sign-off
-showed.
+What is open is in `runs/r23_eco_route_time.rst` section 7: no `make
+signoff` of 1.0 and the ECO together has run. At R24's times and R15's
+release 1.0 layout it would take about five hours on 14 threads (release
+1.0's layout about 105 minutes, the ECO's layout about 100 beside release
+1.0's sign-off, the ECO's sign-off and release runs side by side about 60,
+the views and own checks 10). R19 to R24 are a fourth attempt after R16,
+R17 and R18, on the causes that R18d's sign-off and R22's run time showed.
 
 ## Layout of the repository
 
@@ -261,7 +266,7 @@ Python module (`$PYTHON_EXE`), Python 3, and the IHP SG13G2 kit in
 | `make ci-place` | the flow through global placement with its CI checks |
 | `make skew` | clock skew per mode and corner (`scripts/clock_skew.sh`) |
 | `make views` | hand-off views in `build/views`: GDS, LEF with the reserved tracks open, Liberty a corner, netlist, SPEF, SDC a mode |
-| `make signoff` | rebuilds the layout, runs `signoff run signoff/dpll_array.toml`, writes the views and runs the own checks on the final layout (`RECORD=1` renews `runs/signoff.csv`); then the same for release 1.1's ECO |
+| `make signoff` | rebuilds the layout, runs `signoff run signoff/dpll_array.toml`, writes the views and runs the own checks on the final layout; then the same for release 1.1's ECO (`RECORD=1` renews `runs/signoff.csv`; `RELEASE=1` also runs the ECO's sign-off under the release bars, beside its own sign-off run, in `build/signoff/dpll_array_eco_release`; `NUM_CORES` and `ECO_NUM_CORES` set the threads of release 1.0's layout and of the ECO's) |
 | `make eco-sources` | the RTL and testbench of release 1.1: `eco/*.patch` applied to a copy in `build/eco/src` |
 | `make eco-bench`, `make eco-function` | the bench, and bench with coverage and mutants, under `signoff/dpll_array_eco.toml` |
 | `make eco-layout` | release 1.1's ECO on the released layout: resynthesis, netlist patch, placement, routing and GDS in `build/flow/results/.../eco` |
