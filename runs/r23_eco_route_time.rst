@@ -11,9 +11,9 @@ R23 and R24: where the ECO's time goes, and fixes
 ======
 
 At R22's times a ``make signoff`` of release 1.0 and the ECO would take
-about 7.5 hours (``runs/r22_eco_macro_guard.rst`` section 5), more than a
-session's six hours to land in. The runs below looked for where the ECO's
-259 minutes went and changed the scripts at the causes. None of them is a
+about 7.5 hours (``runs/r22_eco_macro_guard.rst`` section 5). The runs
+below looked for where the ECO's 259 minutes went and changed the scripts
+at the causes. None of them is a
 ``make signoff`` from a clean checkout, so none of them signs release 1.1
 off. All start from the final database of run R15 (release 1.0).
 

@@ -36,7 +36,7 @@ its misses at their causes (`runs/r16_eco_trials.rst` to
 database, failed its sign-off only on the record (setup +0.028 ns, hold
 +0.022 ns, routing, LVS, DRC and the frozen layout clean), but its layout
 took 259 minutes, so a `make signoff` of both releases would have taken
-about 7.5 hours, more than a session's six hours to land in. Runs R23 and
+about 7.5 hours. Runs R23 and
 R24 (`runs/r23_eco_route_time.rst`) found where the time went and changed
 the scripts at the causes: a repair round before the patch's route, timed
 on release 1.0's own extraction, so that the routed patch needs only a
