@@ -83,13 +83,13 @@ set_output_delay {*}$apb_outside -max 10.0 $apb_outputs
 # Resets
 # -----------------------------------------------------------------------------
 
-# rst_n is asserted asynchronously and released through its synchronizer.
-# Its wire to every reset pin is bounded at one core period, and hold does
-# not apply to an asynchronous input.
+# rst_n is asynchronous. A two-flop synchronizer in each domain that reads it
+# samples its assertion and its release, so its wire to each first stage is
+# bounded at one core period, and hold does not apply.
 set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
-# presetn likewise, bounded at one APB period.
+# presetn likewise, sampled in the pclk domain and bounded at one APB period.
 set_max_delay $apb_period -ignore_clock_latency -from [get_ports presetn]
 set_false_path -hold -from [get_ports presetn]
 

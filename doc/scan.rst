@@ -123,9 +123,9 @@ ends on a first stage. The synchronizers of the block are listed below.
 =================================  =====  ============================
 Synchronizer                       Clock  Carries
 =================================  =====  ============================
-u_core_reset.u_sync                clk    core reset release
+u_core_reset.u_sync                clk    core reset
 u_apb_bridge.u_request_sync        clk    APB request
-u_apb_reset.u_sync                 pclk   APB reset release
+u_apb_reset.u_sync                 pclk   APB reset
 u_apb_slave.u_core_reset.u_sync    pclk   core reset into the APB side
 u_apb_slave.u_acknowledge_sync     pclk   core acknowledge
 =================================  =====  ============================

@@ -299,14 +299,16 @@ module engine_regs #(
   assign ram_address    = history_hit ? history_entry : {1'b0, state_word};
   assign ram_write_data = history_hit ? {32'b0, bus_write_data} : {bus_write_data, write_stage};
 
+  // A core reset keeps both registers, so their loads also wait for the
+  // synchronized reset, which reaches them as timed data
   always_ff @(posedge clk) begin
-    if (access && state_hit && !state_high && bus_write && !state_refused) begin
+    if (rst_n && access && state_hit && !state_high && bus_write && !state_refused) begin
       write_stage <= bus_write_data;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (ram_ack && !ram_select && !ram_write) begin
+    if (rst_n && ram_ack && !ram_select && !ram_write) begin
       read_latch <= ram_read_data[63:32];
     end
   end

@@ -10,19 +10,19 @@ module reset_sync (
   output logic rst_n_out
 );
 
-  logic released;
+  logic sampled;
 
-  // Asserts with rst_n_in and releases at the second rising edge after rst_n_in rises
+  // The reset is sampled like any other asynchronous input, so the logic behind
+  // it enters and leaves reset at a clk edge. The synchronizer has no clear.
   sync_2ff #(
-    .WIDTH       (1),
-    .RESET_VALUE (1'b0)
+    .WIDTH (1)
   ) u_sync (
     .clk   (clk),
-    .rst_n (rst_n_in),
-    .d     (1'b1),
-    .q     (released)
+    .rst_n (1'b1),
+    .d     (rst_n_in),
+    .q     (sampled)
   );
 
-  assign rst_n_out = test_mode ? rst_n_in : released;
+  assign rst_n_out = test_mode ? rst_n_in : sampled;
 
 endmodule

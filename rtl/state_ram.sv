@@ -5,6 +5,7 @@
 
 module state_ram (
   input  logic        clk,
+  input  logic        rst_n,
   input  logic        enable,
   input  logic        write,
   input  logic [7:0]  address,
@@ -12,10 +13,17 @@ module state_ram (
   output logic [63:0] read_data
 );
 
+  // The synchronized core reset gates the enable as timed data, so the enable
+  // is low at the edge after the reset asserts, however late the cleared port
+  // registers settle
+  logic macro_enable;
+
+  assign macro_enable = enable && rst_n;
+
   // Built-in self-test port held inactive, full bit mask
   RM_IHPSG13_1P_256x64_c2_bm_bist u_macro (
     .A_CLK       (clk),
-    .A_MEN       (enable),
+    .A_MEN       (macro_enable),
     .A_WEN       (write),
     .A_REN       (!write),
     .A_ADDR      (address),

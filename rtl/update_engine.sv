@@ -712,6 +712,7 @@ module update_engine (
 
   state_ram u_state_ram (
     .clk        (clk),
+    .rst_n      (rst_n),
     .enable     (state_enable),
     .write      (state_write),
     .address    (state_address),
@@ -753,6 +754,7 @@ module update_engine (
 
   history_ram u_history_ram (
     .clk        (clk),
+    .rst_n      (rst_n),
     .enable     (history_enable),
     .write      (history_write),
     .address    (history_address),

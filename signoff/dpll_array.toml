@@ -144,13 +144,13 @@ reason = "four-phase APB handshake: request into clk and acknowledge into pclk, 
 scheme = "reset"
 from   = ["rst_n"]
 modes  = ["func"]
-reason = "core reset, asserted asynchronously and released through a synchronizer in each domain that reads it"
+reason = "core reset, an asynchronous input whose assertion and release are both sampled by a two-flop synchronizer in each domain that reads it"
 
 [[crossing]]
 scheme = "reset"
 from   = ["presetn"]
 modes  = ["func"]
-reason = "APB reset, asserted asynchronously and released through its synchronizer"
+reason = "APB reset, an asynchronous input whose assertion and release are both sampled by its two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
