@@ -20,7 +20,11 @@ module egress_formatter #(
   output logic                  irq
 );
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The output registers take the synchronized core reset as a synchronous
+  // clear, so the pins change only through timed paths, one edge after the
+  // core enters reset. An asynchronous clear would reach them after their
+  // output budget.
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       egr_valid   <= '0;
       lock_vector <= '0;
@@ -34,7 +38,7 @@ module egress_formatter #(
 
   // Index and word hold between words
   for (genvar e = 0; e < ENGINES; e++) begin : lane
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge clk) begin
       if (!rst_n) begin
         egr_index[4*e +: 4]  <= '0;
         egr_freq[40*e +: 40] <= '0;
