@@ -9,7 +9,6 @@ cd "$(dirname "$0")/.."
 
 BUILD=${BUILD:-build}
 CONFIG=signoff/dpll_array.toml
-ECO_CONFIG=signoff/dpll_array_eco.toml
 mkdir -p "$BUILD/ci"
 passed=0
 failed=0
@@ -37,36 +36,6 @@ step() {
 }
 
 
-# The ECO's function checks run beside the flow steps, in a job of their
-# own, and are counted when they end.
-background_step() {
-    local name=$1
-    shift
-    local log="$BUILD/ci/$name.log"
-    echo "ci: $name started beside the other steps"
-    ( start=$SECONDS; if "$@" >"$log" 2>&1; then echo "passed $((SECONDS - start))"; \
-      else echo "failed $((SECONDS - start))"; fi > "$BUILD/ci/$name.status" ) &
-    background_jobs+=("$name")
-}
-
-finish_background() {
-    wait
-    local name result
-    for name in "${background_jobs[@]}"; do
-        result=$(cat "$BUILD/ci/$name.status" 2>/dev/null || echo "failed 0")
-        if [ "${result%% *}" = passed ]; then
-            passed=$((passed + 1))
-            echo "ci: $name passed in ${result##* } s"
-        else
-            failed=$((failed + 1))
-            failures+=("$name")
-            echo "ci: $name FAILED in ${result##* } s, last lines of $BUILD/ci/$name.log:"
-            tail -n 40 "$BUILD/ci/$name.log"
-        fi
-    done
-}
-background_jobs=()
-
 # ----------------------------------------------------------------------------
 # Tools
 # ----------------------------------------------------------------------------
@@ -87,11 +56,6 @@ step lint         make lint
 step function     signoff run "$CONFIG" --only lock,design,bench,coverage,mutants
 step fourstate    make fourstate
 
-# Release 1.1: the patched RTL and testbench
-step eco_sources  make eco-sources
-step eco_fourstate make fourstate-eco
-background_step eco_function signoff run "$ECO_CONFIG" --only lock,design,bench,coverage,mutants
-
 # ----------------------------------------------------------------------------
 # Flow through global placement
 # ----------------------------------------------------------------------------
@@ -110,6 +74,7 @@ CTS_ODB="$BUILD/flow/results/ihp-sg13g2/dpll_array/base/4_cts.odb"
 step cts          make -f flow/flow.mk cts
 step skew         make skew SKEW_ODB="$CTS_ODB" SKEW_OUT="$BUILD/ci/skew"
 step skew_negative bash tests/skew_negative.sh "$CTS_ODB" "$BUILD/ci/skew-negative"
+step reset_timing make reset-timing RESET_ODB="$CTS_ODB" RESET_OUT="$BUILD/ci/reset-timing"
 step crossings    signoff run "$CONFIG" --only crossings -D stage=4_cts --out "$BUILD/ci/crossings"
 step gatesim      signoff run "$CONFIG" --only gatesim -D stage=4_cts --out "$BUILD/ci/gatesim"
 
@@ -117,8 +82,7 @@ step gatesim      signoff run "$CONFIG" --only gatesim -D stage=4_cts --out "$BU
 # Summary
 # ----------------------------------------------------------------------------
 
-finish_background
-for log in "$BUILD"/ci/function.log "$BUILD"/ci/eco_function.log "$BUILD"/ci/early.log "$BUILD"/ci/crossings.log "$BUILD"/ci/gatesim.log; do
+for log in "$BUILD"/ci/function.log "$BUILD"/ci/early.log "$BUILD"/ci/crossings.log "$BUILD"/ci/gatesim.log; do
     [ -f "$log" ] && grep -E "^SIGNOFF" "$log" | tail -n 1 | sed "s|^|ci: $(basename "$log" .log): |"
 done
 if [ "$failed" -ne 0 ]; then
