@@ -8,8 +8,11 @@
 # reaches the registers that a core reset keeps, are not timed in sign-off.
 # This session enables those arcs and checks hold at the edge where the core
 # enters reset: no SRAM input and no kept register may change inside its hold
-# window at that edge. Setup is printed for reference only, because the
-# SRAM enables are low at the next edge through a path that sign-off times.
+# window at that edge, and every SRAM enable must read 0 while the reset is
+# low. Setup to the SRAMs is printed for reference only, because the enables
+# are low at the next edge through a path that sign-off times. The APB
+# outputs, which the APB reset still clears through the clear arcs, must meet
+# their output budget on that path.
 
 set report_lines {}
 
@@ -190,6 +193,36 @@ dict for {group pins} $groups {
   say [format "reset_hold %s %s %.3f margin %.3f %s setup %.3f %s endpoint %s" \
     $corner $group $hold_slack $margin $verdict $setup_slack $basis $endpoint]
 }
+
+# The APB slave's registers still clear through the clear arcs, just after
+# the edge at which it enters reset, so its output budget must hold on that
+# path as on any other.
+set apb_sources {}
+foreach cell [get_cells -quiet -hierarchical u_apb_reset.u_sync.*] {
+  set name [get_full_name $cell]
+  if {![string match *capture* $name] && [llength [get_pins -quiet $name/Q]]} {
+    lappend apb_sources [get_pins $name/Q]
+  }
+}
+if {[llength $apb_sources] != 1} {
+  stop "expected one second stage in u_apb_reset.u_sync, found [llength $apb_sources]"
+}
+set apb_outputs [get_ports -quiet {apb_prdata* apb_pready apb_pslverr}]
+if {[llength $apb_outputs] != 34} {
+  stop "expected 34 APB output ports, found [llength $apb_outputs]"
+}
+set setup [find_timing_paths -from [lindex $apb_sources 0] -to $apb_outputs -path_delay max -group_path_count 1]
+if {![llength $setup]} {
+  stop "no path from [get_full_name [lindex $apb_sources 0]] to the APB outputs"
+}
+set setup_slack [expr {[[lindex $setup 0] slack] * 1e9}]
+set endpoint [get_full_name [[[lindex $setup 0] vertex] pin]]
+set verdict [expr {$setup_slack >= $margin ? "PASS" : "FAIL"}]
+if {$verdict eq "FAIL"} {
+  incr failures
+}
+say [format "reset_outputs %s apb_outputs setup %.3f margin %.3f %s %s endpoint %s" \
+  $corner $setup_slack $margin $verdict $basis $endpoint]
 
 # With the synchronized reset held low, every macro enable must read 0, so
 # the enable at the edge after the entry edge does not depend on the paths
