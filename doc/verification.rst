@@ -81,8 +81,15 @@ egress words                    index, frequency word and cycle against the scor
                                 value has been stable for four cycles
 register reads                  every bit whose expected value is constant over the transfer
 APB responses                   PSLVERR for unmapped addresses, for state-word and history writes
-                                of an enabled reference, and during a core reset; zero read data
-                                with PSLVERR
+                                of an enabled reference, and once the APB side sees the core in
+                                reset (section 6); zero read data with PSLVERR
+core reset                      updates, words, flags and SRAM writes go on for two ``clk`` edges
+                                after ``rst_n`` falls, and the outputs are zero from the fourth
+                                cycle after the fall (section 6); SRAM words, the write stage and
+                                the read latch are kept
+output edges                    ``egr_valid``, ``egr_index``, ``egr_freq``, ``lock_vector`` and
+                                ``irq`` change only at a rising ``clk`` edge, and ``apb_prdata``,
+                                ``apb_pready`` and ``apb_pslverr`` only at a rising ``pclk`` edge
 state RAM reads                 the word from before or after any write-back in the transfer;
                                 a high half against the read latch of the same engine
 history RAM reads               the entry from before or after any write in the transfer
@@ -99,44 +106,54 @@ writes in flight                one permitted outcome for each update that met a
 ======
 
 The runs and their coverage are listed below. Simulated and wall time were
-measured at ``ENGINES`` = 3 with seed 1 in the sign-off function check of
-commit a99378a (``signoff run signoff/dpll_array.toml --only
-lock,design,bench,coverage,mutants``), on a shared machine. All twelve runs
-take 2.6 ms of simulated time and 5.3 s together.
+measured at ``ENGINES`` = 3 with seed 1 in the sign-off bench check
+(``signoff run signoff/dpll_array.toml --only lock,design,bench``) on a
+shared machine. All twelve runs take 4.4 ms of simulated time and 11.5 s
+together, 9.1 s of processor time.
 
 ===========  ========================================================  ============  =========  ======
 Run          What it checks                                            Findings      Simulated  Wall
 ===========  ========================================================  ============  =========  ======
-workload     isolated samples on idle engines, then one sample per 8   DR-4          173 us     0.22 s
+workload     isolated samples on idle engines, then one sample per 8   DR-4          173 us     0.57 s
              cycles on every lane for 5,000 cycles with all 36
              references enabled and locked (8 kHz references among
              them), then random arrivals that meet contention, then
              idle again; register and SRAM reads under load; update
              interval and latency figures
-vectors      the seven loop cases of tests/cases, each played on       DR-2, DR-3,   1 ms       2.71 s
+vectors      the seven loop cases of tests/cases, each played on       DR-2, DR-3,   1.37 ms    3.69 s
              every engine, with the final history entries and state    DR-4, DR-6
              words read back
-schedule     schedule_offsets (a second sample at each offset 8 to 15  DR-1          48 us      0.07 s
+schedule     schedule_offsets (a second sample at each offset 8 to 15  DR-1          48 us      0.25 s
              after a start, saturation, round robin) on two engines,
              egress cycles against the vector and the scoreboard
-core_reset   ``rst_n`` alone for 40 ns in mid-traffic, asserted in     DR-7          192 us     0.34 s
+core_reset   ``rst_n`` alone for 40 ns in mid-traffic, asserted in     DR-7          1.64 ms    3.15 s
              each ``pclk`` cycle of one transfer and once before it
              starts; samples at the second and third edge after
-             release; a transfer in the first cycle after the reset
-             ends; registers cleared, SRAM kept
-apb_reset    ``presetn`` alone for 40 ns in each ``pclk`` cycle of a   DR-7, R2-3    97 us      0.14 s
+             release; a transfer whose setup phase starts at the
+             first and one at the second ``pclk`` edge after the
+             release; registers cleared, SRAM kept. Then ``rst_n``
+             falls between edges in each of cycles 9 to 14 of an
+             update, in each ``clk`` cycle of an SRAM write (its
+             grant cycle among them) and in each ``pclk`` cycle of a
+             transfer, from the setup cycle to the one in which
+             ``apb_pready`` is high. After each reset COEFFICIENTS
+             and NOMINAL of every reference and the spare words of
+             one reference per engine are read back, on the written
+             engine alone after an SRAM write. The write stage and
+             the read latch are used across a reset
+apb_reset    ``presetn`` alone for 40 ns in each ``pclk`` cycle of a   DR-7, R2-3    98 us      0.46 s
              transfer and while idle, with traffic; a write or read
              in the first ``pclk`` cycle after, read back;
-             ``presetn`` in 18 steps of 0.5 ns after a request
-             rises, so that the request falls between its capture
-             and its decode; a transfer from the first and from the
-             second ``pclk`` cycle after ``presetn``, then register
-             reads whose lengths may differ by one cycle; every lock
-             kept
-both_resets  both resets together and overlapping in each order, each  DR-7          218 us     0.41 s
+             ``presetn`` in each of nine ``pclk`` cycles after a
+             request rises, twice, so that the request falls in each
+             step of the core's access after its capture; a transfer
+             from the first and from the second ``pclk`` cycle after
+             ``presetn``, then register reads whose lengths may
+             differ by one cycle; every lock kept
+both_resets  both resets together and overlapping in each order, each  DR-7          218 us     0.60 s
              pulse at least 40 ns long, with a transfer in flight;
              first transfers after, registers cleared, SRAM kept
-registers    reset values, read-write fields and masks, ``k`` above    DR-5          240 us     0.41 s
+registers    reset values, read-write fields and masks, ``k`` above    DR-5          240 us     0.63 s
              8, read-only writes, unmapped pages, 64-bit halves
              (stage, commit, latch, per engine), refused writes, loop
              words refused on an enabled reference and taken on a
@@ -144,24 +161,24 @@ registers    reset values, read-write fields and masks, ``k`` above    DR-5     
              cycle of the clear, SRAM access on the word a busy
              engine updates, gain change with the update between the
              two halves
-errors       disabled reference dropped, overrun at the pick cycle,    DR-9          102 us     0.13 s
+errors       disabled reference dropped, overrun at the pick cycle,    DR-9          102 us     0.31 s
              bad index on each lane, overruns under load, disable
              with an update in flight and the next sample pending,
              enable again
-loss         loss of a locked reference at the second tick, LOSS and   DR-9          95 us      0.19 s
+loss         loss of a locked reference at the second tick, LOSS and   DR-9          95 us      0.32 s
              ``irq``, return through the first-update rule, disable
              and enable with a new nominal word
-lock_hits    lock, unlock through the window, phase hit with lock      DR-3, DR-10   127 us     0.22 s
+lock_hits    lock, unlock through the window, phase hit with lock      DR-3, DR-10   127 us     0.38 s
              kept, hit limit, frequency step re-acquired, holdover-
              ready after random SRAM contents and with a zero
              threshold
-cancel       every reference of every engine stopped while the others  DR-9, R2-1,   110 us     0.21 s
+cancel       every reference of every engine stopped while the others  DR-9, R2-1,   110 us     0.60 s
              run and lost at the second tick; the first loss of each   R2-5
              engine gives the tick phase, and every later loss meets
              a pick (another pending reference is picked instead),
              slot writes in its cycle and the next, or an update that
              started 0 to 11 cycles before; OVERRUN stays clear
-traffic      W, J, L and H, k and Q, and COEFFICIENTS written with     DR-5          163 us     0.24 s
+traffic      W, J, L and H, k and Q, and COEFFICIENTS written with     DR-5          163 us     0.53 s
              every lane saturated, each update settled by its word,
              lock pin or read-back; back-to-back transfers; history
              reads under load; random gains, shifts and nominal words
@@ -232,9 +249,22 @@ disable with an update in flight                the cycle of the disable is take
                                                 later may appear, later words fail; the
                                                 write-back then in progress may or may not
                                                 reach the SRAM
-core reset during a write-back                  each state word holds either version
-``rst_n`` falls in the last ``pclk`` cycle of   either response; a reset seen in any earlier
-a transfer, after ``apb_pready`` rose           cycle of the transfer requires PSLVERR
+core entering reset after the second or the     with the fall in cycle ``f``, SRAM writes of
+third ``clk`` edge after ``rst_n`` falls        cycles up to ``f + 1`` must have taken place
+                                                and those of ``f + 2`` may have; a word due
+                                                in ``f + 2`` may be missing, and no output
+                                                is judged in ``f + 3``; a history entry then
+                                                being written is not checked again
+APB side seeing ``rst_n`` at the third or       a transfer whose ``apb_pready`` rises at the
+fourth ``pclk`` edge after each change          first or second edge after the fall ends
+                                                normally, at the third either way, and one
+                                                still waiting at the fourth must end there
+                                                with PSLVERR; after the rise, a transfer
+                                                whose first access edge is the third ends
+                                                either way
+APB SRAM write cut by a core reset              with PSLVERR the word holds its old or its
+                                                new value, and a read-back takes the one it
+                                                finds
 first loss of reference of an engine            the fall of the lock bit, between one and
                                                 two tick periods after the last update;
                                                 every later loss is predicted exactly
@@ -259,6 +289,25 @@ every update takes the old or the new value, later updates never take an
 older value than earlier ones, and the landing cycles implied by all the
 updates that met one write overlap. A NOMINAL write with a first update in
 flight is not made.
+
+The testbench reaches the design at its ports only, because the sign-off
+rules keep a bench out of the design's hierarchy and the same bench runs on
+the netlists. That no SRAM macro input changes between ``clk`` edges while
+its enable is high, and that the APB slave's view of the core reset changes
+only at ``pclk`` edges, is therefore judged through the ports. Every output
+register must change at an edge of its own clock, and the words, flags,
+SRAM contents and responses around each core reset must follow the edge
+rules of section 6. A macro input that moved between edges in the RTL
+without changing any of those would not be seen. In simulation each
+synchronizer takes a reset change at the first edge after it, so the
+outcomes of the later edge are accepted but never produced.
+
+The sign-off command allows twelve runs, so the exact-edge cases of the
+core reset run at the end of core_reset, and ``+test=reset_edges`` runs them
+alone. A ``presetn`` can no longer drop a request between the core's capture
+and its decode, because the APB slave holds the request until its own reset
+takes effect two or three ``pclk`` edges later, and the master drops
+``apb_psel`` as soon as ``presetn`` falls.
 
 The testbench cannot tell in which slot cycle an APB history access is
 served, so the reads under load in the traffic run reach the free slot cycles
@@ -286,8 +335,8 @@ at 1 (mutant 6)                                           IDLE one cycle before 
                                                           sees it no sooner than 48 ns after the rise.
                                                           Both versions are in IDLE by 44 ns. The runs
                                                           core_reset,
-                                                          both_resets and apb_reset (``presetn`` between
-                                                          capture and decode) still miss it.
+                                                          both_resets and apb_reset (``presetn`` in each
+                                                          cycle after a request rises) still miss it.
 update_engine: the history read capture is also enabled   The extra capture after a write either falls on
 after a history write (mutant 96)                         the edge at which the value it replaces is used,
                                                           or is replaced by a read's capture before any use.

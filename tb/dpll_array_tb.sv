@@ -189,10 +189,57 @@ module dpll_array_tb;
 
   always @(negedge pclk) pclk_fall_ns = $realtime;
 
+  // ==========================================================================
+  // Core reset as each domain sees it
+  // ==========================================================================
+
+  localparam int VIEW_UP     = 0;
+  localparam int VIEW_EITHER = 1;
+  localparam int VIEW_DOWN   = 2;
+
   real rst_fall_ns;
   real rst_rise_ns;
-  always @(negedge rst_n) rst_fall_ns = $realtime;
-  always @(posedge rst_n) rst_rise_ns = $realtime;
+  int  fall_cycle;
+  int  core_falls;
+  int  core_resets;
+  bit  reset_pending;
+  int  fall_pedges;
+  int  rise_pedges;
+  int  core_view;
+
+  // The core enters reset just after the second or third clk edge after the
+  // fall, so the scoreboard resets in the cycle after that.
+  always @(negedge rst_n) begin
+    rst_fall_ns   = $realtime;
+    fall_cycle    = cycle;
+    fall_pedges   = 0;
+    reset_pending = 1'b1;
+    core_falls++;
+  end
+
+  always @(posedge rst_n) begin
+    rst_rise_ns = $realtime;
+    rise_pedges = 0;
+  end
+
+  // The APB half samples rst_n through two flops of its own, so it acts on
+  // each change of rst_n at the third or fourth pclk edge after it.
+  function automatic int view_at_edge();
+    if (rst_n !== 1'b1) begin
+      if (fall_pedges >= 4) return VIEW_DOWN;
+      if (fall_pedges <= 2 && rise_pedges >= 4) return VIEW_UP;
+      return VIEW_EITHER;
+    end
+    if (rise_pedges >= 4) return VIEW_UP;
+    if (rise_pedges <= 2 && fall_pedges >= 4) return VIEW_DOWN;
+    return VIEW_EITHER;
+  endfunction
+
+  always @(posedge pclk) begin
+    if (fall_pedges < 1000) fall_pedges++;
+    if (rise_pedges < 1000) rise_pedges++;
+    core_view = view_at_edge();
+  end
 
   always @(posedge clk or negedge rst_n)
     if (!rst_n) rst_edges <= 0;
@@ -221,6 +268,13 @@ module dpll_array_tb;
     phase = t - clk_rise_ns;
     phase = phase - period_ns * real'($rtoi(phase / period_ns));
     return phase >= 0.6 && phase <= period_ns - 0.6;
+  endfunction
+
+  function automatic bit pclk_clear(real t);
+    real phase;
+    phase = t - pclk_rise_ns;
+    phase = phase - 20.0 * real'($rtoi(phase / 20.0));
+    return phase >= 0.6 && phase <= 19.4;
   endfunction
 
   function automatic bit pclk_first_half(real t);
@@ -1158,42 +1212,44 @@ module dpll_array_tb;
     last_start[e]  = LONG_AGO;
     last_ref[e]    = -1;
     last_pick[e]   = -1;
-    latch_count[e] = 0;
-    stage_known[e] = 1'b0;
   endfunction
 
-  // SRAM words that an aborted update was writing may hold either version
+  // The write-back words of cycle c - 1 hold either version, because the
+  // core may have entered reset before or after that cycle's edge. Earlier
+  // words were written and later ones were not.
   function automatic void abort_flights(int e, int c);
     foreach (flight[e][i]) begin
       flight_t f;
       int      s;
       f = flight[e][i];
       s = f.start;
-      if (f.cancelled && !f.alt_write) continue;
-      if (s + 14 < c - 2) continue;
+      if (f.cancelled || f.alt_write) continue;
       for (int w = 0; w < 3; w++) begin
-        int          word;
-        int          when;
-        logic [63:0] value;
-        logic [63:0] known;
-        word  = (w == 0) ? 0 : (w == 1) ? 2 : 3;
-        when  = s + 12 + w;
-        value = (w == 0) ? f.s0 : (w == 1) ? f.s1 : f.s2;
-        known = (w == 2) ? f.s2_known : '1;
-        if (when < c - 2) continue;
-        if (when <= c - 1 && state_cell[e][f.ref_index][word].prev_ok)
-          cell_maybe(state_cell[e][f.ref_index][word], state_cell[e][f.ref_index][word].prev,
-                     state_cell[e][f.ref_index][word].prev_known);
-        else if (when >= c && when <= c + 1)
-          cell_maybe(state_cell[e][f.ref_index][word], value, known);
+        int word;
+        word = (w == 0) ? 0 : (w == 1) ? 2 : 3;
+        if (s + 12 + w == c - 1 && s + 12 + w < f.cancel_at)
+          cell_either_prev(state_cell[e][f.ref_index][word]);
       end
-      if (f.hist_write && s + 12 >= c - 2 && s + 12 <= c + 1)
+      if (f.hist_write && s + 12 == c - 1 && s + 12 < f.cancel_at)
         cell_forget(hist_cell[e][f.ref_index][f.hist_entry]);
     end
     flight[e].delete();
   endfunction
 
+  // Registers loaded at the second edge after the fall may already be cleared
+  function automatic void reset_edge_cycle(int c);
+    for (int e = 0; e < ENGINES; e++) begin
+      foreach (flight[e][i])
+        if (flight[e][i].start + WORD_DELAY == c) flight[e][i].optional = 1'b1;
+      for (int r = 0; r < REFS; r++) pin_free(e, r, c, c);
+    end
+    if (irq_free_until < c) irq_free_until = c;
+  endfunction
+
+  // SRAM contents, the write stage and the read latch are kept. The output
+  // registers may clear one edge after the core, so this cycle is not judged.
   function automatic void sb_core_reset(int c);
+    core_resets++;
     for (int e = 0; e < ENGINES; e++) begin
       abort_flights(e, c);
       clear_engine_state(e, c);
@@ -1773,6 +1829,38 @@ module dpll_array_tb;
   endfunction
 
   // ==========================================================================
+  // Output edges
+  // ==========================================================================
+
+  // Every output is registered, also through a reset, so it may change only
+  // at a rising edge of its own clock.
+  bit  core_out_moved;
+  real core_out_first_ns;
+  real core_out_last_ns;
+  bit  apb_out_moved;
+  real apb_out_first_ns;
+  real apb_out_last_ns;
+
+  always @(egr_valid or egr_index or egr_freq or lock_vector or irq) begin
+    if (!core_out_moved) core_out_first_ns = $realtime;
+    core_out_last_ns = $realtime;
+    core_out_moved   = 1'b1;
+  end
+
+  always @(apb_prdata or apb_pready or apb_pslverr) begin
+    if (!apb_out_moved) apb_out_first_ns = $realtime;
+    apb_out_last_ns = $realtime;
+    apb_out_moved   = 1'b1;
+  end
+
+  always @(negedge pclk) begin
+    if (checking && apb_out_moved && (apb_out_first_ns != pclk_rise_ns || apb_out_last_ns != pclk_rise_ns))
+      fail($sformatf("APB outputs changed at %0.3f ns, between pclk edges (last rising edge %0.3f ns)",
+                     (apb_out_first_ns != pclk_rise_ns) ? apb_out_first_ns : apb_out_last_ns, pclk_rise_ns));
+    apb_out_moved = 1'b0;
+  end
+
+  // ==========================================================================
   // The core cycle: ingress, scheduler, checks
   // ==========================================================================
 
@@ -1800,10 +1888,14 @@ module dpll_array_tb;
       ing_thermo[32*e +: 32] = rand32();
     end
 
-    if (rst_n !== 1'b1) begin
+    // core reset, two or three edges after the fall
+    if (reset_pending && c >= fall_cycle + 3) begin
       sb_core_reset(c);
-    end else begin
-      settle_by_ports(c);
+      reset_pending = 1'b0;
+    end
+    if (reset_pending && c == fall_cycle + 2) reset_edge_cycle(c);
+    if (rst_n === 1'b1 || reset_pending) begin
+      if (!reset_pending || c < fall_cycle + 2) settle_by_ports(c);
       for (int e = 0; e < ENGINES; e++) engine_cycle(e, c);
       retire_writes(c);
     end
@@ -1812,9 +1904,13 @@ module dpll_array_tb;
       check_egress(c);
       check_lock_pins(c);
       check_irq(c);
+      if (core_out_moved && (core_out_first_ns != clk_rise_ns || core_out_last_ns != clk_rise_ns))
+        fail($sformatf("core outputs changed at %0.3f ns, between clk edges (last rising edge %0.3f ns)",
+                       (core_out_first_ns != clk_rise_ns) ? core_out_first_ns : core_out_last_ns, clk_rise_ns));
     end else if (rst_n === 1'b1 && rst_edges >= 2) begin
       checking = 1'b1;
     end
+    core_out_moved = 1'b0;
 
     if (watch_on) begin
       logic [31:0] v;
@@ -2090,6 +2186,8 @@ module dpll_array_tb;
   // APB master
   // ==========================================================================
 
+  bit apb_live;
+
   function automatic bit at_pclk_negedge();
     return pclk === 1'b0 && $realtime == pclk_fall_ns;
   endfunction
@@ -2103,24 +2201,26 @@ module dpll_array_tb;
     int          e, r, w;
     bit          high;
     logic [12:0] off;
-    int          c_start, c_end, p_start, waits;
-    bit          reset_seen, core_ready, expect_err;
+    int          c_start, c_end, p_start, waits, edges, falls_start;
+    int          view_end;
+    bit          expect_err, normal_err, all_up, went_on, reset_met;
     real         t_start;
-    bit          reset_late;
 
     if (!at_pclk_negedge()) @(negedge pclk);
     while (presetn !== 1'b1 || prst_edges < apb_start_edges) @(negedge pclk);
     if (chained && apb_psel !== 1'b1) fail("bench: chained APB transfer without a transfer before it");
 
     decode_address(addr, kind, e, r, w, high, off);
-    c_start    = cycle;
-    p_start    = pcycle;
-    t_start    = $realtime;
-    reset_seen = rst_n !== 1'b1;
-    core_ready = rst_n === 1'b1 && crst_pedges >= 3;
-    rdata      = '0;
-    err        = 1'b0;
-    aborted    = 1'b0;
+    c_start     = cycle;
+    p_start     = pcycle;
+    t_start     = $realtime;
+    falls_start = core_falls;
+    reset_met   = reset_pending;
+    normal_err  = write ? write_refused(kind, e, r, w) : kind == K_UNMAPPED;
+    rdata       = '0;
+    err         = 1'b0;
+    aborted     = 1'b0;
+    apb_live    = 1'b1;
     if (write && kind == K_REG) pre_write(e, off, wdata, c_start);
     if (write && kind == K_STATE && high && r < REFS && (w == 1 || w == 4)) begin
       view_t prior;
@@ -2150,33 +2250,44 @@ module dpll_array_tb;
     apb_pwrite  = write;
     apb_paddr   = addr;
     apb_pwdata  = write ? wdata : rand32();
+    // Each strobe sees the edge before it: first the setup edge, then the
+    // edges of the access phase.
     @(negedge pclk);
-    reset_seen |= rst_n !== 1'b1;
     if (presetn !== 1'b1) aborted = 1'b1;
     else apb_penable = 1'b1;
-    waits = 0;
-    reset_late = 1'b0;
+    waits    = 0;
+    edges    = 0;
+    view_end = VIEW_UP;
+    all_up   = 1'b1;
+    went_on  = 1'b0;
     while (!aborted) begin
       @(pstrobe);
-      reset_late = rst_n !== 1'b1 && !reset_seen;
-      reset_seen |= rst_n !== 1'b1;
       if (presetn !== 1'b1) begin
         aborted = 1'b1;
-      end else if (apb_pready === 1'b1) begin
-        break;
-      end else if (++waits > 200) begin
-        fail($sformatf("APB transfer to %h never completes", addr));
-        aborted = 1'b1;
+      end else begin
+        if (edges > 0 && core_view != VIEW_UP) all_up = 1'b0;
+        if (apb_pready === 1'b1) begin
+          view_end = (edges > 0) ? core_view : VIEW_UP;
+          break;
+        end
+        if (edges > 0 && core_view == VIEW_DOWN) went_on = 1'b1;
+        if (++waits > 200) begin
+          fail($sformatf("APB transfer to %h never completes", addr));
+          aborted = 1'b1;
+        end
       end
+      edges++;
     end
-    c_end    = cycle;
-    watch_on = 1'b0;
+    c_end     = cycle;
+    apb_live  = 1'b0;
+    watch_on  = 1'b0;
+    reset_met = reset_met || core_falls != falls_start;
     last_length = pcycle - p_start;
     if (!aborted) begin
       rdata = apb_prdata;
       err   = apb_pslverr;
       apb_transfers++;
-      if (apb_timing_on && core_ready && !reset_seen) begin
+      if (apb_timing_on && all_up && !reset_met) begin
         if (kind == K_STATE && !high || kind == K_HIST) begin
           if (pcycle - p_start > apb_sram_max) apb_sram_max = pcycle - p_start;
         end else if (pcycle - p_start > apb_reg_max) apb_reg_max = pcycle - p_start;
@@ -2193,29 +2304,29 @@ module dpll_array_tb;
       end
       if (kind == K_STATE) latch_count[e] = 0;
     end else begin
-      // A core reset that first shows in the last cycle finds the response
-      // already presented, so either answer is taken.
-      if (reset_seen && reset_late) begin
-        expect_err = err;
-      end else if (reset_seen) begin
-        expect_err = 1'b1;
-      end else if (!core_ready) begin
-        expect_err = err;
-      end else begin
-        expect_err = write ? write_refused(kind, e, r, w) : kind == K_UNMAPPED;
-      end
+      // PSLVERR once the APB half sees the core in reset in the access
+      // phase, either answer where that edge is open, else the normal one
+      if (went_on)
+        fail($sformatf("APB %0s %h went on past a pclk edge at which the core was in reset (transfer %0.1f to %0.1f ns, rst_n last fell %0.1f ns, rose %0.1f ns)",
+                       write ? "write" : "read", addr, t_start, $realtime, rst_fall_ns, rst_rise_ns));
+      if (view_end == VIEW_DOWN) expect_err = 1'b1;
+      else if (view_end == VIEW_EITHER) expect_err = err;
+      else expect_err = normal_err;
       if (err !== expect_err)
         fail($sformatf("APB %0s %h ended with PSLVERR %b, expected %0d (transfer %0.1f to %0.1f ns, rst_n last fell %0.1f ns, rose %0.1f ns)",
                        write ? "write" : "read", addr, err, expect_err, t_start, $realtime, rst_fall_ns, rst_rise_ns));
       if (err === 1'b1 && !write && rdata !== 32'd0)
         fail($sformatf("APB read %h with PSLVERR returned %h, not zero", addr, rdata));
+
+      // A register write that a core reset met has landed before the reset
+      // or not at all, and the reset cleared the register either way.
       if (err === 1'b1) begin
         if (kind != K_UNMAPPED && kind != K_GLOBAL) latch_count[e] = 0;
-        if (write && reset_seen && (kind == K_STATE || kind == K_HIST))
+        if (write && reset_met && (kind == K_STATE || kind == K_HIST))
           apply_sram_write(kind, e, r, w, high, wdata, c_start, c_end, 1'b1);
-        if (write && kind == K_REG) close_pre_write(e, off, wdata, c_end);
+        if (write && kind == K_REG && !reset_met) close_pre_write(e, off, wdata, c_end);
       end else if (write) begin
-        if (kind == K_REG) apply_reg_write(e, off, wdata, c_start, c_end);
+        if (kind == K_REG && !reset_met) apply_reg_write(e, off, wdata, c_start, c_end);
         else if (kind == K_STATE || kind == K_HIST)
           apply_sram_write(kind, e, r, w, high, wdata, c_start, c_end, 1'b0);
       end else begin
@@ -3932,11 +4043,14 @@ module dpll_array_tb;
     if (s_bad[lane_ignored] || !s_bad[lane_taken]) fail("bench: reset ingress rule not applied");
   endtask
 
+  // The APB half sees the core again at the third or fourth pclk edge after
+  // the rise, so a transfer started after the second edge is served and one
+  // started after the first may end either way.
   task automatic first_transfer_after_core_reset(int k);
     @(negedge rst_n);
     @(posedge rst_n);
     @(negedge pclk);
-    while (crst_pedges < 3) @(negedge pclk);
+    while (crst_pedges < ((k % 2 == 0) ? 2 : 1)) @(negedge pclk);
     if (requester_busy) $display("core_reset: step %0d, first transfer waits for the one in flight", k);
     if (k % 2 == 0) begin
       apb_check(reg_address(k % ENGINES, R_ENABLE));
@@ -3989,6 +4103,7 @@ module dpll_array_tb;
     reset_traffic(500);
     lanes(LANE_OFF);
     wait_all_quiet();
+    reset_edges();
   endtask
 
   task automatic run_apb_reset();
@@ -4034,7 +4149,8 @@ module dpll_array_tb;
       apb_write(first, rand32());
       wait_cycles(urange(20, 80));
     end
-    // presetn in the clk cycle between the core's capture and decode of a request
+    // presetn in each pclk cycle after a request rises, so that the request
+    // falls at each step of the core's access
     for (int k = 0; k < 18; k++) begin
       logic [15:0] target;
       target = hist_address(k % ENGINES, 11, k);
@@ -4042,7 +4158,7 @@ module dpll_array_tb;
         apb_write(target, rand32());
         begin
           @(posedge apb_penable);
-          @(posedge pclk);
+          repeat (1 + k % 9) @(posedge pclk);
           #(0.6 + 0.5 * k);
           presetn = 1'b0;
           #40.0;
@@ -4144,6 +4260,208 @@ module dpll_array_tb;
   endtask
 
   // ==========================================================================
+  // Core reset edges
+  // ==========================================================================
+
+  int edge_falls;
+  int edge_errors;
+  int edge_answers;
+
+  // rst_n low for at least 40 ns, rising clear of both clocks
+  task automatic pulse_core_reset();
+    rst_n = 1'b0;
+    edge_falls++;
+    #40.0;
+    while (!(clk_clear($realtime) && pclk_clear($realtime))) #0.05;
+    rst_n = 1'b1;
+  endtask
+
+  // the first instant delay_ns or more ahead that is clear of both clocks
+  task automatic wait_clear(real delay_ns);
+    #(delay_ns);
+    while (!(clk_clear($realtime) && pclk_clear($realtime))) #0.05;
+  endtask
+
+  task automatic wait_core_ready();
+    while (rst_n !== 1'b1 || rst_edges < 3 || crst_pedges < 3 || reset_pending) @(tick);
+  endtask
+
+  // A read-back picks the version that a cut write left
+  task automatic check_word(int e, int r, int w);
+    logic [63:0] word;
+    state_read(e, r, w, word);
+    if (state_cell[e][r][w].alt_ok && ((word ^ state_cell[e][r][w].alt) & state_cell[e][r][w].alt_known) == 0) begin
+      state_cell[e][r][w].value = state_cell[e][r][w].alt;
+      state_cell[e][r][w].known = state_cell[e][r][w].alt_known;
+    end
+    state_cell[e][r][w].alt_ok  = 1'b0;
+    state_cell[e][r][w].prev_ok = 1'b0;
+  endtask
+
+  // COEFFICIENTS and NOMINAL of every reference, and the spare words of one
+  // reference, on one engine or on all
+  task automatic read_back_words(int step, int only);
+    for (int e = 0; e < ENGINES; e++) begin
+      if (only >= 0 && e != only) continue;
+      for (int r = 0; r < REFS; r++) begin
+        check_word(e, r, 1);
+        check_word(e, r, 4);
+      end
+      for (int w = 5; w < 16; w++) check_word(e, (step + 5 * e) % REFS, w);
+    end
+  endtask
+
+  // transfer raced by one core reset, counted by its answer
+  task automatic raced_transfer(bit write, logic [15:0] addr);
+    logic [31:0] rdata;
+    bit          err, aborted;
+    apb_call(write, addr, rand32(), rdata, err, aborted);
+    if (err) edge_errors++;
+    else edge_answers++;
+  endtask
+
+  task automatic reset_edges();
+    logic [31:0] data;
+    int          step;
+    int          e;
+    int          r;
+    int          length;
+    int          p0;
+    int          late;
+
+    edge_falls   = 0;
+    edge_errors  = 0;
+    edge_answers = 0;
+    step         = 0;
+    for (int x = 0; x < ENGINES; x++)
+      for (int y = 0; y < REFS; y++)
+        for (int w = 5; w < 16; w++) state_write(x, y, w, {rand32(), rand32()});
+
+    // write stage and read latch kept over a core reset
+    e = urange(0, ENGINES - 1);
+    r = urange(0, REFS - 1);
+    apb_write(state_address(e, r, 6, 1'b0), rand32());
+    wait_clear(real'(urange(5, 30)));
+    pulse_core_reset();
+    wait_core_ready();
+    apb_write(state_address(e, r, 6, 1'b1), rand32());
+    check_word(e, r, 6);
+    apb_read(state_address(e, r, 7, 1'b0), data);
+    wait_clear(real'(urange(5, 30)));
+    pulse_core_reset();
+    wait_core_ready();
+    if (latch_count[e] == 0) fail("bench: read latch unknown before the core reset");
+    apb_read(state_address(e, r, 7, 1'b1), data);
+
+    // rst_n falls early or late in cycle s + d of an update that started in s
+    late = urange(0, 1);
+    for (int k = 0; k < 6; k++) begin
+      int  d;
+      int  s;
+      int  mark;
+      real offset;
+      real t;
+      d = 9 + k % 6;
+      e = k % ENGINES;
+      r = urange(0, REFS - 2);
+      program_engine(e, 24, 400, 4, 3, e % 4, 3000, 4'hf);
+      set_enable(e, 12'd1 << r);
+      isolated_update(e, r, 0);
+      wait_quiet(e, 16);
+      mark = ref_last_start[e][r];
+      @(tick);
+      send_sample(e, r);
+      while (ref_last_start[e][r] == mark) @(tick);
+      s = ref_last_start[e][r];
+      while (cycle < s + d - 1) @(tick);
+      offset = ((k + late) % 2 == 0) ? 0.7 : period_ns - 0.7;
+      t = $realtime + clk_low_ns + offset;
+      if (!pclk_clear(t)) begin
+        offset = ((k + late) % 2 == 0) ? offset + 1.3 : offset - 1.3;
+        t = $realtime + clk_low_ns + offset;
+      end
+      #(t - $realtime);
+      if (cycle != s + d || !clk_clear($realtime) || !pclk_clear($realtime))
+        fail($sformatf("bench: core reset missed cycle %0d of the update", d));
+      pulse_core_reset();
+      wait_core_ready();
+      for (int w = 0; w < 4; w++) if (w != 1) check_word(e, r, w);
+      read_back_words(step++, -1);
+    end
+
+    // rst_n falls in each clk cycle of an SRAM write, its grant cycle among
+    // them. The other engines make no SRAM access, so only this one is read.
+    e = urange(0, ENGINES - 1);
+    for (int j = 0; j <= 40; j++) begin
+      int w;
+      bit fell;
+      if (j == 40) begin
+        fail("bench: SRAM write outlasts the reset sweep");
+        break;
+      end
+      r = j % REFS;
+      w = 5 + j % 11;
+      apb_write(state_address(e, r, w, 1'b0), rand32());
+      fell = 1'b0;
+      fork
+        raced_transfer(1'b1, state_address(e, r, w, 1'b1));
+        begin
+          @(posedge apb_psel);
+          repeat (j) @(posedge clk);
+          wait_clear(0.7 + real'(urange(0, 1000)) * (period_ns - 2.6) / 1000.0);
+          if (apb_live) begin
+            fell = 1'b1;
+            pulse_core_reset();
+          end
+        end
+      join
+      if (!fell) break;
+      wait_core_ready();
+      check_word(e, r, w);
+      read_back_words(step++, e);
+    end
+
+    // rst_n falls in the setup cycle, each access cycle and the apb_pready cycle
+    e = urange(0, ENGINES - 1);
+    program_engine(e, 24, 400, 4, 3, e % 4, 3000, 4'hf);
+    p0 = pcycle;
+    apb_check(state_address(e, 0, 1, 1'b0));
+    length = pcycle - p0;
+    for (int k = 0; k <= length + 1; k++) begin
+      int w;
+      r = urange(0, REFS - 1);
+      w = 5 + k % 11;
+      if (k % 3 == 2) apb_write(state_address(e, r, w, 1'b0), rand32());
+      fork
+        case (k % 3)
+          0:       raced_transfer(1'b0, state_address(e, r, 1, 1'b0));
+          1:       raced_transfer(1'b0, reg_address(e, R_WINDOW));
+          default: raced_transfer(1'b1, state_address(e, r, w, 1'b1));
+        endcase
+        begin
+          @(posedge apb_psel);
+          repeat (k) @(posedge pclk);
+          wait_clear(0.7 + real'(urange(0, 1000)) * ((k == 0) ? 7.0 : 17.0) / 1000.0);
+          pulse_core_reset();
+        end
+      join
+      wait_core_ready();
+      if (k % 3 == 2) check_word(e, r, w);
+      read_back_words(step++, -1);
+      program_engine(e, 24, 400, 4, 3, e % 4, 3000, 4'hf);
+    end
+    $display("reset_edges: %0d core resets, raced transfers ended %0d times with PSLVERR and %0d times with their response",
+             edge_falls, edge_errors, edge_answers);
+    if (edge_errors == 0 || edge_answers == 0) fail("reset_edges: raced transfers did not end both ways");
+  endtask
+
+  task automatic run_reset_edges();
+    bring_up();
+    standard_setup(1'b0);
+    reset_edges();
+  endtask
+
+  // ==========================================================================
   // Run selection
   // ==========================================================================
 
@@ -4207,8 +4525,20 @@ module dpll_array_tb;
       irq_hist_known[i] = 1'b0;
       irq_hist_value[i] = 1'b0;
     end
+    fall_cycle        = 0;
+    core_falls        = 0;
+    core_resets       = 0;
+    reset_pending     = 1'b0;
+    fall_pedges       = 1000;
+    rise_pedges       = 0;
+    core_view         = VIEW_DOWN;
+    core_out_moved    = 1'b0;
+    apb_out_moved     = 1'b0;
+    apb_live          = 1'b0;
     for (int e = 0; e < ENGINES; e++) begin
       clear_engine_state(e, 0);
+      latch_count[e]   = 0;
+      stage_known[e]   = 1'b0;
       vector_mode[e]   = 1'b0;
       schedule_mode[e] = 1'b0;
       lane_mode[e]     = LANE_OFF;
@@ -4291,6 +4621,7 @@ module dpll_array_tb;
       "vectors":     run_vectors();
       "schedule":    run_schedule();
       "core_reset":  run_core_reset();
+      "reset_edges": run_reset_edges();
       "apb_reset":   run_apb_reset();
       "both_resets": run_both_resets();
       "registers":   run_registers();
