@@ -182,3 +182,41 @@ E-7    minor     A scan cut between pclk flops or between synchronizer stages   
                  adds a clock change without a lockup latch, or breaks the        after a synchronizer's first stage.                                   the ECO netlist
                  crossing.
 =====  ========  ===============================================================  ====================================================================  =================================================
+
+6 Review of the reset synchronization
+=====================================
+
+Both resets were asserted asynchronously in release 1.0, so a core reset
+falling late in a write-back cycle could change an SRAM's address while its
+enable was high, and the APB response could mix old, new and cleared bits.
+The change samples each reset for assertion as well as release
+(``doc/interface.rst`` section 5). It was reviewed against the requirements,
+the changed sections and the RTL, with gate-level cases on the placed
+database of trial R25. The findings are listed below.
+
+=====  ========  ===============================================================  ====================================================================  =================================================
+ID     Severity  Failing case                                                     Fix                                                                   Covered by
+=====  ========  ===============================================================  ====================================================================  =================================================
+X-1    serious   The egress, ``lock_vector`` and ``irq`` registers still cleared  These registers clear synchronously on the synchronized reset, so     signoff timing (output budgets); test=reset_edges
+                 asynchronously from the synchronized reset. At the slow corner   the pins change one edge after the core enters reset through timed
+                 ``lock_vector`` fell 5.6 ns after the entry edge, 1.9 ns past    paths.
+                 its 4.8 ns output budget.
+X-2    minor     The APB outputs also clear through the clear arcs after the      The clear-arc path to the APB outputs is held to their budget by      ``make reset-timing`` (reset_outputs lines) on the
+                 APB slave's entry edge, which no sign-off check times.           the project's own reset timing check.                                 final database
+X-3    minor     Nothing shows that an SRAM input or a kept register is stable    ``scripts/reset_timing.tcl`` times hold through the clear arcs at     ``make reset-timing`` in ``make own-final``, and
+                 at the entry edge, since static timing leaves the clear arcs     the entry edge and checks that every SRAM enable reads 0 with the     ``tests/reset_timing_negative.sh``
+                 out, and in zero-delay simulation the enable gating is           reset low.
+                 redundant.
+X-4    minor     After ``rst_n`` rises, the core half must leave its wait for a   No fix needed: the core half is ready 43.5 ns after the rise at the   test=core_reset (transfer in the first cycle after
+                 low request before the APB half can raise one. The margin is     latest, and the first new request reaches it 48.7 ns after.           the reset)
+                 about 5 ns at the specified frequencies.
+=====  ========  ===============================================================  ====================================================================  =================================================
+
+The review found these sound: the entry and exit edges of each side against
+the RTL; a runt on ``acknowledge`` at the core's entry edge, which the APB
+side may catch but which then meets its own view of the reset first, so the
+transfer ends with PSLVERR; a write-back cut at cycle 12, 13 or 14, after
+which the reference's first update rebuilds its state; 40 ns resets, which
+every synchronizer samples low at least once; the crossing and scan rules of
+the first stages; and the four-state check on the RTL and the synthesized
+netlist.

@@ -245,31 +245,47 @@ in it as well.
 5 Resets
 ========
 
-Each clock has its own reset, active low. Either is asserted asynchronously
-and released through a two-flop synchronizer in its own domain, so the chip
-can release it at any time relative to the clocks. Inside the block the wire
-from ``rst_n`` to every reset pin is bounded at one core period and the wire
-from ``presetn`` at one APB period. The resets are listed below.
+Each clock has its own reset, active low. In the functional mode each reset
+pin is sampled for assertion and for release by a two-flop synchronizer in
+every domain that reads it, so the chip can assert and release it at any time
+relative to the clocks. ``rst_n`` is read on ``clk`` by the core and on
+``pclk`` by the APB slave, and ``presetn`` is read on ``pclk``. Inside the
+block the wire from ``rst_n`` to each synchronizer is bounded at one core
+period and the wire from ``presetn`` at one APB period. The resets are listed
+below.
 
 =======  ======  ==============  ==================================================
 Reset    Clock   Minimum length  Alone, it clears
 =======  ======  ==============  ==================================================
-rst_n    clk     40 ns           every core-domain register (engines, pending
-                                 samples, flags, engine registers, egress and
-                                 ``irq``). SRAM contents are kept. An APB transfer
-                                 in flight or started during it ends with PSLVERR.
+rst_n    clk     40 ns           the core-domain control and status registers
+                                 (ingress decode, pending samples, updates in
+                                 flight, flags, engine registers, egress and
+                                 ``irq``). SRAM contents, the write stage and the
+                                 read latch are kept. A transfer whose access
+                                 phase meets it before ``apb_pready`` is high
+                                 ends with PSLVERR.
 presetn  pclk    40 ns           the APB slave and its half of the handshake. The
                                  core domain runs on, and a transfer that the core
                                  had already taken completes without a response.
 =======  ======  ==============  ==================================================
 
-The minimum lengths hold with both clocks running, since 40 ns is two
-``pclk`` periods and more than four ``clk`` periods. The resets may be
-asserted alone or together. Ingress samples are ignored until the second
-rising ``clk`` edge after ``rst_n`` rises, and the APB side sees the core in
-reset until two or three ``pclk`` edges after it. The first
-transfers after each reset are given in *Hartberg-DPLL interface
-specification*, section 5.
+A reset takes effect only while its clock runs, because it is sampled. The
+minimum lengths are counted with the clocks running, and 40 ns is two
+``pclk`` periods and more than four ``clk`` periods, so every synchronizer
+samples the reset low at least once. ``clk`` must run continuously. ``pclk``
+may stop only while no APB transfer is in progress, and a ``presetn`` pulse
+that starts while ``pclk`` is stopped must be held low until ``pclk`` has run
+for 40 ns. The resets may be asserted alone or together.
+
+The core enters reset just after the second or third rising ``clk`` edge
+after ``rst_n`` falls and runs normally until then, so samples can still be
+taken and words can still leave. It leaves reset at the second or third edge
+after ``rst_n`` rises. The APB side sees the core in reset from the second or
+third ``pclk`` edge after the fall until two or three ``pclk`` edges after
+the rise. The APB slave enters and leaves its own reset at the second or
+third ``pclk`` edge after ``presetn`` falls and rises. The first transfers
+after each reset are given in *Hartberg-DPLL interface specification*,
+section 5.
 
 In test mode the synchronizers are bypassed and both reset pins act straight
 on the flops. The chip must therefore hold ``rst_n`` and ``presetn`` high,

@@ -46,6 +46,10 @@ scan_in            in    8        clk      scan chain inputs
 scan_out           out   8        clk      scan chain outputs
 =================  ====  =======  =======  =========================================
 
+The block is specified at the frequencies of the port table. ``clk`` and
+``pclk`` may run at any phase to each other, and ``pclk`` may stop while no
+transfer is in progress.
+
 Neither interface has backpressure. An ingress sample with its ``ing_valid``
 bit high is taken at the rising ``clk`` edge at which it is presented. An
 egress word is valid for exactly one cycle. ``test_mode`` and ``scan_en`` must
@@ -71,18 +75,26 @@ filter and then counts the ones of the filtered code::
 
 ``T`` is the 29-bit reference timestamp. Its unit is 1/32 of a ``clk``
 period (0.272 ns at 115 MHz), so a 1 MHz reference advances ``T`` by 3,680
-units a period.
+units a period. A 24-bit coarse count and a fine count of 0 to 32 give the
+29 bits. ``T`` wraps with the coarse count every 2^24 ``clk`` cycles, and the
+phase error is taken modulo that range, so a wider field would add only bits
+that the loop discards.
 
-A sample is handled as follows:
+A sample presented in cycle ``p`` reaches the pending slots in cycle
+``p + 3``, the cycle in which it would be written to its slot. It is handled
+as follows:
 
 - index 12 to 15: dropped, and the engine's BAD_INDEX status bit is set;
-- reference disabled: dropped without any status;
+- reference disabled (ENABLE bit r reads zero in cycle ``p + 3``): dropped
+  without any status;
 - pending slot of that reference already full: the new sample is dropped and
   the reference's OVERRUN status bit is set;
 - otherwise it is stored in the reference's pending slot.
 
-A slot that is picked for an update is freed in the same cycle, so a sample
-that arrives in that cycle is stored without an overrun.
+BAD_INDEX or OVERRUN bit r then reads one from cycle ``p + 5``, so ``p + 4``
+is its set cycle for the W1C rule. A slot that is picked for an update is
+freed in the same cycle, so a sample that arrives in that cycle is stored
+without an overrun.
 
 2.2 Egress word
 ---------------
@@ -205,6 +217,7 @@ the engine's write stage. Writing a high half writes the high half and the
 write stage to the SRAM in one 64-bit write. So a coefficient word is never
 used half old and half new, and a 64-bit read is never torn. A high-half
 write without a preceding low-half write uses whatever the write stage holds.
+The read latch and the write stage have no reset, so a core reset keeps them.
 
 3.4 History RAM
 ---------------
@@ -227,8 +240,9 @@ APB and an update want the same SRAM in one cycle      The update has the SRAM. 
 APB reads a state word that an update is rewriting     The read returns the word from before or after the write-back;
                                                        the order is free, and the two halves always come from one
                                                        SRAM read.
-APB writes a state word (0, 2, 3) or a history entry   The write ends with PSLVERR and changes nothing.
-of an enabled reference
+APB writes a state word (0, 2, 3) or a history entry   The write ends with PSLVERR and changes nothing. For a state
+of an enabled reference                                word either half is refused, and neither half changes the
+                                                       write stage.
 APB writes a state word or history entry of a          The write takes effect. An update of that reference still in
 disabled reference                                     flight was cancelled by the disable, so it cannot overwrite it.
 APB writes COEFFICIENTS or NOMINAL during traffic      The write takes effect at the first update of that reference
@@ -236,7 +250,9 @@ APB writes COEFFICIENTS or NOMINAL during traffic      The write takes effect at
                                                        for NOMINAL) comes after the write. NOMINAL is read only by a
                                                        reference's first update after initialization.
 Event sets a W1C bit in the cycle software clears it   The bit stays set. Section 3.7 gives the set cycle of
-                                                       LOCK_LOST.
+                                                       LOCK_LOST. The EVENT hit bit of an update that starts in
+                                                       cycle ``s`` reads one from ``s + 12``, and ``s + 11`` is its
+                                                       set cycle.
 Software clears ENABLE bit r while an update of r is   Lock, holdover-ready and state-valid of r clear in the cycle
 in flight or a sample of r is pending                  after the write lands (section 3.7). The pending sample is
                                                        dropped and the update in flight is cancelled: it emits no
@@ -359,8 +375,8 @@ core domain through a four-phase request and acknowledge handshake, so a
 transfer takes about 10 ``pclk`` cycles. ``apb_pslverr`` is valid with
 ``apb_pready``. A transfer ends with PSLVERR when its address is unmapped,
 when it writes a state word or history entry of an enabled reference, or
-when the core is in reset (section 5). A read that ends with PSLVERR returns
-zero.
+when it meets a core reset as section 5 gives. A read that ends with PSLVERR
+returns zero.
 
 A transfer may follow the previous one without an idle cycle, as APB3
 allows. Transfers to one register, each started four or more ``pclk`` cycles
@@ -370,39 +386,80 @@ only the two synchronizers add a variable delay.
 5 Resets
 ========
 
-Each clock has its own reset. Both are asserted asynchronously and released
-through a two-flop synchronizer in their own domain. In test mode the
-synchronizers are bypassed. The effects and minimum lengths are listed below.
+Each clock has its own reset. In functional mode every reset input is sampled
+for assertion and for release by a two-flop synchronizer in each domain that
+reads it, so each domain enters and leaves reset at one of its own clock
+edges. The core reads ``rst_n`` on ``clk``. The APB slave reads ``presetn`` on
+``pclk``, and it sees the core reset through its own synchronizer of ``rst_n``
+on ``pclk``. In test mode the synchronizers are bypassed and the pins drive
+the clears directly. The effects and minimum lengths are listed below.
 
 =======  ==============  ==============================================================================
 Reset    Minimum length  Effect
 =======  ==============  ==============================================================================
-rst_n    40 ns           Clears every core-domain register: engines, pending samples, state-valid, lock,
-                         holdover and status flags, LOCK_LOST, the engine registers, egress and ``irq``. SRAM
-                         contents are kept. An APB transfer in flight or started while the core is in
-                         reset ends with PSLVERR.
+rst_n    40 ns           Clears the ingress decoders, pending samples, the updates in flight, the
+                         state-valid, lock, holdover and status flags, LOCK_LOST, the engine registers
+                         and loss-of-reference timers, the core half of the handshake, egress and
+                         ``irq``. SRAM contents, the write stage and the read latch are kept.
 presetn  40 ns           Clears the APB slave and its half of the handshake. The core domain is not
                          touched. A transfer that the core had already taken may still complete in the
                          core, with its payload intact, but its response is not returned.
 =======  ==============  ==============================================================================
 
-40 ns is two ``pclk`` periods and more than four ``clk`` periods. The rules
-for the first transfers after each reset are:
+The edges at which each side enters and leaves reset are listed below. Edges
+are rising edges of the side's clock, counted from the change of the pin, and
+whether the second or the third applies depends on how the synchronizer
+resolves. A side's registers are cleared just after the edge at which it
+enters reset, and they stay cleared up to and including the edge at which it
+leaves reset.
 
-- Ingress samples are ignored while ``rst_n`` is low and until the second
-  rising ``clk`` edge after ``rst_n`` rises. A sample presented at the third
-  edge is taken.
-- A transfer that has not returned ``apb_pready`` when ``rst_n`` falls ends
-  with PSLVERR. A transfer whose ``apb_pready`` is already high in that cycle
-  completes with the response it has.
-- The APB side sees the core in reset from the moment ``rst_n`` falls until
-  two or three ``pclk`` edges after ``rst_n`` rises, and also until the APB
-  half has dropped the request of any transfer that ended with PSLVERR. A
-  transfer that starts in the first ``pclk`` cycle after that is served
-  normally.
+=================================  =====  ==============================  ==============================
+Side                               Clock  Enters reset after edge         Leaves reset after edge
+=================================  =====  ==============================  ==============================
+core                               clk    2 or 3 after ``rst_n`` falls    2 or 3 after ``rst_n`` rises
+APB slave, its view of the core    pclk   2 or 3 after ``rst_n`` falls    2 or 3 after ``rst_n`` rises
+APB slave                          pclk   2 or 3 after ``presetn`` falls  2 or 3 after ``presetn`` rises
+=================================  =====  ==============================  ==============================
+
+The APB slave also keeps seeing the core in reset until it has dropped the
+request of a transfer that ended with PSLVERR.
+
+Until the core enters reset it runs normally, so ingress samples can still be
+taken, egress words can still leave and SRAM accesses proceed. The SRAM
+enables and the loads of the write stage and the read latch are gated by the
+synchronized reset, so the access or load at the edge at which the core
+enters reset still takes place and none follows it. A core reset can
+therefore cut the write-back of an update (cycles 12 to 14, specification
+section 4.4) or an APB write to an SRAM. Each word that it was writing then
+holds its old or its new value, and no other SRAM word changes.
+
+A transfer ends with PSLVERR, and a read returns zero, if the APB slave sees
+the core in reset at a ``pclk`` edge of its access phase before
+``apb_pready`` is high. A transfer whose ``apb_pready`` is already high
+completes with the response it has. A write that ends with PSLVERR this way
+may still have taken effect in the core, if the core took it before entering
+reset.
+
+A reset is sampled, so it takes effect only while its clock runs. The
+minimum lengths are counted with the clocks running. 40 ns is two ``pclk``
+periods and more than four ``clk`` periods, so every synchronizer samples the
+reset low at least once. ``clk`` must run continuously. ``pclk`` may stop only
+while no transfer is in progress, and a ``presetn`` pulse that starts while
+``pclk`` is stopped must be held low until ``pclk`` has run for 40 ns. A core
+reset while ``pclk`` is stopped is seen by the core alone, which needs no
+response because no transfer is in progress.
+
+The rules for the first samples and transfers after each reset are:
+
+- Ingress samples presented at the edge at which the core enters reset, at
+  the edge at which it leaves reset and at every edge between are ignored. A
+  sample presented at the next edge is taken.
+- A transfer whose setup phase starts at the first ``pclk`` edge after
+  ``rst_n`` rises is served or refused, as the synchronizer resolves. A
+  transfer whose setup phase starts later is served.
 - After ``presetn`` rises, a transfer may start in the first ``pclk`` cycle.
-  It is served, with ``apb_pready`` held low until the APB half has seen the
-  core's acknowledge low through its synchronizer.
+  It is served, with ``apb_pready`` held low until the APB slave has left
+  reset and has seen the core's acknowledge low through its synchronizer.
 
 The address, write data and read data holding registers of the handshake
 have no reset. They are loaded only while the handshake is idle and are held

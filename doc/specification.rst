@@ -55,7 +55,7 @@ apb_bridge          1          core half of the handshake, register bus master
 egress_formatter    1          lane output registers, lock vector, interrupt
 clock_gate          many       wrapper of sg13g2_slgcp_1, test enable on scan_en
 sync_2ff            many       two-flop synchronizer
-reset_sync          2          reset synchronizer with test-mode bypass
+reset_sync          3          reset synchronizer without a clear, test-mode bypass
 dpll_array          1          top
 ==================  =========  ===================================================================
 
@@ -193,8 +193,11 @@ while an entry is being built makes that entry accumulate until ``n`` wraps.
 3.8 Loss of reference
 ---------------------
 
-Each engine has a tick counter that pulses every LOSS_TICK cycles (never when
-LOSS_TICK is zero). Each enabled reference with its state-valid flag set
+Each engine has a tick counter that pulses every LOSS_TICK cycles. The
+counter is held at zero while LOSS_TICK is zero, so no tick comes then. After
+a write of a nonzero LOSS_TICK lands in cycle ``w``, the next tick comes in
+one of cycles ``w + 1`` to ``w + LOSS_TICK``, and in ``w + LOSS_TICK`` when
+the old value was zero. Each enabled reference with its state-valid flag set
 counts ticks since its last completed update, up to 2. An update that
 completes clears the count, and wins over a tick in the same cycle. At the
 second tick the reference's lock and holdover-ready flags clear, its
@@ -236,7 +239,9 @@ every case in which a fall meets another event.
 
 An update of reference c that starts in cycle 0 uses the SRAMs in the cycles
 below. Each access is timed from the start of its own update. Every SRAM
-output is registered before any logic.
+output is registered before any logic. The synchronized core reset gates the
+macro enables, so the access at the edge at which the core enters reset still
+takes place and none follows it.
 
 ======  =========================================  ======================================
 Cycle   state RAM (256 x 64)                       history RAM (512 x 32)
@@ -298,8 +303,9 @@ Cycle   Work
 8       I1' registered
 9       F registered
 10      P', history term and sweep difference; word to the egress register
-11      word at the egress pins; flags, status and LOCK_LOST updated
-12-14   write-back
+11      word at the egress pins; flags and LOCK_LOST updated
+12      write-back of S0 and the history entry; EVENT hit bit updated
+13-14   write-back of S1 and S2
 ======  =========================================================================
 
 Together with three cycles of ingress register and decode and one cycle to
@@ -320,11 +326,16 @@ The APB half raises a request only while its synchronized acknowledge is low.
 The core half takes the address, data and direction on the synchronized
 request's rising edge. It abandons an access whose synchronized request falls
 before it has acknowledged, and after its own reset it waits to see the
-request low before it takes one. The core reset is synchronized into the
-``pclk`` domain and stretched until the APB half has dropped its request, so
-a transfer in flight during a core reset always ends with PSLVERR, and a
-stale request is never taken after the reset ends. The handshake's payload
-registers have no reset and are loaded only while the handshake is idle.
+request low before it takes one. Each reset input is sampled for assertion
+and for release by a ``reset_sync`` in every domain that reads it, a two-flop
+synchronizer without a clear, so each domain enters and leaves reset at one
+of its own clock edges. The APB half has its own synchronizer of ``rst_n`` on
+``pclk``, and it treats the core as in reset until it has also dropped the
+request of the transfer that the reset refused. A transfer in its access
+phase without a response yet therefore ends with PSLVERR when the APB half
+sees the core reset, and a stale request is never taken after the reset
+ends. The handshake's payload registers have no reset and are loaded only
+while the handshake is idle.
 
 6 Clocks, modes and test
 ========================
