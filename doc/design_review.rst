@@ -197,7 +197,7 @@ database of trial R25. The findings are listed below.
 =====  ========  ===============================================================  ====================================================================  =================================================
 ID     Severity  Failing case                                                     Fix                                                                   Covered by
 =====  ========  ===============================================================  ====================================================================  =================================================
-X-1    serious   The egress, ``lock_vector`` and ``irq`` registers still cleared  These registers clear synchronously on the synchronized reset, so     signoff timing (output budgets); test=reset_edges
+X-1    serious   The egress, ``lock_vector`` and ``irq`` registers still cleared  These registers clear synchronously on the synchronized reset, so     signoff timing (output budgets); test=core_reset
                  asynchronously from the synchronized reset. At the slow corner   the pins change one edge after the core enters reset through timed
                  ``lock_vector`` fell 5.6 ns after the entry edge, 1.9 ns past    paths.
                  its 4.8 ns output budget.
