@@ -146,9 +146,11 @@ output. R14's second round started from -0.40 ns on few endpoints (TNS
 
 Release 1.1 adds the lock-loss status of ``doc/interface.rst`` section 3.7
 to the released layout of 1.0 as a functional ECO (``make eco-layout``,
-``flow/eco.mk``). The RTL, scripts and configuration of 1.0 stay as they
-are, so ``make signoff`` still rebuilds release 1.0 first, and the ECO works
-on that build's ``6_final.odb``. Its steps are listed below.
+``flow/eco.mk``). The ECO works on release 1.0's ``6_final.odb``, which the
+block's flow built from the RTL of release 1.0. Release 1.0.1 changed that
+RTL, so the ECO's scripts are kept outside the build and CI, and they run at
+commit 2064e8b, where ``make signoff`` rebuilds release 1.0 first and then
+the ECO. Its steps are listed below.
 
 #. ``make eco-sources`` applies the patches in ``eco/`` to a copy of the RTL
    and the testbench under ``build/eco/src``.

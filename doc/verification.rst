@@ -141,7 +141,7 @@ core_reset   ``rst_n`` alone for 40 ns in mid-traffic, asserted in     DR-7     
              one reference per engine are read back, on the written
              engine alone after an SRAM write. The write stage and
              the read latch are used across a reset
-apb_reset    ``presetn`` alone for 40 ns in each ``pclk`` cycle of a   DR-7, R2-3    98 us      0.46 s
+apb_reset    ``presetn`` alone for 40 ns in each ``pclk`` cycle of a   DR-7, R2-3    99 us      0.46 s
              transfer and while idle, with traffic; a write or read
              in the first ``pclk`` cycle after, read back;
              ``presetn`` in each of nine ``pclk`` cycles after a
@@ -308,6 +308,11 @@ alone. A ``presetn`` can no longer drop a request between the core's capture
 and its decode, because the APB slave holds the request until its own reset
 takes effect two or three ``pclk`` edges later, and the master drops
 ``apb_psel`` as soon as ``presetn`` falls.
+At the end of core_reset and of apb_reset ``test_mode`` is raised with the
+clocks running and both resets high, and the reset bypass must then end a
+read whose access phase meets ``rst_n`` with PSLVERR at the next ``pclk``
+edge, clear the engine registers, and clear ``apb_pready``, ``apb_pslverr``
+and a held ``apb_prdata`` as soon as ``presetn`` falls.
 
 The testbench cannot tell in which slot cycle an APB history access is
 served, so the reads under load in the traffic run reach the free slot cycles

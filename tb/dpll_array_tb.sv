@@ -223,8 +223,10 @@ module dpll_array_tb;
   end
 
   // The APB half samples rst_n through two flops of its own, so it acts on
-  // each change of rst_n at the third or fourth pclk edge after it.
+  // each change of rst_n at the third or fourth pclk edge after it. In test
+  // mode the pin acts at the first edge.
   function automatic int view_at_edge();
+    if (test_mode === 1'b1) return (rst_n === 1'b1) ? VIEW_UP : VIEW_DOWN;
     if (rst_n !== 1'b1) begin
       if (fall_pedges >= 4) return VIEW_DOWN;
       if (fall_pedges <= 2 && rise_pedges >= 4) return VIEW_UP;
@@ -1853,8 +1855,9 @@ module dpll_array_tb;
     apb_out_moved   = 1'b1;
   end
 
+  // In test mode presetn clears the APB outputs at once, between edges
   always @(negedge pclk) begin
-    if (checking && apb_out_moved && (apb_out_first_ns != pclk_rise_ns || apb_out_last_ns != pclk_rise_ns))
+    if (checking && test_mode === 1'b0 && apb_out_moved && (apb_out_first_ns != pclk_rise_ns || apb_out_last_ns != pclk_rise_ns))
       fail($sformatf("APB outputs changed at %0.3f ns, between pclk edges (last rising edge %0.3f ns)",
                      (apb_out_first_ns != pclk_rise_ns) ? apb_out_first_ns : apb_out_last_ns, pclk_rise_ns));
     apb_out_moved = 1'b0;
@@ -4060,6 +4063,67 @@ module dpll_array_tb;
     end
   endtask
 
+  // ==========================================================================
+  // Reset bypass in test mode
+  // ==========================================================================
+
+  // test_mode changes at an instant clear of both clock edges, with both
+  // resets high and their synchronizers full, so no clear moves. The chip
+  // makes this change with the clocks stopped.
+  task automatic set_test_mode(bit value);
+    if (value == 1'b0) repeat (4) @(posedge pclk);
+    wait_clear(real'(urange(2, 12)));
+    if (rst_n !== 1'b1 || presetn !== 1'b1) fail("bench: test_mode changed with a reset low");
+    test_mode = value;
+  endtask
+
+  // rst_n in the first access cycle of a read ends it with PSLVERR at the
+  // next pclk edge and clears the engine registers
+  task automatic core_reset_bypass();
+    logic [31:0] data;
+    bit          err;
+    bit          aborted;
+    int          e;
+    e = urange(0, ENGINES - 1);
+    program_engine(e, 24, 400, 4, 3, e % 4, 3000, 4'hf);
+    set_test_mode(1'b1);
+    fork
+      apb_call(1'b0, reg_address(e, R_WINDOW), '0, data, err, aborted);
+      begin
+        @(posedge apb_penable);
+        wait_clear(0.7);
+        pulse_core_reset();
+      end
+    join
+    if (aborted || err !== 1'b1)
+      fail("test mode: a read met by rst_n in its access phase did not end with PSLVERR");
+    set_test_mode(1'b0);
+    wait_core_ready();
+    read_all_registers(e);
+  endtask
+
+  // presetn clears a held response at once, without a pclk edge
+  task automatic apb_reset_bypass();
+    for (int k = 0; k < 2; k++) begin
+      logic [31:0] data;
+      apb_read((k == 0) ? 16'h0000 : 16'h0010, data);
+      if (k == 0 && apb_prdata !== ID_VALUE || k == 1 && apb_pslverr !== 1'b1)
+        fail("bench: the APB outputs do not hold the last response");
+      set_test_mode(1'b1);
+      wait_clear(real'(urange(2, 12)));
+      presetn = 1'b0;
+      #0.5;
+      if (apb_pready !== 1'b0 || apb_pslverr !== 1'b0 || apb_prdata !== 32'd0)
+        fail($sformatf("test mode: presetn left apb_pready %b, apb_pslverr %b, apb_prdata %h",
+                       apb_pready, apb_pslverr, apb_prdata));
+      wait_clear(40.0);
+      presetn = 1'b1;
+      set_test_mode(1'b0);
+      apb_check(16'h0000);
+      apb_check(reg_address(k, R_ENABLE));
+    end
+  endtask
+
   task automatic run_core_reset();
     int length;
     int p0;
@@ -4104,6 +4168,7 @@ module dpll_array_tb;
     lanes(LANE_OFF);
     wait_all_quiet();
     reset_edges();
+    core_reset_bypass();
   endtask
 
   task automatic run_apb_reset();
@@ -4208,6 +4273,7 @@ module dpll_array_tb;
     lanes(LANE_OFF);
     wait_all_quiet();
     for (int e = 0; e < ENGINES; e++) read_all_registers(e);
+    apb_reset_bypass();
   endtask
 
   // edges of both resets in 20 ns steps from a clear slot
