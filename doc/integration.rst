@@ -21,6 +21,11 @@ clean checkout of commit e2a41c5 (*R14 make signoff from a clean checkout*,
 section 1), and was read from that run's reports, final database and
 hand-off views. A figure from another run names that run.
 
+Release 1.0.1 samples both resets for assertion as well as release
+(section 5). Its layout is not complete yet, so the figures of these notes
+are those of release 1.0. Release 1.0.1 keeps its outline and pin places,
+which the unchanged floorplan scripts set.
+
 The block is signed off and released as 1.0 at commit 067d857, from the
 layout of run R15, a complete ``make signoff`` from a clean checkout of that
 commit (*R15 make signoff from a clean checkout (release 1.0)*). R15's final

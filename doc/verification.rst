@@ -349,6 +349,18 @@ after a history write (mutant 96)                         the edge at which the 
                                                           cycle of the traffic run still miss it.
 ========================================================  ==================================================
 
+With the sampled resets (commit 002c539) the same check caught 28 of 30
+and 20 of 20, with 99.4% of lines and 98.8% of branches (``signoff run
+signoff/dpll_array.toml --only lock,design,bench,coverage,mutants``). Its
+survivors were apb_bridge mutant 6 above and the test-mode bypass of the APB
+reset stuck inactive (``reset_sync``, ``u_apb_reset``, mutant 13). The
+bypass checks of section 7 were added for mutant 13, and the same mutant
+made by hand fails apb_reset and core_reset with them. The mutant check has
+not been run again since. The DECODE abandon branch of ``apb_bridge`` is no
+longer reached, because a ``presetn`` now keeps the request for two or three
+``pclk`` edges, and the term of ``core_hold`` that waits for the request to
+drop is never true, because the request drops at the edge of the PSLVERR.
+
 9 Release 1.1
 =============
 

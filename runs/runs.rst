@@ -61,6 +61,8 @@ R23b  3        1.0 GDS, 14 thr  \-          \-         \-      \-        \-     
 R23   3        ECO repair rd 1  -0.568      -1.00      +0.022  \-        0      \-           \-
 R23g  3        ECO detail rt    \-          \-         \-      \-        0      \-           \-
 R24   3        ECO, sign-off    +0.025      0.00       +0.023  0         0      60,225       \-
+R25   3        global route     \-          \-         \-      4,257     \-     \-           \-
+R26   3        antenna rd 1     -0.30       -0.40      +0.02   0         0      \-           1,362,374
 ====  =======  ===============  ==========  =========  ======  ========  =====  ===========  ==============
 
 R03 ran at commit 2334b61. Area is the placed design area that the flow
@@ -160,3 +162,12 @@ the released database with the scripts of commit eac9555.
 The RTL of release 1.0 is frozen from commit 4d4fe5d. Later RTL changes need
 a reason from a report, a review or a failing test; release 1.1 changes it
 only through the patches in ``eco/``.
+
+``r26_reset_sync.rst`` (R25 and R26) records the first layouts of release
+1.0.1, the sampled resets. R25's overflow is that of a probe global route of
+one iteration on its clock-tree database; the run itself was stopped in
+global route. R26's timing is that of its clock tree under the flow
+constraints, its overflow that of its global route, its DRC column the
+detailed router's count at the end of the route, and its area the placed
+design area after detailed placement. R26 had not ended its route stage
+when the session that ran it ended.

@@ -10,78 +10,45 @@ interrupt, and a 32-bit APB3 slave on its own clock reaches every register
 and SRAM. The block has three engines (36 references, six SRAMs), the
 engine count that the sizing rule gives from the placed-cell count.
 
-![Routed layout, runs R14 and R15 (the same final database)](runs/r14_routed.png)
+![Routed layout of release 1.0, runs R14 and R15 (the same final database)](runs/r14_routed.png)
 
-The last complete `make signoff` from a clean checkout (run R15, commit
-067d857, `runs/r15_signoff.rst`) rebuilt the layout from RTL to GDS in one
-uninterrupted run of 187 minutes on 8 threads, ran the full `signoff` run,
-wrote the views and ran the project's own checks. Its verdict is SIGNOFF
-PASS, and every own check passed: setup +0.056 ns at the slow corner, hold
-+0.026 ns at the fast corner, DRC and LVS clean, electrical limits met,
-clock-pin slew 81 ps at worst, core skew 0.487 ns at the slow corner, and
-the manufacturability counts a = b = c = 0. The block is signed off and
-released as 1.0 at commit 067d857 (section Release). Nothing of release 1.0
-is open: the pending list holds only rows of release 1.1
-(`dpll_array_eco`).
+Release 1.0.1 is the current design. It differs from release 1.0 in its
+resets alone: each reset input is now sampled for assertion as well as for
+release, so no register or SRAM input changes between clock edges when
+`rst_n` or `presetn` falls (`doc/interface.rst` section 5). In release 1.0 a
+core reset that fell late in an update's write-back cycle could write the
+state SRAM at a wrong address, for example a COEFFICIENTS word, and the APB
+master could see a response with some bits cleared. The register map and
+every other behaviour are those of release 1.0. The change needs a new
+layout.
 
-Release 1.1 adds a lock-loss interrupt for the firmware (a W1C register
-LOCK_LOST at engine offset 0x034, IRQ_MASK bit 4 and a revision field in
-CONFIG, `doc/interface.rst` section 3.7) as a functional ECO on release
-1.0's layout (`make eco-layout`, `doc/closure.rst` section 5), judged by
-`signoff/dpll_array_eco.toml` with the same limits and a frozen layout.
-Release 1.1 is not signed off: no `make signoff` of release 1.0 and the
-ECO at one commit has run yet. Trials R16 to R22 built the ECO and cleared
-its misses at their causes (`runs/r16_eco_trials.rst` to
-`runs/r22_eco_macro_guard.rst`). R22, `make eco-layout` from the released
-database, failed its sign-off only on the record (setup +0.028 ns, hold
-+0.022 ns, routing, LVS, DRC and the frozen layout clean), but its layout
-took 259 minutes, so a `make signoff` of both releases would have taken
-about 7.5 hours. Runs R23 and
-R24 (`runs/r23_eco_route_time.rst`) found where the time went and changed
-the scripts at the causes: a repair round before the patch's route, timed
-on release 1.0's own extraction, so that the routed patch needs only a
-small round (-0.370 ns and 8 cells in R24, against -4.16 ns and 69 cells
-in R22); and the detailed router's blockages (trunk guards, Metal5 over the
-SRAMs) in every global route of the ECO, which had sent nets onto tracks
-that the detailed router then found blocked (R22's second round's route
-took 63 minutes, and 7 with the blockages). R24, `make eco-layout
-NUM_CORES=14` from the released database with the scripts of commit
-eac9555, built the ECO's layout in 97 minutes. Its sign-off (`signoff run
-signoff/dpll_array_eco.toml --record`, in R24's work tree) gave SIGNOFF
-PASS with 29 checks passed (lock not applicable there, with no locked
-folder beside it) and wrote the ECO's first rows of `runs/signoff.csv`:
-setup +0.025 ns, hold +0.023 ns, routing, LVS, DRC and the frozen layout
-clean (644 cells added, 167 removed, none moved or resized); `make
-own-eco` and `make views-eco` passed on it. A release run beside it failed
-only the record, which had no ECO row yet. Release 1.0's
-layout rebuilds byte for byte at 14 threads (R23b), so `make signoff
-NUM_CORES=14 ECO_NUM_CORES=14` can run the closing build of both. Release
-1.0 stays the released base.
+Release 1.0.1 is not signed off yet, and no layout of it is complete. Its
+first layout, run R26 (`make final NUM_CORES=14` from an empty build folder
+with the RTL of commit eeb93d6, `runs/r26_reset_sync.rst`), reached global
+route with no overflow and routed with no violation, but its route stage
+took 60 minutes to route and more than 35 in its first antenna round,
+against 41 minutes for the whole route stage of release 1.0 (R15), so the
+layout, its ECO rounds and the sign-off did not fit in the run that made
+it. Trial R25, the same without the synchronous clear of the egress
+registers, was stopped in global route after the router had begun to drop
+the trunk rule of clock nets for congestion. On the RTL and the clock-tree
+database of R26, with the bench of commit 002c539: the bench passes 16 of
+16 runs, coverage 99.4% of lines and 98.8% of branches, and the mutant
+check passes its bars with two survivors (`doc/verification.rst` section
+8); gate simulation passes 24 of 24 (`-D stage=4_cts`); crossings pass 9 of
+9 at the clock tree of R25; and
+`make reset-timing` passes on R26's clock-tree database with the placement
+estimate (hold +0.45 ns at worst at the fast corner).
 
-R15's final database equals, byte for byte, that of R14 (commit e2a41c5,
-`runs/r14_signoff.rst`), the run whose figures the documents cite. R14's own
-verdict was SIGNOFF FAIL for one item of the project's making only: the
-pending row of R12's clock-pin slew miss was still in its commit, and
-`signoff` fails a row under which nothing fails. The row was removed before
-R15.
+Release 1.0 (commit 067d857, run R15) is the last layout that was signed
+off, and the figures of the table below are its own. It has the reset
+defect described above.
 
-R12's three misses were fixed at their causes (`runs/r14_signoff.rst`
-section 1.3):
-
-- clock-pin slew (340 ps in R12): registers that the tree builder hung on
-  branch nets now move to the nearest leaf of their subtree, and leaves
-  whose registers lie more than 200 um apart are split, before the skew
-  balance (`doc/clock_tree.rst` section 2.1);
-- core skew (0.613 ns in R12): the placement estimate that the balance
-  reads over-states the delay of the long Metal4 and Metal5 trunks, so the
-  balance window is 0.30 ns in place of 0.35 ns;
-- manufacturability (124, 1, 0 in R12): the ECO rounds hold the trunks fixed
-  and route beside trunk blockages, the antenna rounds legalize their
-  diodes under the padding, and the global route repairs no antennas, so no
-  trunk is routed again with every layer.
-
-The RTL is frozen from commit 4d4fe5d. Later RTL changes need a reason from a
-report, a review or a failing test.
+The RTL was frozen at commit 4d4fe5d. Later RTL changes need a reason from a
+report, a review or a failing test; the reset change of release 1.0.1 came
+from a failing case of the reset's assertion, with the
+reset cases of the bench's `core_reset` run, which fail on release 1.0's
+RTL.
 
 ## Targets and results
 
@@ -151,14 +118,15 @@ hand-off LEF check and its negative cases passed.
 | Parasitics a corner | `dpll_array_slow.spef`, `dpll_array_typ.spef`, `dpll_array_fast.spef` |
 | Constraints a mode | `dpll_array_func.sdc`, `dpll_array_shift.sdc` |
 
-To rebuild the release, run `make signoff` on a clean checkout of 067d857
-or later; it writes the layout, the sign-off report, the views and the own
+To rebuild release 1.0, run `make signoff` on a clean checkout of 067d857
+(later commits build release 1.0.1); it writes the layout, the sign-off report, the views and the own
 checks into `build/`. Its run time depends on the machine: 187 minutes on
 8 threads in R15 (DRC 3,026 s), and 274 minutes in a clean run of commit
 b90bc6f with the locked folder beside it (DRC 4,559 s), which gave SIGNOFF
-PASS with every figure of the table above equal. From the commits that
-carry release 1.1 on, `make signoff` goes on to build and judge the ECO on
-the rebuilt layout, with the ECO's layout beside release 1.0's sign-off.
+PASS with every figure of the table above equal. At the commits that
+carried release 1.1, up to 2064e8b, `make signoff` went on to build and
+judge the ECO on the rebuilt layout, with the ECO's layout beside release
+1.0's sign-off.
 The ECO layout took 150 minutes on 8 threads in R17 and 176 minutes on 7
 in R18b (each beside other runs), and the ECO's sign-off run 54 minutes
 (R17) and 64 minutes (R18d, DRC 3,799 s) more. In R19 to R21 (8 threads)
@@ -185,54 +153,32 @@ The derivation is in `doc/floorplan.rst` section 1. Routed, the block reaches
 59.1% utilization (R15), since scan, the clock tree, repair and padding add
 area after the floorplan.
 
-## Release 1.1
+## Release 1.1 (deferred)
 
-Release 1.1 is release 1.0 with the lock-loss interrupt of
-`doc/interface.rst` section 3.7, built as an ECO on 1.0's final database
-(`doc/closure.rst` section 5, `doc/integration.rst` section 10 for the
-firmware). It is not signed off and has no release commit yet. Its trials
-R16 (commit fff5d10, no repair round), R17 (the scripts of commit caf3e7b,
-with the ECO's repair rounds) and R18d (the scripts of commit b2623be on
-R18c's routed patch, its second repair round lost to a crash of the
-resizer), R19y (one round of the scripts of commit 1336dba on trial
-R19x's layout, `runs/r19_eco_route_parasitics.rst`) R22 (`make
-eco-layout` from the released database with the scripts of commit
-8a99bef, `runs/r22_eco_macro_guard.rst`) and R24 (the same with the
-scripts of commit eac9555, `runs/r23_eco_route_time.rst`) stand beside
-release 1.0 below; the figures are sign-off's on each trial's final database, or
-the project's own checks where the row says so.
-
-| Figure | 1.0 (R15) | 1.1 trial R16 | 1.1 trial R17 | 1.1 trial R18d | 1.1 trial R19y | 1.1 trial R22 | 1.1 trial R24 |
-|---|---|---|---|---|---|---|---|
-| Verdict | SIGNOFF PASS | SIGNOFF FAIL | SIGNOFF FAIL | SIGNOFF FAIL | SIGNOFF FAIL: only the record and three pending rows that nothing failed under (removed since) | SIGNOFF FAIL: only the record | SIGNOFF PASS (lock not applicable in its work tree) |
-| Setup, slow corner | +0.056 ns | -12.457 ns, 223 endpoints | -2.691 ns, 44 endpoints | -0.423 ns, 10 endpoints | +0.030 ns | +0.028 ns | +0.025 ns |
-| Hold, fast corner | +0.026 ns | -0.109 ns, 3 scan pins of new flops | +0.021 ns | +0.022 ns | +0.022 ns | +0.022 ns | +0.023 ns |
-| Electrical | met | 175 pins over slew, 30 over capacitance | 6 pins over slew, 1 over capacitance | met | met | met | met |
-| Clock-pin slew | 81 ps | 175 ps on one new flop | 173.75 ps on 3 new flops | met | 80.9 ps | 80.9 ps | 80.9 ps |
-| Routing, LVS | clean | clean | clean | one Metal5 short | clean | clean | clean |
-| DRC (with the kit's extra rules) | clean | clean | clean | clean | clean | clean | clean |
-| Power (typical, workload), IR drop | 48.6 mW, 0.26% | 49.1 mW, 0.27% (renamed copy) | 49.0 mW, 0.26% | 48.9 mW, 0.26% | 48.9 mW, 0.26% | 48.9 mW, 0.26% | 48.8 mW, 0.26% |
-| Cells placed | 59,703 | 60,108 (531 added, 167 removed, none moved) | 60,283 (747 added, 167 removed, none moved or resized) | 60,157 (587 added, 167 removed, none moved or resized) | 60,172 (601 added, 167 removed, none moved or resized) | 60,185 (608 added, 167 removed, none moved or resized) | 60,225 (644 added, 167 removed, none moved or resized) |
-| Nets rerouted | \- | 1,904 | 2,379 | 2,103 | 2,140 | 2,160 | 2,230 |
-| Core skew, slow (`make skew`) | 0.487 ns | 0.533 ns | 0.587 ns | 0.497 ns | 0.498 ns | 0.497 ns | 0.493 ns |
-| Manufacturability a, b, c (own) | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | 0, 0, 1 (the short's wire on a reserved track) | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 |
-| Scan chains (own) | 813 to 814 flops | 813 to 836 flops, 2.83% apart | 813 to 830 flops, 2.09% apart | 813 to 832 flops, 2.34% apart | 813 to 832 flops, 2.34% apart | 813 to 832 flops, 2.34% apart | 813 to 832 flops, 2.34% apart |
-| Bench, coverage, mutants | pass, 99.7% / 99.2%, 29 of 30 and 19 of 20 | pass, 99.7% / 99.2%, 28 of 30 and 20 of 20 | pass, 99.7% / 99.2%, 28 of 30 and 20 of 20 | pass, 99.7% / 99.2%, 28 of 30 and 20 of 20 | pass, 99.7% / 99.2%, 28 of 30 and 20 of 20 | pass, 99.7% / 99.2%, 28 of 30 and 20 of 20 | pass, 99.7% / 99.2%, 28 of 30 and 20 of 20 |
-
-What is open is in `runs/r23_eco_route_time.rst` section 7: no `make
-signoff` of 1.0 and the ECO together has run. At R24's times and R15's
-release 1.0 layout it would take about five hours on 14 threads (release
-1.0's layout about 105 minutes, the ECO's layout about 100 beside release
-1.0's sign-off, the ECO's sign-off and release runs side by side about 60,
-the views and own checks 10). R19 to R24 are a fourth attempt after R16,
-R17 and R18, on the causes that R18d's sign-off and R22's run time showed.
+Release 1.1 adds a lock-loss interrupt (`doc/interface.rst` section 3.7) as
+a functional ECO on release 1.0's final database. Its patches (`eco/`), its
+ECO scripts (`flow/eco.mk`, `flow/eco_*.tcl`, `flow/eco_apply.py`,
+`flow/macro_guard.py`, `scripts/eco_*`), its sign-off configuration
+(`signoff/dpll_array_eco.toml`) and its negative test
+(`tests/eco_frozen_negative.sh`) stay in the tree, outside the build and
+CI: they start from release 1.0's layout, which `make` no longer builds.
+They run at commit 2064e8b, where `make signoff` rebuilds release 1.0 and
+then the ECO, and `make eco-layout`, `make eco-bench` and the other `eco-*`
+targets exist. The ECO was not signed off in one `make signoff`. Its last
+trial, R24 (`runs/r23_eco_route_time.rst`), gave SIGNOFF PASS in its own
+work tree, with setup +0.025 ns, hold +0.023 ns, 644 cells added, 167
+removed and none moved or resized. Trials R16 to R24 are recorded in
+`runs/r16_eco_trials.rst` to `runs/r23_eco_route_time.rst`. The patches
+were written against release 1.0's RTL and still apply to release 1.0.1's,
+but the ECO of the lock-loss change onto release 1.0.1's layout has not been
+built.
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
-| rtl/ | SystemVerilog RTL of release 1.0, one module per file |
-| eco/ | release 1.1: RTL and testbench patches, and the design file that names the patched copies |
+| rtl/ | SystemVerilog RTL of release 1.0.1, one module per file |
+| eco/ | release 1.1 (deferred, outside the build): RTL and testbench patches on release 1.0 |
 | tb/ | self-checking top-level testbench |
 | model/ | bit-exact Python reference model and vector generator |
 | tests/cases/ | directed vectors and other test inputs written by the project |
@@ -266,16 +212,11 @@ Python module (`$PYTHON_EXE`), Python 3, and the IHP SG13G2 kit in
 | `make ci-place` | the flow through global placement with its CI checks |
 | `make skew` | clock skew per mode and corner (`scripts/clock_skew.sh`) |
 | `make views` | hand-off views in `build/views`: GDS, LEF with the reserved tracks open, Liberty a corner, netlist, SPEF, SDC a mode |
-| `make signoff` | rebuilds the layout, runs `signoff run signoff/dpll_array.toml`, writes the views and runs the own checks on the final layout; then the same for release 1.1's ECO (`RECORD=1` renews `runs/signoff.csv`; `RELEASE=1` also runs the ECO's sign-off under the release bars, beside its own sign-off run, in `build/signoff/dpll_array_eco_release`; `NUM_CORES` and `ECO_NUM_CORES` set the threads of release 1.0's layout and of the ECO's) |
-| `make eco-sources` | the RTL and testbench of release 1.1: `eco/*.patch` applied to a copy in `build/eco/src` |
-| `make eco-bench`, `make eco-function` | the bench, and bench with coverage and mutants, under `signoff/dpll_array_eco.toml` |
-| `make eco-layout` | release 1.1's ECO on the released layout: resynthesis, netlist patch, placement, routing and GDS in `build/flow/results/.../eco` |
-| `make eco-repair-run` | the ECO's repair rounds, finish and GDS again, from its routed patch `5_2_eco_route.odb` |
-| `make views-eco`, `make own-eco` | the hand-off views and the own checks of the ECO's final layout |
-| `make fourstate-eco` | the four-state check on the patched RTL |
+| `make signoff` | rebuilds the layout, runs `signoff run signoff/dpll_array.toml`, writes the views and runs the own checks on the final layout (`RECORD=1` renews `runs/signoff.csv`; `RELEASE=1` then runs the sign-off again under the release bars, in `build/signoff/dpll_array_release`; `NUM_CORES` sets the layout's threads) |
 | `make fourstate` | four-state Icarus check that no control output is unknown after reset |
 | `make check-negative` | shows the project's own checks failing on planted faults |
-| `make own-final` | the own checks on the final layout (manufacturability, grid, current density, skew, scan, four-state) |
+| `make own-final` | the own checks on the final layout (manufacturability, grid, current density, skew, reset timing, scan, four-state) |
+| `make reset-timing` | the core reset's assertion through the clear arcs: hold at the SRAM inputs and kept registers, SRAM enables low, APB output budget (`scripts/reset_timing.tcl`) |
 | `make excerpts RUN=R..` | short excerpts of the last sign-off run for `runs/` (`scripts/run_excerpts.py`) |
 
 `build/` may be a link to a cache folder. Stages rerun when the content of
