@@ -80,11 +80,15 @@ set_output_delay {*}$apb_outside -max 10.0 $apb_outputs
 
 # rst_n is asynchronous. A two-flop synchronizer in each domain that reads it
 # samples its assertion and its release, so its wire to each first stage is
-# bounded at one core period, and hold does not apply.
+# bounded at one core period, and hold does not apply. The input delays only
+# clock the first stages' data pins, which the bound then overrides.
+set_input_delay 0.0 -clock clk [get_ports rst_n]
+set_input_delay 0.0 -clock pclk -add_delay [get_ports rst_n]
 set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # presetn likewise, sampled in the pclk domain and bounded at one APB period.
+set_input_delay 0.0 -clock pclk [get_ports presetn]
 set_max_delay $apb_period -ignore_clock_latency -from [get_ports presetn]
 set_false_path -hold -from [get_ports presetn]
 
