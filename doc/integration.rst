@@ -284,7 +284,8 @@ for 40 ns. The resets may be asserted alone or together.
 
 The core enters reset just after the second or third rising ``clk`` edge
 after ``rst_n`` falls and runs normally until then, so samples can still be
-taken and words can still leave. It leaves reset at the second or third edge
+taken and words can still leave. ``egr_valid``, ``lock_vector`` and ``irq``
+clear one ``clk`` edge after that. It leaves reset at the second or third edge
 after ``rst_n`` rises. The APB side sees the core in reset from the second or
 third ``pclk`` edge after the fall until two or three ``pclk`` edges after
 the rise. The APB slave enters and leaves its own reset at the second or
@@ -509,18 +510,18 @@ that crosses them.
 10 Release 1.1
 ==============
 
-Release 1.1 adds a lock-loss interrupt for the firmware of the sync
-controller. It is an ECO on the released layout of 1.0, so the outline, the
-pins, their order and the supply straps are those of 1.0, and the sections
-above hold for both releases. Only the hand-off views differ, since the
-layout gains the lock-loss logic. The register changes are listed below;
+Release 1.1 is deferred and is not part of release 1.0.1; it was an ECO on
+release 1.0's layout that adds a lock-loss interrupt for the firmware of the
+sync controller. Its outline, pins, their order and supply straps are those
+of release 1.0, and only its hand-off views differ, since its layout gains
+the lock-loss logic. The register changes are listed below;
 *Hartberg-DPLL interface specification*, section 3.7, gives every cycle.
 
 =============================  ====================================================================
 Register                       Change in release 1.1
 =============================  ====================================================================
-CONFIG (0x0004), [15:12]       revision: 1 in release 1.1, 0 in release 1.0
-Engine IRQ_MASK (0x030), [4]   lock-lost class, reset to 0 (in release 1.0 it reads 0)
+CONFIG (0x0004), [15:12]       revision: 1 in release 1.1, 0 in releases 1.0 and 1.0.1
+Engine IRQ_MASK (0x030), [4]   lock-lost class, reset to 0 (in releases 1.0 and 1.0.1 it reads 0)
 Engine LOCK_LOST (0x034)       [11:0], W1C: reference r lost its lock through the lock window, the
                                hit limit or a loss of reference (never through a disable)
 =============================  ====================================================================
@@ -528,6 +529,6 @@ Engine LOCK_LOST (0x034)       [11:0], W1C: reference r lost its lock through th
 A driver reads CONFIG first and uses LOCK_LOST and IRQ_MASK bit 4 only when
 the revision field is 1 or more. A driver written for release 1.0 runs
 unchanged on release 1.1 as long as it writes zero to IRQ_MASK bit 4, which
-every field that is not listed must get. In release 1.0, offset 0x034 ends
-with PSLVERR. A bit of LOCK_LOST stays set until software clears it, so a
+every field that is not listed must get. In releases 1.0 and 1.0.1, offset
+0x034 ends with PSLVERR. A bit of LOCK_LOST stays set until software clears it, so a
 fall followed by a new lock between two reads of LOCK is no longer lost.

@@ -148,9 +148,9 @@ Offset   Name        Type  Function
 0x0008   IRQ_STATUS  RO    [E-1:0] interrupt pending, one bit per engine
 =======  ==========  ====  ============================================
 
-The revision field reads 0 in release 1.0 and 1 in release 1.1. Firmware
-reads it to learn whether the LOCK_LOST register and IRQ_MASK bit 4 exist
-(new in release 1.1). ID is the same in both releases. Firmware that does not
+The revision field reads 0 in releases 1.0 and 1.0.1, and 1 in release 1.1.
+Firmware reads it to learn whether the LOCK_LOST register and IRQ_MASK bit 4
+exist (new in release 1.1). ID is the same in every release. Firmware that does not
 read the revision field must write zero to IRQ_MASK bit 4, or a lock loss
 raises an interrupt that it never clears.
 
@@ -185,8 +185,8 @@ Offset   Name             Type  Fields
 Writes of ``k`` above 8 store 8. The engine's interrupt is pending while any
 set bit of LOSS, OVERRUN, EVENT or LOCK_LOST has its class enabled in
 IRQ_MASK, and ``irq`` is the OR of all engines' pending bits, registered once.
-In release 1.0, IRQ_MASK bit 4 reads zero and ignores writes, and offset 0x034
-is unmapped.
+In releases 1.0 and 1.0.1, IRQ_MASK bit 4 reads zero and ignores writes, and
+offset 0x034 is unmapped.
 
 3.3 State RAM
 -------------
@@ -411,7 +411,10 @@ are rising edges of the side's clock, counted from the change of the pin, and
 whether the second or the third applies depends on how the synchronizer
 resolves. A side's registers are cleared just after the edge at which it
 enters reset, and they stay cleared up to and including the edge at which it
-leaves reset.
+leaves reset. The registers of ``egr_valid``, ``egr_index``, ``egr_freq``,
+``lock_vector`` and ``irq`` clear at the next ``clk`` edge, so these pins
+keep the values loaded at the edge at which the core enters reset for one
+more cycle.
 
 =================================  =====  ==============================  ==============================
 Side                               Clock  Enters reset after edge         Leaves reset after edge

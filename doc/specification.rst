@@ -29,10 +29,10 @@ sizing rule takes the engine count whose placed cells come nearest the
 planned 32,000. The block is synthesized and laid
 out flat on IHP SG13G2 in one level, with no hardened partition.
 
-This specification describes release 1.1. It adds the lock-loss event of
-section 3.10 to release 1.0, as a functional ECO on the released layout.
-Release 1.0 is built from the RTL in rtl/, and release 1.1 from that RTL with
-the patches in eco/ (``doc/closure.rst`` describes the ECO).
+This specification describes release 1.0.1, built from the RTL in rtl/.
+Sections marked new in release 1.1 describe the lock-loss event of the
+deferred release 1.1, which release 1.0.1 does not have (``doc/closure.rst``
+section 5 describes its ECO).
 
 2 Units
 =======
