@@ -68,7 +68,11 @@ scan enable free), at the slow and fast corners:
    later round's reroute.
 #. ``repair_timing`` for setup and hold, margins ``ECO_SETUP_MARGIN`` and
    ``ECO_HOLD_MARGIN`` (0.03 ns).
-#. Detailed placement; every net whose connections changed (a pin added,
+#. Detailed placement, with the trunk cells that the repair left alone
+   locked, so that only new and resized cells move. In R26's first round
+   the legalizer moved two clock-balance cells by under 4 um, and the four
+   trunks on their pins were routed again beside the routed nets.
+#. Every net whose connections changed (a pin added,
    removed or swapped, a cell resized or moved) loses its wires and is
    routed again by incremental global routing, then, in the routing
    session, by detailed routing with up to five rounds of antenna repair;
@@ -90,6 +94,15 @@ scan enable free), at the slow and fast corners:
    at four router iterations: beside routed nets a trunk pass keeps markers
    that only the other nets' pass can clear, and each stubborn-tile
    iteration of it took 9 minutes on 4 threads.
+#. After the trunk repair, the router's checker runs over the whole block
+   (``flow/trunk_reopen.tcl``). A marker whose sources are only trunks and
+   obstructions cannot be cleared by the passes that follow, since the
+   trunks are then fixed and the router no longer reports it, so every
+   trunk in such a marker loses its wires and the trunk passes run again,
+   up to three times; the round fails if any such marker is left. R26's
+   final layout kept six shorts and two spacing markers between trunks of
+   engines 0 and 1, made in its first round, where eight trunks were routed
+   again beside the routed nets.
 
 The hold session repairs hold only, under ``constraints/shift.sdc``. The
 repair commands run without incremental global routing; the nets that they

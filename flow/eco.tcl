@@ -182,6 +182,18 @@ proc eco_signatures {} {
 
 set before [eco_signatures]
 
+# Clock-tree cells on the trunks, with their places and masters
+set trunk_cells [dict create]
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] eq "NULL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    dict set trunk_cells [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  }
+}
+
 source $::env(FLOW_HOOKS)/clock_split.tcl
 
 # A net over the kit's fanout limit of 8 only through its antenna diodes is
@@ -359,7 +371,24 @@ if {$hold_only} {
   eco_fix_electrical
   repair_timing -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 }
+# Trunk cells that the repair left alone are locked while the new cells are
+# legalized. In R26's first round the legalizer moved two clock-balance
+# cells by under 4 um, and the four trunks on their pins, routed again
+# beside the routed nets, shorted other trunks.
+set locked {}
+dict for {name place} $trunk_cells {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst ne "NULL" && [$inst getPlacementStatus] eq "PLACED"
+      && [list [$inst getLocation] [[$inst getMaster] getName]] eq $place} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+puts "eco: [llength $locked] trunk cells held in place"
 eco_report "after repair (changed nets estimated from placement)"
 report_checks -path_delay max -group_path_count 3 -fields {fanout cap slew} -digits 3
 

@@ -84,7 +84,7 @@ $(call stage_key,place,cat $(PLACE_INPUTS); $(call config_section,Placement))
 $(call stage_key,cts,cat $(CTS_INPUTS); $(call config_section,Clocks))
 $(call stage_key,grt,cat $(GRT_INPUTS); $(call config_section,Wiring))
 $(call stage_key,route,cat $(ROUTE_INPUTS); $(call config_section,Detailing))
-$(call stage_key,eco,cat $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/clock_split.tcl $(FLOW_DIR)/detail_route.tcl $(FLOW_DIR)/trunk_ladder.tcl; $(SIGNOFF) --version; $(call config_section,Closure))
+$(call stage_key,eco,cat $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/clock_split.tcl $(FLOW_DIR)/detail_route.tcl $(FLOW_DIR)/trunk_ladder.tcl $(FLOW_DIR)/trunk_reopen.tcl; $(SIGNOFF) --version; $(call config_section,Closure))
 
 # -----------------------------------------------------------------------------
 # Stages
@@ -161,8 +161,8 @@ ECO_RUN        = $(ORFS) run RUN_SCRIPT=$(abspath $(FLOW_DIR)/eco.tcl)
 ROUTE_RUN      = $(ORFS) run RUN_SCRIPT=$(abspath $(FLOW_DIR)/detail_route.tcl)
 ANTENNA_ROUNDS = $(shell sed -n 's/^export MAX_REPAIR_ANTENNAS_ITER_DRT *= *//p' $(FLOW_DIR)/config.mk)
 
-# $(call detail_route,input,output,fill first): the trunks alone, their
-# repair, the other nets, antenna rounds until the checker finds none, then
+# $(call detail_route,input,output,fill first[,target after the trunk
+# repair]): the trunks alone, their repair, the other nets, antenna rounds until the checker finds none, then
 # the fill, each in a session of its own (flow/detail_route.tcl). The trunks
 # are held fixed after their repair, and the passes that route the other
 # nets read blockages beside them (flow/trunk_guard.py), which keep those
@@ -178,6 +178,8 @@ define detail_route
 	ROUTE_MODE=trunk_repair ROUTE_OUT=$(2) ROUTE_FIX_TRUNKS=1 \
 	  ROUTE_TRUNK_ITERATIONS=$(if $(filter 1,$(3)),10,4) $(ROUTE_RUN) \
 	  RUN_LOG_NAME_STEM=$(basename $(2))_trunk_repair
+	$(if $(4),$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $(4) \
+	  ECO_ROUTE_OUT=$(2) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES) BUILD=$(BUILD))
 	openroad -python -exit $(FLOW_DIR)/trunk_guard.py $(FLOW_RESULTS)/$(2) \
 	  $(abspath $(FLOW_RESULTS))/$(basename $(2))_guards.txt
 	ROUTE_MODE=route ROUTE_OUT=$(2) $(call route_guards,$(2)) $(ROUTE_RUN) \
@@ -206,10 +208,37 @@ define eco_round
 	$(if $(filter check,$(4)),,test -s $(FLOW_RESULTS)/$(2).odb)
 endef
 
-# one ECO round's detailed route, called by eco_round
+# One ECO round's detailed route, called by eco_round. After the trunk
+# repair, trunks left with markers that only trunks can clear are routed
+# again (flow/trunk_reopen.tcl), at most TRUNK_REOPEN_ROUNDS times, and the
+# round fails if any is left: the trunks are fixed from then on and such a
+# marker would stay in the layout.
+TRUNK_REOPEN_ROUNDS = 3
+REOPEN_RUN          = $(ORFS) run RUN_SCRIPT=$(abspath $(FLOW_DIR)/trunk_reopen.tcl)
 .PHONY: eco-route
 eco-route:
-	$(call detail_route,$(ECO_ROUTE_IN),$(ECO_ROUTE_OUT),0)
+	$(call detail_route,$(ECO_ROUTE_IN),$(ECO_ROUTE_OUT),0,trunk-reopen)
+
+.PHONY: trunk-reopen
+trunk-reopen:
+	@markers=$(FLOW_RESULTS)/$(basename $(ECO_ROUTE_OUT))_trunk_markers.txt; \
+	for round in $$(seq 1 $(TRUNK_REOPEN_ROUNDS)); do \
+	  ROUTE_OUT=$(ECO_ROUTE_OUT) $(REOPEN_RUN) \
+	    RUN_LOG_NAME_STEM=$(basename $(ECO_ROUTE_OUT))_trunk_check$$round || exit 1; \
+	  test -f $$markers || { echo "trunk-reopen: no list $$markers"; exit 1; }; \
+	  [ -s $$markers ] || exit 0; \
+	  ROUTE_MODE=trunks ROUTE_IN=$(ECO_ROUTE_OUT) ROUTE_OUT=$(ECO_ROUTE_OUT) ROUTE_FILL_FIRST=0 \
+	    ROUTE_TRUNK_ITERATIONS=4 $(ROUTE_RUN) \
+	    RUN_LOG_NAME_STEM=$(basename $(ECO_ROUTE_OUT))_trunks_reopen$$round || exit 1; \
+	  ROUTE_MODE=trunk_repair ROUTE_OUT=$(ECO_ROUTE_OUT) ROUTE_FIX_TRUNKS=1 \
+	    ROUTE_TRUNK_ITERATIONS=4 $(ROUTE_RUN) \
+	    RUN_LOG_NAME_STEM=$(basename $(ECO_ROUTE_OUT))_trunk_repair_reopen$$round || exit 1; \
+	done; \
+	ROUTE_OUT=$(ECO_ROUTE_OUT) $(REOPEN_RUN) \
+	  RUN_LOG_NAME_STEM=$(basename $(ECO_ROUTE_OUT))_trunk_check_last || exit 1; \
+	if [ -s $$markers ]; then \
+	  echo "trunk-reopen: trunks still in markers after $(TRUNK_REOPEN_ROUNDS) rounds:"; \
+	  cat $$markers; exit 1; fi
 
 $(FLOW_STAMPS)/eco.done: $(FLOW_STAMPS)/route.done $(FLOW_STAMPS)/eco.key
 	rm -f $(FLOW_RESULTS)/5_4_eco_* $(FLOW_RESULTS)/5_5_eco_* $(FLOW_RESULTS)/5_6_eco_* \
