@@ -223,6 +223,7 @@ eco-route:
 trunk-reopen:
 	@markers=$(FLOW_RESULTS)/$(basename $(ECO_ROUTE_OUT))_trunk_markers.txt; \
 	for round in $$(seq 1 $(TRUNK_REOPEN_ROUNDS)); do \
+	  rm -f $$markers; \
 	  ROUTE_OUT=$(ECO_ROUTE_OUT) $(REOPEN_RUN) \
 	    RUN_LOG_NAME_STEM=$(basename $(ECO_ROUTE_OUT))_trunk_check$$round || exit 1; \
 	  test -f $$markers || { echo "trunk-reopen: no list $$markers"; exit 1; }; \
@@ -234,9 +235,10 @@ trunk-reopen:
 	    ROUTE_TRUNK_ITERATIONS=4 $(ROUTE_RUN) \
 	    RUN_LOG_NAME_STEM=$(basename $(ECO_ROUTE_OUT))_trunk_repair_reopen$$round || exit 1; \
 	done; \
+	rm -f $$markers; \
 	ROUTE_OUT=$(ECO_ROUTE_OUT) $(REOPEN_RUN) \
 	  RUN_LOG_NAME_STEM=$(basename $(ECO_ROUTE_OUT))_trunk_check_last || exit 1; \
-	if [ -s $$markers ]; then \
+	if [ ! -f $$markers ] || [ -s $$markers ]; then \
 	  echo "trunk-reopen: trunks still in markers after $(TRUNK_REOPEN_ROUNDS) rounds:"; \
 	  cat $$markers; exit 1; fi
 
