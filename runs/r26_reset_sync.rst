@@ -32,8 +32,9 @@ Run         RTL        Outcome
 ==========  =========  ==========================================================
 R25         5ba67cb    stopped in global route: overflow left after 30
                        iterations, and the router began to drop the trunk rule
-R26         eeb93d6    global route with no overflow, route with no violation;
-                       still in the first antenna round when the session ended
+R26         eeb93d6    global route with no overflow, route with no violation,
+                       ECO rounds and GDS; sign-off fails on 8 markers between
+                       clock trunks left by its first ECO round (section 4)
 ==========  =========  ==========================================================
 
 R25's global route ran its 30 extra iterations and then dropped the trunk
@@ -86,10 +87,68 @@ Clock-tree timing (flow constraints)            setup -0.30 ns, hold +0.02 ns, b
                                                 outputs +6.57 ns slow (R26)
 ==============================================  ==================================================
 
-4 Open
+4 End of R26 and its sign-off
+=============================
+
+R26 was not stopped with the session that started it, and it ended at
+13:30 with its final database and GDS. Its later stages took the times
+below, beside the same other runs.
+
+==============================  =============  ========
+Part                            Time           Minutes
+==============================  =============  ========
+Antenna rounds 1 and 2          09:25 - 10:24  59
+ECO round 1 (flow constraints)  10:24 - 11:40  76
+ECO round 2                     11:44 - 12:22  38
+ECO round 3 (shift, hold)       12:25 - 12:49  24
+ECO round 4 (electrical)        12:49 - 13:22  33
+Check, fill, GDS and report     13:22 - 13:30  8
+==============================  =============  ========
+
+The first antenna round found 210 net violations and the second 6. The ECO
+check round read setup +0.09 ns and hold +0.03 ns on the extraction of the
+final database, with no pin over its slew or capacitance limit.
+
+``signoff run signoff/dpll_array.toml`` on R26's final database, with the
+constraints of commit 46984c0 (whose RTL is R26's), failed on two checks::
+
+    FAIL  routing      4 of 7 items passed
+          fail rules/Short/Metal4: 6 ... clk and clknet_3_3_0_engine[1].u_engine.stage_clk[7] at 981.120 542.640 um ...
+          fail rules/Metal_Spacing/Metal5: 2 ...
+    FAIL  lvs          10 of 11 items passed
+          fail shorts: 3 shorts ...
+
+Every marker lies between two clock trunks. The router's own checker
+(``drt::check_drc``) finds the same eight markers on the final database,
+none on the route stage's database and seven of them in the box around
+engine 1 after the first ECO round, so that round made them. Its trunk
+pass routed eight trunks again beside the routed nets (four of them
+because the legalizer had moved two clock-balance cells by under 4 um)
+and ended with 64 markers after its four iterations. The trunk repair
+then held every trunk fixed, and the later passes, which move only the
+other nets, neither cleared nor reported the markers between two trunks.
+
+The fix (``doc/closure.rst`` section 2) locks the trunk cells that the
+repair leaves alone during the ECO's detailed placement, and after each
+round's trunk repair runs the router's checker over the block
+(``flow/trunk_reopen.tcl``): the trunks in markers that only trunks and
+obstructions share lose their wires and are routed again, and the round
+fails if such a marker is left after three tries.
+
+The other 26 checks of that sign-off run passed, among them bench 16 of 16,
+coverage, mutants, gate simulation 24 of 24, equivalence, crossings 9 of 9,
+slack (setup +0.090 ns, hold +0.031 ns), corners, electrical, antenna, grid,
+IR and power (50.8 mW). The record check failed against release 1.0's
+figures in ``runs/signoff.csv``, as expected of a changed design: cell area
+988,670 against 962,508 um2 (+2.7%), power 50.8 against 48.6 mW (+4.7%),
+and synthesis cells 91,835 against 55,218. The synthesis netlist of
+release 1.0's RTL made with the same flow and tools gave 55,224 cells, so
+the rise comes with the RTL of release 1.0.1: it is mostly buffers in
+ABC's mapping (``sg13g2_buf_1`` to ``_8``: 47,495 against 11,551), which
+the floorplan removes. Its cause was not found.
+
+5 Open
 ======
 
-No layout of release 1.0.1 is complete, so it has no sign-off run, no own
-checks on a final database and no views. The global route's margin at the
-state SRAMs' pin edges and the route stage's time need their causes found
-before the next full run.
+R26's layout is not signed off. The next layout runs the ECO rounds with
+the fix above.

@@ -62,7 +62,7 @@ R23   3        ECO repair rd 1  -0.568      -1.00      +0.022  \-        0      
 R23g  3        ECO detail rt    \-          \-         \-      \-        0      \-           \-
 R24   3        ECO, sign-off    +0.025      0.00       +0.023  0         0      60,225       \-
 R25   3        global route     \-          \-         \-      4,257     \-     \-           \-
-R26   3        antenna rd 1     -0.30       -0.40      +0.02   0         0      \-           1,362,374
+R26   3        GDS, sign-off    +0.090      0.00       +0.031  0         2      61,160       1,507,370
 ====  =======  ===============  ==========  =========  ======  ========  =====  ===========  ==============
 
 R03 ran at commit 2334b61. Area is the placed design area that the flow
@@ -166,8 +166,8 @@ only through the patches in ``eco/``.
 ``r26_reset_sync.rst`` (R25 and R26) records the first layouts of release
 1.0.1, the sampled resets. R25's overflow is that of a probe global route of
 one iteration on its clock-tree database; the run itself was stopped in
-global route. R26's timing is that of its clock tree under the flow
-constraints, its overflow that of its global route, its DRC column the
-detailed router's count at the end of the route, and its area the placed
-design area after detailed placement. R26 had not ended its route stage
-when the session that ran it ended.
+global route. R26's figures are those of ``signoff run`` on its final
+database with the constraints of commit 46984c0, whose RTL is R26's; its
+DRC column is the kit deck's count (two Metal5 spacing markers), and the
+routing check found six shorts besides, all between clock trunks, so its
+sign-off failed.

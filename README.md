@@ -22,21 +22,22 @@ master could see a response with some bits cleared. The register map and
 every other behaviour are those of release 1.0. The change needs a new
 layout.
 
-Release 1.0.1 is not signed off yet, and no layout of it is complete. Its
-first layout, run R26 (`make final NUM_CORES=14` from an empty build folder
-with the RTL of commit eeb93d6, `runs/r26_reset_sync.rst`), reached global
-route with no overflow and routed with no violation, but its route stage
-took 60 minutes to route and more than 35 in its first antenna round,
-against 41 minutes for the whole route stage of release 1.0 (R15), so the
-layout, its ECO rounds and the sign-off did not fit in the run that made
-it. Trial R25, the same without the synchronous clear of the egress
-registers, was stopped in global route after the router had begun to drop
-the trunk rule of clock nets for congestion. On the RTL and the clock-tree
-database of R26, with the bench of commit 002c539: the bench passes 16 of
-16 runs, coverage 99.4% of lines and 98.8% of branches, and the mutant
-check passes its bars with two survivors (`doc/verification.rst` section
-8); gate simulation passes 24 of 24 (`-D stage=4_cts`); crossings pass 9 of
-9 at the clock tree of R25; and
+Release 1.0.1 is not signed off yet. Its first complete layout, run R26
+(`make final NUM_CORES=14` from an empty build folder with the RTL of commit
+eeb93d6, `runs/r26_reset_sync.rst`), failed sign-off on eight markers
+between clock trunks, six shorts and two Metal5 spacing markers that its
+first ECO round left: the round routed eight trunks again beside the routed
+nets and then held every trunk fixed, so no later pass cleared or reported
+them. That sign-off run (`signoff run` on R26's final database with the
+constraints of commit 46984c0) passed every other check but the record,
+which holds release 1.0's figures, with setup +0.090 ns,
+hold +0.031 ns, bench 16 of 16, gate simulation 24 of 24, crossings 9 of 9
+and DRC clean but for the two spacing markers. The ECO rounds now lock the
+trunk cells during their placement and reroute any trunk that the router's
+checker finds in such a marker (`doc/closure.rst` section 2); the layout
+with that fix is the next run. Trial R25, without the synchronous clear of
+the egress registers, was stopped in global route after the router had
+begun to drop the trunk rule of clock nets for congestion.
 `make reset-timing` passes on R26's clock-tree database with the placement
 estimate (hold +0.45 ns at worst at the fast corner).
 
