@@ -22,8 +22,8 @@ section 1), and was read from that run's reports, final database and
 hand-off views. A figure from another run names that run.
 
 Release 1.0.1 samples both resets for assertion as well as release
-(section 5). Its layout is not complete yet, so the figures of these notes
-are those of release 1.0. Release 1.0.1 keeps its outline and pin places,
+(section 5). Its layout is not signed off yet, so the figures of these
+notes are those of release 1.0. Release 1.0.1 keeps its outline and pin places,
 which the unchanged floorplan scripts set.
 
 The block is signed off and released as 1.0 at commit 067d857, from the
