@@ -135,6 +135,15 @@ round's trunk repair runs the router's checker over the block
 obstructions share lose their wires and are routed again, and the round
 fails if such a marker is left after three tries.
 
+The reopen step was tried on a copy of R26's final database (``make -f
+flow/flow.mk trunk-reopen`` on 4 threads beside R27, 16:09 to 18:21). The
+first check found the eight markers and reopened ten trunks, the trunk
+passes routed them again, the second check found three markers between two
+of them (``clknet_1_0_1`` and ``clknet_2_3_0`` of engine 1's stage clocks)
+and reopened those two, and the third check found none. That trial ran no
+pass for the other nets, so markers between the rerouted trunks and other
+nets stayed for the route pass that follows in a real round.
+
 The other 26 checks of that sign-off run passed, among them bench 16 of 16,
 coverage, mutants, gate simulation 24 of 24, equivalence, crossings 9 of 9,
 slack (setup +0.090 ns, hold +0.031 ns), corners, electrical, antenna, grid,
