@@ -136,7 +136,7 @@ obstructions share lose their wires and are routed again, and the round
 fails if such a marker is left after three tries.
 
 The reopen step was tried on a copy of R26's final database (``make -f
-flow/flow.mk trunk-reopen`` on 4 threads beside R27, 16:09 to 18:21). The
+flow/flow.mk trunk-reopen`` on 4 threads beside R27, 16:07 to 18:21). The
 first check found the eight markers and reopened ten trunks, the trunk
 passes routed them again, the second check found three markers between two
 of them (``clknet_1_0_1`` and ``clknet_2_3_0`` of engine 1's stage clocks)
