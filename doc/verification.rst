@@ -355,8 +355,10 @@ signoff/dpll_array.toml --only lock,design,bench,coverage,mutants``). Its
 survivors were apb_bridge mutant 6 above and the test-mode bypass of the APB
 reset stuck inactive (``reset_sync``, ``u_apb_reset``, mutant 13). The
 bypass checks of section 7 were added for mutant 13, and the same mutant
-made by hand fails apb_reset and core_reset with them. The mutant check has
-not been run again since. The DECODE abandon branch of ``apb_bridge`` is no
+made by hand fails apb_reset and core_reset with them. With them (commit
+46984c0, in the sign-off run on R26's final database, ``runs/r26_reset_sync.rst``
+section 4) the check caught 29 of 30 and 20 of 20, with 99.4% of lines and
+99.2% of branches, and its one survivor was apb_bridge mutant 6. The DECODE abandon branch of ``apb_bridge`` is no
 longer reached, because a ``presetn`` now keeps the request for two or three
 ``pclk`` edges, and the term of ``core_hold`` that waits for the request to
 drop is never true, because the request drops at the edge of the PSLVERR.
