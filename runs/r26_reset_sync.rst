@@ -156,6 +156,9 @@ the rise comes with the RTL of release 1.0.1: it is mostly buffers in
 ABC's mapping (``sg13g2_buf_1`` to ``_8``: 47,495 against 11,551), which
 the floorplan removes. Its cause was not found.
 
+``r26_routed.png`` is R26's final GDS drawn by ``scripts/layout_picture.py``
+at a width of 1,200 pixels with the platform's layer properties.
+
 5 Open
 ======
 

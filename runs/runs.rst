@@ -63,6 +63,7 @@ R23g  3        ECO detail rt    \-          \-         \-      \-        0      
 R24   3        ECO, sign-off    +0.025      0.00       +0.023  0         0      60,225       \-
 R25   3        global route     \-          \-         \-      4,257     \-     \-           \-
 R26   3        GDS, sign-off    +0.090      0.00       +0.031  0         2      61,160       1,507,370
+R27   3        ECO round 1      \-          \-         \-      0         0      \-           \-
 ====  =======  ===============  ==========  =========  ======  ========  =====  ===========  ==============
 
 R03 ran at commit 2334b61. Area is the placed design area that the flow
@@ -171,3 +172,8 @@ database with the constraints of commit 46984c0, whose RTL is R26's; its
 DRC column is the kit deck's count (two Metal5 spacing markers), and the
 routing check found six shorts besides, all between clock trunks, so its
 sign-off failed.
+
+``r27_trunk_reopen.rst`` (R27) records the layout of release 1.0.1 with the
+ECO rounds' trunk reopen, up to its first ECO round. Its overflow is that
+of its global route, and its DRC column the count of the router's checker
+over the whole block on that round's result.

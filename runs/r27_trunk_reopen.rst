@@ -1,0 +1,67 @@
+.. ============================================================================
+.. r27_trunk_reopen.rst
+.. Run R27: release 1.0.1 with the ECO rounds' trunk reopen
+.. ============================================================================
+
+===========================================================
+R27: release 1.0.1 with the ECO rounds' trunk reopen
+===========================================================
+
+1 Run
+=====
+
+R27 is ``make signoff NUM_CORES=14 RECORD=1 RELEASE=1`` in a fresh clone
+with an empty build folder. It started at 15:28 at commit 46984c0 and was
+stopped at 18:34, once its route stage had ended, and started again at
+commit 5d43cba, which changes only the ECO stage's scripts (the trunk lock
+and the trunk reopen of ``doc/closure.rst`` section 2), the documents and
+``runs/``. The second make kept the stages up to the route, whose keys were
+unchanged, and began at the ECO stage. Until 18:21 other work shared the
+machine: the sign-off run on R26's final database (niced, until 17:19), the
+reopen trial of ``r26_reset_sync.rst`` section 4 (4 threads) and a
+synthesis of release 1.0's RTL.
+
+The databases of R27 equal those of R26 byte for byte from synthesis to the
+route stage (``1_synth.odb``, ``3_place.odb``, ``4_cts.odb``,
+``5_1_grt.odb``, ``5_2_route.odb`` and ``5_3_fillcell.odb`` compared), so
+the input delays on the reset pins that 46984c0 added to the constraints
+changed nothing in the layout up to there.
+
+==============================  =============  ========
+Part                            Time           Minutes
+==============================  =============  ========
+Synthesis to global route       15:28 - 16:06  38
+Trunks and trunk repair         16:06 - 16:21  15
+Detailed route                  16:21 - 17:28  67
+Antenna rounds 1 and 2          17:28 - 18:33  65
+ECO round 1                     18:34 - 20:26  112
+==============================  =============  ========
+
+2 ECO round 1
+=============
+
+The repair locked 3,479 trunk cells during its detailed placement and
+rerouted 688 nets. Its trunk pass still routed eight trunks again, since
+ladders were missing at 48 trunk cells (antenna diodes of the route stage
+and the repair's new loads), and the checks after the trunk repair went::
+
+    [INFO FLW-0970] 10 markers only trunks can clear, 12 trunks reopened.
+    [INFO FLW-0970] 1 markers only trunks can clear, 1 trunks reopened.
+    [INFO FLW-0970] 0 markers only trunks can clear, 0 trunks reopened.
+
+The three checks and the two reopen rounds took 47 minutes of the round
+(18:59 to 19:46). The antenna rounds then
+found 20, 3 and 0 net violations.
+
+The router's checker (``drt::check_drc`` over the whole block, 2 threads,
+20:28 to 20:32) found no marker of any kind on the round's result
+(``5_4_eco_func.odb``), where R26's first round had left eight between
+trunks.
+
+3 Open
+======
+
+ECO rounds 2 to 4, the check round, the GDS, the sign-off run, the release
+run, the views and the own checks had not run when the session ended the
+run. The stage keys let the next ``make signoff`` start again at the ECO
+stage.

@@ -34,8 +34,12 @@ which holds release 1.0's figures, with setup +0.090 ns,
 hold +0.031 ns, bench 16 of 16, gate simulation 24 of 24, crossings 9 of 9
 and DRC clean but for the two spacing markers. The ECO rounds now lock the
 trunk cells during their placement and reroute any trunk that the router's
-checker finds in such a marker (`doc/closure.rst` section 2); the layout
-with that fix is the next run. Trial R25, without the synchronous clear of
+checker finds in such a marker (`doc/closure.rst` section 2). Run R27
+(`runs/r27_trunk_reopen.rst`), with that fix, repeated R26's databases byte
+for byte up to the route stage; in its first ECO round the checks cleared
+ten trunk markers in two reopen rounds, and the router's checker found no
+marker on the round's result. R27's later ECO rounds and its sign-off had
+not run when its session ended, so release 1.0.1 has no sign-off yet. Trial R25, without the synchronous clear of
 the egress registers, was stopped in global route after the router had
 begun to drop the trunk rule of clock nets for congestion.
 `make reset-timing` passes on R26's clock-tree database with the placement
