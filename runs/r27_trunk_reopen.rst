@@ -58,10 +58,17 @@ The router's checker (``drt::check_drc`` over the whole block, 2 threads,
 (``5_4_eco_func.odb``), where R26's first round had left eight between
 trunks.
 
+ECO round 2 started at 20:26. On the extraction of round 1's result it read
+setup -0.19 ns and hold -0.05 ns under the flow constraints, against -0.14
+and +0.01 ns in R26's second round, so the rerouted trunks cost some of
+round 1's gain. Its repair estimated +0.04 and +0.03 ns and rerouted 683
+nets (R26: 77). Its trunk pass routed no trunk again, its check found no
+marker, and its first antenna round found 7 net violations.
+
 3 Open
 ======
 
-ECO rounds 2 to 4, the check round, the GDS, the sign-off run, the release
+The rest of ECO round 2, rounds 3 and 4, the check round, the GDS, the sign-off run, the release
 run, the views and the own checks had not run when the session ended the
 run. The stage keys let the next ``make signoff`` start again at the ECO
 stage.
