@@ -68,7 +68,7 @@ marker, and its first antenna round found 7 net violations.
 3 Open
 ======
 
-The rest of ECO round 2, rounds 3 and 4, the check round, the GDS, the sign-off run, the release
-run, the views and the own checks had not run when the session ended the
-run. The stage keys let the next ``make signoff`` start again at the ECO
-stage.
+R27 was stopped at 20:56, in the antenna rounds of ECO round 2. The rest of
+that round, rounds 3 and 4, the check round, the GDS, the sign-off run, the
+release run, the views and the own checks did not run. The stage keys let
+the next ``make signoff`` start again at the ECO stage.

@@ -38,8 +38,8 @@ checker finds in such a marker (`doc/closure.rst` section 2). Run R27
 (`runs/r27_trunk_reopen.rst`), with that fix, repeated R26's databases byte
 for byte up to the route stage; in its first ECO round the checks cleared
 ten trunk markers in two reopen rounds, and the router's checker found no
-marker on the round's result. R27's later ECO rounds and its sign-off had
-not run when its session ended, so release 1.0.1 has no sign-off yet. Trial R25, without the synchronous clear of
+marker on the round's result. R27 was stopped in its second ECO round,
+before its sign-off, so release 1.0.1 has no sign-off yet. Trial R25, without the synchronous clear of
 the egress registers, was stopped in global route after the router had
 begun to drop the trunk rule of clock nets for congestion.
 `make reset-timing` passes on R26's clock-tree database with the placement
