@@ -195,17 +195,30 @@ ECO_PARASITICS = $(SIGNOFF) run $(CONFIG) --only parasitics -D variant=$(FLOW_VA
 ECO_WORK       = $(BUILD)/eco/$(FLOW_VARIANT)
 
 # $(call eco_round,input stage,output stage,sdc,mode)
+# A round is kept when the record that it wrote on success names the same
+# ECO key, input database, constraints and mode as now, so a stopped stage
+# resumes at the round that it was in; otherwise the round's results are
+# removed and it runs again, and so does every round after it, whose input
+# then differs.
+eco_want = $(FLOW_STAMPS)/eco_$(1).want
+eco_done = $(FLOW_STAMPS)/eco_$(1).round
+eco_skip = cmp -s $(call eco_want,$(1)) $(call eco_done,$(1)) ||
 define eco_round
-	$(ECO_PARASITICS) -D stage=$(1) --out $(ECO_WORK)/$(2)
-	test -s $(ECO_WORK)/$(2)/parasitics/slow_1p08V_125C.spef
-	ECO_IN=$(1).odb ECO_OUT=$(2).odb ECO_SPEF_DIR=$(abspath $(ECO_WORK)/$(2)/parasitics) \
+	{ cat $(FLOW_STAMPS)/eco.key; md5sum < $(FLOW_RESULTS)/$(1).odb; md5sum < $(3); echo $(4); } \
+	  > $(call eco_want,$(2))
+	if cmp -s $(call eco_want,$(2)) $(call eco_done,$(2)); then echo "eco: $(2) kept, same key and input"; \
+	else rm -f $(call eco_done,$(2)) $(FLOW_RESULTS)/$(2).odb $(FLOW_RESULTS)/$(2)_*; fi
+	$(call eco_skip,$(2)) $(ECO_PARASITICS) -D stage=$(1) --out $(ECO_WORK)/$(2)
+	$(call eco_skip,$(2)) test -s $(ECO_WORK)/$(2)/parasitics/slow_1p08V_125C.spef
+	$(call eco_skip,$(2)) env ECO_IN=$(1).odb ECO_OUT=$(2).odb ECO_SPEF_DIR=$(abspath $(ECO_WORK)/$(2)/parasitics) \
 	  ECO_SDC=$(abspath $(3)) ECO_MODE=$(4) $(ECO_RUN) RUN_LOG_NAME_STEM=$(2)
-	$(if $(filter check,$(4)),,if [ ! -s $(FLOW_RESULTS)/$(2)_grt.odb ]; then \
+	$(if $(filter check,$(4)),,$(call eco_skip,$(2)) if [ ! -s $(FLOW_RESULTS)/$(2)_grt.odb ]; then \
 	  cp $(FLOW_RESULTS)/$(1).odb $(FLOW_RESULTS)/$(2).odb; fi)
-	$(if $(filter check,$(4)),,if [ -s $(FLOW_RESULTS)/$(2)_grt.odb ]; then \
+	$(if $(filter check,$(4)),,$(call eco_skip,$(2)) if [ -s $(FLOW_RESULTS)/$(2)_grt.odb ]; then \
 	  $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory eco-route ECO_ROUTE_IN=$(2)_grt.odb \
 	    ECO_ROUTE_OUT=$(2).odb FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES) BUILD=$(BUILD); fi)
 	$(if $(filter check,$(4)),,test -s $(FLOW_RESULTS)/$(2).odb)
+	cp $(call eco_want,$(2)) $(call eco_done,$(2))
 endef
 
 # One ECO round's detailed route, called by eco_round. After the trunk
@@ -243,8 +256,6 @@ trunk-reopen:
 	  cat $$markers; exit 1; fi
 
 $(FLOW_STAMPS)/eco.done: $(FLOW_STAMPS)/route.done $(FLOW_STAMPS)/eco.key
-	rm -f $(FLOW_RESULTS)/5_4_eco_* $(FLOW_RESULTS)/5_5_eco_* $(FLOW_RESULTS)/5_6_eco_* \
-	  $(FLOW_RESULTS)/5_7_eco_*
 	$(call eco_round,5_3_fillcell,5_4_eco_func,$(FLOW_SDC),timing)
 	$(call eco_round,5_4_eco_func,5_5_eco_func2,$(FLOW_SDC),timing)
 	$(call eco_round,5_5_eco_func2,5_6_eco_shift,constraints/shift.sdc,hold)
