@@ -38,6 +38,14 @@ trunk pins without a ladder to Metal4 and route the trunks alone, repair
 them, route the other nets, repair antennas around the fill, and place the
 fill again (``manufacturability.rst`` section 3).
 
+Each round writes a record on success: the ECO stage's key (its scripts,
+the sign-off command's version and the Closure section of
+``flow/config.mk``), the checksum of the database that it read, the
+checksum of its constraints and its mode. When the stage runs again, a round
+whose record matches is kept, so a stopped stage resumes at the round that
+it was in; any other round removes its own results and runs again, and the
+rounds after it run again since their input differs.
+
 2 Steps
 =======
 

@@ -65,10 +65,16 @@ round 1's gain. Its repair estimated +0.04 and +0.03 ns and rerouted 683
 nets (R26: 77). Its trunk pass routed no trunk again, its check found no
 marker, and its first antenna round found 7 net violations.
 
-3 Open
-======
+3 Resume at ECO round 2
+=======================
 
-R27 was stopped at 20:56, in the antenna rounds of ECO round 2. The rest of
-that round, rounds 3 and 4, the check round, the GDS, the sign-off run, the
-release run, the views and the own checks did not run. The stage keys let
-the next ``make signoff`` start again at the ECO stage.
+R27 was stopped at 20:56, in the antenna rounds of ECO round 2. Commit
+32c610c then let the ECO stage keep the rounds whose record matches
+(``doc/closure.rst`` section 1). Round 1 had ended before that commit and
+so had no record; its record was written by hand from the same fields that
+the stage writes (ECO key, checksum of ``5_3_fillcell.odb``, checksum of
+``constraints/dpll_array.sdc``, mode), after the stage key had been
+recomputed by the top-level make. ``make signoff NUM_CORES=14 RECORD=1
+RELEASE=1`` started again at 21:43 in the same clone and build folder at
+32c610c, kept round 1 (its log reads ``eco: 5_4_eco_func kept, same key
+and input``) and began round 2 again from its extraction.
