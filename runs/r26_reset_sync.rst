@@ -154,7 +154,29 @@ and synthesis cells 91,835 against 55,218. The synthesis netlist of
 release 1.0's RTL made with the same flow and tools gave 55,224 cells, so
 the rise comes with the RTL of release 1.0.1: it is mostly buffers in
 ABC's mapping (``sg13g2_buf_1`` to ``_8``: 47,495 against 11,551), which
-the floorplan removes. Its cause was not found.
+the floorplan removes. Four syntheses of release 1.0.1's RTL, each with
+one part of the reset change taken back to release 1.0's source, with the
+same flow and tools and one thread each, located it:
+
+================================================  ========  ===========
+Part taken back to release 1.0                     Buffers   Clock gates
+================================================  ========  ===========
+None (R26, R27)                                    47,683    25
+``egress_formatter.sv`` (synchronous clear)        11,606    28
+``engine_regs.sv`` (loads wait for the reset)      47,667    25
+SRAM enable gates and their ``rst_n`` ports        47,619    25
+``reset_sync.sv`` (sampled assertion)              47,683    25
+================================================  ========  ===========
+
+The synchronous clear of the egress registers is the cause. Their flops
+now carry a synchronous reset as well as an enable, which the synthesis'
+clock-gate pass does not gate, so the three lanes' index and word
+registers (132 flops) lose their inferred gates and clock every cycle, and
+ABC's mapping of the netlist then comes out with four times the buffers.
+Why ABC's buffering grows across the whole netlist, and not only at those
+flops, was not found. The floorplan removes the buffers, but the ungated
+flops and the repair that follows account for part of the power and cell
+area rise; how much was not measured.
 
 ``r26_routed.png`` is R26's final GDS drawn by ``scripts/layout_picture.py``
 at a width of 1,200 pixels with the platform's layer properties.
