@@ -26,10 +26,16 @@ run under the flow constraints, the second on the extraction of the first's
 result, so that the nets that the first round changed are timed extracted
 before the second; a round that finds nothing to repair leaves its input to
 stand as its result. A third session repairs hold under the shift
-constraints, and a fourth repairs slew and capacitance only, with their
-margins, under the flow constraints. The stage ends with a check on the
-extraction of the fourth session's result, after its antenna repair and
-fill, and fails on any pin over its slew or capacitance limit there.
+constraints. A third round under the flow constraints then times the
+extraction of the routes and antenna diodes that the second round and the
+hold session drew: in R27 the second round's antenna repair put 21 diodes
+on one net of the path that the round had just repaired, and that path
+went from an estimated +0.04 ns to -0.29 ns on the extraction, with no
+later round timing setup. A fifth session repairs slew and capacitance
+only, with their margins, under the flow constraints. The stage ends with
+a check on the extraction of the fifth session's result, after its antenna
+repair and fill, and fails on any pin over its slew or capacitance limit
+there.
 
 Each round that changes the layout routes in a session of its own
 (``flow/detail_route.tcl``, the same script as the route stage): the round

@@ -154,8 +154,10 @@ $(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/grt.done $(FLOW_STAMPS)/route.key
 # Repair on the routed layout, timed on the sign-off command's extraction of
 # the database that it starts from (doc/closure.rst): two rounds under the
 # flow constraints, the second on the extraction of the first's result, hold
-# in shift, then slew and capacitance with their margins, each in a session
-# of its own. The stage fails if the extraction of its result still has a
+# in shift, a third round under the flow constraints on the extraction of
+# the routes and antenna diodes that the second and the hold round drew,
+# then slew and capacitance with their margins, each in a session of its
+# own. The stage fails if the extraction of its result still has a
 # pin over its limit. 5_route.odb is the result.
 ECO_RUN        = $(ORFS) run RUN_SCRIPT=$(abspath $(FLOW_DIR)/eco.tcl)
 ROUTE_RUN      = $(ORFS) run RUN_SCRIPT=$(abspath $(FLOW_DIR)/detail_route.tcl)
@@ -259,9 +261,10 @@ $(FLOW_STAMPS)/eco.done: $(FLOW_STAMPS)/route.done $(FLOW_STAMPS)/eco.key
 	$(call eco_round,5_3_fillcell,5_4_eco_func,$(FLOW_SDC),timing)
 	$(call eco_round,5_4_eco_func,5_5_eco_func2,$(FLOW_SDC),timing)
 	$(call eco_round,5_5_eco_func2,5_6_eco_shift,constraints/shift.sdc,hold)
-	$(call eco_round,5_6_eco_shift,5_7_eco_electrical,$(FLOW_SDC),electrical)
-	$(call eco_round,5_7_eco_electrical,5_8_eco_check,$(FLOW_SDC),check)
-	cp $(FLOW_RESULTS)/5_7_eco_electrical.odb $(FLOW_RESULTS)/5_route.odb
+	$(call eco_round,5_6_eco_shift,5_7_eco_func3,$(FLOW_SDC),timing)
+	$(call eco_round,5_7_eco_func3,5_8_eco_electrical,$(FLOW_SDC),electrical)
+	$(call eco_round,5_8_eco_electrical,5_9_eco_check,$(FLOW_SDC),check)
+	cp $(FLOW_RESULTS)/5_8_eco_electrical.odb $(FLOW_RESULTS)/5_route.odb
 	touch $@
 
 $(FLOW_STAMPS)/final.done: $(FLOW_STAMPS)/eco.done
