@@ -78,3 +78,30 @@ recomputed by the top-level make. ``make signoff NUM_CORES=14 RECORD=1
 RELEASE=1`` started again at 21:43 in the same clone and build folder at
 32c610c, kept round 1 (its log reads ``eco: 5_4_eco_func kept, same key
 and input``) and began round 2 again from its extraction.
+
+4 Setup lost in ECO round 2's antenna repair
+============================================
+
+Round 2 (21:47 to 22:24) read setup -0.19 ns and hold -0.05 ns on its
+input, as before the stop. It repaired the one setup miss, the path from
+``engine[0].u_engine.block_ref`` to ``engine[0].u_engine.early_first``, to
+an estimated +0.042 ns with two buffers, one resized cell and one pin swap,
+fixed 43 hold misses with 3 delay cells, and rerouted 683 nets. Its trunk
+check found no marker. Its first antenna round then found 7 nets over
+their ratio and put 34 diodes on them, 21 of them on one net,
+``_002430_``, driven by the 2-input AND ``_166032_`` (``sg13g2_and2_1``) on
+that same path: its loads went from 6 cells to 27 pins, 0.251 pF, and the
+gate's delay to 1.21 ns (cell counts from the round's input and output
+databases). The hold round (22:24 to 22:55, shift constraints) found no
+trunk marker. The electrical round then read, on the extraction of the
+hold round's result under the flow constraints, setup -0.289 ns on that
+one endpoint (TNS -0.29 ns). No round after round 2 repaired setup: the
+electrical round repairs slew and capacitance only, and the gate's 1.58 ns
+slew is inside its Liberty limit. The sign-off run would have failed on
+it.
+
+R27 was stopped at 23:21 in the electrical round. Commit f39d235 adds a
+third timing round under the flow constraints after the hold round
+(``doc/closure.rst`` section 1), and ``make signoff NUM_CORES=14 RECORD=1
+RELEASE=1`` started again at 23:22 in the same clone and build folder. It
+kept rounds 1 to 3 by their records and began with the new round.
