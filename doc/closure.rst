@@ -139,6 +139,15 @@ separate script on R10d's first round, and 8 changed nets there still had a
 pin between 1 and 20 um outside their guides, which the detailed router
 reaches off its guides.
 
+The trunk reopen check of section 2 takes its markers from the router's
+checker, which holds nets with a non-default rule to the layers' own
+spacing. Trunks closer than the trunk rule's double spacing but not closer
+than the layer's spacing are therefore not reopened: in R27 three pairs
+(six segments) stayed from the first round on, and only the
+manufacturability check of ``make own-final`` found them (count (a) = 6).
+Antenna repair can also put enough diodes on a net to undo a round's setup
+repair, which only the next timing round sees.
+
 4 Results
 =========
 

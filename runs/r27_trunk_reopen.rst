@@ -105,3 +105,69 @@ third timing round under the flow constraints after the hold round
 (``doc/closure.rst`` section 1), and ``make signoff NUM_CORES=14 RECORD=1
 RELEASE=1`` started again at 23:22 in the same clone and build folder. It
 kept rounds 1 to 3 by their records and began with the new round.
+
+5 Result
+========
+
+The third timing round (23:22 to 00:18) read setup -0.289 ns on the one
+endpoint, resized one cell (estimate +0.043 ns), rerouted 38 nets, found no
+trunk marker, and its antenna rounds found 2, 1 and 0 nets over their
+ratio (7 diodes). The electrical round read setup +0.04 ns and hold
++0.03 ns on the extraction of its result and found nothing to repair; the
+check round found no pin over its slew or capacitance limit. The GDS was
+written at 00:30.
+
+R27's own sign-off run (``signoff run signoff/dpll_array.toml --record``,
+00:31 to 02:10, DRC 5,652 s) gave::
+
+    SIGNOFF PASS dpll_array: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    figures: bench_update_interval_cycles=8 bench_latency_cycles=15 synth_cells=91835
+      die_area_um2=2.6556e+06 core_area_um2=2.5069e+06 cell_area_um2=9.8985e+05
+      wire_length_um=3.4572e+06 power_mw=50.852 period_ns=8.695 setup_slack_ns=0.043961
+      hold_slack_ns=0.03005 timed_endpoints=34964 exceptions=13 excepted_endpoints=184
+      max_delays_ns=28.695
+
+Routing 6 of 6 (no short or spacing marker), LVS 11 of 11, DRC 3 of 3 with
+the kit's extra rules, slack 36 of 36, bench 16 of 16, gate simulation 24
+of 24, crossings 9 of 9 and mutants (survivor: ``apb_bridge`` mutant 6, as
+before) passed. The run wrote its figures to ``runs/signoff.csv``. The flow
+reports 61,261 instances and 1,508,547 um2 of placed design area (60%
+utilization). ``r27_routed.png`` is the final GDS drawn by
+``scripts/layout_picture.py`` at a width of 1,200 pixels.
+
+The project's own manufacturability check (``scripts/mfg_report.py`` in
+``make own-final``) failed on the same database::
+
+    (a) clock trunk segments off Metal4/Metal5 or below double spacing
+      trunk nets                      2095
+      off Metal4/Metal5               0
+      below double spacing            6
+    MFG FAIL a=6 b=0 c=0
+
+The six segments are three pairs of trunks closer than the trunk rule's
+double spacing, though at or above the layers' own spacing, which is all
+that the sign-off routing check and the router's checker hold rule nets
+to: ``clknet_2_3_0_engine[1].u_engine.stage_clk[3]`` against
+``clknet_2_2_0_engine[1].u_engine.stage_clk[5]`` on Metal4 (0.326 and
+0.356 um) and against ``clknet_2_2_0_clk_regs`` on Metal5 (0.410 um), near
+(1414, 560) and (1468, 557) um. These are the trunks that ECO round 1's
+reopen routed again. The same check on the stage databases gives
+a = 438 on ``5_3_fillcell.odb`` (437 trunk segments of clock-balance nets
+on Metal2 and Metal3, where ladders were missing, and one below double
+spacing; count (c) = 1 there), and a = 6 on the result of every ECO round
+from round 1 on, so round 1's trunk passes moved the 437 segments to
+Metal4 and Metal5 and its reopen left these six. The trunk reopen check
+runs the router's checker, which does not see them.
+
+The release run, the views and the rest of the own checks ran after the
+sign-off run.
+
+6 Open
+======
+
+Release 1.0.1 is not signed off: its sign-off run passed, but the
+manufacturability count (a) of the specification is 6, not 0. The trunk
+reopen check has to take trunk pairs below the trunk rule's spacing as
+well as the router's markers, which changes the ECO stage's key and so
+runs every ECO round again (about 3.5 hours on 14 threads, and 1.5 hours
+of sign-off).

@@ -63,7 +63,7 @@ R23g  3        ECO detail rt    \-          \-         \-      \-        0      
 R24   3        ECO, sign-off    +0.025      0.00       +0.023  0         0      60,225       \-
 R25   3        global route     \-          \-         \-      4,257     \-     \-           \-
 R26   3        GDS, sign-off    +0.090      0.00       +0.031  0         2      61,160       1,507,370
-R27   3        ECO round 1      \-          \-         \-      0         0      \-           \-
+R27   3        GDS, sign-off    +0.044      0.00       +0.030  0         0      61,261       1,508,547
 ====  =======  ===============  ==========  =========  ======  ========  =====  ===========  ==============
 
 R03 ran at commit 2334b61. Area is the placed design area that the flow
@@ -174,6 +174,7 @@ routing check found six shorts besides, all between clock trunks, so its
 sign-off failed.
 
 ``r27_trunk_reopen.rst`` (R27) records the layout of release 1.0.1 with the
-ECO rounds' trunk reopen, up to its first ECO round. Its overflow is that
-of its global route, and its DRC column the count of the router's checker
-over the whole block on that round's result.
+ECO rounds' trunk reopen and the third timing round. Its timing and DRC
+figures are those of its own sign-off run, which passed; the project's
+manufacturability check failed on the same database with count (a) = 6,
+three pairs of clock trunks below the trunk rule's double spacing.

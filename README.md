@@ -22,28 +22,29 @@ master could see a response with some bits cleared. The register map and
 every other behaviour are those of release 1.0. The change needs a new
 layout.
 
-Release 1.0.1 is not signed off yet. Its first complete layout, run R26
-(`make final NUM_CORES=14` from an empty build folder with the RTL of commit
-eeb93d6, `runs/r26_reset_sync.rst`), failed sign-off on eight markers
-between clock trunks, six shorts and two Metal5 spacing markers that its
-first ECO round left: the round routed eight trunks again beside the routed
-nets and then held every trunk fixed, so no later pass cleared or reported
-them. That sign-off run (`signoff run` on R26's final database with the
-constraints of commit 46984c0) passed every other check but the record,
-which holds release 1.0's figures, with setup +0.090 ns,
-hold +0.031 ns, bench 16 of 16, gate simulation 24 of 24, crossings 9 of 9
-and DRC clean but for the two spacing markers. The ECO rounds now lock the
-trunk cells during their placement and reroute any trunk that the router's
-checker finds in such a marker (`doc/closure.rst` section 2). Run R27
-(`runs/r27_trunk_reopen.rst`), with that fix, repeated R26's databases byte
-for byte up to the route stage; in its first ECO round the checks cleared
-ten trunk markers in two reopen rounds, and the router's checker found no
-marker on the round's result. R27 was stopped in its second ECO round,
-before its sign-off, so release 1.0.1 has no sign-off yet. Trial R25, without the synchronous clear of
-the egress registers, was stopped in global route after the router had
-begun to drop the trunk rule of clock nets for congestion.
-`make reset-timing` passes on R26's clock-tree database with the placement
-estimate (hold +0.45 ns at worst at the fast corner).
+Release 1.0.1 is not signed off yet. Its latest layout, run R27
+(`make signoff NUM_CORES=14 RECORD=1 RELEASE=1` in a fresh clone, stopped
+and resumed at the ECO stage, `runs/r27_trunk_reopen.rst`), gave SIGNOFF
+PASS in its own sign-off run, with 29 checks passed: setup +0.044 ns, hold
++0.030 ns, routing, LVS and DRC with the kit's extra rules clean, bench 16
+of 16, gate simulation 24 of 24, crossings 9 of 9, power 50.9 mW. The
+project's own manufacturability check failed on the same database: count
+(a) is 6, three pairs of clock trunks of engine 1 closer than the trunk
+rule's double spacing, though at or above the layers' own spacing, which is
+what the sign-off routing check and the router's checker hold. They are
+trunks that the first ECO round's trunk reopen routed again; its check uses
+the router's checker, so it does not see them. Every other own check
+passed. The earlier run R26 failed sign-off on shorts between the same
+trunks, which the trunk reopen (`doc/closure.rst` section 2) now clears.
+R27 also showed that the second ECO round's antenna repair can undo its own
+setup repair (21 diodes on one net of the repaired path), so the ECO stage
+now has a third timing round after the hold round. The synthesis of
+release 1.0.1 gives 91,835 cells against release 1.0's 55,218, since the
+egress registers' synchronous clear costs them their inferred clock gates
+and ABC's mapping then carries four times the buffers, which the floorplan
+removes (`runs/r26_reset_sync.rst` section 4); routed, the cell area is
+2.8% and the power 4.7% above release 1.0's. `runs/signoff.csv` holds R27's
+figures. `make reset-timing` passes on R27's final database.
 
 Release 1.0 (commit 067d857, run R15) is the last layout that was signed
 off, and the figures of the table below are its own. It has the reset
