@@ -116,7 +116,16 @@ scan enable free), at the slow and fast corners:
    up to three times; the round fails if any such marker is left. R26's
    final layout kept six shorts and two spacing markers between trunks of
    engines 0 and 1, made in its first round, where eight trunks were routed
-   again beside the routed nets.
+   again beside the routed nets. The router's checker holds nets with a
+   non-default rule to the layer's own spacing, so the same check also
+   takes the trunk shapes below the trunk rule's double spacing, with the
+   measure of the manufacturability report's count (a)
+   (``flow/trunk_spacing.py``, which calls ``scripts/mfg_report.py``): every
+   trunk closer than that to another trunk, a supply net, an obstruction or
+   a reserved track is reopened in the same way. A trunk close to a signal
+   net that is not a trunk is left to the pass of the other nets. R27's
+   layout kept three such pairs of engine 1, made in its first round, which
+   only the manufacturability check of ``make own-final`` found.
 
 The hold session repairs hold only, under ``constraints/shift.sdc``. The
 repair commands run without incremental global routing; the nets that they
@@ -139,14 +148,13 @@ separate script on R10d's first round, and 8 changed nets there still had a
 pin between 1 and 20 um outside their guides, which the detailed router
 reaches off its guides.
 
-The trunk reopen check of section 2 takes its markers from the router's
-checker, which holds nets with a non-default rule to the layers' own
-spacing. Trunks closer than the trunk rule's double spacing but not closer
-than the layer's spacing are therefore not reopened: in R27 three pairs
-(six segments) stayed from the first round on, and only the
-manufacturability check of ``make own-final`` found them (count (a) = 6).
-Antenna repair can also put enough diodes on a net to undo a round's setup
-repair, which only the next timing round sees.
+The trunk reopen check of section 2 runs in the ECO rounds only: the
+route stage's own trunk passes have no such check, and the trunks that
+an antenna round or the pass of the other nets touches after it are not
+checked again until sign-off and ``make own-final``. A trunk below double
+spacing to a signal net that is not a trunk is not reopened. Antenna repair
+can also put enough diodes on a net to undo a round's setup repair, which
+only the next timing round sees.
 
 4 Results
 =========

@@ -84,7 +84,7 @@ $(call stage_key,place,cat $(PLACE_INPUTS); $(call config_section,Placement))
 $(call stage_key,cts,cat $(CTS_INPUTS); $(call config_section,Clocks))
 $(call stage_key,grt,cat $(GRT_INPUTS); $(call config_section,Wiring))
 $(call stage_key,route,cat $(ROUTE_INPUTS); $(call config_section,Detailing))
-$(call stage_key,eco,cat $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/clock_split.tcl $(FLOW_DIR)/detail_route.tcl $(FLOW_DIR)/trunk_ladder.tcl $(FLOW_DIR)/trunk_reopen.tcl; $(SIGNOFF) --version; $(call config_section,Closure))
+$(call stage_key,eco,cat $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/clock_split.tcl $(FLOW_DIR)/detail_route.tcl $(FLOW_DIR)/trunk_ladder.tcl $(FLOW_DIR)/trunk_reopen.tcl $(FLOW_DIR)/trunk_spacing.py scripts/mfg_report.py; $(SIGNOFF) --version; $(call config_section,Closure))
 
 # -----------------------------------------------------------------------------
 # Stages
@@ -224,12 +224,14 @@ define eco_round
 endef
 
 # One ECO round's detailed route, called by eco_round. After the trunk
-# repair, trunks left with markers that only trunks can clear are routed
-# again (flow/trunk_reopen.tcl), at most TRUNK_REOPEN_ROUNDS times, and the
-# round fails if any is left: the trunks are fixed from then on and such a
-# marker would stay in the layout.
+# repair, trunks left with markers that only trunks can clear
+# (flow/trunk_reopen.tcl), or closer than the trunk rule's spacing to what
+# only trunks can move (flow/trunk_spacing.py), are routed again, at most
+# TRUNK_REOPEN_ROUNDS times, and the round fails if any is left: the trunks
+# are fixed from then on and such a marker would stay in the layout.
 TRUNK_REOPEN_ROUNDS = 3
 REOPEN_RUN          = $(ORFS) run RUN_SCRIPT=$(abspath $(FLOW_DIR)/trunk_reopen.tcl)
+TRUNK_SPACING       = openroad -python -exit $(FLOW_DIR)/trunk_spacing.py $(FLOW_RESULTS)/$(ECO_ROUTE_OUT)
 .PHONY: eco-route
 eco-route:
 	$(call detail_route,$(ECO_ROUTE_IN),$(ECO_ROUTE_OUT),0,trunk-reopen)
@@ -242,6 +244,7 @@ trunk-reopen:
 	  ROUTE_OUT=$(ECO_ROUTE_OUT) $(REOPEN_RUN) \
 	    RUN_LOG_NAME_STEM=$(basename $(ECO_ROUTE_OUT))_trunk_check$$round || exit 1; \
 	  test -f $$markers || { echo "trunk-reopen: no list $$markers"; exit 1; }; \
+	  $(TRUNK_SPACING) $$markers || exit 1; \
 	  [ -s $$markers ] || exit 0; \
 	  ROUTE_MODE=trunks ROUTE_IN=$(ECO_ROUTE_OUT) ROUTE_OUT=$(ECO_ROUTE_OUT) ROUTE_FILL_FIRST=0 \
 	    ROUTE_TRUNK_ITERATIONS=4 $(ROUTE_RUN) \
@@ -253,7 +256,9 @@ trunk-reopen:
 	rm -f $$markers; \
 	ROUTE_OUT=$(ECO_ROUTE_OUT) $(REOPEN_RUN) \
 	  RUN_LOG_NAME_STEM=$(basename $(ECO_ROUTE_OUT))_trunk_check_last || exit 1; \
-	if [ ! -f $$markers ] || [ -s $$markers ]; then \
+	test -f $$markers || { echo "trunk-reopen: no list $$markers"; exit 1; }; \
+	$(TRUNK_SPACING) $$markers || exit 1; \
+	if [ -s $$markers ]; then \
 	  echo "trunk-reopen: trunks still in markers after $(TRUNK_REOPEN_ROUNDS) rounds:"; \
 	  cat $$markers; exit 1; fi
 

@@ -159,15 +159,29 @@ from round 1 on, so round 1's trunk passes moved the 437 segments to
 Metal4 and Metal5 and its reopen left these six. The trunk reopen check
 runs the router's checker, which does not see them.
 
-The release run, the views and the rest of the own checks ran after the
-sign-off run.
+The release run (``signoff run signoff/dpll_array.toml --release`` on the
+same database, 02:10 to 02:30, DRC 1,175 s without the kit's extra rules,
+which the command leaves out for a release of over 10,000 cells) gave::
+
+    SIGNOFF PASS dpll_array: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+with the record check passing against the figures that the sign-off run
+had just written. ``make views`` wrote the hand-off views, and the hand-off
+LEF check (792 of 792 reserved tracks open) and its negative cases passed.
+Of the own checks, grid, grid current, skew, skew on the extraction, reset
+timing on the estimate and on the extraction, scan chains, scan shift and
+the four-state check passed, and the manufacturability check failed as
+above, so ``make signoff`` ended with an error (``signoff: some part
+failed``). ``r27_excerpts.txt`` holds the excerpts of the sign-off run and
+the own checks.
 
 6 Open
 ======
 
-Release 1.0.1 is not signed off: its sign-off run passed, but the
-manufacturability count (a) of the specification is 6, not 0. The trunk
-reopen check has to take trunk pairs below the trunk rule's spacing as
-well as the router's markers, which changes the ECO stage's key and so
-runs every ECO round again (about 3.5 hours on 14 threads, and 1.5 hours
-of sign-off).
+Release 1.0.1 is not signed off: its sign-off and release runs passed, but
+the manufacturability count (a) of the specification is 6, not 0. The ECO
+rounds' trunk check now also reopens trunks below the trunk rule's spacing
+(``flow/trunk_spacing.py``, ``doc/closure.rst`` section 2). That script and
+``scripts/mfg_report.py`` are part of the ECO stage's key, so the next
+``make signoff`` runs every ECO round again (about 3.5 hours on 14
+threads, then 1.5 hours of sign-off and release run).

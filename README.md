@@ -32,9 +32,12 @@ project's own manufacturability check failed on the same database: count
 (a) is 6, three pairs of clock trunks of engine 1 closer than the trunk
 rule's double spacing, though at or above the layers' own spacing, which is
 what the sign-off routing check and the router's checker hold. They are
-trunks that the first ECO round's trunk reopen routed again; its check uses
-the router's checker, so it does not see them. Every other own check
-passed. The earlier run R26 failed sign-off on shorts between the same
+trunks that the first ECO round's trunk reopen routed again, and the
+router's checker, which that round's check used alone, holds rule nets to
+the layers' spacing and does not report them. The ECO rounds' trunk check
+now also reopens trunks below the trunk rule's spacing to what only trunks
+can move (`flow/trunk_spacing.py`, `doc/closure.rst` section 2); no layout
+has been made with it yet. Every other own check passed. The earlier run R26 failed sign-off on shorts between the same
 trunks, which the trunk reopen (`doc/closure.rst` section 2) now clears.
 R27 also showed that the second ECO round's antenna repair can undo its own
 setup repair (21 diodes on one net of the repaired path), so the ECO stage
