@@ -181,7 +181,14 @@ the own checks.
 Release 1.0.1 is not signed off: its sign-off and release runs passed, but
 the manufacturability count (a) of the specification is 6, not 0. The ECO
 rounds' trunk check now also reopens trunks below the trunk rule's spacing
-(``flow/trunk_spacing.py``, ``doc/closure.rst`` section 2). That script and
+(``flow/trunk_spacing.py``, ``doc/closure.rst`` section 2). A trial of
+that check (``make -f flow/flow.mk trunk-reopen`` on a copy of R27's
+``5_4_eco_func.odb`` in a build folder of its own, 8 threads, 02:21 to
+02:51) found no router marker, found the six segments and reopened the
+three trunks; the trunk passes routed them again, and the second check
+found no router marker of any kind and no trunk shape below double
+spacing. The trial ran no pass for the other nets after it, as a real
+round does. That script and
 ``scripts/mfg_report.py`` are part of the ECO stage's key, so the next
 ``make signoff`` runs every ECO round again (about 3.5 hours on 14
 threads, then 1.5 hours of sign-off and release run).
