@@ -184,7 +184,7 @@ rounds' trunk check now also reopens trunks below the trunk rule's spacing
 (``flow/trunk_spacing.py``, ``doc/closure.rst`` section 2). A trial of
 that check (``make -f flow/flow.mk trunk-reopen`` on a copy of R27's
 ``5_4_eco_func.odb`` in a build folder of its own, 8 threads, 02:21 to
-02:51) found no router marker, found the six segments and reopened the
+02:51) found no marker that only trunks can clear, found the six segments and reopened the
 three trunks; the trunk passes routed them again, and the second check
 found no router marker of any kind and no trunk shape below double
 spacing. The trial ran no pass for the other nets after it, as a real
