@@ -37,8 +37,8 @@ router's checker, which that round's check used alone, holds rule nets to
 the layers' spacing and does not report them. The ECO rounds' trunk check
 now also reopens trunks below the trunk rule's spacing to what only trunks
 can move (`flow/trunk_spacing.py`, `doc/closure.rst` section 2); no layout
-has been made with it yet. Every other own check passed. The earlier run R26 failed sign-off on shorts between the same
-trunks, which the trunk reopen (`doc/closure.rst` section 2) now clears.
+has been made with it yet. Every other own check passed. The earlier run R26 failed sign-off on shorts
+between trunks of engines 0 and 1, which the trunk reopen (`doc/closure.rst` section 2) now clears.
 R27 also showed that the second ECO round's antenna repair can undo its own
 setup repair (21 diodes on one net of the repaired path), so the ECO stage
 now has a third timing round after the hold round. The synthesis of
