@@ -228,7 +228,9 @@ endef
 # (flow/trunk_reopen.tcl), or closer than the trunk rule's spacing to what
 # only trunks can move (flow/trunk_spacing.py), are routed again, at most
 # TRUNK_REOPEN_ROUNDS times, and the round fails if any is left: the trunks
-# are fixed from then on and such a marker would stay in the layout.
+# are fixed from then on and such a marker would stay in the layout. The
+# spacing check runs only when the router's check has reopened nothing,
+# because it measures every trunk and stops on one without a wire.
 TRUNK_REOPEN_ROUNDS = 3
 REOPEN_RUN          = $(ORFS) run RUN_SCRIPT=$(abspath $(FLOW_DIR)/trunk_reopen.tcl)
 TRUNK_SPACING       = openroad -python -exit $(FLOW_DIR)/trunk_spacing.py $(FLOW_RESULTS)/$(ECO_ROUTE_OUT)
@@ -244,7 +246,7 @@ trunk-reopen:
 	  ROUTE_OUT=$(ECO_ROUTE_OUT) $(REOPEN_RUN) \
 	    RUN_LOG_NAME_STEM=$(basename $(ECO_ROUTE_OUT))_trunk_check$$round || exit 1; \
 	  test -f $$markers || { echo "trunk-reopen: no list $$markers"; exit 1; }; \
-	  $(TRUNK_SPACING) $$markers || exit 1; \
+	  [ -s $$markers ] || $(TRUNK_SPACING) $$markers || exit 1; \
 	  [ -s $$markers ] || exit 0; \
 	  ROUTE_MODE=trunks ROUTE_IN=$(ECO_ROUTE_OUT) ROUTE_OUT=$(ECO_ROUTE_OUT) ROUTE_FILL_FIRST=0 \
 	    ROUTE_TRUNK_ITERATIONS=4 $(ROUTE_RUN) \
@@ -257,7 +259,7 @@ trunk-reopen:
 	ROUTE_OUT=$(ECO_ROUTE_OUT) $(REOPEN_RUN) \
 	  RUN_LOG_NAME_STEM=$(basename $(ECO_ROUTE_OUT))_trunk_check_last || exit 1; \
 	test -f $$markers || { echo "trunk-reopen: no list $$markers"; exit 1; }; \
-	$(TRUNK_SPACING) $$markers || exit 1; \
+	[ -s $$markers ] || $(TRUNK_SPACING) $$markers || exit 1; \
 	if [ -s $$markers ]; then \
 	  echo "trunk-reopen: trunks still in markers after $(TRUNK_REOPEN_ROUNDS) rounds:"; \
 	  cat $$markers; exit 1; fi
