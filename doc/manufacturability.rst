@@ -185,6 +185,22 @@ patches on a trunk were not checked.
 and a buffer abutting a padded cell in copies of a database, and shows the
 report failing on each (c = 1, b = 1).
 
+``tests/trunk_spacing_negative.sh DATABASE`` tests the trunk spacing
+reopen of the ECO rounds (``flow/trunk_spacing.py``) on copies of the
+clock tree database. The trunks have no wires at that stage, so each one
+is given a 1 um Metal4 stub clear of every other shape. One copy also
+holds two trunks 0.33 um apart on Metal4, a trunk 0.33 um from a signal
+wire, one 0.33 um from a Metal4 pad of the supply grid and one 0.33 um
+from a reserved Metal5 track. Such a gap is above the layer spacing and
+below the trunk spacing, and the router's checker does not report it. The
+reopen must list the four trunks of the trunk pair, the supply pad and the
+reserved track, and remove their wires, while the trunk beside the signal
+wire keeps its wire. On the copy with stubs alone it must list no trunk
+and leave the database unwritten. A missing marker list and a trunk to
+reopen without guides must each stop it with status 1. An obstruction of
+an instance takes the same branch as a reserved track and has no plant of
+its own. CI runs the test on its clock tree database.
+
 6 Test results
 --------------
 
