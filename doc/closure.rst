@@ -123,9 +123,13 @@ scan enable free), at the slow and fast corners:
    (``flow/trunk_spacing.py``, which calls ``scripts/mfg_report.py``): every
    trunk closer than that to another trunk, a supply net, an obstruction or
    a reserved track is reopened in the same way. A trunk close to a signal
-   net that is not a trunk is left to the pass of the other nets. R27's
-   layout kept three such pairs of engine 1, made in its first round, which
-   only the manufacturability check of ``make own-final`` found.
+   net that is not a trunk is left to the pass of the other nets. The
+   spacing measure needs a wire on every trunk, so it runs only once the
+   router's checker has found no trunk marker. R27's layout kept three such
+   pairs of engine 1, made in its first round, which only the
+   manufacturability check of ``make own-final`` found. CI runs the
+   spacing reopen on planted trunks (``tests/trunk_spacing_negative.sh``,
+   ``doc/manufacturability.rst`` section 5).
 
 The hold session repairs hold only, under ``constraints/shift.sdc``. The
 repair commands run without incremental global routing; the nets that they
@@ -152,7 +156,12 @@ The trunk reopen check of section 2 runs in the ECO rounds only: the
 route stage's own trunk passes have no such check, and the trunks that
 an antenna round or the pass of the other nets touches after it are not
 checked again until sign-off and ``make own-final``. A trunk below double
-spacing to a signal net that is not a trunk is not reopened. Antenna repair
+spacing to a signal net that is not a trunk is not reopened. The spacing
+measure keeps only the nearest neighbour of each trunk shape, so a trunk
+whose nearest neighbour is a signal net is not reopened even when a supply
+net or another trunk is also below double spacing from it. Routing
+obstructions of the block other than the reserved tracks are not measured
+(the block has none today). Antenna repair
 can also put enough diodes on a net to undo a round's setup repair, which
 only the next timing round sees.
 
