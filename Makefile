@@ -19,7 +19,7 @@ SRAM_MODELS := $(KIT_SRAM)/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
                $(KIT_SRAM)/RM_IHPSG13_1P_512x32_c2_bm_bist.v \
                $(KIT_SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 
-.PHONY: all model vectors lint bench function fourstate check-negative test ci early clean
+.PHONY: all model vectors lint bench function fourstate handshake check-negative test ci early clean
 
 all: place
 
@@ -49,6 +49,9 @@ function:
 
 fourstate:
 	bash scripts/fourstate.sh $(BUILD)/fourstate/rtl
+
+handshake:
+	bash tests/handshake_ratio.sh $(BUILD)/handshake-ratio
 
 # ----------------------------------------------------------------------------
 # Negative tests of the project's own checks

@@ -175,6 +175,12 @@ clocks of one period and phase, with no skew between their pins allowed for,
 so the chip must deliver ``clk`` and ``pclk`` from one source and balance
 them to the pins in that mode.
 
+The APB handshake recovers from a core reset only while four ``clk``
+periods are shorter than two ``pclk`` periods, which leaves 5.2 ns at
+115 MHz and 50 MHz. With ``clk`` below 100 MHz, or ``pclk`` above 57.5 MHz,
+an APB transfer started as the core leaves reset can wait for its
+acknowledge until the next reset (``doc/verification.rst`` section 8).
+
 The clock-pin slew at the registers is 81 ps at worst at the typical corner,
 and none of the 6,508 clock pins exceeds the limit of 150 ps (R14). The clock
 pins present 0.152 pF (``clk``) and 0.087 pF (``pclk``) at the slow corner in

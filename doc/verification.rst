@@ -333,21 +333,52 @@ that no test reaches them.
 Survivor                                                  Why no test shows it
 ========================================================  ==================================================
 apb_bridge: in WAIT_LOW the held state has bit 2 stuck    The bridge then passes through ACKED and reaches
-at 1 (mutant 6)                                           IDLE one cycle before its settle count ends.
-                                                          After a core reset of at least 40 ns, a new
-                                                          request is raised no sooner than the third
-                                                          ``pclk`` edge after ``rst_n`` rises, and the core
-                                                          sees it no sooner than 48 ns after the rise.
-                                                          Both versions are in IDLE by 44 ns. The runs
-                                                          core_reset,
-                                                          both_resets and apb_reset (``presetn`` in each
-                                                          cycle after a request rises) still miss it.
+at 1 (mutant 6)                                           IDLE one cycle before its settle count ends, so
+                                                          it takes a request that the settle check would
+                                                          have seen and waited on. At the specified clocks
+                                                          no request reaches that check (below). The runs
+                                                          core_reset, both_resets and apb_reset still
+                                                          miss it.
 update_engine: the history read capture is also enabled   The extra capture after a write either falls on
 after a history write (mutant 96)                         the edge at which the value it replaces is used,
                                                           or is replaced by a read's capture before any use.
                                                           No port sees it. The history reads in every slot
                                                           cycle of the traffic run still miss it.
 ========================================================  ==================================================
+
+The margin behind mutant 6 is measured by ``make handshake``
+(``tests/handshake_ratio.sh``), a bench of the two handshake halves alone
+with ``pclk`` at 20 ns. It reads the block ID back to back while ``rst_n``
+is released at 448 phases against both clocks. The first request after a
+core reset rises after the third ``pclk`` edge that follows the release of
+``rst_n``, more than 40 ns after it. The bridge's settle check sees the
+request as it was at most four ``clk`` periods after the release (34.8 ns),
+counting the extra edge that a metastable reset synchronizer can take. The
+check therefore never sees a request while four ``clk`` periods are shorter
+than two ``pclk`` periods, which leaves 5.2 ns at the specified clocks.
+Outside that ratio the check can see a new request, the bridge waits in
+WAIT_LOW for it to fall, and the APB half waits for the acknowledge, so the
+transfer hangs until the next reset. The runs that hung are listed below
+for each core clock period.
+
+==============  =====  ====
+clk period      Runs   Hung
+==============  =====  ====
+8.695 ns        448    0
+12 ns           448    0
+14 ns           448    0
+16 ns           448    9
+18 ns           448    21
+20 ns           448    34
+24 ns           448    80
+30 ns           448    191
+==============  =====  ====
+
+The simulation has no metastable extra edge, so the first hangs come at
+16 ns rather than just above 10 ns. Mutant 6, made by hand in a copy of the
+RTL, hung in none of these runs. The check fails when a hang is seen at
+8.695 ns and when none is seen at 30 ns, and it failed with the specified
+period set to 16 ns in a copy of the script.
 
 With the sampled resets (commit 002c539) the same check caught 28 of 30
 and 20 of 20, with 99.4% of lines and 98.8% of branches (``signoff run

@@ -55,6 +55,7 @@ step model        make model
 step lint         make lint
 step function     signoff run "$CONFIG" --only lock,design,bench,coverage,mutants
 step fourstate    make fourstate
+step handshake    make handshake
 
 # ----------------------------------------------------------------------------
 # Flow through global placement

@@ -223,6 +223,7 @@ Python module (`$PYTHON_EXE`), Python 3, and the IHP SG13G2 kit in
 | `make views` | hand-off views in `build/views`: GDS, LEF with the reserved tracks open, Liberty a corner, netlist, SPEF, SDC a mode |
 | `make signoff` | rebuilds the layout, runs `signoff run signoff/dpll_array.toml`, writes the views and runs the own checks on the final layout (`RECORD=1` renews `runs/signoff.csv`; `RELEASE=1` then runs the sign-off again under the release bars, in `build/signoff/dpll_array_release`; `NUM_CORES` sets the layout's threads) |
 | `make fourstate` | four-state Icarus check that no control output is unknown after reset |
+| `make handshake` | APB handshake recovery after a core reset, against the clock ratio |
 | `make check-negative` | shows the project's own checks failing on planted faults |
 | `make own-final` | the own checks on the final layout (manufacturability, grid, current density, skew, reset timing, scan, four-state) |
 | `make reset-timing` | the core reset's assertion through the clear arcs: hold at the SRAM inputs and kept registers, SRAM enables low, APB output budget (`scripts/reset_timing.tcl`) |
