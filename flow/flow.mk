@@ -231,7 +231,7 @@ endef
 # are fixed from then on and such a marker would stay in the layout. The
 # spacing check runs only when the router's check has reopened nothing,
 # because it measures every trunk and stops on one without a wire.
-TRUNK_REOPEN_ROUNDS = 3
+TRUNK_REOPEN_ROUNDS = 6
 REOPEN_RUN          = $(ORFS) run RUN_SCRIPT=$(abspath $(FLOW_DIR)/trunk_reopen.tcl)
 TRUNK_SPACING       = openroad -python -exit $(FLOW_DIR)/trunk_spacing.py $(FLOW_RESULTS)/$(ECO_ROUTE_OUT)
 .PHONY: eco-route
