@@ -113,7 +113,7 @@ scan enable free), at the slow and fast corners:
    obstructions cannot be cleared by the passes that follow, since the
    trunks are then fixed and the router no longer reports it, so every
    trunk in such a marker loses its wires and the trunk passes run again,
-   up to three times; the round fails if any such marker is left. R26's
+   up to six times; the round fails if any such marker is left. R26's
    final layout kept six shorts and two spacing markers between trunks of
    engines 0 and 1, made in its first round, where eight trunks were routed
    again beside the routed nets. The router's checker holds nets with a
@@ -127,7 +127,10 @@ scan enable free), at the slow and fast corners:
    spacing measure needs a wire on every trunk, so it runs only once the
    router's checker has found no trunk marker. R27's layout kept three such
    pairs of engine 1, made in its first round, which only the
-   manufacturability check of ``make own-final`` found. CI runs the
+   manufacturability check of ``make own-final`` found. In R28's first
+   round the checks found 10 trunk markers, 1, none with three trunks
+   below double spacing, 1 new marker between two of the rerouted trunks,
+   and then nothing (``runs/r28_trunk_spacing.rst`` section 2). CI runs the
    spacing reopen on planted trunks (``tests/trunk_spacing_negative.sh``,
    ``doc/manufacturability.rst`` section 5).
 
@@ -155,7 +158,12 @@ reaches off its guides.
 The trunk reopen check of section 2 runs in the ECO rounds only: the
 route stage's own trunk passes have no such check, and the trunks that
 an antenna round or the pass of the other nets touches after it are not
-checked again until sign-off and ``make own-final``. A trunk below double
+checked again until sign-off and ``make own-final``. An antenna round that
+puts a diode on a trunk routes that trunk again with the other nets, on
+the full layer range, so it can leave Metal4 and Metal5. R28's first round
+left 68 such segments on one engine-1 trunk, which the trunk pass of the
+next round put back on Metal4 and Metal5, and the antenna rounds of the
+last round that routes have no trunk check after them. A trunk below double
 spacing to a signal net that is not a trunk is not reopened. The spacing
 measure keeps only the nearest neighbour of each trunk shape, so a trunk
 whose nearest neighbour is a signal net is not reopened even when a supply
