@@ -103,3 +103,22 @@ database after its route of the other nets, before its antenna rounds,
 gives ``MFG PASS a=0 b=0 c=0``. An off-layer trunk can therefore be left
 only by the antenna rounds of the last round that routes, and then only
 ``make own-final`` sees it.
+
+4 Later rounds
+==============
+
+Round 2 (07:42 to 08:44) read setup -0.19 ns and hold -0.05 ns on the
+extraction of round 1's result, as R27's round 2 did, estimated +0.04 and
++0.03 ns after its repair, and rerouted 683 nets. Its trunk pass routed one
+trunk anew, and its trunk check found no marker and no trunk shape below
+double spacing of any kind. Its antenna rounds found 9, 1 and 0 violations
+and routed no trunk again. ``scripts/mfg_report.py`` on its result gives
+``MFG PASS a=0 b=0 c=0``.
+
+The hold round began at 08:44 under the shift constraints. It read hold
+0.00 ns and found 7 endpoints below the margin, estimated +0.03 ns after
+its repair, and rerouted 48 nets.
+R28 ended when its session ended, in the hold round's route; its build
+folder was not kept, so none of its databases remains and no later round,
+sign-off run or own check of it exists. Its round 1 was continued by hand
+(section 3), so R28 could not have stood as the run of a release.

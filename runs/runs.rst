@@ -64,6 +64,7 @@ R24   3        ECO, sign-off    +0.025      0.00       +0.023  0         0      
 R25   3        global route     \-          \-         \-      4,257     \-     \-           \-
 R26   3        GDS, sign-off    +0.090      0.00       +0.031  0         2      61,160       1,507,370
 R27   3        GDS, sign-off    +0.044      0.00       +0.030  0         0      61,261       1,508,547
+R28   3        ECO hold round   \-          \-         \-      \-        0      \-           \-
 ====  =======  ===============  ==========  =========  ======  ========  =====  ===========  ==============
 
 R03 ran at commit 2334b61. Area is the placed design area that the flow
@@ -178,3 +179,8 @@ ECO rounds' trunk reopen and the third timing round. Its timing and DRC
 figures are those of its own sign-off run, which passed; the project's
 manufacturability check failed on the same database with count (a) = 6,
 three pairs of clock trunks below the trunk rule's double spacing.
+
+``r28_trunk_spacing.rst`` (R28) records a start of the flow with the trunk
+spacing reopen, on R27's route stage. It ended in its hold round and left
+no database; its DRC column is the router's count at the end of its second
+ECO round, whose result the manufacturability check passed.
