@@ -95,6 +95,10 @@ if {$mode eq "route"} {
 # Antenna round
 # -----------------------------------------------------------------------------
 
+# An antenna round is three steps, each a session of its own: the repair
+# (ROUTE_MODE antenna), the trunk passes when it opened a trunk, and the
+# route of the other nets, the diodes' wires among them (ROUTE_MODE route).
+
 # The fill leaves no site for a diode, so the repair would fail in
 # legalization (DPL-0036): the fill comes out around it. repair_antennas
 # reports success whether or not it found a violation, so the round starts
@@ -132,9 +136,34 @@ if {$mode eq "antenna"} {
       $inst setPlacementStatus [dict get $existing [$inst getName]]
     }
   }
-  ladder_begin
-  route_guarded $route_args
-  ladder_end
+  # A trunk that a diode joined has a pin without a ladder. It loses its
+  # wire here, and the trunk passes route it again alone on the trunk
+  # layers before the other nets are routed: a trunk routed in the same
+  # session as the other nets takes their layers (R28, 68 shapes on Metal2
+  # and Metal3 of one trunk). The count is left in
+  # ${stem}_antenna_trunks.txt for the flow to read.
+  set opened 0
+  foreach net [ladder_trunk_nets] {
+    if {[$net getWire] eq "NULL"} {
+      incr opened
+      continue
+    }
+    set via_points [ladder_via_points $net]
+    foreach iterm [$net getITerms] {
+      if {[dict size [dict get $via_points via3]] == 0 || ![ladder_has_stack $iterm $via_points]} {
+        if {[llength [$net getGuides]] == 0} {
+          error "route: trunk [$net getName] joined by a diode has no guides"
+        }
+        odb::dbWire_destroy [$net getWire]
+        incr opened
+        break
+      }
+    }
+  }
+  set handle [open $::env(RESULTS_DIR)/${stem}_antenna_trunks.txt w]
+  puts $handle $opened
+  close $handle
+  utl::info FLW 971 "$opened trunks left to the trunk passes after the antenna repair."
   write_db $out
   exit
 }

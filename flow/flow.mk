@@ -73,7 +73,9 @@ CTS_INPUTS       = $(FLOW_DIR)/pre_cts.tcl $(FLOW_DIR)/post_cts.tcl \
                    $(FLOW_DIR)/clock_split.tcl $(FLOW_DIR)/shift_hold.tcl \
                    $(FLOW_SDC) constraints/shift.sdc
 GRT_INPUTS       = $(FLOW_DIR)/pre_global_route.tcl
-ROUTE_INPUTS     = $(FLOW_DIR)/detail_route.tcl $(FLOW_DIR)/trunk_ladder.tcl
+ROUTE_INPUTS     = $(FLOW_DIR)/detail_route.tcl $(FLOW_DIR)/trunk_ladder.tcl \
+                   $(FLOW_DIR)/trunk_guard.py $(FLOW_DIR)/trunk_reopen.tcl \
+                   $(FLOW_DIR)/trunk_spacing.py scripts/mfg_report.py
 
 $(call stage_key,synth,echo $(RTL_FILES); cat $(SYNTH_INPUTS); \
   $(call config_section,Design); $(call config_section,Synthesis))
@@ -84,7 +86,7 @@ $(call stage_key,place,cat $(PLACE_INPUTS); $(call config_section,Placement))
 $(call stage_key,cts,cat $(CTS_INPUTS); $(call config_section,Clocks))
 $(call stage_key,grt,cat $(GRT_INPUTS); $(call config_section,Wiring))
 $(call stage_key,route,cat $(ROUTE_INPUTS); $(call config_section,Detailing))
-$(call stage_key,eco,cat $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/clock_split.tcl $(FLOW_DIR)/detail_route.tcl $(FLOW_DIR)/trunk_ladder.tcl $(FLOW_DIR)/trunk_reopen.tcl $(FLOW_DIR)/trunk_spacing.py scripts/mfg_report.py; $(SIGNOFF) --version; $(call config_section,Closure))
+$(call stage_key,eco,cat $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/clock_split.tcl $(FLOW_DIR)/detail_route.tcl $(FLOW_DIR)/trunk_ladder.tcl $(FLOW_DIR)/trunk_guard.py $(FLOW_DIR)/trunk_reopen.tcl $(FLOW_DIR)/trunk_spacing.py scripts/mfg_report.py; $(SIGNOFF) --version; $(call config_section,Closure))
 
 # -----------------------------------------------------------------------------
 # Stages
@@ -164,14 +166,44 @@ ROUTE_RUN      = $(ORFS) run RUN_SCRIPT=$(abspath $(FLOW_DIR)/detail_route.tcl)
 ANTENNA_ROUNDS = $(shell sed -n 's/^export MAX_REPAIR_ANTENNAS_ITER_DRT *= *//p' $(FLOW_DIR)/config.mk)
 
 # $(call detail_route,input,output,fill first[,target after the trunk
-# repair]): the trunks alone, their repair, the other nets, antenna rounds until the checker finds none, then
-# the fill, each in a session of its own (flow/detail_route.tcl). The trunks
-# are held fixed after their repair, and the passes that route the other
-# nets read blockages beside them (flow/trunk_guard.py), which keep those
-# nets at the trunks' double spacing, in the route stage and in every ECO
-# round (trial R12c: an ECO round's route so converged from 3,727 router
-# violations to 0 in five iterations).
+# repair]): the trunks alone, their repair, the other nets, antenna rounds
+# until the checker finds none, the trunk check, then the fill, each in a
+# session of its own (flow/detail_route.tcl). The trunks are held fixed
+# after their repair, and the passes that route the other nets read
+# blockages beside them (flow/trunk_guard.py), which keep those nets at the
+# trunks' double spacing, in the route stage and in every ECO round (trial
+# R12c: an ECO round's route so converged from 3,727 router violations to 0
+# in five iterations).
+# A trunk that an antenna round's diode joins is routed again by the trunk
+# passes, alone on the trunk layers, before that round routes the other
+# nets. After the last antenna round the trunk check (trunk-reopen, with
+# the signal nets beside trunks) runs on every detailed route, so no pass
+# that routes comes after it: when it routes anything again, the antenna
+# rounds and the check run once more, at most TRUNK_CHECK_PASSES times, and
+# the route fails if the last check still routed.
 route_guards = ROUTE_GUARDS=$(abspath $(FLOW_RESULTS))/$(basename $(1))_guards.txt
+TRUNK_CHECK_PASSES = 3
+TRUNK_GUARD = openroad -python -exit $(FLOW_DIR)/trunk_guard.py
+define antenna_rounds
+	for round in $$(seq 1 $(ANTENNA_ROUNDS)); do \
+	  rm -f $(FLOW_RESULTS)/$(basename $(1))_antenna_trunks.txt; \
+	  ROUTE_MODE=antenna ROUTE_OUT=$(1) $(ROUTE_RUN) \
+	    RUN_LOG_NAME_STEM=$(basename $(1))_antenna$(2)$$round || exit 1; \
+	  [ "$$(cat $(FLOW_RESULTS)/$(basename $(1))_antennas.txt)" = 0 ] && break; \
+	  trunks=$$(cat $(FLOW_RESULTS)/$(basename $(1))_antenna_trunks.txt) || exit 1; \
+	  if [ "$$trunks" != 0 ]; then \
+	    ROUTE_MODE=trunks ROUTE_IN=$(1) ROUTE_OUT=$(1) ROUTE_FILL_FIRST=0 \
+	      ROUTE_TRUNK_ITERATIONS=4 $(ROUTE_RUN) \
+	      RUN_LOG_NAME_STEM=$(basename $(1))_antenna$(2)$${round}_trunks || exit 1; \
+	    ROUTE_MODE=trunk_repair ROUTE_OUT=$(1) ROUTE_FIX_TRUNKS=1 \
+	      ROUTE_TRUNK_ITERATIONS=4 $(ROUTE_RUN) \
+	      RUN_LOG_NAME_STEM=$(basename $(1))_antenna$(2)$${round}_trunk_repair || exit 1; \
+	    $(TRUNK_GUARD) $(FLOW_RESULTS)/$(1) $(abspath $(FLOW_RESULTS))/$(basename $(1))_guards.txt || exit 1; \
+	  fi; \
+	  ROUTE_MODE=route ROUTE_OUT=$(1) $(call route_guards,$(1)) $(ROUTE_RUN) \
+	    RUN_LOG_NAME_STEM=$(basename $(1))_antenna$(2)$${round}_route || exit 1; \
+	done
+endef
 define detail_route
 	ROUTE_MODE=trunks ROUTE_IN=$(1) ROUTE_OUT=$(2) ROUTE_FILL_FIRST=$(3) \
 	  ROUTE_TRUNK_ITERATIONS=$(if $(filter 1,$(3)),10,4) $(ROUTE_RUN) \
@@ -182,15 +214,18 @@ define detail_route
 	  RUN_LOG_NAME_STEM=$(basename $(2))_trunk_repair
 	$(if $(4),$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $(4) \
 	  ECO_ROUTE_OUT=$(2) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES) BUILD=$(BUILD))
-	openroad -python -exit $(FLOW_DIR)/trunk_guard.py $(FLOW_RESULTS)/$(2) \
+	$(TRUNK_GUARD) $(FLOW_RESULTS)/$(2) \
 	  $(abspath $(FLOW_RESULTS))/$(basename $(2))_guards.txt
 	ROUTE_MODE=route ROUTE_OUT=$(2) $(call route_guards,$(2)) $(ROUTE_RUN) \
 	  RUN_LOG_NAME_STEM=$(basename $(2))_route
-	for round in $$(seq 1 $(ANTENNA_ROUNDS)); do \
-	  ROUTE_MODE=antenna ROUTE_OUT=$(2) $(call route_guards,$(2)) $(ROUTE_RUN) \
-	    RUN_LOG_NAME_STEM=$(basename $(2))_antenna$$round || exit 1; \
-	  [ "$$(cat $(FLOW_RESULTS)/$(basename $(2))_antennas.txt)" = 0 ] && break; \
-	done; true
+	for pass in $$(seq 1 $(TRUNK_CHECK_PASSES)); do \
+	  $(call antenna_rounds,$(2),$$pass.); \
+	  $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory trunk-reopen \
+	    ECO_ROUTE_OUT=$(2) TRUNK_REOPEN_SIGNALS=1 TRUNK_CHECK_TAG=_after$$pass \
+	    FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES) BUILD=$(BUILD) || exit 1; \
+	  [ "$$(cat $(FLOW_RESULTS)/$(basename $(2))_trunks_reopened.txt)" = 0 ] && exit 0; \
+	done; \
+	echo "detail_route: the trunk check still routed after $(TRUNK_CHECK_PASSES) passes of antenna rounds"; exit 1
 	ROUTE_MODE=finish ROUTE_OUT=$(2) $(ROUTE_RUN) RUN_LOG_NAME_STEM=$(basename $(2))_finish
 endef
 ECO_PARASITICS = $(SIGNOFF) run $(CONFIG) --only parasitics -D variant=$(FLOW_VARIANT)
@@ -223,46 +258,60 @@ define eco_round
 	cp $(call eco_want,$(2)) $(call eco_done,$(2))
 endef
 
-# One ECO round's detailed route, called by eco_round. After the trunk
-# repair, trunks left with markers that only trunks can clear
-# (flow/trunk_reopen.tcl), or closer than the trunk rule's spacing to what
-# only trunks can move (flow/trunk_spacing.py), are routed again, at most
-# TRUNK_REOPEN_ROUNDS times, and the round fails if any is left: the trunks
-# are fixed from then on and such a marker would stay in the layout. The
-# spacing check runs only when the router's check has reopened nothing,
-# because it measures every trunk and stops on one without a wire.
-TRUNK_REOPEN_ROUNDS = 6
-REOPEN_RUN          = $(ORFS) run RUN_SCRIPT=$(abspath $(FLOW_DIR)/trunk_reopen.tcl)
-TRUNK_SPACING       = openroad -python -exit $(FLOW_DIR)/trunk_spacing.py $(FLOW_RESULTS)/$(ECO_ROUTE_OUT)
+# One ECO round's detailed route, called by eco_round.
 .PHONY: eco-route
 eco-route:
 	$(call detail_route,$(ECO_ROUTE_IN),$(ECO_ROUTE_OUT),0,trunk-reopen)
 
+# The trunk check on ECO_ROUTE_OUT. Trunks left with markers that only
+# trunks can clear (flow/trunk_reopen.tcl), or with a shape off Metal4 and
+# Metal5 or closer than the trunk rule's spacing to what only trunks can
+# move (flow/trunk_spacing.py), are routed again by the trunk passes, at
+# most TRUNK_REOPEN_ROUNDS times, and the check fails if any is left: the
+# trunks are fixed from then on and such a shape would stay in the layout.
+# With TRUNK_REOPEN_SIGNALS set, a signal net closer than the trunk rule's
+# spacing to a trunk is routed again too, beside the trunks' blockages.
+# ${stem}_trunks_reopened.txt gives the last round that routed, 0 when the
+# first check found nothing. The spacing check runs only when the router's
+# check has reopened nothing, because it measures every trunk and stops on
+# one without a wire. ECO rounds run the check after their trunk repair as
+# well, before the other nets are routed.
+TRUNK_REOPEN_ROUNDS  = 6
+TRUNK_REOPEN_SIGNALS ?=
+TRUNK_CHECK_TAG      ?=
+REOPEN_RUN           = $(ORFS) run RUN_SCRIPT=$(abspath $(FLOW_DIR)/trunk_reopen.tcl)
+TRUNK_SPACING        = openroad -python -exit $(FLOW_DIR)/trunk_spacing.py $(FLOW_RESULTS)/$(ECO_ROUTE_OUT)
 .PHONY: trunk-reopen
 trunk-reopen:
-	@markers=$(FLOW_RESULTS)/$(basename $(ECO_ROUTE_OUT))_trunk_markers.txt; \
+	@stem=$(FLOW_RESULTS)/$(basename $(ECO_ROUTE_OUT)); log=$(basename $(ECO_ROUTE_OUT))$(TRUNK_CHECK_TAG); \
+	markers=$${stem}_trunk_markers.txt; signals=$(if $(TRUNK_REOPEN_SIGNALS),$${stem}_signal_markers.txt); \
+	echo 0 > $${stem}_trunks_reopened.txt; \
+	check() { \
+	  rm -f $$markers; if [ -n "$$signals" ]; then : > $$signals; fi; \
+	  ROUTE_OUT=$(ECO_ROUTE_OUT) $(REOPEN_RUN) RUN_LOG_NAME_STEM=$${log}_trunk_check$$1 || return 1; \
+	  test -f $$markers || { echo "trunk-reopen: no list $$markers"; return 1; }; \
+	  [ -s $$markers ] || $(TRUNK_SPACING) $$markers $$signals || return 1; \
+	}; \
 	for round in $$(seq 1 $(TRUNK_REOPEN_ROUNDS)); do \
-	  rm -f $$markers; \
-	  ROUTE_OUT=$(ECO_ROUTE_OUT) $(REOPEN_RUN) \
-	    RUN_LOG_NAME_STEM=$(basename $(ECO_ROUTE_OUT))_trunk_check$$round || exit 1; \
-	  test -f $$markers || { echo "trunk-reopen: no list $$markers"; exit 1; }; \
-	  [ -s $$markers ] || $(TRUNK_SPACING) $$markers || exit 1; \
-	  [ -s $$markers ] || exit 0; \
-	  ROUTE_MODE=trunks ROUTE_IN=$(ECO_ROUTE_OUT) ROUTE_OUT=$(ECO_ROUTE_OUT) ROUTE_FILL_FIRST=0 \
-	    ROUTE_TRUNK_ITERATIONS=4 $(ROUTE_RUN) \
-	    RUN_LOG_NAME_STEM=$(basename $(ECO_ROUTE_OUT))_trunks_reopen$$round || exit 1; \
-	  ROUTE_MODE=trunk_repair ROUTE_OUT=$(ECO_ROUTE_OUT) ROUTE_FIX_TRUNKS=1 \
-	    ROUTE_TRUNK_ITERATIONS=4 $(ROUTE_RUN) \
-	    RUN_LOG_NAME_STEM=$(basename $(ECO_ROUTE_OUT))_trunk_repair_reopen$$round || exit 1; \
+	  check $$round || exit 1; \
+	  [ -s $$markers ] || [ -s "$$signals" ] || exit 0; \
+	  echo $$round > $${stem}_trunks_reopened.txt; \
+	  if [ -s $$markers ]; then \
+	    ROUTE_MODE=trunks ROUTE_IN=$(ECO_ROUTE_OUT) ROUTE_OUT=$(ECO_ROUTE_OUT) ROUTE_FILL_FIRST=0 \
+	      ROUTE_TRUNK_ITERATIONS=4 $(ROUTE_RUN) RUN_LOG_NAME_STEM=$${log}_trunks_reopen$$round || exit 1; \
+	    ROUTE_MODE=trunk_repair ROUTE_OUT=$(ECO_ROUTE_OUT) ROUTE_FIX_TRUNKS=1 \
+	      ROUTE_TRUNK_ITERATIONS=4 $(ROUTE_RUN) RUN_LOG_NAME_STEM=$${log}_trunk_repair_reopen$$round || exit 1; \
+	  fi; \
+	  if [ -s "$$signals" ]; then \
+	    $(TRUNK_GUARD) $(FLOW_RESULTS)/$(ECO_ROUTE_OUT) $(abspath $(FLOW_RESULTS))/$(basename $(ECO_ROUTE_OUT))_guards.txt || exit 1; \
+	    ROUTE_MODE=route ROUTE_OUT=$(ECO_ROUTE_OUT) $(call route_guards,$(ECO_ROUTE_OUT)) $(ROUTE_RUN) \
+	      RUN_LOG_NAME_STEM=$${log}_signals_reopen$$round || exit 1; \
+	  fi; \
 	done; \
-	rm -f $$markers; \
-	ROUTE_OUT=$(ECO_ROUTE_OUT) $(REOPEN_RUN) \
-	  RUN_LOG_NAME_STEM=$(basename $(ECO_ROUTE_OUT))_trunk_check_last || exit 1; \
-	test -f $$markers || { echo "trunk-reopen: no list $$markers"; exit 1; }; \
-	[ -s $$markers ] || $(TRUNK_SPACING) $$markers || exit 1; \
-	if [ -s $$markers ]; then \
-	  echo "trunk-reopen: trunks still in markers after $(TRUNK_REOPEN_ROUNDS) rounds:"; \
-	  cat $$markers; exit 1; fi
+	check _last || exit 1; \
+	if [ -s $$markers ] || [ -s "$$signals" ]; then \
+	  echo "trunk-reopen: nets still to route again after $(TRUNK_REOPEN_ROUNDS) rounds:"; \
+	  cat $$markers $$signals; exit 1; fi
 
 $(FLOW_STAMPS)/eco.done: $(FLOW_STAMPS)/route.done $(FLOW_STAMPS)/eco.key
 	$(call eco_round,5_3_fillcell,5_4_eco_func,$(FLOW_SDC),timing)
