@@ -117,22 +117,34 @@ scan enable free), at the slow and fast corners:
    final layout kept six shorts and two spacing markers between trunks of
    engines 0 and 1, made in its first round, where eight trunks were routed
    again beside the routed nets. The router's checker holds nets with a
-   non-default rule to the layer's own spacing, so the same check also
-   takes the trunk shapes below the trunk rule's double spacing, with the
-   measure of the manufacturability report's count (a)
-   (``flow/trunk_spacing.py``, which calls ``scripts/mfg_report.py``): every
-   trunk closer than that to another trunk, a supply net, an obstruction or
-   a reserved track is reopened in the same way. A trunk close to a signal
-   net that is not a trunk is left to the pass of the other nets. The
+   non-default rule to the layer's own spacing and does not see a trunk
+   shape on another layer, so the same check also takes, with the measure
+   of the manufacturability report's count (a) (``flow/trunk_spacing.py``,
+   which calls ``scripts/mfg_report.py``), every trunk with a shape off
+   Metal4 and Metal5 outside its cells, and every trunk closer than the
+   trunk rule's double spacing to another trunk, a supply net, an
+   obstruction or a reserved track, and reopens it in the same way. The
    spacing measure needs a wire on every trunk, so it runs only once the
-   router's checker has found no trunk marker. R27's layout kept three such
-   pairs of engine 1, made in its first round, which only the
-   manufacturability check of ``make own-final`` found. In R28's first
-   round the checks found 10 trunk markers, 1, none with three trunks
-   below double spacing, 1 new marker between two of the rerouted trunks,
-   and then nothing (``runs/r28_trunk_spacing.rst`` section 2). CI runs the
-   spacing reopen on planted trunks (``tests/trunk_spacing_negative.sh``,
-   ``doc/manufacturability.rst`` section 5).
+   router's checker has found no trunk marker. R27's layout kept three
+   pairs below double spacing, which only the manufacturability check of
+   ``make own-final`` found; in R28's first round the checks found 10 trunk
+   markers, 1, none with three trunks below double spacing, 1 new marker,
+   and then nothing (``runs/r28_trunk_spacing.rst`` section 2).
+#. An antenna round routes a trunk that a diode joined alone on Metal4 and
+   Metal5, with the trunk passes, before the other nets
+   (``doc/manufacturability.rst`` section 3). After the last antenna round
+   the same check runs again, and now also routes again a signal net below
+   the trunk rule's spacing to a trunk, beside the trunks' blockages; when
+   it routes anything, the antenna rounds and the check run once more, up
+   to three times, and the round fails if the last check still routed. The
+   route stage ends with the same check. No session that routes comes
+   after the last trunk check, so the final layout carries no trunk shape
+   that the check has not measured. In R28 an antenna round of the first
+   ECO round routed a trunk with the other nets and left 68 Metal2 and
+   Metal3 shapes on it (``runs/r28_trunk_spacing.rst`` section 3). CI runs
+   the reopen on planted trunks (``tests/trunk_spacing_negative.sh``) and
+   the order of the sessions and the check with the router stood in for
+   (``tests/trunk_gate.sh``), ``doc/manufacturability.rst`` section 5.
 
 The hold session repairs hold only, under ``constraints/shift.sdc``. The
 repair commands run without incremental global routing; the nets that they
@@ -155,23 +167,21 @@ separate script on R10d's first round, and 8 changed nets there still had a
 pin between 1 and 20 um outside their guides, which the detailed router
 reaches off its guides.
 
-The trunk reopen check of section 2 runs in the ECO rounds only: the
-route stage's own trunk passes have no such check, and the trunks that
-an antenna round or the pass of the other nets touches after it are not
-checked again until sign-off and ``make own-final``. An antenna round that
-puts a diode on a trunk routes that trunk again with the other nets, on
-the full layer range, so it can leave Metal4 and Metal5. R28's first round
-left 68 such segments on one engine-1 trunk, which the trunk pass of the
-next round put back on Metal4 and Metal5, and the antenna rounds of the
-last round that routes have no trunk check after them. A trunk below double
-spacing to a signal net that is not a trunk is not reopened. The spacing
-measure keeps only the nearest neighbour of each trunk shape, so a trunk
-whose nearest neighbour is a signal net is not reopened even when a supply
-net or another trunk is also below double spacing from it. Routing
-obstructions of the block other than the reserved tracks are not measured
-(the block has none today). Antenna repair
-can also put enough diodes on a net to undo a round's setup repair, which
-only the next timing round sees.
+The trunk check of section 2 has not yet run in a layout: it was added
+after R28, the last run of the flow. A trunk pass in an antenna round
+routes a trunk beside routed nets, so it can leave markers between trunks
+for the check after the antenna rounds to reopen, at the cost of more
+trunk passes; how often this happens is not known. The spacing measure
+keeps only the nearest neighbour of each trunk shape, so a trunk whose
+nearest neighbour is a signal net is reopened only as a signal pair, even
+when a supply net or another trunk is also below double spacing from it.
+Routing obstructions of the block other than the reserved tracks are not
+measured (the block has none today). Each ECO round still routes again
+the trunks whose pins lost their ladders. A trunk pin without a legal
+ladder site can be reached only off Metal4 and Metal5, so the check would
+reopen its trunk until the route fails; each trunk pass gives the count
+of such pins in its log (FLW-0962). Antenna repair can also put enough diodes on a
+net to undo a round's setup repair, which only the next timing round sees.
 
 4 Results
 =========

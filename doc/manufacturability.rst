@@ -121,6 +121,20 @@ ladder for detailed routing (``flow/trunk_ladder.tcl``):
    spacing from the frame, so twice the layer's spacing from the trunk.
    The blockages are removed before the database is written, so they are
    in no later stage and not in the GDS.
+#. An antenna round repairs in a session of its own. A trunk that a diode
+   joined has a pin without a ladder, so it loses its wire there, and the
+   trunk passes route it again alone on Metal4 and Metal5, check it and
+   fix it, and the blockages are written again, before the pass of the
+   other nets routes the diodes' wires. Routed with the other nets, such a
+   trunk took their layers (run R28: 68 Metal2 and Metal3 shapes of one
+   trunk).
+#. After the last antenna round every detailed route, the route stage's
+   and each ECO round's, runs the trunk check of ``doc/closure.rst``
+   section 2 (``trunk-reopen`` in ``flow/flow.mk``), with signal nets
+   below the trunk spacing to a trunk routed again as well. When the check
+   routes anything again, the antenna rounds and the check run once more,
+   up to three times, and the route fails if the last check still routed,
+   so no session that routes comes after the last trunk check.
 
 The layout therefore holds only the kit's cells, and a trunk's shapes below
 Metal4 are the ladders inside the outlines of its cells. A pin without a
@@ -185,21 +199,41 @@ patches on a trunk were not checked.
 and a buffer abutting a padded cell in copies of a database, and shows the
 report failing on each (c = 1, b = 1).
 
-``tests/trunk_spacing_negative.sh DATABASE`` tests the trunk spacing
-reopen of the ECO rounds (``flow/trunk_spacing.py``) on copies of the
+``tests/trunk_spacing_negative.sh DATABASE`` tests the trunk check's
+spacing and layer reopen (``flow/trunk_spacing.py``) on copies of the
 clock tree database. The trunks have no wires at that stage, so each one
 is given a 1 um Metal4 stub clear of every other shape. One copy also
 holds two trunks 0.33 um apart on Metal4, a trunk 0.33 um from a signal
-wire, one 0.33 um from a Metal4 pad of the supply grid and one 0.33 um
-from a reserved Metal5 track. Such a gap is above the layer spacing and
-below the trunk spacing, and the router's checker does not report it. The
-reopen must list the four trunks of the trunk pair, the supply pad and the
-reserved track, and remove their wires, while the trunk beside the signal
-wire keeps its wire. On the copy with stubs alone it must list no trunk
-and leave the database unwritten. A missing marker list and a trunk to
-reopen without guides must each stop it with status 1. An obstruction of
-an instance takes the same branch as a reserved track and has no plant of
-its own. CI runs the test on its clock tree database.
+wire, one 0.33 um from a Metal4 pad of the supply grid, one 0.33 um from a
+reserved Metal5 track and one whose only wire is a 1 um Metal2 stub
+outside its cells. Such a gap is above the layer spacing and below the
+trunk spacing, and the router's checker reports neither the gap nor the
+Metal2 trunk. The reopen must list the five trunks of the trunk pair, the
+supply pad, the reserved track and the Metal2 stub, and remove their
+wires, while the trunk beside the signal wire keeps its wire. Given a
+signal list, as after the antenna rounds, it must also list the signal
+net and remove its wire. On the copy with stubs alone it must list no
+trunk and leave the database unwritten. A missing marker list and a trunk
+to reopen without guides must each stop it with status 1. An obstruction
+of an instance takes the same branch as a reserved track and has no plant
+of its own. CI runs the test on its clock tree database.
+
+``tests/trunk_gate.sh DATABASE`` runs the detailed route of an ECO round
+(``eco-route`` in ``flow/flow.mk``, the recipe of the route stage with the
+trunk check after the trunk repair) on a copy of the clock tree database
+with the stubs above, with ``tests/trunk_gate_stub.py`` standing in for
+the router's sessions and ``flow/trunk_spacing.py`` as it is. The stub's
+first antenna round draws one trunk again as a Metal2 stub outside its
+cells, as a session that routes a trunk with the other nets did in R28.
+The route must end with exit 0 and no trunk shape off Metal4 and Metal5 or
+below double spacing, with a trunk check after its last session that
+routes, and the Metal2 trunk found and routed again by the trunk passes.
+A second run, whose trunk passes draw every trunk they route on Metal2,
+must fail before the fill. The flow of commit 36b9e76, which had no trunk
+check after its antenna rounds, fails the first run's checks. The router
+itself does not run in this test, so it shows the order of the sessions
+and the check, not that the trunk passes route a trunk on Metal4 and
+Metal5.
 
 6 Test results
 --------------

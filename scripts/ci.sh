@@ -76,6 +76,7 @@ step cts          make -f flow/flow.mk cts
 step skew         make skew SKEW_ODB="$CTS_ODB" SKEW_OUT="$BUILD/ci/skew"
 step skew_negative bash tests/skew_negative.sh "$CTS_ODB" "$BUILD/ci/skew-negative"
 step trunk_spacing_negative bash tests/trunk_spacing_negative.sh "$CTS_ODB" "$BUILD/ci/trunk-spacing-negative"
+step trunk_gate   bash tests/trunk_gate.sh "$CTS_ODB" "$BUILD/ci/trunk-gate"
 step reset_timing make reset-timing RESET_ODB="$CTS_ODB" RESET_OUT="$BUILD/ci/reset-timing"
 step crossings    signoff run "$CONFIG" --only crossings -D stage=4_cts --out "$BUILD/ci/crossings"
 step gatesim      signoff run "$CONFIG" --only gatesim -D stage=4_cts --out "$BUILD/ci/gatesim"

@@ -5,6 +5,7 @@
 # Run as: openroad -python -exit tests/trunk_spacing_negative.py MODE ...
 #   plant clean|planted|unguided IN.odb OUT.odb LIST
 #   open DATABASE.odb LIST
+#   wired DATABASE.odb NET
 
 import os
 import sys
@@ -151,6 +152,18 @@ def plant_reserved(core, metal5, bands, shapes, trunk, guided):
     raise RuntimeError("no free Metal5 span beside a reserved track")
 
 
+def plant_off_layer(core, metal2, shapes, trunk, guided):
+    """A 1 um Metal2 wire, the trunk's only wire, outside its cells."""
+    cells = [iterm.getInst().getBBox() for iterm in trunk.getITerms()]
+    cells = [(box.xMin(), box.yMin(), box.xMax(), box.yMax()) for box in cells]
+    for x, y in sites(core, 4800, 4000, 1000):
+        rect = span(x, y, x, y + 1000)
+        if shapes.clear("Metal4", rect) and not any(mfg_report.overlaps(rect, cell) for cell in cells):
+            draw(trunk, metal2, x, y, x, y + 1000, shapes, guided)
+            return
+    raise RuntimeError("no room for a Metal2 trunk wire")
+
+
 # ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
@@ -169,7 +182,7 @@ def plant(mode, source, target, listing):
     _, bands = mfg_report.reserved_bands(block, tech, dbu)
     clock_nets, trunks = mfg_report.clock_trunks(block)
     trunks = sorted(trunks, key=lambda net: net.getName())
-    if len(trunks) < 6:
+    if len(trunks) < 7:
         raise RuntimeError(f"only {len(trunks)} trunk nets")
     if any(net.getWire() is not None for net in trunks):
         raise RuntimeError("trunks are routed already (use the clock tree database)")
@@ -194,7 +207,10 @@ def plant(mode, source, target, listing):
         track = plant_reserved(core, metal5, bands, shapes, trunks[4], guided)
         roles.append(("reserved_pair", trunks[4]))
         print(f"reserved track at y = {track / dbu:.3f} um")
-        trunks = trunks[5:]
+
+        plant_off_layer(core, tech.findLayer("Metal2"), shapes, trunks[5], guided)
+        roles.append(("off_layer", trunks[5]))
+        trunks = trunks[6:]
 
     # 1 um stubs for the other trunks, since the report needs a wire on each
     positions = sites(core, 4800, 4000, 1000)
@@ -224,14 +240,26 @@ def open_trunks(database, listing):
             handle.write(name + "\n")
 
 
+def wired(database, name):
+    db = odb.dbDatabase.create()
+    odb.read_db(db, database)
+    net = db.getChip().getBlock().findNet(name)
+    if net is None:
+        raise RuntimeError(f"no net {name}")
+    print("wired" if net.getWire() is not None else "open")
+
+
 def main():
     if len(sys.argv) == 6 and sys.argv[1] == "plant" and sys.argv[2] in ("clean", "planted", "unguided"):
         plant(*sys.argv[2:])
     elif len(sys.argv) == 4 and sys.argv[1] == "open":
         open_trunks(*sys.argv[2:])
+    elif len(sys.argv) == 4 and sys.argv[1] == "wired":
+        wired(*sys.argv[2:])
     else:
         print("usage: openroad -python -exit tests/trunk_spacing_negative.py "
-              "plant clean|planted|unguided IN.odb OUT.odb LIST | open DATABASE.odb LIST", file=sys.stderr)
+              "plant clean|planted|unguided IN.odb OUT.odb LIST | open DATABASE.odb LIST "
+              "| wired DATABASE.odb NET", file=sys.stderr)
         return 2
     return 0
 

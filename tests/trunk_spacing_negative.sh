@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # ============================================================================
 # trunk_spacing_negative.sh
-# Trunk spacing reopen seen to catch planted close trunks
+# Trunk spacing reopen seen to catch planted close and off-layer trunks
 # ============================================================================
 # Usage: tests/trunk_spacing_negative.sh DATABASE.odb [WORK_DIR]
 
@@ -55,7 +55,8 @@ words() {
 # Every trunk gets a 1 um Metal4 stub clear of all other shapes, since the
 # report stops on a trunk without wires. The planted copy also holds two
 # trunks 0.33 um apart on Metal4, a trunk 0.33 um from a signal wire, one
-# 0.33 um from a supply pad and one 0.33 um above a reserved Metal5 track.
+# 0.33 um from a supply pad, one 0.33 um above a reserved Metal5 track and
+# one whose only wire is a Metal2 stub outside its cells.
 for mode in clean planted unguided; do
   rm -f "$work/$mode.odb" "$work/$mode.txt"
   if ! tool "$mode.plant" "$root/tests/trunk_spacing_negative.py" plant "$mode" "$database" \
@@ -65,9 +66,12 @@ for mode in clean planted unguided; do
     exit 1
   fi
 done
-grep -E '^(trunk_pair|supply_pair|reserved_pair) ' "$work/planted.txt" | cut -d' ' -f2 | sort >"$work/expected.txt"
+grep -E '^(trunk_pair|supply_pair|reserved_pair|off_layer) ' "$work/planted.txt" | cut -d' ' -f2 | sort >"$work/expected.txt"
 beside_signal=$(grep '^signal_pair ' "$work/planted.txt" | cut -d' ' -f2)
-if [ "$(wc -l <"$work/expected.txt")" -ne 4 ] || [ -z "$beside_signal" ]; then
+signal=$(grep '^signal ' "$work/planted.txt" | cut -d' ' -f2)
+off_layer=$(grep '^off_layer ' "$work/planted.txt" | cut -d' ' -f2)
+cp "$work/planted.odb" "$work/signals.odb"
+if [ "$(wc -l <"$work/expected.txt")" -ne 5 ] || [ -z "$beside_signal" ] || [ -z "$signal" ] || [ -z "$off_layer" ]; then
   echo "FAILED: the planted list $work/planted.txt is incomplete"
   echo "0 passed, 1 failed"
   exit 1
@@ -106,7 +110,7 @@ else
 fi
 
 if sort "$work/planted.markers" | cmp -s - "$work/expected.txt"; then
-  pass "markers list exactly the trunk pair and the trunks beside the supply pad and the reserved track: $(words "$work/expected.txt")"
+  pass "markers list exactly the trunk pair, the trunks beside the supply pad and the reserved track and the trunk on Metal2: $(words "$work/expected.txt")"
 else
   miss "markers list $(words "$work/planted.markers"), expected $(words "$work/expected.txt")"
 fi
@@ -122,6 +126,32 @@ if tool planted.open "$root/tests/trunk_spacing_negative.py" open "$work/planted
   pass "exactly the listed trunks lost their wires"
 else
   miss "trunks without wires: $(words "$work/planted.open" | cut -c1-200), see $work/planted.open.log"
+fi
+
+if grep -q "off the trunk layers: $off_layer Metal2 " "$work/planted.log"; then
+  pass "trunk $off_layer is listed for its Metal2 shape"
+else
+  miss "trunk $off_layer: no off-layer line in $work/planted.log"
+fi
+
+# ----------------------------------------------------------------------------
+# Planted copy with the signal list (the check after the antenna rounds)
+# ----------------------------------------------------------------------------
+
+: >"$work/signals.markers"
+: >"$work/signals.signals"
+tool signals "$root/flow/trunk_spacing.py" "$work/signals.odb" "$work/signals.markers" "$work/signals.signals"
+status=$?
+if [ $status -eq 0 ] && sort "$work/signals.markers" | cmp -s - "$work/expected.txt"; then
+  pass "with a signal list: exit 0 and the same trunks listed"
+else
+  miss "with a signal list: exit $status, markers $(words "$work/signals.markers"), see $work/signals.log"
+fi
+tool signals.wired "$root/tests/trunk_spacing_negative.py" wired "$work/signals.odb" "$signal"
+if [ "$(words "$work/signals.signals")" = "$signal" ] && grep -q -x open "$work/signals.wired.log"; then
+  pass "signal net $signal beside trunk $beside_signal is listed and lost its wire"
+else
+  miss "signal list $(words "$work/signals.signals"), expected $signal, see $work/signals.wired.log"
 fi
 
 # ----------------------------------------------------------------------------
