@@ -1,0 +1,63 @@
+.. ============================================================================
+.. r29_trunk_gate.rst
+.. Run R29: release 1.0.1 with the trunk check after the antenna rounds
+.. ============================================================================
+
+==================================================================
+R29: release 1.0.1 with the trunk check after the antenna rounds
+==================================================================
+
+1 Run
+=====
+
+R29 is ``make signoff NUM_CORES=14 RECORD=1 RELEASE=1`` in a clone of main
+with an empty build folder, on a machine that ran nothing else. It started
+at 00:46 at commit 737432b and was stopped at 01:11, when its global route
+had ended, and started again at 01:11 in the same clone at commit 75db060,
+which changes only the route stage and the ECO stage (``flow/flow.mk``,
+``flow/detail_route.tcl``, ``flow/trunk_spacing.py``). The stage keys of
+synthesis, floorplan, placement, clock tree and global route were the same
+at both commits, so the second start kept those stages and began at the
+route stage. The commits after 75db060 change tests, documents and records
+only, none of the flow's inputs.
+
+What 75db060 changes: an antenna round's repair opens every trunk that a
+diode joined, and the trunk passes route it alone on Metal4 and Metal5
+before the other nets are routed; after the last antenna round of every
+detailed route the trunk check runs (router markers between trunks, and
+trunk shapes off Metal4/Metal5 or below double spacing), and when it
+routes anything the antenna rounds and the check run once more
+(``doc/closure.rst`` section 2).
+
+2 Route stage
+=============
+
+==============================================  ===========  =======
+Step                                            Time         Minutes
+==============================================  ===========  =======
+Synthesis to global route (first start)         00:46-01:11  25
+Trunks and trunk repair                         01:11-01:17  6
+Route of the other nets (0 violations)          01:17-01:47  30
+Antenna round 1: 210 violations, 8 trunks       01:47-02:07  20
+Antenna round 2: 7 violations, 3 trunks         02:07-02:23  16
+Antenna round 3: no violation                   02:23        0
+Trunk check: 2 markers, 3 trunks routed again   02:23-02:36  13
+Antenna check and trunk check, nothing found    02:36-02:37  1
+Fill                                            02:37-02:38  1
+==============================================  ===========  =======
+
+Each antenna round that put a diode on trunks routed those trunks alone on
+the trunk layers (FLW-0971, then FLW-0962 with 0 pins without a site). The
+trunk passes of round 1 ended with 18 router markers and the trunk repair
+with 6, which the route of the other nets then cleared to 0 in the
+router's count. The trunk check after the antenna rounds found 2 markers
+whose sources were trunks only (FLW-0970), routed the 3 trunks again
+(15 markers after the trunk pass, 0 after its repair), and its second
+check found no marker, no trunk shape off Metal4/Metal5 and none below
+double spacing. The antenna check then found no violation and the trunk
+check nothing, so the route stage ended after two passes.
+
+``scripts/mfg_report.py`` on a copy of the route stage's result
+(``5_3_fillcell.odb``) gives ``MFG PASS a=0 b=0 c=0``. R27's route stage,
+whose antenna rounds routed joined trunks with the other nets, gave
+a = 438 on the same database.
