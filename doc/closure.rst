@@ -167,11 +167,11 @@ separate script on R10d's first round, and 8 changed nets there still had a
 pin between 1 and 20 um outside their guides, which the detailed router
 reaches off its guides.
 
-The trunk check of section 2 has not yet run in a layout: it was added
-after R28, the last run of the flow. A trunk pass in an antenna round
-routes a trunk beside routed nets, so it can leave markers between trunks
-for the check after the antenna rounds to reopen, at the cost of more
-trunk passes; how often this happens is not known. The spacing measure
+A trunk pass in an antenna round routes a trunk beside routed nets, so it
+can leave markers between trunks for the check after the antenna rounds to
+reopen, at the cost of more trunk passes: in R29's route stage the check
+found 2 such markers and routed 3 trunks again (``runs/r29_trunk_gate.rst``
+section 2). The spacing measure
 keeps only the nearest neighbour of each trunk shape, so a trunk whose
 nearest neighbour is a signal net is reopened only as a signal pair, even
 when a supply net or another trunk is also below double spacing from it.

@@ -22,37 +22,22 @@ master could see a response with some bits cleared. The register map and
 every other behaviour are those of release 1.0. The change needs a new
 layout.
 
-Release 1.0.1 is not signed off yet. Its latest complete layout, run R27
-(`make signoff NUM_CORES=14 RECORD=1 RELEASE=1` in a fresh clone, stopped
-and resumed at the ECO stage, `runs/r27_trunk_reopen.rst`), gave SIGNOFF
-PASS in its own sign-off run, with 29 checks passed: setup +0.044 ns, hold
-+0.030 ns, routing, LVS and DRC with the kit's extra rules clean, bench 16
-of 16, gate simulation 24 of 24, crossings 9 of 9, power 50.9 mW. The
-project's own manufacturability check failed on the same database: count
-(a) is 6, three pairs of clock trunks of engine 1 closer than the trunk
-rule's double spacing, though at or above the layers' own spacing, which is
-what the sign-off routing check and the router's checker hold. The ECO
-rounds' trunk check now also reopens trunks below the trunk rule's spacing
-to what only trunks can move (`flow/trunk_spacing.py`, `doc/closure.rst`
-section 2). Run R28 makes the layout with it and has not ended
-(`runs/r28_trunk_spacing.rst`). Its first ECO round cleared R27's three
-pairs with no new one, after four reopen rounds (six are now allowed), and
-the rounds that have ended keep their records, so the next `make signoff`
-on the same build folder resumes at the first round without one. The same
-round's antenna repair routed one trunk again off Metal4 and Metal5, which
-the next round's trunk pass put back; the antenna rounds of the last round
-that routes have no trunk check after them. The earlier run R26 failed
-sign-off on shorts between trunks of engines 0 and 1, which the trunk
-reopen (`doc/closure.rst` section 2) now clears.
-R27 also showed that the second ECO round's antenna repair can undo its own
-setup repair (21 diodes on one net of the repaired path), so the ECO stage
-now has a third timing round after the hold round. The synthesis of
+Release 1.0.1 is not signed off yet. Its last finished layout is that of
+run R27, at commit f39d235 (`runs/r27_trunk_reopen.rst`): its sign-off run
+gave SIGNOFF PASS, but the project's manufacturability check failed on it
+with count (a) = 6, clock trunks closer than the trunk rule's double
+spacing, so `signoff/pending` lists that check as open. The flow now routes
+a trunk that an antenna diode joins alone on Metal4 and Metal5, and ends
+every detailed route with a trunk check after its last antenna round
+(`doc/closure.rst` section 2). Run R29, one `make signoff NUM_CORES=14
+RECORD=1 RELEASE=1` of the current flow (`runs/r29_trunk_gate.rst`), has
+not ended; its route stage gives `MFG PASS a=0 b=0 c=0`. The synthesis of
 release 1.0.1 gives 91,835 cells against release 1.0's 55,218, since the
 egress registers' synchronous clear costs them their inferred clock gates
 and ABC's mapping then carries four times the buffers, which the floorplan
-removes (`runs/r26_reset_sync.rst` section 4); routed, the cell area is
-2.8% and the power 4.7% above release 1.0's. `runs/signoff.csv` holds R27's
-figures. `make reset-timing` passes on R27's final database.
+removes (`runs/r26_reset_sync.rst` section 4); routed, R27's cell area is
+2.8% and its power 4.7% above release 1.0's. `runs/signoff.csv` holds R27's
+figures.
 
 Release 1.0 (commit 067d857, run R15) is the last layout that was signed
 off, and the figures of the table below are its own. It has the reset
