@@ -61,3 +61,38 @@ check nothing, so the route stage ended after two passes.
 (``5_3_fillcell.odb``) gives ``MFG PASS a=0 b=0 c=0``. R27's route stage,
 whose antenna rounds routed joined trunks with the other nets, gave
 a = 438 on the same database.
+
+3 ECO stage
+===========
+
+Each round starts with sign-off's extraction of the database before it;
+the slacks are the round's own reading of that extraction before its
+repair and its estimate after it (setup under the round's constraints,
+hold).
+
+=====================  ===========  ===============  ===============  ======  ==============  ============
+Round                  Time         Before (ns)      After (ns)       Nets    Antenna rounds  Trunk checks
+=====================  ===========  ===============  ===============  ======  ==============  ============
+1, flow constraints    02:38-03:42  -0.13 / -0.03    +0.02 / +0.03    696     20, 2, 0        clean, clean
+2, flow constraints    03:42-03:59  +0.05 / 0.00     +0.05 / +0.03    68      0               clean, clean
+3, shift, hold         03:59-04:17  +18.97 / +0.01   +18.97 / +0.03   3       0               clean, clean
+4, flow constraints    04:17-04:34  +0.05 / +0.03    +0.05 / +0.03    0       0               clean, clean
+5, electrical          04:34-04:36  +0.05 / +0.03    nothing to do    \-      \-              \-
+Check                  04:36-04:38  +0.05 / +0.03    no pin over      \-      \-              \-
+Fill, GDS, report      04:38-04:41  \-               \-               \-      \-              \-
+=====================  ===========  ===============  ===============  ======  ==============  ============
+
+"Nets" is the count of nets that the round routed again. Round 4 changed
+no net's connections but wrote a global route, so its detailed route ran
+with nothing to route. Each routing round ran the trunk check twice: after
+its trunk repair, before the other nets, and after its last antenna round.
+Every check found no router marker that only trunks can clear, and the
+measure of ``flow/trunk_spacing.py`` found no trunk shape off Metal4 and
+Metal5 and none below double spacing (ten such lines in the run's log,
+all zero). In round 1 the antenna repair put diodes on two trunks in each
+of its first two antenna rounds, and the trunk passes routed them again
+on the trunk layers.
+
+``scripts/mfg_report.py`` on a copy of the final database
+(``6_final.odb``) gives ``MFG PASS a=0 b=0 c=0``. The layout picture is
+``r29_routed.png``.
