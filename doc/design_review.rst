@@ -120,6 +120,17 @@ DR-16  Clock pins on Metal4; count (a) = 5,302 from trunk wire below       Clock
 R2-6   Trunk spacing count 0; the trunk-layer part of (a) is open          Trunk spacing count 0; count (a) = 0
 =====  ==================================================================  ==================================================================
 
+The same findings on release 1.0.1's layout (run R29, its sign-off run
+and ``make own-final``): hold met in func and shift at every corner (worst
++0.031 ns, fast) and constrained check 19 of 19 (DR-8); counts (a), (b)
+and (c) 0 on the final database, with 2,095 trunk nets and every trunk
+shape on Metal4 or Metal5 at double spacing (DR-11, DR-16, R2-6); 792 of
+792 reserved tracks open in the hand-off LEF, whose bloated copy fails the
+check (DR-12); 988,730 um2 of cells, 60.1% utilization routed (DR-13);
+SRAM to capture-flop skew 0.077 ns at worst and every SRAM path meets
+setup (worst path of the block +0.049 ns, DR-14); grid check and grid
+current pass (DR-15).
+
 5 Review of release 1.1
 =======================
 

@@ -22,9 +22,15 @@ section 1), and was read from that run's reports, final database and
 hand-off views. A figure from another run names that run.
 
 Release 1.0.1 samples both resets for assertion as well as release
-(section 5). Its layout is not signed off yet, so the figures of these
-notes are those of release 1.0. Release 1.0.1 keeps its outline and pin places,
-which the unchanged floorplan scripts set.
+(section 5). It keeps release 1.0's outline and pin places, which the
+unchanged floorplan scripts set. Its layout, run R29 (*R29: release 1.0.1
+with the trunk check after the antenna rounds*), passed sign-off, the
+release run and every own check, with setup +0.049 ns, hold +0.031 ns,
+core skew 0.452, 0.296 and 0.218 ns at the slow, typical and fast corners,
+clock-pin slew 78 ps, power 50.8 mW and manufacturability counts a = b = c
+= 0 (*Hartberg-DPLL reference-monitor array*, sections Targets and results
+and Release). The other figures of these notes are release 1.0's unless
+they name R29.
 
 The block is signed off and released as 1.0 at commit 067d857, from the
 layout of run R15, a complete ``make signoff`` from a clean checkout of that

@@ -96,3 +96,34 @@ on the trunk layers.
 ``scripts/mfg_report.py`` on a copy of the final database
 (``6_final.odb``) gives ``MFG PASS a=0 b=0 c=0``. The layout picture is
 ``r29_routed.png``.
+
+4 Sign-off, release run and own checks
+======================================
+
+The sign-off run (04:41 to 05:45, DRC with the kit's extra rules 3,803 s)
+gave SIGNOFF PASS with 29 checks passed (``record`` not applicable in a
+run that writes the record): setup +0.049 ns (slow, engine 0 state RAM
+A_DIN from ``out_freq[16]``), hold +0.031 ns (fast), routing 6 of 6,
+LVS 11 of 11, DRC 3 of 3, antenna, bench 16 of 16, gate simulation 24 of
+24, crossings 9 of 9, coverage 99.4% lines and 99.2% branches, mutants 29
+of 30 and 20 of 20 (survivor ``apb_bridge`` mutant 6), IR drop 0.21%,
+power 50.84 mW. Its figures are in ``runs/signoff.csv`` and its excerpts in
+``r29_excerpts.txt``. The release run (``signoff run --release``, 05:45 to
+06:00, DRC 889 s without the extra rules) gave SIGNOFF PASS with 30
+checks passed, ``lock`` and ``record`` among them. The views and the
+hand-off LEF check with its negative cases passed, and every own check of
+``make own-final`` passed: manufacturability ``MFG PASS a=0 b=0 c=0``,
+grid, grid current (18% of the limit at worst, Metal1), skew from the
+extraction (0.452 ns slow), reset timing from the extraction, scan chains
+(8 of 813 or 814 flops), scan shift (8 of 8) and four-state. The run ended
+with "signoff: every part ran clean".
+
+5 Equivalence of the restart
+============================
+
+A fresh build of synthesis to global route at commit 6a0b17b, in a clone
+and build folder of its own on 14 threads (niced beside R29's sign-off
+run, 05:02 to 05:25), gives ``1_2_yosys.v``, ``1_synth.odb``,
+``2_floorplan.odb``, ``3_place.odb``, ``4_cts.odb`` and ``5_1_grt.odb``
+equal to R29's byte for byte (``cmp``). So the stages that R29 kept over
+its restart are those that an uninterrupted run of the final flow builds.

@@ -65,6 +65,7 @@ R25   3        global route     \-          \-         \-      4,257     \-     
 R26   3        GDS, sign-off    +0.090      0.00       +0.031  0         2      61,160       1,507,370
 R27   3        GDS, sign-off    +0.044      0.00       +0.030  0         0      61,261       1,508,547
 R28   3        ECO hold round   \-          \-         \-      \-        0      \-           \-
+R29   3        GDS, sign-off    +0.049      0.00       +0.031  0         0      61,163       1,507,431
 ====  =======  ===============  ==========  =========  ======  ========  =====  ===========  ==============
 
 R03 ran at commit 2334b61. Area is the placed design area that the flow
@@ -184,3 +185,11 @@ three pairs of clock trunks below the trunk rule's double spacing.
 spacing reopen, on R27's route stage. It ended in its hold round and left
 no database; its DRC column is the router's count at the end of its second
 ECO round, whose result the manufacturability check passed.
+
+``r29_trunk_gate.rst`` (R29) records the layout of release 1.0.1 with the
+antenna rounds' trunk passes and the trunk check after the last antenna
+round of every detailed route, with the layout picture in
+``r29_routed.png`` and the sign-off excerpts in ``r29_excerpts.txt``. Its
+figures are those of its sign-off run, which passed, as did its release
+run and every own check, the manufacturability counts a = b = c = 0
+among them. It is the run of release 1.0.1.

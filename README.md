@@ -10,7 +10,7 @@ interrupt, and a 32-bit APB3 slave on its own clock reaches every register
 and SRAM. The block has three engines (36 references, six SRAMs), the
 engine count that the sizing rule gives from the placed-cell count.
 
-![Routed layout of release 1.0, runs R14 and R15 (the same final database)](runs/r14_routed.png)
+![Routed layout of release 1.0.1, run R29](runs/r29_routed.png)
 
 Release 1.0.1 is the current design. It differs from release 1.0 in its
 resets alone: each reset input is now sampled for assertion as well as for
@@ -22,26 +22,19 @@ master could see a response with some bits cleared. The register map and
 every other behaviour are those of release 1.0. The change needs a new
 layout.
 
-Release 1.0.1 is not signed off yet. Its last finished layout is that of
-run R27, at commit f39d235 (`runs/r27_trunk_reopen.rst`): its sign-off run
-gave SIGNOFF PASS, but the project's manufacturability check failed on it
-with count (a) = 6, clock trunks closer than the trunk rule's double
-spacing, so `signoff/pending` lists that check as open. The flow now routes
-a trunk that an antenna diode joins alone on Metal4 and Metal5, and ends
-every detailed route with a trunk check after its last antenna round
-(`doc/closure.rst` section 2). Run R29, one `make signoff NUM_CORES=14
-RECORD=1 RELEASE=1` of the current flow (`runs/r29_trunk_gate.rst`), has
-not ended; its route stage gives `MFG PASS a=0 b=0 c=0`. The synthesis of
-release 1.0.1 gives 91,835 cells against release 1.0's 55,218, since the
-egress registers' synchronous clear costs them their inferred clock gates
-and ABC's mapping then carries four times the buffers, which the floorplan
-removes (`runs/r26_reset_sync.rst` section 4); routed, R27's cell area is
-2.8% and its power 4.7% above release 1.0's. `runs/signoff.csv` holds R27's
-figures.
-
-Release 1.0 (commit 067d857, run R15) is the last layout that was signed
-off, and the figures of the table below are its own. It has the reset
-defect described above.
+Release 1.0.1 is signed off, from the layout of run R29
+(`runs/r29_trunk_gate.rst`): `make signoff NUM_CORES=14 RECORD=1
+RELEASE=1` in a clone of main with an empty build folder gave SIGNOFF PASS
+with 29 checks passed, the release run on the same database SIGNOFF PASS
+with 30, and every own check passed on it, `make reset-timing` and the
+manufacturability counts a = b = c = 0 among them. The figures of the table
+below are R29's. The synthesis of release 1.0.1 gives 91,835 cells against
+release 1.0's 55,218, since the egress registers' synchronous clear costs
+them their inferred clock gates and ABC's mapping then carries four times
+the buffers, which the floorplan removes (`runs/r26_reset_sync.rst`
+section 4); routed, the cell area is 2.7% and the power 4.6% above release
+1.0's. Release 1.0 (commit 067d857, run R15) has the reset defect
+described above.
 
 The RTL was frozen at commit 4d4fe5d. Later RTL changes need a reason from a
 report, a review or a failing test; the reset change of release 1.0.1 came
@@ -51,36 +44,66 @@ RTL.
 
 ## Targets and results
 
-Each figure names the run that made it. Runs are recorded in `runs/`. R15
-is one uninterrupted `make signoff` in a clean clone of commit 067d857
-(`runs/r15_signoff.rst`); the README's figures are from it unless a row
-names another run. R14 gave the same figures from the same final database.
+Each figure names the run that made it. Runs are recorded in `runs/`. R29
+is the `make signoff` of release 1.0.1 (`runs/r29_trunk_gate.rst`); the
+figures are its own unless a row names another run.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Core clock, slow corner, 5% OCV, 0.26 ns uncertainty | 8.695 ns | met, setup +0.056 ns | R15 |
-| APB clock | 20 ns, 0.6 ns uncertainty | met | R15 |
-| Hold, both modes, slow, typical and fast | 0.05 ns uncertainty | met, worst +0.026 ns (fast) | R15 |
-| Update interval of a busy engine | 8 cycles | 8.00 cycles | R15 (bench) |
-| Latency without contention | 20 cycles | 15 cycles | R15 (bench) |
-| Ingress, egress, status, APB port budgets | 3.9, 3.5, 4.8, 10 ns | in the SDC and met | R15 |
-| Core skew | 0.6 ns | 0.487 ns slow, 0.316 ns typical, 0.252 ns fast | R15, `make skew` |
-| SRAM clock to its capture flops | 0.2 ns | 0.074 ns | R15, `make skew` |
-| Clock-pin slew | 150 ps at typical | 81 ps at worst | R15 |
-| Electrical (slew, capacitance, fanout) | Liberty limits | met, every pin | R15 |
-| Static IR drop | 3% per rail | 0.26% | R15 |
-| Grid current density | DCCURRENTDENSITY | 27% of the limit at worst (Metal1) | R15, `scripts/grid_current.py` |
-| DRC and LVS | clean | clean | R15 |
-| Scan | 8 chains within 10% | 8 chains of 813 or 814 flops; shift passes on the final netlist | R15 |
-| Utilization | 52% at the floorplan | 51.6% at the floorplan, 59.1% routed | R02, R15 |
-| Manufacturability counts (trunk, padding, reserved tracks) | 0, 0, 0 | 0, 0, 0 | R15 |
-| Reserved Metal5 tracks in the hand-off LEF | all open | 792 of 792 open | R15, `make views` |
-| Testbench coverage | 90% lines and branches | 99.7% lines, 99.2% branches | R15 |
-| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 (two survivors, in `doc/verification.rst`) | R15 |
-| Four-state reset check | no unknown control output | passes on RTL | R15 (`make own-final`) |
-| Power (typical, workload) | | 48.6 mW, 18.9 mW of it in the clock tree | R15 |
+| Core clock, slow corner, 5% OCV, 0.26 ns uncertainty | 8.695 ns | met, setup +0.049 ns | R29 |
+| APB clock | 20 ns, 0.6 ns uncertainty | met | R29 |
+| Hold, both modes, slow, typical and fast | 0.05 ns uncertainty | met, worst +0.031 ns (fast) | R29 |
+| Update interval of a busy engine | 8 cycles | 8.00 cycles | R29 (bench) |
+| Latency without contention | 20 cycles | 15 cycles | R29 (bench) |
+| Ingress, egress, status, APB port budgets | 3.9, 3.5, 4.8, 10 ns | in the SDC and met | R29 |
+| Core skew | 0.6 ns | 0.452 ns slow, 0.296 ns typical, 0.218 ns fast | R29, `make skew` |
+| SRAM clock to its capture flops | 0.2 ns | 0.077 ns | R29, `make skew` |
+| Clock-pin slew | 150 ps at typical | 78 ps at worst | R29 |
+| Electrical (slew, capacitance, fanout) | Liberty limits | met, every pin | R29 |
+| Static IR drop | 3% per rail | 0.21% | R29 |
+| Grid current density | DCCURRENTDENSITY | 18% of the limit at worst (Metal1) | R29, `scripts/grid_current.py` |
+| DRC and LVS | clean | clean | R29 |
+| Core reset through the clear arcs | hold and enables at the entry edge | met at fast and slow, extracted | R29, `make reset-timing` |
+| Scan | 8 chains within 10% | 8 chains of 813 or 814 flops; shift passes on the final netlist | R29 |
+| Utilization | 52% at the floorplan | 51.6% at the floorplan, 60.1% routed | R02, R29 |
+| Manufacturability counts (trunk, padding, reserved tracks) | 0, 0, 0 | 0, 0, 0 | R29 |
+| Reserved Metal5 tracks in the hand-off LEF | all open | 792 of 792 open | R29, `make views` |
+| Testbench coverage | 90% lines and branches | 99.4% lines, 99.2% branches | R29 |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 (the survivor is in `doc/verification.rst`) | R29 |
+| Four-state reset check | no unknown control output | passes on RTL | R29 (`make own-final`) |
+| Power (typical, workload) | | 50.8 mW, 20.6 mW of it in the clock tree | R29 |
+
+Release 1.0's figures (R15) are in `runs/r15_excerpts.txt` and
+`doc/integration.rst`.
 
 ## Release
+
+Release 1.0.1 is the layout and views of run R29, built by `make signoff
+NUM_CORES=14 RECORD=1 RELEASE=1` in a clone of main with an empty build
+folder (`runs/r29_trunk_gate.rst`). The run was stopped once, after its
+global route, and started again at commit 75db060, which keeps every stage
+up to global route by its key; a fresh build of synthesis to global route
+at commit 6a0b17b gives the same databases byte for byte. The commits
+after 75db060 change no input of the flow. `signoff run
+signoff/dpll_array.toml --release` on R29's final database, in the same
+clone, gave:
+
+```
+PASS  lock         2 of 2 items passed, 0 s
+PASS  clocks       16 of 16 items passed, 470 s
+PASS  lvs          11 of 11 items passed, 874 s
+PASS  drc          3 of 3 items passed, 889 s
+PASS  record       17 of 17 items passed, 0 s
+SIGNOFF PASS dpll_array: 30 passed; not applicable: frozen, rebuilt, levels, faults
+```
+
+The release DRC left out the kit's extra rules, as the command does for a
+release of over 10,000 cells; R29's own sign-off run ran them on the same
+GDS and passed (3,803 s). R29 took 25 minutes from synthesis to global
+route, 87 for the route stage, 123 for the ECO stage and its GDS, and 64
+for the sign-off run, then 15 for the release run beside the views and own
+checks, on 14 threads of a machine that ran nothing else. To rebuild
+release 1.0.1, run `make signoff` on a clean checkout of main.
 
 Release 1.0 is commit 067d857 and the layout and views that run R15, one
 uninterrupted `make signoff` in a clean clone of that commit, built from it
@@ -103,8 +126,8 @@ cells; R15's own sign-off run ran them on the same GDS and passed. Every own
 check passed on the same database. The commits after 067d857 add only the
 record of R15 to `runs/` and documents.
 
-The release delivers these views into `build/views` (none is committed).
-`make views` inside R15's `make signoff` wrote them from its final database
+Each release delivers these views into `build/views` (none is committed).
+`make views` inside R29's (and R15's) `make signoff` wrote them from its final database
 and sign-off's extraction, each timing view in a session of its own, and the
 hand-off LEF check and its negative cases passed.
 
