@@ -127,3 +127,7 @@ run, 05:02 to 05:25), gives ``1_2_yosys.v``, ``1_synth.odb``,
 ``2_floorplan.odb``, ``3_place.odb``, ``4_cts.odb`` and ``5_1_grt.odb``
 equal to R29's byte for byte (``cmp``). So the stages that R29 kept over
 its restart are those that an uninterrupted run of the final flow builds.
+The same build then ran the route stage (``make route``, niced beside
+R29's sign-off run and a CI run, 05:25 to 07:01): its ``5_2_route.odb``
+and ``5_3_fillcell.odb`` also equal R29's byte for byte. The ECO stage
+was not rebuilt there.

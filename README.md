@@ -82,8 +82,8 @@ Release 1.0.1 is the layout and views of run R29, built by `make signoff
 NUM_CORES=14 RECORD=1 RELEASE=1` in a clone of main with an empty build
 folder (`runs/r29_trunk_gate.rst`). The run was stopped once, after its
 global route, and started again at commit 75db060, which keeps every stage
-up to global route by its key; a fresh build of synthesis to global route
-at commit 6a0b17b gives the same databases byte for byte. The commits
+up to global route by its key; a fresh build of synthesis to the end of the
+route stage at commit 6a0b17b gives the same databases byte for byte. The commits
 after 75db060 change no input of the flow. `signoff run
 signoff/dpll_array.toml --release` on R29's final database, in the same
 clone, gave:
